@@ -1,0 +1,484 @@
+===============================================
+CORINNA-PRD PRACH and PUCCH sequence detector
+===============================================
+
+1 Design
+========
+
+CORINNA-PRD detects PRACH preambles and decides PUCCH formats 0 and 1 for
+one 400 MHz FR2 uplink carrier at 120 kHz subcarrier spacing. Eight receive
+streams (two polarizations of four panels) of frequency-domain samples enter
+from the FFT block as 10-bit I/Q. Four copies of the correlator partition
+``prd_corr`` correlate two streams each. The top level ``corinna_prd`` is a
+vertical spine that fans the samples out, sums the four metric streams,
+estimates the noise floor, picks peaks, decides PUCCH and reports. The spine
+also carries the front end's 512-bit PUSCH bus from the north edge to the
+south edge in exactly four cycles.
+
+The design is built in ASAP7 at 1.35 GHz. The two levels are listed in the
+table below.
+
+=========  ===========  =======================================  ======================  ==========================================
+Level      Module       Instances                                Cells (estimate)        Macros
+=========  ===========  =======================================  ======================  ==========================================
+partition  ``prd_corr`` ``u_corr_nw``, ``u_corr_sw`` (R0),       70,000 each             5 x ``fakeram_256x64``,
+                        ``u_corr_ne``, ``u_corr_se`` (MY)                                5 x ``fakeram_256x128``
+top        corinna_prd  one                                      30,000 own              the four partitions
+=========  ===========  =======================================  ======================  ==========================================
+
+Streams 0 and 1 go to ``u_corr_nw``, 2 and 3 to ``u_corr_sw``, 4 and 5 to
+``u_corr_ne``, 6 and 7 to ``u_corr_se``. Ports, registers and word formats
+are given in the interface specification (CORINNA-PRD interface, sections 2
+to 6). This document gives the function, the number formats, the schedule,
+the memories, the clocking and the floorplan.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks and modes
+--------------------
+
+The design has two clocks, which are listed in the table below.
+
+=============  ==========  ==========================  ===============  ====================================
+Clock          Port        Functional mode ``func``    Shift ``shift``  Domain
+=============  ==========  ==========================  ===============  ====================================
+``clk``        ``clk``     740.7 ps (1.35 GHz)         10 ns            detector, spine, PUSCH stations
+``apb_clk``    ``apb_clk`` 10 ns, asynchronous         10 ns            APB register file and shadow copy
+=============  ==========  ==========================  ===============  ====================================
+
+Both modes are timed at SS (0.63 V, 100 C) and FF with 25 ps setup and 8 ps
+hold uncertainty and 5% on-chip variation. Scan is full scan with chains of
+at most 600 flip-flops. ``clk`` and ``apb_clk`` flip-flops are on separate
+chains. Clock gates are ASAP7 ICG cells behind the wrapper
+``prd_clock_gate``, with the test enable tied to ``scan_en``.
+
+2.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``apb_rst_n`` the ``apb_clk`` domain.
+Both are active low and asynchronous at the pins. Each is synchronized in its
+own domain by two flip-flops (wrapper ``prd_sync``) and is then a synchronous
+reset, because ASAP7 scan flip-flops have no asynchronous reset. The
+synchronized ``rst_n`` passes through two spine stations to each partition,
+which registers it once more. The top's own ``clk`` logic is released four
+cycles after the partitions, so every partition is out of reset before the
+spine sends it a beat or a bank word.
+
+The PUSCH stations have no reset and keep passing the front end's data while
+``rst_n`` is asserted. Each reset is also passed to the other domain through
+a ``prd_sync`` so that a reset of one side returns the other side's half of
+every handshake to idle.
+
+The minimum length of each reset is given in the table below. The ``rst_n``
+figure covers the synchronizer (2), the stations and partition register (3),
+the top's release delay (4) and the four PUSCH stations, and is rounded up so
+that the ``apb_clk`` side also sees it for at least three of its cycles.
+
+==============  ====================  ========================  ===============================================
+Reset           Minimum in ``clk``    Minimum in ``apb_clk``    Reason
+==============  ====================  ========================  ===============================================
+``rst_n``       64 cycles             6 cycles                  local pipeline, PUSCH flush, seen by APB side
+``apb_rst_n``   16 cycles             6 cycles                  local synchronizer, seen by the ``clk`` side
+==============  ====================  ========================  ===============================================
+
+The effect of each reset alone is given in the table below. No port accepts
+a transfer while the logic behind it is in reset.
+
+==================  ===========================================================  ===============================================================
+Port or state       ``rst_n`` alone                                              ``apb_rst_n`` alone
+==================  ===========================================================  ===============================================================
+``smp_ready``       low until the ``clk`` side has left reset                    unchanged
+``rpt_valid``       low, queued reports are lost                                 unchanged
+``pusch_out_*``     keeps passing ``pusch_in_*`` with four cycles of latency     unchanged
+APB                 local registers work, an access that needs ``clk``           ``apb_ready`` low, registers return to their reset values
+                    ends at once with ``apb_slverr``
+configuration       active copy cleared (detector disabled), shadow kept,       shadow reset (detector disabled in it), active copy kept until
+                    full copy taken after reset, applied at the next slot        the full copy of the reset shadow is applied at the next slot
+                    start                                                        start
+events              sticky overflow and drop count in ``clk`` cleared            ``clk`` side keeps its events and sends them again
+detector            all partial metrics lost, every occasion and PUCCH           runs on with its active configuration until the next slot start
+                    resource waits for its first symbol
+==================  ===========================================================  ===============================================================
+
+2.3 Crossings
+-------------
+
+The only crossings are between ``apb_clk`` and ``clk`` in the top.
+Configuration is written to ``apb_clk`` shadow registers and copied to
+``clk`` by a four-phase request and acknowledge handshake while the data is
+held stable. The sending side raises ``req`` only after its data register is
+loaded, and changes it only after ``ack`` has fallen. Sequence-bank words,
+the configuration copy, and the event and status copy back to ``apb_clk`` use
+the same handshake. Every crossing and both raw reset inputs are bounded by
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
+``set_false_path -hold``.
+
+3 Data flow
+===========
+
+3.1 Symbols and the sample link
+-------------------------------
+
+A normal-CP symbol lasts 8.919 us, or 12,041 cycles at 1.35 GHz. The FFT
+block sends only the detector's subcarriers, one beat a cycle at most, with
+20 bits for each of the eight streams. In every symbol it sends one group for
+each occasion in the occasion mask and one for each enabled PUCCH PRB slot,
+in the order below. The first beat of the symbol has ``smp_first`` set.
+
+#. PRACH occasion 0 (``smp_occasion`` = 0), 139 beats, subcarrier k = 0 to 138.
+#. PRACH occasion 1 (``smp_occasion`` = 1), 139 beats.
+#. Each enabled PUCCH PRB slot in slot order (``smp_occasion`` = 2), 12
+   beats each, subcarrier k = 0 to 11.
+
+A group's kind is taken from ``smp_occasion`` at its first beat, its size
+follows from the kind, and the n-th PUCCH group of a symbol belongs to the
+n-th enabled PRB slot. Beats with ``smp_occasion`` = 3 are accepted and
+dropped and belong to no group. A symbol is complete when it holds as many
+groups as the occasion mask and the PRB slot enables give, and beats after
+that and before the next ``smp_first`` are dropped. ``smp_symbol`` is the
+symbol index in the slot (0 to 13) and is the same on every beat of a symbol.
+With 4 to 6 lanes the group of occasion 1 is stored but not correlated.
+
+The FFT windows are on the normal-CP grid. A short PRACH preamble repeats its
+sequence every 8.333 us after a single CP, so the window of preamble symbol p
+(position p from the preamble's first symbol) starts p x 0.586 us later in the
+repetition. Subcarrier k of that symbol is then rotated by
+exp(+j 2 pi k p 0.0703). Sample ingest removes the rotation by multiplying
+PRACH subcarrier k of position p by exp(-j 2 pi 9 k p / 128), where 9/128 =
+0.0703125 is the offset in turns of a repetition.
+
+After a reset, or after a symbol that ended early (a new ``smp_first``
+before the symbol was complete), sample ingest discards beats until the next
+``smp_first``. A beat with ``smp_first`` always starts a new symbol. A symbol that ends early is not correlated, and every
+occasion and PUCCH resource in it waits for its next first symbol.
+
+3.2 Configuration in time
+-------------------------
+
+The ``clk`` side holds a pending and an active configuration. A copy from the
+APB side lands in the pending set. The pending set becomes active with the
+first beat of a symbol whose ``smp_symbol`` is 0, so a configuration changes
+only at a slot start, where no preamble or PUCCH resource can be in progress.
+Each activation toggles the one-bit configuration epoch. The partitions latch
+their ``cfg_*`` inputs with the first beat of every symbol and carry that copy
+with the symbol's buffer, its passes and its metrics. The metric stream's
+batch header returns the epoch, and the spine decides the batch with the
+snapshot of that epoch. The spine keeps two snapshots, which is enough because
+a batch is decided within one symbol of the slot that produced it and the
+next activation is a slot later.
+
+Without an active enable the partitions accept and drop beats. After either
+reset the detector is enabled only by a full copy that has become active.
+
+3.3 Preambles
+-------------
+
+The PRACH configuration gives the first symbol ``start`` and the preamble
+length ``len`` in symbols. Preambles follow one another from ``start``.
+Symbol l with l >= ``start`` has position p = (l - ``start``) mod ``len``
+within preamble n = (l - ``start``) div ``len``, and is used only while
+(n + 1) x ``len`` + ``start`` <= 14. Position 0 is the first symbol and
+position ``len`` - 1 the last. An occasion that is not yet armed ignores every
+symbol but a first one, which arms it. Reset, a disable and an early-ended
+symbol disarm it.
+
+3.4 Correlation
+---------------
+
+The sequence bank holds roots of 139 samples (35 words) and PUCCH base
+sequences of 12 samples (3 words), each sample a signed 8-bit I/Q pair x[k].
+For each symbol each partition correlates, in this order, occasion 0 root 0,
+occasion 0 root 1, occasion 1 root 0, occasion 1 root 1 (those configured and
+armed or first), then each active PUCCH PRB slot 0 to 3.
+
+A lane tests one shift v. For PRACH its product for subcarrier k is
+
+    p[k] = z[k] x w139[(k v) mod 139],   z[k] = y[k] x conj(x[k])
+
+where y is the rotated sample and w_N[m] = exp(+j 2 pi m / N). A user whose
+signal is y[k] = a x[k] exp(-j 2 pi k d / 139) therefore peaks at v = d.
+``z`` is formed once for each stream in the reference fan-out and registered
+and duplicated for the lanes. With ``LANES`` = L lanes a stream, pass q of a
+root tests v = q L + i in lane i, for q = 0 to P - 1 with P = ceil(139 / L).
+Lanes whose v is 139 or more are computed and stored but never reported.
+
+The 139 subcarriers form four segments of 35, 35, 35 and 34 (k = 0 to 34, 35
+to 69, 70 to 104, 105 to 138). A lane keeps one coherent sum for each segment
+and hands it to the segment combiner at the segment's end.
+
+In PUCCH mode the lanes use the 12-point table. Hypothesis m (0 to 11) of a
+PRB in symbol l is tested at shift u = (m + h[l]) mod 12, where h[l] is the
+configured cyclic-shift hopping offset of symbol l, so that a stored
+hypothesis keeps its meaning from symbol to symbol. The product is
+p[k] = z[k] x w12[(k u) mod 12], and each hypothesis forms one sum over the
+12 subcarriers. Pass q tests m = q L + i, with Q = ceil(12 / L) passes.
+
+3.5 Cycle budget
+----------------
+
+A PRACH pass takes 139 cycles and a PUCCH pass 12. Passes overlap, so no
+more than four lane cycles are lost between two passes. The sustained workload
+is two occasions with two roots on every stream and four PUCCH PRBs. From 4
+to 6 lanes only occasion 0 is served. The budget against the symbol's 12,041
+cycles is given in the table below.
+
+=====  =====  ===========  ==========  ================  ===============
+L      P      Occasions    PRACH       PUCCH (4 PRBs)    Total cycles
+=====  =====  ===========  ==========  ================  ===============
+4      35     1            10,010      192               10,202
+5      28     1            8,008       192               8,200
+6      24     1            6,864       128               6,992
+7      20     2            11,440      128               11,568
+8      18     2            10,296      128               10,424
+9      16     2            9,152       128               9,280
+=====  =====  ===========  ==========  ================  ===============
+
+PRACH is occasions x 2 roots x P x (139 + 4) cycles and PUCCH is
+4 x Q x (12 + 4). Ingest of the next symbol overlaps correlation of the
+current one, because each stream has two symbol buffers.
+
+3.6 Segment combiner
+--------------------
+
+Each stream has a combiner beside its previous-symbol store. For every sum C
+of a segment (PRACH) or hypothesis (PUCCH) it reads the value P that the
+same entry stored in the previous symbol and forms
+
+    e = |C|^2,   x = C x conj(P)
+
+then writes C back for the next symbol. In the first symbol of a preamble or
+resource P is not read and x is 0. The combiner takes two sums a cycle.
+
+3.7 Metric accumulator
+----------------------
+
+For PRACH the accumulator adds t = e + Re(x) over the four segments and the
+two streams into T for each shift, and keeps the running metric M of each
+shift in the metric store. The first symbol writes M = T, a middle symbol
+writes M + T, and the last symbol sends M + T on the metric stream in pass
+order instead of writing it back. A one-symbol preamble sends T.
+
+For PUCCH each hypothesis keeps three values, the energy E and the real and
+imaginary parts R and I of the phase-difference sum. Every symbol adds e of
+both streams to E. For format 1, a data symbol (odd position within the
+resource) adds x of both streams, rotated by -c quarter turns, to (R, I),
+where c is the configured cover difference of that symbol. DMRS symbols (even
+positions) add nothing to (R, I). Format 0 leaves R and I at 0. At the
+resource's last symbol E, R and I of hypotheses 0 to 11 go out in that order,
+three words each.
+
+A batch on the metric stream is a header word and then the 139 metrics of
+one PRACH root, or the 36 words of one PUCCH PRB. ``met_last`` marks the last
+word of a batch.
+
+3.8 Spine
+---------
+
+The metric join registers the four partitions' streams, which run in lock
+step, and adds them word by word to 34-bit sums. It always accepts metrics,
+so a stall on the report link never reaches the partitions or the sample
+link. A header that differs between partitions, or valid bits that disagree,
+set the sticky ``join_error`` status bit and the batch is dropped.
+
+For PRACH, noise and peak keep, for each occasion, the sum S of all its
+metrics and the largest metric of each zone. Zone z of a root covers shifts
+z x ``ncs`` to z x ``ncs`` + ``ncs`` - 1, for z below ``zones``. Only a local
+maximum enters a zone's peak. Metric m[v] is a local maximum when
+m[v] > m[v-1] and m[v] >= m[v+1], with the neighbours of the same root taken
+cyclically (shift 138 is next to shift 0). Of equal peaks in a zone the
+lower shift is kept. Once the occasion's last batch has arrived, with N = 139
+x roots metrics, each zone with a peak m is detected when
+
+    16 x N x m > ``prach_thr`` x S
+
+in signed arithmetic, so ``prach_thr`` is the threshold multiple of the mean
+in sixteenths. Detections are reported in preamble order with the preamble
+index r x ``zones`` + z, the timing advance v - z x ``ncs`` and the metric.
+
+For a PUCCH format 0 PRB with first shift m0, the used hypotheses are
+m0 + j x 6 (one bit, j = 0 or 1) or m0 + j x 3 (two bits, j = 0 to 3),
+modulo 12. The winner is the used hypothesis with the largest E (the lowest
+j of equals). With F the sum of E over the n unused hypotheses it is detected
+when 16 x n x E > ``pucch0_thr`` x F, and the report carries j. Otherwise the
+report is DTX.
+
+For format 1 the hypothesis is m0, F is the sum of E over the other 11
+hypotheses, and DTX is reported unless 16 x 11 x E > ``pucch1_thr`` x F.
+With BPSK the bit is 1 when R + I < 0, because the modulation symbol is
+(1 - 2b)(1 + j)/sqrt(2). With QPSK bit 0 is 1 when R < 0 and bit 1 is 1 when
+I < 0.
+
+The report queue holds 16 reports. A report that finds it full is dropped,
+the drop count rises, and the sticky overflow flag raises ``irq`` when
+enabled. Every decided PUCCH resource gives one report, DTX included.
+
+4 Number formats
+================
+
+Every stage truncates by an arithmetic right shift (rounding toward minus
+infinity) unless saturation is named. The formats are given in the table
+below. sN is a signed N-bit integer.
+
+==========================  ========  ================================================================
+Value                       Format    Computation
+==========================  ========  ================================================================
+sample y (I, Q)             s10       from the sample link
+root or base x (I, Q)       s8        from the bank, -127 to 127 written by software
+rotation r (cos, sin)       s11       round(512 cos(2 pi q / 128)), round(512 sin(2 pi q / 128))
+rotated sample y'           s10       sat10((yI rc + yQ rs) >>> 9), sat10((yQ rc - yI rs) >>> 9)
+despread z                  s12       (yI xI + yQ xQ) >>> 7, (yQ xI - yI xQ) >>> 7
+twiddle w (cos, sin)        s11       round(512 cos(2 pi m / N)), round(512 sin(2 pi m / N)), N = 139, 12
+product p                   s13       (zI wI - zQ wQ) >>> 9, (zI wQ + zQ wI) >>> 9
+segment sum S               s19       sum of p over the segment
+stored sum C                s12       sat12(S >>> 5)
+energy e                    u24       CI^2 + CQ^2
+cross x                     s25       CI PI + CQ PQ, CQ PI - CI PQ
+PRACH term t                s26       e + Re(x)
+PRACH metric M, E, R, I     s32       sums over segments, streams and symbols, two's complement
+spine sum                   s34       sum of the four partitions
+==========================  ========  ================================================================
+
+The rotation index is q = (9 k p) mod 128. Rotation by -c quarter turns maps
+(R, I) to (R, I), (I, -R), (-R, -I) and (-I, R) for c = 0 to 3. The bounds of
+section 3.5 and of M hold for ``len`` up to 14.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+Each partition holds the ten macros in the table below. Each stands behind a
+wrapper (``prd_sram_256x64``, ``prd_sram_256x128``) whose read data is
+registered in a flip-flop next to the macro before any logic, because the
+access takes 218 ps at SS. The macros have no write mask, so every word is
+written whole.
+
+===================  =====  ===================================  ====================================================
+Macro                Count  Use                                  Organisation
+===================  =====  ===================================  ====================================================
+``fakeram_256x64``   4      symbol buffers, two a stream         three 20-bit samples a word, 768 samples a buffer
+``fakeram_256x64``   1      sequence bank                        four 16-bit samples a word
+``fakeram_256x128``  4      previous-symbol sums, two a stream   one 256-word by 256-bit store a stream
+``fakeram_256x128``  1      running metrics                      four 32-bit values a word
+===================  =====  ===================================  ====================================================
+
+5.2 Symbol buffer
+-----------------
+
+Sample j of a word sits at bits 20 j + 19 to 20 j (I in the upper ten bits),
+for j = 0 to 2, and bits 63 to 60 are 0. Occasion 0 starts at word 0,
+occasion 1 at word 47 and PUCCH PRB slot s at word 94 + 4 s. Subcarrier k of
+a group is sample k mod 3 of word base + k div 3. A buffer is written at one
+sample a cycle (one word every three cycles and at the group's end) and read
+at one word every three cycles.
+
+5.3 Sequence bank
+-----------------
+
+Sample j of a word sits at bits 16 j + 15 to 16 j (I in the upper eight bits),
+for j = 0 to 3. A root starting at word b holds x[k] in word b + k div 4,
+sample k mod 4, with sample 3 of word b + 34 unused. A base sequence starting
+at word b holds its 12 samples in words b to b + 2. The bank is read at one
+word every four cycles. A ``bank_we`` word is written within four cycles, so
+``bank_*`` needs no ready, and the spine sends at most one word every four
+cycles. Software writes a root only into words that the active configuration
+does not use. A write into a word that is being read in the same symbol gives
+that symbol either the old or the new word for each of its passes.
+
+5.4 Previous-symbol store
+-------------------------
+
+The two 256x128 macros of a stream form one 256-bit word (the first macro
+holds bits 127 to 0). A word holds ten 24-bit entries (bits 24 j + 23 to 24 j
+for j = 0 to 9, CI in the upper twelve bits) and bits 255 to 240 are 0.
+Entries are stored in processing order. Group (o, r) starts at word
+(2 o + r) x W, with W = ceil(4 L P / 10), and holds, for each pass, segment 0
+of lanes 0 to L - 1, then segments 1, 2 and 3. PUCCH PRB slot s starts at word
+G + s x ceil(L Q / 10), where G is 4 W for 7 to 9 lanes and 2 W for 4 to 6
+lanes, and holds one entry for each lane of each pass. A group's last word
+is written with zeros in its unused entries. At 8 lanes W is 58 and 240 words
+are used.
+
+5.5 Metric store
+----------------
+
+A word holds four 32-bit values (value j at bits 32 j + 31 to 32 j). PRACH
+group (o, r), pass q, lanes 4 h to 4 h + 3 are at word
+((2 o + r) P + q) x ceil(L / 4) + h. PUCCH PRB slot s, hypothesis m is at word
+192 + 12 s + m and holds E, R and I as values 0, 1 and 2. At 8 lanes 144
+words hold PRACH.
+
+6 Sizing
+========
+
+``LANES`` is the partition's parameter for lanes a stream, planned 8 and
+accepted from 4 to 9, and is never overridden at instantiation. Cells are
+counted at the first synthesis, and ``LANES`` is then set so that four
+partitions and the top come nearest 310,000 placed cells, counting the buffers
+that the trial placement adds and an allowance for hold buffers on the SRAM
+inputs. The sustained workload prints ``FIGURE symbol_cycles N``, the most
+cycles between the starts of two symbols when the sample link is offered
+symbols back to back, and N must not exceed 12,041.
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The die is 416 um wide and 364 um high. Each partition is 178 um by 176 um
+(31,328 um2). Its ten macros take 10,534 um2, so 62% utilization leaves
+8,889 um2 for cells. The west pair is placed in R0 and the east pair mirrored
+about the spine (MY). The sizes follow from the table below.
+
+==============================  ==========================================
+Dimension                       Derivation
+==============================  ==========================================
+partition width 178 um          4 macro columns x 16.72 + 4 x 10 um channels + 70 um of lanes, rounded up
+partition height 176 um         4 x 42 um of symbol buffers + 8 um of rows
+die width 416 um                2 x 178 + 60 um spine
+die height 364 um               2 x 176 + 12 um channel
+==============================  ==========================================
+
+7.2 Partition
+-------------
+
+The ten macros stand in four columns against the far edge (west in R0) with
+their pin edges facing the spine. From the far edge they are stream 0's
+previous-symbol store (two 256x128), stream 1's previous-symbol store (two
+256x128), the metric store and the sequence bank, and the four symbol buffers
+nearest the lanes. The 10 um channel east of each column holds that column's
+memory logic. Macros block M1 to M4, so only M6 crosses a column. Pins lie on
+the spine-facing edge, north to south: samples, sequence bank, configuration,
+clock and reset at the middle, metric stream, scan.
+
+The partition routes M1 to M6. Its grid is M1 and M2 rails with M5 and M6
+straps, also over the macros, and its supply pins are on M6.
+
+7.3 Top
+-------
+
+The PUSCH bus runs on M7 in two 256-bit halves along the spine's outer
+columns, with stations at one third and two thirds of the height. The centre
+column holds the sample stations, the metric join and noise and peak. The top
+routes signals up to M7 and builds its grid on M7, M8 and M9, fed at modelled
+bumps, 16 um pads on the M9 straps at a 50 um pitch for each rail.
+
+The static IR drop of 3% is shared as 0.75% in the partition and 2.25% in the
+top. SRAM power is taken as 1.2 mW for a 256x64 macro and 2.0 mW for a
+256x128 macro.
+
+The clock enters at the north edge on the spine's centre line and runs to
+the die centre, then to the four partition clock pins at the middles of the
+spine-facing edges. The top tree is balanced against each partition's
+insertion delay, and SRAM clock pins hang on the register tree.
+
+8 Verification
+==============
+
+The Python model in ``model/`` is bit-accurate to sections 3 and 4. The
+generator in ``tests/`` writes the cases in ``tests/cases/`` from it, and the
+self-checking testbench compares every report word with the model's. The runs
+are listed in the CORINNA-PRD verification plan.

@@ -1,0 +1,228 @@
+=======================
+CORINNA-PRD interface
+=======================
+
+1 Conventions
+=============
+
+All ``clk`` ports are sampled and driven on the rising edge of ``clk`` and
+all APB ports on the rising edge of ``apb_clk``. A valid and ready pair
+transfers a word in every cycle in which both are high. A sender holds its
+word and valid until the transfer. Bit 0 is the least significant bit, and
+multi-bit fields are unsigned unless marked sN (signed, two's complement).
+The function behind every field is given in the CORINNA-PRD specification.
+
+2 Top ports
+===========
+
+The ports of ``corinna_prd`` are listed in the table below. Budgets count
+from the mean clock arrival at the port registers. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs carry 4 fF.
+
+==============================  =====  =====  ==========  ============  ==============================================
+Port                            Dir    Bits   Clock       Budget        Function
+==============================  =====  =====  ==========  ============  ==============================================
+``clk``                         in     1                                detector clock, 1.35 GHz
+``rst_n``                       in     1      async                     ``clk`` domain reset, active low
+``smp_valid``                   in     1      ``clk``     260 ps        sample beat valid
+``smp_ready``                   out    1      ``clk``     260 ps        beat accepted when high with ``smp_valid``
+``smp_data``                    in     160    ``clk``     260 ps        stream s at bits 20 s + 19 to 20 s
+``smp_symbol``                  in     4      ``clk``     260 ps        symbol index in the slot, 0 to 13
+``smp_occasion``                in     2      ``clk``     260 ps        group: 0, 1 PRACH occasion, 2 PUCCH, 3 drop
+``smp_first``                   in     1      ``clk``     260 ps        first beat of a symbol
+``pusch_in_valid``              in     1      ``clk``     330 ps        front end's PUSCH valid
+``pusch_in_data``               in     512    ``clk``     330 ps        front end's PUSCH data
+``pusch_out_valid``             out    1      ``clk``     330 ps        ``pusch_in_valid`` four cycles later
+``pusch_out_data``              out    512    ``clk``     330 ps        ``pusch_in_data`` four cycles later
+``rpt_valid``                   out    1      ``clk``     370 ps        report valid
+``rpt_ready``                   in     1      ``clk``     370 ps        report accepted
+``rpt_data``                    out    64     ``clk``     370 ps        report word, section 5
+``apb_clk``                     in     1                                APB clock, 100 MHz
+``apb_rst_n``                   in     1      async                     ``apb_clk`` domain reset, active low
+``apb_sel``                     in     1      ``apb_clk`` 4 ns          PSEL
+``apb_enable``                  in     1      ``apb_clk`` 4 ns          PENABLE
+``apb_write``                   in     1      ``apb_clk`` 4 ns          PWRITE
+``apb_addr``                    in     12     ``apb_clk`` 4 ns          PADDR, byte address, bits 1 to 0 ignored
+``apb_wdata``                   in     32     ``apb_clk`` 4 ns          PWDATA
+``apb_rdata``                   out    32     ``apb_clk`` 4 ns          PRDATA
+``apb_ready``                   out    1      ``apb_clk`` 4 ns          PREADY
+``apb_slverr``                  out    1      ``apb_clk`` 4 ns          PSLVERR
+``irq``                         out    1      ``apb_clk`` 4 ns          interrupt, active high, level
+``scan_en``                     in     1                  30%           scan shift enable
+``scan_in``                     in     82                 30%           chains 63 to 0 partitions, 79 to 64 ``clk``,
+                                                                        81 to 80 ``apb_clk``
+``scan_out``                    out    82                 30%           chain outputs
+==============================  =====  =====  ==========  ============  ==============================================
+
+Partition ``u_corr_nw`` owns scan chains 15 to 0, ``u_corr_sw`` 31 to 16,
+``u_corr_ne`` 47 to 32 and ``u_corr_se`` 63 to 48.
+
+3 Sample link
+=============
+
+A symbol is sent as groups in the order of the specification (section 3.1),
+with ``smp_first`` on its first beat and ``smp_symbol`` constant over it.
+``smp_ready`` may fall at any beat. It falls when the detector's symbol
+buffers are both busy, and the FFT block must then hold the beat. The
+detector sustains one symbol in 12,041 cycles with every group present.
+
+4 PUSCH bus
+===========
+
+``pusch_out_valid`` and ``pusch_out_data`` equal ``pusch_in_valid`` and
+``pusch_in_data`` of four cycles before, in every cycle, also while ``rst_n``
+is asserted. The bus has no ready and is never stalled. After power-up the
+outputs are unknown for four cycles.
+
+5 Report link
+=============
+
+A report is one 64-bit word. Bits 63 to 62 hold the kind (1 PRACH, 2 PUCCH
+format 0, 3 PUCCH format 1), bits 61 to 60 the occasion or PRB slot, and bits
+59 to 56 the last symbol of the preamble or resource. The other fields are
+given in the table below.
+
+===========  ============================================  ==============================================
+Bits         PRACH                                         PUCCH
+===========  ============================================  ==============================================
+55           preamble index r x ``zones`` + z, bit 5       DTX
+54 to 53     preamble index, bits 4 to 3                   value
+52 to 50     preamble index, bits 2 to 0                   hypothesis, bits 3 to 1
+49           timing advance, bit 7                         hypothesis, bit 0
+48 to 42     timing advance, bits 6 to 0                   0
+41 to 32     0                                             0
+31 to 0      metric, bits 33 to 2 of the spine sum (s32)   energy E, bits 33 to 2 of the spine sum (s32)
+===========  ============================================  ==============================================
+
+For format 0 the value is j of the winning hypothesis and the hypothesis
+field is m0 + j x 6 or m0 + j x 3 modulo 12. For format 1 the hypothesis is
+m0, and the value holds the BPSK bit in bit 53, or QPSK bit 1 in bit 54 and
+bit 0 in bit 53. A DTX report holds value 0 and still carries the hypothesis
+and energy of the decision. Reports of one PRACH occasion come in preamble
+order, and PUCCH reports follow the PRACH reports of the same symbol in PRB
+slot order.
+
+The queue holds 16 reports. When ``rpt_ready`` is low and the queue is full,
+a new report is dropped and counted, and the overflow event is raised. Reports
+that are in the queue are never lost by a drop.
+
+6 APB registers
+===============
+
+Accesses take two cycles (setup and access) plus any wait. The registers are
+listed in the table below. Unlisted addresses read 0 and ignore writes
+without an error. W1C bits clear where 1 is written.
+
+=======  ===============  =====  ==============================================================================
+Offset   Name             Type   Fields
+=======  ===============  =====  ==============================================================================
+0x000    ``ID``           RO     0x50524401
+0x004    ``CTRL``         RW     0 ``enable``
+0x008    ``COMMIT``       RW     0 write 1 to copy every configuration register to the ``clk`` side; reads 1
+                                 while a copy is in flight
+0x00C    ``STATUS``       RO     0 ``clk`` side out of reset, 1 copy in flight, 2 ``join_error`` seen,
+                                 3 overflow seen
+0x010    ``IRQ_STATUS``   W1C    0 report overflow, 1 join error
+0x014    ``IRQ_ENABLE``   RW     0 report overflow, 1 join error
+0x018    ``DROPPED``      RO     15 to 0 reports dropped (saturating), cleared by any write
+0x020    ``PRACH_CFG``    RW     1 to 0 occasion mask, 2 two roots, 7 to 4 ``start``, 11 to 8 ``len`` (1 to 14),
+                                 19 to 12 ``ncs`` (1 to 139), 26 to 20 ``zones`` (1 to 64)
+0x024    ``PRACH_ROOT``   RW     7 to 0 root 0 bank word, 15 to 8 root 1 bank word
+0x028    ``PRACH_THR``    RW     15 to 0 ``prach_thr``
+0x02C    ``PUCCH_THR``    RW     15 to 0 ``pucch0_thr``, 31 to 16 ``pucch1_thr``
+0x030    ``PUCCH_HOP0``   RW     4 bits a symbol for symbols 7 to 0, offset h[l] of 0 to 11
+0x034    ``PUCCH_HOP1``   RW     23 to 0, symbols 13 to 8
+0x040    ``PUCCH_PRB``    RW     slot s at 0x040 + 0x10 s: 0 enable, 1 format 1, 5 to 2 m0, 6 two bits
+                                 (QPSK or four hypotheses), 11 to 8 start symbol, 15 to 12 length (1 to 14),
+                                 23 to 16 base sequence bank word
+0x044    ``PUCCH_COVER``  RW     slot s at 0x044 + 0x10 s: 2 bits a symbol, cover difference c of symbol l at
+                                 bits 2 l + 1 to 2 l
+0x080    ``BANK_ADDR``    RW     7 to 0 bank word address
+0x084    ``BANK_LO``      RW     bank word bits 31 to 0
+0x088    ``BANK_HI``      WO     a write sends {data, ``BANK_LO``} to word ``BANK_ADDR`` of every partition
+                                 and then increments ``BANK_ADDR``
+=======  ===============  =====  ==============================================================================
+
+Every register resets to 0. The configuration registers are ``CTRL`` and
+0x020 to 0x07C. Each takes effect only through ``COMMIT`` and then at the
+next slot start (specification, section 3.2).
+
+7 Partition ports
+=================
+
+The ports of ``prd_corr`` are listed in the table below. All of them lie on
+the spine-facing edge and are registered inside the partition.
+
+=====================  =====  =====  ====================================================================
+Port                   Dir    Bits   Function
+=====================  =====  =====  ====================================================================
+``clk``                in     1      detector clock
+``rst_n``              in     1      synchronized reset from the spine, active low
+``smp_valid``          in     1      beat valid
+``smp_ready``          out    1      high while at least 8 more beats can be taken
+``smp_data``           in     40     stream 0 at bits 19 to 0, stream 1 at bits 39 to 20
+``smp_symbol``         in     4      as at the top
+``smp_occasion``       in     2      as at the top
+``smp_first``          in     1      as at the top
+``bank_we``            in     1      write ``bank_wdata`` to ``bank_addr``, at most once in four cycles
+``bank_addr``          in     8      bank word
+``bank_wdata``         in     64     bank data
+``cfg_enable``         in     1      detector enable
+``cfg_epoch``          in     1      configuration epoch
+``cfg_prach_occ``      in     2      occasion mask
+``cfg_prach_roots``    in     1      two roots
+``cfg_prach_start``    in     4      first preamble symbol
+``cfg_prach_len``      in     4      preamble length
+``cfg_root_base``      in     16     root 0 at 7 to 0, root 1 at 15 to 8
+``cfg_pucch_en``       in     4      PRB slot enable
+``cfg_pucch_fmt``      in     4      PRB slot format 1
+``cfg_pucch_start``    in     16     4 bits a slot
+``cfg_pucch_len``      in     16     4 bits a slot
+``cfg_pucch_base``     in     32     8 bits a slot
+``cfg_pucch_cover``    in     112    28 bits a slot
+``cfg_pucch_hop``      in     56     4 bits a symbol
+``met_valid``          out    1      metric word valid
+``met_ready``          in     1      metric word accepted
+``met_data``           out    32     header or metric
+``met_last``           out    1      last word of a batch
+``scan_en``            in     1      scan shift enable
+``scan_in``            in     16     chain inputs
+``scan_out``           out    16     chain outputs
+=====================  =====  =====  ====================================================================
+
+``cfg_*`` change only in a cycle in which a beat with ``smp_first`` reaches
+the partition, and the partition latches them with that beat. ``smp_ready``
+allows 8 beats in flight between the spine's decision and the partition.
+
+The metric stream carries batches. The header word holds the kind in bits 31
+to 30 (1 PRACH, 2 PUCCH), the epoch in bit 29, the occasion or PRB slot in
+bits 28 to 27, the root in bit 26 and the symbol in bits 25 to 22. Bits 21 to
+0 are 0. A PRACH batch then carries M of shifts 0 to 138 as s32, and a PUCCH
+batch E, R and I of hypotheses 0 to 11.
+
+8 Requests that meet
+====================
+
+The outcome wherever two requests can meet on one address or resource is
+given in the table below.
+
+===============================================  ==================================================================
+Case                                             Outcome
+===============================================  ==================================================================
+bank write and bank read of one word             the read gives the old or the new word, per pass
+bank write to a word that the active             the running symbols use old or new words (order free), software
+configuration uses                               must not do this
+configuration write during a preamble            shadow only, applied by ``COMMIT`` at the next slot start, the
+                                                 preamble in flight is decided with its own epoch
+configuration write while a copy is in flight    waits until the copy ends, then writes the shadow
+``COMMIT`` or ``BANK_HI`` while the ``clk``       ends at once with ``apb_slverr``, nothing is sent
+side is in reset
+``COMMIT`` or ``BANK_HI`` while a copy or a      waits until it ends, then starts
+bank word is in flight
+any access during ``apb_rst_n``                  not accepted, ``apb_ready`` low
+``rpt_ready`` low with the queue full            the new report is dropped and counted, overflow raised
+events during ``rst_n``                          undelivered ``clk`` events are lost, delivered ones stay
+events during ``apb_rst_n``                      the ``clk`` side keeps them and delivers them after the reset
+``irq`` and an event in the same cycle as a      the event wins, the bit stays set
+W1C write
+===============================================  ==================================================================
