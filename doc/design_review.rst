@@ -1,0 +1,83 @@
+===========================
+CORINNA-PRD design review
+===========================
+
+1 Method
+========
+
+The plan was reviewed against the requirements before design work by
+reviewers who had no part in it. They worked concrete cases through it (area
+and pin counts against the floorplan, budgets across boundaries and corners,
+clock and power plans, and the design's own hazards) and reported only faults
+that they could show with a failing case. A second reading of the plan later
+gave five more cases (R1 to R5). Every fix below is in the CORINNA-PRD
+specification. The last column names the test or run that must show it, and
+the result column says what that test or run has shown so far.
+
+2 Findings
+==========
+
+The findings are listed in the table below. Bench runs are those of the
+CORINNA-PRD verification plan.
+
+====  ==========================================  ========  ==============================================  ==================================  =====================
+ID    Failing case                                Severity  Fix                                             Test or run                         Result
+====  ==========================================  ========  ==============================================  ==================================  =====================
+A1    Format 1 bits sit in the data symbols'      high      Each hypothesis returns E, R and I, and the     bench ``pucch``                     open
+      phase, so one summed metric cannot give                spine decides from the sign or quadrant
+      the sign or quadrant
+A2    PUCCH had no lane time, and 12 does not     high      Four PRBs are budgeted, lanes hold a            bench ``pucch``, ``workload``       open
+      divide 139                                            12-point table for PUCCH mode
+A3    At 7 lanes with 28 lost cycles a pass a     high      At most 4 lost lane cycles between passes,      bench ``workload``                  open
+      full symbol overran 12,041 cycles                     budget per lane count (specification 3.5)       (``FIGURE symbol_cycles``)
+A4    A PUCCH-only symbol had no noise floor      medium    Format 0 takes its floor from the unused        bench ``pucch`` (PUCCH-only slot)   open
+                                                            hypotheses, with its own threshold
+A5    The single-port bank was read every         high      Bank read one word in four cycles, a write      bench ``config``                    open
+      cycle, so a bank write was lost                       waits at most four cycles
+B1    A stall on ``rpt_ready`` backed up into     high      The spine always accepts metrics, a report      bench ``stall``                     open
+      the partitions and the sample link                    that finds the queue full is dropped and
+                                                            counted, overflow raises ``irq``
+B2    A configuration or bank write changed       high      Configuration becomes active only at a slot     bench ``config``                    open
+      roots or thresholds mid-correlation                   start and travels with each symbol (epoch)
+B3    ``rst_n`` stopped PUSCH, APB waited on a    high      PUSCH stations have no reset, ``apb_slverr``    bench ``resets``, ``pusch``, the    open
+      domain in reset, and the first symbol                 for accesses that need ``clk`` in reset,        four-state reset simulation
+      after reset read unwritten entries                    occasions wait for a first symbol
+B4    Toggle synchronizers lost or doubled an     medium    Events are counts held in ``clk`` until         bench ``resets``                    open
+      event across a reset                                  acknowledged by a four-phase handshake
+B5    At 7 lanes the budget overran (as A3)       high      As A2 and A3                                    as A3                               open
+B6    Raw resets and crossings had no timing      low       ``set_max_delay -ignore_clock_latency`` of one  sign-off timing, both modes         open
+      bound                                                 ``clk`` period with ``set_false_path -hold``
+C1    With combiners beside the lanes about       high      Combiners beside their stores, two sums a       partition placement and global      open
+      1,500 wires crossed the macro columns                 cycle, about 400 signals over the nearest       route congestion
+                                                            column
+C2    Five 256x64 macros in one column need       high      Four buffers in the lane-side column, bank      floorplan check                     open
+      210 um of a 172 um partition                          beside the metric store, height 176 um
+C3    The budget counted 12,050 cycles a          medium    Bound 12,041 cycles, overhead per lane count    as A3                               open
+      symbol
+C4    Hold buffers on SRAM inputs (10,000 to      medium    ``LANES`` chosen from the trial placement       cell counts in the run table        open
+      21,000 cells) were not counted                        with a hold-buffer allowance
+C5    Equal IR shares left the top's M9 feed      medium    0.75% partition, 2.25% top, bumps on the M9     sign-off ir at both levels          open
+      over its half                                         straps at 50 um
+R1    One preamble at the first shift of a        high      Only local maxima enter the zone peaks, with    bench ``prach`` (neighbour-zone     open
+      zone of 4 shifts also passed the                      the neighbours taken cyclically per root        case), model test
+      threshold in the zone below (0.81 of the
+      peak)
+R2    PUCCH cyclic-shift hopping moved the user   high      Hopping offsets per symbol in the               bench ``pucch`` (hopping every      open
+      between shifts from symbol to symbol                  configuration, added to each lane's shift       symbol)
+R3    On the normal-CP grid a short preamble's    high      Ingest rotates PRACH subcarrier k of            bench ``prach`` (length 4 with      open
+      peak moves 9.8 shifts a symbol                        position p by exp(-j 2 pi 9 k p / 128)          drift), model test
+R4    A configuration change corrupted the        high      Activation at a slot start, configuration       bench ``config``                    open
+      preamble or PUCCH resource in flight                  latched with each symbol, epoch in the
+                                                            batch header, two snapshots in the spine
+R5    After a reset in mid-symbol, samples were   high      ``smp_first`` marks a symbol's first beat,      bench ``resets``                    open
+      taken as the wrong subcarriers                        ingest discards until it and drops a symbol
+                                                            that ends early
+====  ==========================================  ========  ==============================================  ==================================  =====================
+
+3 Not faults
+============
+
+What the plan leaves to the designers (the exact register map, the report
+format and the pass schedule's details) was not raised as a fault. Cases R2
+and R4 changed the partition's configuration ports, and R5 added
+``smp_first`` to the sample link.
