@@ -122,7 +122,7 @@ the same handshake. Every crossing and both raw reset inputs are bounded by
 
 A normal-CP symbol lasts 8.919 us, or 12,041 cycles at 1.35 GHz. The FFT
 block sends only the detector's subcarriers, one beat a cycle at most, with
-20 bits for each of the eight streams. In every symbol it sends one group for
+20 bits for each of the eight streams (I in the upper ten bits). In every symbol it sends one group for
 each occasion in the occasion mask and one for each enabled PUCCH PRB slot,
 in the order below. The first beat of the symbol has ``smp_first`` set.
 
@@ -157,10 +157,13 @@ occasion and PUCCH resource in it waits for its next first symbol.
 -------------------------
 
 The ``clk`` side holds a pending and an active configuration. A copy from the
-APB side lands in the pending set. The pending set becomes active with the
-first beat of a symbol whose ``smp_symbol`` is 0, so a configuration changes
-only at a slot start, where no preamble or PUCCH resource can be in progress.
-Each activation toggles the one-bit configuration epoch. The partitions latch
+APB side lands in the pending set, which after a reset holds the full copy
+taken then. The pending set becomes active with the first beat of every
+symbol whose ``smp_symbol`` is 0, whether or not a new copy has arrived, so a
+configuration changes only at a slot start, where no preamble or PUCCH
+resource can be in progress. Each activation toggles the one-bit
+configuration epoch, which is 0 after reset, so the first slot runs with
+epoch 1. The partitions latch
 their ``cfg_*`` inputs with the first beat of every symbol and carry that copy
 with the symbol's buffer, its passes and its metrics. The metric stream's
 batch header returns the epoch, and the spine decides the batch with the
@@ -283,7 +286,8 @@ set the sticky ``join_error`` status bit and the batch is dropped.
 
 For PRACH, noise and peak keep, for each occasion, the sum S of all its
 metrics and the largest metric of each zone. Zone z of a root covers shifts
-z x ``ncs`` to z x ``ncs`` + ``ncs`` - 1, for z below ``zones``. Only a local
+z x ``ncs`` to z x ``ncs`` + ``ncs`` - 1, for z below ``zones``. ``zones`` is at most 64 with one root and 32 with
+two, so that the preamble index fits six bits. Only a local
 maximum enters a zone's peak. Metric m[v] is a local maximum when
 m[v] > m[v-1] and m[v] >= m[v+1], with the neighbours of the same root taken
 cyclically (shift 138 is next to shift 0). Of equal peaks in a zone the

@@ -126,7 +126,8 @@ Offset   Name             Type   Fields
 0x014    ``IRQ_ENABLE``   RW     0 report overflow, 1 join error
 0x018    ``DROPPED``      RO     15 to 0 reports dropped (saturating), cleared by any write
 0x020    ``PRACH_CFG``    RW     1 to 0 occasion mask, 2 two roots, 7 to 4 ``start``, 11 to 8 ``len`` (1 to 14),
-                                 19 to 12 ``ncs`` (1 to 139), 26 to 20 ``zones`` (1 to 64)
+                                 19 to 12 ``ncs`` (1 to 139), 26 to 20 ``zones`` (1 to 64,
+                                 1 to 32 with two roots)
 0x024    ``PRACH_ROOT``   RW     7 to 0 root 0 bank word, 15 to 8 root 1 bank word
 0x028    ``PRACH_THR``    RW     15 to 0 ``prach_thr``
 0x02C    ``PUCCH_THR``    RW     15 to 0 ``pucch0_thr``, 31 to 16 ``pucch1_thr``
