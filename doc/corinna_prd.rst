@@ -93,10 +93,10 @@ Port or state       ``rst_n`` alone                                             
 ``pusch_out_*``     keeps passing ``pusch_in_*`` with four cycles of latency     unchanged
 APB                 local registers work, an access that needs ``clk``           ``apb_ready`` low, registers return to their reset values
                     ends at once with ``apb_slverr``
-configuration       active copy cleared (detector disabled), shadow kept,       shadow reset (detector disabled in it), active copy kept until
-                    full copy taken after reset, applied at the next slot        the full copy of the reset shadow is applied at the next slot
-                    start                                                        start
-events              sticky overflow and drop count in ``clk`` cleared            ``clk`` side keeps its events and sends them again
+configuration       active copy cleared (detector disabled), the committed       shadow and committed image reset (detector disabled in them),
+                    image is copied again after reset and applied at the next    active copy kept until the reset image is applied at the next
+                    slot start                                                   slot start
+events              undelivered ``clk`` increments lost, delivered ones kept     ``clk`` side keeps its undelivered increments and sends them
 detector            all partial metrics lost, every occasion and PUCCH           runs on with its active configuration until the next slot start
                     resource waits for its first symbol
 ==================  ===========================================================  ===============================================================
@@ -105,10 +105,15 @@ detector            all partial metrics lost, every occasion and PUCCH          
 -------------
 
 The only crossings are between ``apb_clk`` and ``clk`` in the top.
-Configuration is written to ``apb_clk`` shadow registers and copied to
-``clk`` by a four-phase request and acknowledge handshake while the data is
-held stable. The sending side raises ``req`` only after its data register is
-loaded, and changes it only after ``ack`` has fallen. Sequence-bank words,
+Configuration is written to ``apb_clk`` shadow registers. ``COMMIT`` loads
+them into the committed image, which is copied to ``clk`` by a four-phase
+request and acknowledge handshake while it is held stable. The sending side
+raises ``req`` only after its data register is loaded, and changes it only
+after ``ack`` has fallen. Data registers of a crossing are not reset, only
+``req`` and ``ack`` are, so that a reset of the sending side cannot change
+data that the other side is capturing. Events cross as increments since the
+last acknowledged delivery, so a reset of either side neither repeats nor
+loses a delivered event. Sequence-bank words,
 the configuration copy, and the event and status copy back to ``apb_clk`` use
 the same handshake. Every crossing and both raw reset inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
@@ -122,21 +127,23 @@ the same handshake. Every crossing and both raw reset inputs are bounded by
 
 A normal-CP symbol lasts 8.919 us, or 12,041 cycles at 1.35 GHz. The FFT
 block sends only the detector's subcarriers, one beat a cycle at most, with
-20 bits for each of the eight streams (I in the upper ten bits). In every symbol it sends one group for
-each occasion in the occasion mask and one for each enabled PUCCH PRB slot,
-in the order below. The first beat of the symbol has ``smp_first`` set.
+20 bits for each of the eight streams (I in the upper ten bits). A symbol's
+first beat has ``smp_first`` set and its last beat ``smp_last``. In between it
+sends its groups in the order below, each group present only where the FFT
+block's own configuration carries it.
 
 #. PRACH occasion 0 (``smp_occasion`` = 0), 139 beats, subcarrier k = 0 to 138.
 #. PRACH occasion 1 (``smp_occasion`` = 1), 139 beats.
-#. Each enabled PUCCH PRB slot in slot order (``smp_occasion`` = 2), 12
-   beats each, subcarrier k = 0 to 11.
+#. Each PUCCH PRB slot in slot order (``smp_occasion`` = 2), 12 beats each,
+   subcarrier k = 0 to 11.
 
-A group's kind is taken from ``smp_occasion`` at its first beat, its size
-follows from the kind, and the n-th PUCCH group of a symbol belongs to the
-n-th enabled PRB slot. Beats with ``smp_occasion`` = 3 are accepted and
-dropped and belong to no group. A symbol is complete when it holds as many
-groups as the occasion mask and the PRB slot enables give, and beats after
-that and before the next ``smp_first`` are dropped. ``smp_symbol`` is the
+A group's kind is taken from ``smp_occasion`` at its first beat and its size
+follows from the kind. The n-th PUCCH group of a symbol belongs to the n-th
+enabled PRB slot, and PUCCH groups beyond the enabled slots are dropped.
+Beats with ``smp_occasion`` = 3 are accepted and dropped, belong to no group
+and are not counted in one. A symbol is complete at its ``smp_last`` beat.
+An occasion or PRB slot that the detector correlates but whose group the
+symbol lacks is skipped for that symbol and disarmed. ``smp_symbol`` is the
 symbol index in the slot (0 to 13) and is the same on every beat of a symbol.
 With 4 to 6 lanes the group of occasion 1 is stored but not correlated.
 
@@ -144,32 +151,42 @@ The FFT windows are on the normal-CP grid. A short PRACH preamble repeats its
 sequence every 8.333 us after a single CP, so the window of preamble symbol p
 (position p from the preamble's first symbol) starts p x 0.586 us later in the
 repetition. Subcarrier k of that symbol is then rotated by
-exp(+j 2 pi k p 0.0703). Sample ingest removes the rotation by multiplying
-PRACH subcarrier k of position p by exp(-j 2 pi 9 k p / 128), where 9/128 =
-0.0703125 is the offset in turns of a repetition.
+exp(+j 2 pi k p 0.0703). The rotation also depends on where the
+occasion lies in the carrier, because the phase ramp counts from the FFT's
+centre subcarrier, not from the group's first subcarrier. Sample ingest
+removes it by multiplying PRACH subcarrier k of position p of occasion o by
+exp(-j 2 pi q / 128) with q = (9 k p + c_o p) mod 128, where 9/128 = 0.0703125
+is the offset in turns of a repetition and c_o = (9 K_o) mod 128 is configured
+for each occasion from the index K_o of its first subcarrier from the centre.
 
 After a reset, or after a symbol that ended early (a new ``smp_first``
-before the symbol was complete), sample ingest discards beats until the next
-``smp_first``. A beat with ``smp_first`` always starts a new symbol. A symbol that ends early is not correlated, and every
-occasion and PUCCH resource in it waits for its next first symbol.
+before its ``smp_last``), sample ingest discards beats until the next
+``smp_first``. A beat with ``smp_first`` always starts a new symbol, and beats
+after ``smp_last`` and before the next ``smp_first`` are dropped. A symbol
+that ends early is not correlated, and every occasion and PUCCH resource
+waits for its next first symbol.
 
 3.2 Configuration in time
 -------------------------
 
 The ``clk`` side holds a pending and an active configuration. A copy from the
-APB side lands in the pending set, which after a reset holds the full copy
-taken then. The pending set becomes active with the first beat of every
-symbol whose ``smp_symbol`` is 0, whether or not a new copy has arrived, so a
+APB side lands in the pending set and marks it new. A new pending set becomes
+active with the first beat of a symbol whose ``smp_symbol`` is 0, once at
+least four symbols have started since the previous activation, so a
 configuration changes only at a slot start, where no preamble or PUCCH
-resource can be in progress. Each activation toggles the one-bit
-configuration epoch, which is 0 after reset, so the first slot runs with
-epoch 1. The partitions latch
+resource can be in progress. A copy that lands in the same cycle as such a
+beat waits for the next slot start. Each activation toggles the one-bit
+configuration epoch, which is 0 after reset, so the first slot after the copy
+that follows a reset runs with epoch 1. ``STATUS`` shows a new pending set and
+the active epoch. Software that reuses bank words of the old configuration
+waits until the new epoch is shown and one more symbol has passed. The
+partitions latch
 their ``cfg_*`` inputs with the first beat of every symbol and carry that copy
 with the symbol's buffer, its passes and its metrics. The metric stream's
 batch header returns the epoch, and the spine decides the batch with the
 snapshot of that epoch. The spine keeps two snapshots, which is enough because
-a batch is decided within one symbol of the slot that produced it and the
-next activation is a slot later.
+a batch is decided within two symbols of the symbol that produced it and two
+activations are at least four symbols apart.
 
 Without an active enable the partitions accept and drop beats. After either
 reset the detector is enabled only by a full copy that has become active.
@@ -185,6 +202,10 @@ within preamble n = (l - ``start``) div ``len``, and is used only while
 position ``len`` - 1 the last. An occasion that is not yet armed ignores every
 symbol but a first one, which arms it. Reset, a disable and an early-ended
 symbol disarm it.
+
+A PUCCH PRB slot has one resource in every slot, from its start symbol for
+its length. A resource with start + length > 14 never reaches its last
+symbol and is never reported. Resources arm like occasions.
 
 3.4 Correlation
 ---------------
@@ -210,12 +231,16 @@ The 139 subcarriers form four segments of 35, 35, 35 and 34 (k = 0 to 34, 35
 to 69, 70 to 104, 105 to 138). A lane keeps one coherent sum for each segment
 and hands it to the segment combiner at the segment's end.
 
-In PUCCH mode the lanes use the 12-point table. Hypothesis m (0 to 11) of a
-PRB in symbol l is tested at shift u = (m + h[l]) mod 12, where h[l] is the
-configured cyclic-shift hopping offset of symbol l, so that a stored
-hypothesis keeps its meaning from symbol to symbol. The product is
-p[k] = z[k] x w12[(k u) mod 12], and each hypothesis forms one sum over the
-12 subcarriers. Pass q tests m = q L + i, with Q = ceil(12 / L) passes.
+In PUCCH mode the lanes use the 12-point table. A user with cyclic shift u
+sends y[k] = a x[k] exp(+j 2 pi k u / 12), as the base sequence is shifted in
+NR. Hypothesis m (0 to 11) of a PRB in symbol l is tested at shift
+u = (m + h[l]) mod 12, where h[l] is the configured cyclic-shift hopping
+offset of symbol l, so that a stored hypothesis keeps its meaning from symbol
+to symbol. The product is p[k] = z[k] x w12[(-k u) mod 12], and each
+hypothesis forms one sum over the 12 subcarriers. Pass q tests m = q L + i,
+with Q = ceil(12 / L) passes. Lanes with m of 12 or more are computed and
+stored in the previous-symbol store but never written to the metric store or
+sent.
 
 3.5 Cycle budget
 ----------------
@@ -264,9 +289,12 @@ order instead of writing it back. A one-symbol preamble sends T.
 
 For PUCCH each hypothesis keeps three values, the energy E and the real and
 imaginary parts R and I of the phase-difference sum. Every symbol adds e of
-both streams to E. For format 1, a data symbol (odd position within the
-resource) adds x of both streams, rotated by -c quarter turns, to (R, I),
-where c is the configured cover difference of that symbol. DMRS symbols (even
+both streams to E. For format 1, data symbol n (position 2 n + 1 within
+the resource) adds x of both streams, rotated by exp(-j 2 pi c_n / 128), to
+(R, I), where c_n is the configured cover difference of that data symbol, the
+phase of its orthogonal cover less that of the DMRS symbol before it. A
+128-point grid holds every difference of the NR covers to within 1.4
+degrees. DMRS symbols (even
 positions) add nothing to (R, I). Format 0 leaves R and I at 0. At the
 resource's last symbol E, R and I of hypotheses 0 to 11 go out in that order,
 three words each.
@@ -285,20 +313,25 @@ link. A header that differs between partitions, or valid bits that disagree,
 set the sticky ``join_error`` status bit and the batch is dropped.
 
 For PRACH, noise and peak keep, for each occasion, the sum S of all its
-metrics and the largest metric of each zone. Zone z of a root covers shifts
-z x ``ncs`` to z x ``ncs`` + ``ncs`` - 1, for z below ``zones``. ``zones`` is at most 64 with one root and 32 with
-two, so that the preamble index fits six bits. Only a local
+metrics and the largest metric of each zone. NR's preamble with cyclic shift
+z x ``ncs`` is its root advanced by that many samples, so a user of zone z
+with timing advance d peaks at shift v = (d - z x ``ncs``) mod 139. Zone 0
+therefore holds shifts 0 to ``ncs`` - 1, and for v >= ``ncs`` the zone is
+z = (139 - v + ``ncs`` - 1) div ``ncs`` with timing advance
+d = v + z x ``ncs`` - 139. A shift whose zone is ``zones`` or more belongs to
+no zone. ``zones`` x ``ncs`` must not exceed 139, and ``zones`` is at most
+64 with one root and 32 with two, so that the preamble index fits six bits. Only a local
 maximum enters a zone's peak. Metric m[v] is a local maximum when
 m[v] > m[v-1] and m[v] >= m[v+1], with the neighbours of the same root taken
 cyclically (shift 138 is next to shift 0). Of equal peaks in a zone the
-lower shift is kept. Once the occasion's last batch has arrived, with N = 139
+one with the lower timing advance is kept. Once the occasion's last batch has arrived, with N = 139
 x roots metrics, each zone with a peak m is detected when
 
     16 x N x m > ``prach_thr`` x S
 
 in signed arithmetic, so ``prach_thr`` is the threshold multiple of the mean
 in sixteenths. Detections are reported in preamble order with the preamble
-index r x ``zones`` + z, the timing advance v - z x ``ncs`` and the metric.
+index r x ``zones`` + z, the timing advance d and the metric.
 
 For a PUCCH format 0 PRB with first shift m0, the used hypotheses are
 m0 + j x 6 (one bit, j = 0 or 1) or m0 + j x 3 (two bits, j = 0 to 3),
@@ -313,7 +346,8 @@ With BPSK the bit is 1 when R + I < 0, because the modulation symbol is
 (1 - 2b)(1 + j)/sqrt(2). With QPSK bit 0 is 1 when R < 0 and bit 1 is 1 when
 I < 0.
 
-The report queue holds 16 reports. A report that finds it full is dropped,
+A batch dropped for a join error leaves its occasion or PRB slot undecided
+for that preamble or resource. The report queue holds 16 reports. A report that finds it full is dropped,
 the drop count rises, and the sticky overflow flag raises ``irq`` when
 enabled. Every decided PUCCH resource gives one report, DTX included.
 
@@ -343,8 +377,10 @@ PRACH metric M, E, R, I     s32       sums over segments, streams and symbols, t
 spine sum                   s34       sum of the four partitions
 ==========================  ========  ================================================================
 
-The rotation index is q = (9 k p) mod 128. Rotation by -c quarter turns maps
-(R, I) to (R, I), (I, -R), (-R, -I) and (-I, R) for c = 0 to 3. The bounds of
+The rotation index is q = (9 k p + c_o p) mod 128. The cover rotation of a
+data symbol uses the same 128-point table r with index c_n and maps (xR, xI),
+the sum of both streams' x, to ((xR rc + xI rs) >>> 9, (xI rc - xR rs) >>> 9)
+before it is added to (R, I). The bounds of
 section 3.5 and of M hold for ``len`` up to 14.
 
 5 Memories

@@ -30,6 +30,7 @@ Port                            Dir    Bits   Clock       Budget        Function
 ``smp_symbol``                  in     4      ``clk``     260 ps        symbol index in the slot, 0 to 13
 ``smp_occasion``                in     2      ``clk``     260 ps        group: 0, 1 PRACH occasion, 2 PUCCH, 3 drop
 ``smp_first``                   in     1      ``clk``     260 ps        first beat of a symbol
+``smp_last``                    in     1      ``clk``     260 ps        last beat of a symbol
 ``pusch_in_valid``              in     1      ``clk``     330 ps        front end's PUSCH valid
 ``pusch_in_data``               in     512    ``clk``     330 ps        front end's PUSCH data
 ``pusch_out_valid``             out    1      ``clk``     330 ps        ``pusch_in_valid`` four cycles later
@@ -49,9 +50,9 @@ Port                            Dir    Bits   Clock       Budget        Function
 ``apb_slverr``                  out    1      ``apb_clk`` 4 ns          PSLVERR
 ``irq``                         out    1      ``apb_clk`` 4 ns          interrupt, active high, level
 ``scan_en``                     in     1                  30%           scan shift enable
-``scan_in``                     in     82                 30%           chains 63 to 0 partitions, 79 to 64 ``clk``,
-                                                                        81 to 80 ``apb_clk``
-``scan_out``                    out    82                 30%           chain outputs
+``scan_in``                     in     98                 30%           chains 63 to 0 partitions, 95 to 64 ``clk``,
+                                                                        97 to 96 ``apb_clk``
+``scan_out``                    out    98                 30%           chain outputs
 ==============================  =====  =====  ==========  ============  ==============================================
 
 Partition ``u_corr_nw`` owns scan chains 15 to 0, ``u_corr_sw`` 31 to 16,
@@ -61,7 +62,8 @@ Partition ``u_corr_nw`` owns scan chains 15 to 0, ``u_corr_sw`` 31 to 16,
 =============
 
 A symbol is sent as groups in the order of the specification (section 3.1),
-with ``smp_first`` on its first beat and ``smp_symbol`` constant over it.
+with ``smp_first`` on its first beat, ``smp_last`` on its last beat and
+``smp_symbol`` constant over it. A one-beat symbol has both flags set.
 ``smp_ready`` may fall at any beat. It falls when the detector's symbol
 buffers are both busy, and the FFT block must then hold the beat. The
 detector sustains one symbol in 12,041 cycles with every group present.
@@ -121,7 +123,8 @@ Offset   Name             Type   Fields
 0x008    ``COMMIT``       RW     0 write 1 to copy every configuration register to the ``clk`` side; reads 1
                                  while a copy is in flight
 0x00C    ``STATUS``       RO     0 ``clk`` side out of reset, 1 copy in flight, 2 ``join_error`` seen,
-                                 3 overflow seen
+                                 3 overflow seen, 4 a new pending set waits for a slot start,
+                                 5 active epoch
 0x010    ``IRQ_STATUS``   W1C    0 report overflow, 1 join error
 0x014    ``IRQ_ENABLE``   RW     0 report overflow, 1 join error
 0x018    ``DROPPED``      RO     15 to 0 reports dropped (saturating), cleared by any write
@@ -133,11 +136,14 @@ Offset   Name             Type   Fields
 0x02C    ``PUCCH_THR``    RW     15 to 0 ``pucch0_thr``, 31 to 16 ``pucch1_thr``
 0x030    ``PUCCH_HOP0``   RW     4 bits a symbol for symbols 7 to 0, offset h[l] of 0 to 11
 0x034    ``PUCCH_HOP1``   RW     23 to 0, symbols 13 to 8
+0x038    ``PRACH_ROT``    RW     6 to 0 c_0 of occasion 0, 14 to 8 c_1 of occasion 1
 0x040    ``PUCCH_PRB``    RW     slot s at 0x040 + 0x10 s: 0 enable, 1 format 1, 5 to 2 m0, 6 two bits
                                  (QPSK or four hypotheses), 11 to 8 start symbol, 15 to 12 length (1 to 14),
                                  23 to 16 base sequence bank word
-0x044    ``PUCCH_COVER``  RW     slot s at 0x044 + 0x10 s: 2 bits a symbol, cover difference c of symbol l at
-                                 bits 2 l + 1 to 2 l
+0x044    ``PUCCH_COV0``   RW     slot s at 0x044 + 0x10 s: cover difference c_n of data symbols n = 0 to 3
+                                 at bits 8 n + 6 to 8 n
+0x048    ``PUCCH_COV1``   RW     slot s at 0x048 + 0x10 s: c_n of data symbols n = 4 to 6 at bits
+                                 8 (n - 4) + 6 to 8 (n - 4)
 0x080    ``BANK_ADDR``    RW     7 to 0 bank word address
 0x084    ``BANK_LO``      RW     bank word bits 31 to 0
 0x088    ``BANK_HI``      WO     a write sends {data, ``BANK_LO``} to word ``BANK_ADDR`` of every partition
@@ -145,8 +151,11 @@ Offset   Name             Type   Fields
 =======  ===============  =====  ==============================================================================
 
 Every register resets to 0. The configuration registers are ``CTRL`` and
-0x020 to 0x07C. Each takes effect only through ``COMMIT`` and then at the
-next slot start (specification, section 3.2).
+0x020 to 0x07C. Each takes effect only through ``COMMIT``, which loads them
+into the committed image, and then at a slot start (specification,
+section 3.2). ``COMMIT`` reads 1 until the copy has landed in the ``clk``
+side's pending set. ``BANK_HI`` ends when the ``clk`` side has acknowledged
+the word.
 
 7 Partition ports
 =================
@@ -165,6 +174,7 @@ Port                   Dir    Bits   Function
 ``smp_symbol``         in     4      as at the top
 ``smp_occasion``       in     2      as at the top
 ``smp_first``          in     1      as at the top
+``smp_last``           in     1      as at the top
 ``bank_we``            in     1      write ``bank_wdata`` to ``bank_addr``, at most once in four cycles
 ``bank_addr``          in     8      bank word
 ``bank_wdata``         in     64     bank data
@@ -175,12 +185,13 @@ Port                   Dir    Bits   Function
 ``cfg_prach_start``    in     4      first preamble symbol
 ``cfg_prach_len``      in     4      preamble length
 ``cfg_root_base``      in     16     root 0 at 7 to 0, root 1 at 15 to 8
+``cfg_prach_rot``      in     14     c_0 at 6 to 0, c_1 at 13 to 7
 ``cfg_pucch_en``       in     4      PRB slot enable
 ``cfg_pucch_fmt``      in     4      PRB slot format 1
 ``cfg_pucch_start``    in     16     4 bits a slot
 ``cfg_pucch_len``      in     16     4 bits a slot
 ``cfg_pucch_base``     in     32     8 bits a slot
-``cfg_pucch_cover``    in     112    28 bits a slot
+``cfg_pucch_cover``    in     196    49 bits a slot, c_n at 7 n + 6 to 7 n
 ``cfg_pucch_hop``      in     56     4 bits a symbol
 ``met_valid``          out    1      metric word valid
 ``met_ready``          in     1      metric word accepted
@@ -215,15 +226,22 @@ bank write to a word that the active             the running symbols use old or 
 configuration uses                               must not do this
 configuration write during a preamble            shadow only, applied by ``COMMIT`` at the next slot start, the
                                                  preamble in flight is decided with its own epoch
-configuration write while a copy is in flight    waits until the copy ends, then writes the shadow
+configuration write while a copy is in flight    writes the shadow at once, the copy carries the committed image
 ``COMMIT`` or ``BANK_HI`` while the ``clk``       ends at once with ``apb_slverr``, nothing is sent
 side is in reset
 ``COMMIT`` or ``BANK_HI`` while a copy or a      waits until it ends, then starts
 bank word is in flight
-any access during ``apb_rst_n``                  not accepted, ``apb_ready`` low
+any access during ``apb_rst_n``                  not accepted, ``apb_ready`` low, an access whose setup
+                                                 phase follows the reset is served normally
+``BANK_ADDR`` or ``BANK_LO`` write while a bank   waits until the word in flight is acknowledged
+word is in flight
+bank word in flight when ``rst_n`` is asserted    ``BANK_HI`` ends with ``apb_slverr`` and the word may be lost;
+                                                 the bank keeps every other word through ``rst_n``
+copy landing in the cycle of an activation       becomes active at the next slot start
 ``rpt_ready`` low with the queue full            the new report is dropped and counted, overflow raised
-events during ``rst_n``                          undelivered ``clk`` events are lost, delivered ones stay
-events during ``apb_rst_n``                      the ``clk`` side keeps them and delivers them after the reset
-``irq`` and an event in the same cycle as a      the event wins, the bit stays set
-W1C write
+events during ``rst_n``                          undelivered ``clk`` increments are lost, delivered ones stay
+events during ``apb_rst_n``                      the ``clk`` side keeps undelivered increments and delivers them
+                                                 after the reset, nothing delivered is sent again
+an event in the same cycle as a W1C write or a   the event wins, the bit stays set and ``DROPPED`` holds the
+``DROPPED`` clearing write                       new increment
 ===============================================  ==================================================================
