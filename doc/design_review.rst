@@ -10,7 +10,8 @@ reviewers who had no part in it. They worked concrete cases through it (area
 and pin counts against the floorplan, budgets across boundaries and corners,
 clock and power plans, and the design's own hazards) and reported only faults
 that they could show with a failing case. A second reading of the plan later
-gave five more cases (R1 to R5). Every fix below is in the CORINNA-PRD
+gave five more cases (R1 to R5), and a review of the plan as it stood after
+those fixes gave eleven (T1 to T11). Every fix below is in the CORINNA-PRD
 specification. The last column names the test or run that must show it, and
 the result column says what that test or run has shown so far.
 
@@ -72,6 +73,33 @@ R4    A configuration change corrupted the        high      Activation at a slot
 R5    After a reset in mid-symbol, samples were   high      ``smp_first`` marks a symbol's first beat,      bench ``resets``                    open
       taken as the wrong subcarriers                        ingest discards until it and drops a symbol
                                                             that ends early
+T1    A user of zone 1 with advance 0 peaked at   high      Zones follow NR's advanced cyclic shifts:       bench ``prach``, model test         open
+      v = 126 (ncs 13) and was reported as                  zone (139 - v + ncs - 1) div ncs, advance
+      preamble 9 with advance 9                             v + z ncs - 139
+T2    An occasion 7 subcarriers from the FFT      high      Per-occasion constant c_o in the rotation       bench ``prach``, ``workload``       open
+      centre turned x by 0.49 turn a symbol                 index, q = (9 k p + c_o p) mod 128              (occasions off centre)
+      and lost 8.5 dB
+T3    PUCCH m0 = 1 peaked at hypothesis 11 with   high      NR's shift sign, lanes use w12[(-k u) mod 12]   bench ``pucch``, model test         open
+      NR's shift sign, so the report was DTX
+T4    At 8 lanes hypotheses 12 to 15 of PRB       high      Lanes with m of 12 or more never reach the      bench ``pucch`` (two PRB slots,     open
+      slot 0 overwrote slot 1's running sums                metric store or the stream                      length 4 or more)
+T5    Two roots with zones of 4 shifts gave       medium    zones x ncs at most 139, zones at most 32       model test, register rules          open
+      preamble index 67 in a 6-bit field                    with two roots
+T6    A mask change of the FFT block one slot     medium    ``smp_last`` ends a symbol, ``STATUS`` shows    bench ``resets``, ``config``        open
+      before the detector's lost every symbol               a waiting pending set and the active epoch
+      of that slot
+T7    Two symbol-0 beats one symbol apart         medium    A new pending set activates only at a slot      bench ``config``                    open
+      activated twice and overwrote the                     start four or more symbols after the last
+      snapshot of a batch still in flight                   activation
+T8    A ``rst_n`` pulse sent shadow values that   medium    ``COMMIT`` loads a committed image, which is    bench ``resets``, ``config``        open
+      were never committed                                  the only data sent
+T9    A length-5 format 1 cover differs by 1/6    medium    Cover difference on a 128-point phase grid      bench ``pucch``, model test         open
+      turn, 30 degrees from any quarter turn
+T10   ``rst_n`` cleared event data while the      medium    Crossing data registers are not reset, events   bench ``resets``, ``stall``         open
+      APB side captured it, and ``apb_rst_n``               cross as increments
+      resent a cleared overflow
+T11   The top's 16 ``clk`` chains of 600 flops    medium    32 ``clk`` chains, ``scan_in`` and              scan shift simulation               open
+      could not hold about 13,800 flops                     ``scan_out`` 98 bits
 ====  ==========================================  ========  ==============================================  ==================================  =====================
 
 3 Not faults
@@ -79,5 +107,10 @@ R5    After a reset in mid-symbol, samples were   high      ``smp_first`` marks 
 
 What the plan leaves to the designers (the exact register map, the report
 format and the pass schedule's details) was not raised as a fault. Cases R2
-and R4 changed the partition's configuration ports, and R5 added
-``smp_first`` to the sample link.
+and R4 changed the partition's configuration ports, R5 added ``smp_first``
+and T6 ``smp_last`` to the sample link. Gaps of wording found by the third
+review (the outcome of a copy landing with an activation, bank registers
+written while a word is in flight, an access across the end of
+``apb_rst_n``, PUCCH resources past the slot end, ``smp_occasion`` 3 inside
+a group, a batch dropped for a join error) were settled in the specification
+and the interface's collision table.
