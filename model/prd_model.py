@@ -4,39 +4,58 @@
 """Bit-accurate model of CORINNA-PRD.
 
 The model follows the CORINNA-PRD specification (sections 3 and 4) and the
-CORINNA-PRD interface (sections 5 to 7). It takes the sample beats and the
-APB operations of a case in link order and gives the report words and the
-metric stream of every partition. Where the documents leave a detail open,
-the model takes the reading below.
+CORINNA-PRD interface (sections 3 and 5 to 7). It takes the sample beats and
+the APB operations of a case in link order and gives the report words and
+the metric stream of every partition. Where the documents leave a detail
+open, the model takes the reading below.
 
 * Sample link. In the 20 bits of a stream, I is bits 19 to 10 and Q bits 9
-  to 0, as in the symbol buffer.
-* Configuration in time. The clk side starts with a cleared active copy
-  (detector disabled) and epoch 0, and its pending set holds the full copy
-  taken after reset. Every beat with smp_first and smp_symbol = 0 makes the
-  pending set active and toggles the epoch, also when no COMMIT came since
-  the last slot start. The first slot of a run therefore has epoch 1.
-* Ingest. The group count of a symbol comes from the configuration latched
-  with its first beat. A symbol latched while disabled is dropped and
+  to 0, as in the symbol buffer. smp_first and smp_last act on any beat,
+  whatever its smp_occasion, and smp_occasion = 3 only keeps that beat's
+  data out of every group. A group takes its kind from its first beat, and
+  the smp_occasion of its later beats is not checked except for 3. A group
+  that smp_last cuts short is discarded, so its occasion or PRB slot lacks
+  its group in that symbol. A second group of one occasion in a symbol
+  replaces the first, because both are written to the same buffer words.
+  The order of the groups is not checked.
+* Missing groups. An occasion or PRB slot is correlated in a symbol when its
+  mask or enable bit is set, the symbol lies in a used preamble position or
+  in the resource, and it is armed or the symbol is its first one. Only
+  then does a missing group skip and disarm it.
+* Configuration in time. After reset the active copy is cleared (detector
+  disabled) and the epoch is 0. The copy that follows the reset lands as a
+  new pending set, so the first slot start activates whatever was committed
+  by then and runs with epoch 1. "Four symbols since the previous
+  activation" counts the smp_first beats after the activating beat, the
+  beat being decided included, so the fourth symbol after an activation can
+  activate again. Before the first activation there is no such limit. The
+  operations of a case fall between symbols, so a copy never lands in the
+  cycle of an activation. A symbol latched while disabled is dropped and
   disarms every occasion and resource, as an early-ended symbol does.
-* PUCCH resources. PRB slot s has one resource in every slot, at symbols
-  start to start + len - 1. A resource with start + len > 14 is never
-  correlated. Position 0 arms it, and later positions are correlated only
-  while it is armed. The hypothesis sums are scaled and saturated like a
-  PRACH segment sum, C = sat12(S >>> 5). m0 and the hopping offsets are
-  used modulo 12.
+* PUCCH resources. A resource with start + len > 14 is never correlated,
+  which gives the same reports and metric stream as correlating it without
+  a last symbol. The hypothesis sums are scaled and saturated like a PRACH
+  segment sum, C = sat12(S >>> 5). m0 and the hopping offsets are used
+  modulo 12.
+* Cover rotation. Each partition rotates the sum of its two streams' x, so
+  the metric stream carries R and I after the rotation and its truncation.
 * Spine. Metrics and their sums are exact integers (s34 spine sums, and the
-  sum S and the threshold products without any truncation). Zones run from
-  z x ncs to z x ncs + ncs - 1 and are cut at shift 138. The preamble index
-  keeps its low six bits, so software keeps 2 x zones <= 64 with two roots.
+  sum S and the threshold products without any truncation). A configuration
+  that breaks a register rule (zones x ncs above 139, too many zones, ncs or
+  zones of 0, a length of 0, m0 or an offset above 11) is listed in
+  ``Detector.hazards`` when it becomes active, and zone 0 then keeps shifts
+  0 to ncs - 1 before any other zone.
 * Thresholds. prach_thr, pucch0_thr and pucch1_thr are unsigned 16-bit
   multipliers in the signed comparisons.
 * Reports. Within a symbol, occasion 0 is decided after its last root, then
   occasion 1, then the PRB slots in order. The report link is taken as never
   stalled, so every report reaches the output in decision order and none is
-  dropped.
+  dropped. The partitions run in lock step, so no join error arises.
 * Registers. Bits outside the fields of a register read 0, BANK_HI reads 0,
-  and STATUS reads 1 (clk side out of reset, nothing in flight).
+  and COMMIT reads 0 because a copy lands at once. STATUS gives bit 0 as 1,
+  bits 4 and 5 from the pending set and the epoch at the moment of the
+  read, and bits 1 to 3 as 0. The hardware copies the status back to
+  apb_clk with some delay, so the cases never read STATUS.
 * Bank. A root or base sequence that reaches past word 255 wraps to word 0.
   Reading a word that was never written is an error of the case. A bank
   write into a word that the active configuration uses is listed in
@@ -76,7 +95,7 @@ class PucchSlot:
     start: int
     length: int
     base: int
-    cover: tuple
+    cover: tuple              # c_n of data symbols 0 to 6
 
     def position(self, symbol):
         """Position of a symbol in the resource, or None outside it."""
@@ -97,6 +116,7 @@ class Config:
     ncs: int
     zones: int
     root_base: tuple
+    rotation: tuple           # drift constants c_0 and c_1
     prach_thr: int
     pucch0_thr: int
     pucch1_thr: int
@@ -110,23 +130,25 @@ class Config:
 
         prach = reg(words.REG_PRACH_CFG)
         root = reg(words.REG_PRACH_ROOT)
+        rot = reg(words.REG_PRACH_ROT)
         thr = reg(words.REG_PUCCH_THR)
         hop_bits = reg(words.REG_PUCCH_HOP0) | (reg(words.REG_PUCCH_HOP1) << 32)
         slots = []
         for s in range(4):
             prb = reg(words.reg_pucch_prb(s))
-            cover = reg(words.reg_pucch_cover(s))
+            cover = reg(words.reg_pucch_cov0(s)) | (reg(words.reg_pucch_cov1(s)) << 32)
             slots.append(PucchSlot(
                 enable=bool(prb & 1), format1=bool(prb >> 1 & 1), m0=(prb >> 2) & 0xF,
                 two_bits=bool(prb >> 6 & 1), start=(prb >> 8) & 0xF,
                 length=(prb >> 12) & 0xF, base=(prb >> 16) & 0xFF,
-                cover=tuple((cover >> (2 * l)) & 3 for l in range(SYMBOLS_PER_SLOT))))
+                cover=tuple((cover >> (8 * n)) & 0x7F for n in range(7))))
         return cls(
             enable=bool(reg(words.REG_CTRL) & 1),
             occasions=prach & 3, two_roots=bool(prach >> 2 & 1),
             start=(prach >> 4) & 0xF, length=(prach >> 8) & 0xF,
             ncs=(prach >> 12) & 0xFF, zones=(prach >> 20) & 0x7F,
             root_base=(root & 0xFF, (root >> 8) & 0xFF),
+            rotation=(rot & 0x7F, (rot >> 8) & 0x7F),
             prach_thr=reg(words.REG_PRACH_THR) & 0xFFFF,
             pucch0_thr=thr & 0xFFFF, pucch1_thr=(thr >> 16) & 0xFFFF,
             hop=tuple((hop_bits >> (4 * l)) & 0xF for l in range(SYMBOLS_PER_SLOT)),
@@ -135,6 +157,9 @@ class Config:
     @property
     def roots(self):
         return 2 if self.two_roots else 1
+
+    def enabled_slots(self):
+        return [s for s in range(4) if self.slots[s].enable]
 
     def prach_position(self, symbol):
         """(position, last) of a symbol in its preamble, or None if unused."""
@@ -145,8 +170,26 @@ class Config:
             return None
         return position, position == self.length - 1
 
-    def group_count(self):
-        return bin(self.occasions).count("1") + sum(1 for slot in self.slots if slot.enable)
+    def rule_errors(self):
+        """Register rules that this configuration breaks, as messages."""
+        errors = []
+        if not self.enable:
+            return errors
+        if self.occasions:
+            limit = 32 if self.two_roots else 64
+            if not 1 <= self.length <= SYMBOLS_PER_SLOT:
+                errors.append("PRACH len %d" % self.length)
+            if not 1 <= self.ncs <= PRACH_SIZE or not 1 <= self.zones <= limit:
+                errors.append("ncs %d with %d zones" % (self.ncs, self.zones))
+            elif self.zones * self.ncs > PRACH_SIZE:
+                errors.append("zones x ncs = %d" % (self.zones * self.ncs))
+        for s in self.enabled_slots():
+            slot = self.slots[s]
+            if not 1 <= slot.length <= SYMBOLS_PER_SLOT or slot.m0 >= PUCCH_SIZE:
+                errors.append("PRB slot %d with length %d and m0 %d" % (s, slot.length, slot.m0))
+        if self.enabled_slots() and max(self.hop) >= PUCCH_SIZE:
+            errors.append("hopping offset above 11")
+        return errors
 
     def bank_words_used(self):
         used = set()
@@ -170,9 +213,9 @@ _PRACH_W_SIN = TW139_SIN[_PRACH_INDEX]
 _SEGMENTS = list(SEGMENT_STARTS[:-1])
 
 
-def rotate_samples(y_i, y_q, position):
+def rotate_samples(y_i, y_q, position, constant=0):
     """Remove the drift rotation of preamble position p (s10 in and out)."""
-    q = rotation_index(_K139, position)
+    q = rotation_index(_K139, position, constant)
     cos, sin = ROT_COS[q], ROT_SIN[q]
     out_i = saturate((y_i * cos + y_q * sin) >> 9, 10)
     out_q = saturate((y_q * cos - y_i * sin) >> 9, 10)
@@ -184,13 +227,13 @@ def despread(y_i, y_q, x_i, x_q):
     return (y_i * x_i + y_q * x_q) >> 7, (y_q * x_i - y_i * x_q) >> 7
 
 
-def prach_sums(y_i, y_q, x_i, x_q, position):
+def prach_sums(y_i, y_q, x_i, x_q, position, constant=0):
     """Stored sums C of every stream, shift and segment.
 
     y has shape (streams, 139) and x shape (139,). The result has shape
     (streams, 139 shifts, 4 segments).
     """
-    r_i, r_q = rotate_samples(y_i, y_q, position)
+    r_i, r_q = rotate_samples(y_i, y_q, position, constant)
     z_i, z_q = despread(r_i, r_q, x_i, x_q)
     z_i = z_i[:, None, :]
     z_q = z_q[:, None, :]
@@ -205,7 +248,7 @@ def pucch_sums(y_i, y_q, x_i, x_q, hop):
     """Stored sums C of every stream and hypothesis, shape (streams, 12)."""
     k = np.arange(PUCCH_SIZE)
     shifts = (np.arange(PUCCH_SIZE) + hop) % PUCCH_SIZE       # hypothesis m at u = m + h
-    index = np.outer(shifts, k) % PUCCH_SIZE                  # [m, k]
+    index = (-np.outer(shifts, k)) % PUCCH_SIZE               # [m, k]
     w_i, w_q = TW12_COS[index], TW12_SIN[index]
     z_i, z_q = despread(y_i, y_q, x_i, x_q)
     z_i = z_i[:, None, :]
@@ -226,8 +269,9 @@ def combine(c_i, c_q, previous):
 
 
 def rotate_cover(x_r, x_i, cover):
-    """Rotate (R, I) by -c quarter turns."""
-    return [(x_r, x_i), (x_i, -x_r), (-x_r, -x_i), (-x_i, x_r)][cover & 3]
+    """Rotate x by exp(-j 2 pi c / 128), c the 7-bit cover difference."""
+    cos, sin = ROT_COS[cover & 0x7F], ROT_SIN[cover & 0x7F]
+    return (x_r * cos + x_i * sin) >> 9, (x_i * cos - x_r * sin) >> 9
 
 
 def per_partition(values):
@@ -247,21 +291,33 @@ def local_maxima(metrics):
     return [bool(m[v] > before[v] and m[v] >= after[v]) for v in range(len(m))]
 
 
+def zone_of(shift, ncs):
+    """(zone, timing advance) of a shift under NR's advanced cyclic shifts."""
+    if shift < ncs:
+        return 0, shift
+    zone = (PRACH_SIZE - shift + ncs - 1) // ncs
+    return zone, shift + zone * ncs - PRACH_SIZE
+
+
 def zone_peaks(metrics, ncs, zones):
-    """[(zone, shift, metric)] of the largest local maximum in each zone."""
+    """[(zone, shift, advance, metric)] of each zone's largest local maximum.
+
+    Zones come in order. Of equal peaks the lower timing advance is kept.
+    """
+    if ncs == 0:
+        return []
     peak = local_maxima(metrics)
-    found = []
-    for z in range(zones):
-        low = z * ncs
-        if low >= len(metrics):
-            break
-        best = None
-        for v in range(low, min(low + ncs, len(metrics))):
-            if peak[v] and (best is None or metrics[v] > metrics[best]):
-                best = v
-        if best is not None:
-            found.append((z, best, metrics[best]))
-    return found
+    best = {}
+    for v in range(len(metrics)):
+        if not peak[v]:
+            continue
+        z, d = zone_of(v, ncs)
+        if z >= zones:
+            continue
+        kept = best.get(z)
+        if kept is None or metrics[v] > kept[3] or (metrics[v] == kept[3] and d < kept[2]):
+            best[z] = (z, v, d, metrics[v])
+    return [best[z] for z in sorted(best)]
 
 
 def margin(left, right):
@@ -277,15 +333,15 @@ def decide_prach(cfg, occasion, symbol, root_metrics, log=None):
     total = sum(sum(metrics) for metrics in root_metrics)
     reports = []
     for r, metrics in enumerate(root_metrics):
-        for z, v, m in zone_peaks(metrics, cfg.ncs, cfg.zones):
+        for z, v, d, m in zone_peaks(metrics, cfg.ncs, cfg.zones):
             detected = 16 * count * m > cfg.prach_thr * total
             if log is not None:
                 log.append({"kind": words.REPORT_PRACH, "group": occasion, "symbol": symbol,
-                            "root": r, "zone": z, "shift": v, "detected": detected,
+                            "root": r, "zone": z, "shift": v, "advance": d,
+                            "detected": detected,
                             "margin": margin(16 * count * m, cfg.prach_thr * total)})
             if detected:
-                reports.append(words.prach_report(occasion, symbol, r * cfg.zones + z,
-                                                  v - z * cfg.ncs, m))
+                reports.append(words.prach_report(occasion, symbol, r * cfg.zones + z, d, m))
     return reports
 
 
@@ -343,17 +399,23 @@ class Detector:
         self.lanes = lanes
         self.registers = {}
         self.bank = [None] * BANK_WORDS
-        self.pending = Config.from_registers({})
-        self.active = self.pending
-        self.epoch = 0
         self.reports = []
         self.metrics = [[] for _ in range(words.PARTITIONS)]
         self.hazards = []
         self.decisions = []
+        self.prach_spine = []
         self.symbols_done = []
 
+        # configuration in time, with the copy that follows reset pending
+        self.active = Config.from_registers({})
+        self.pending = self.active
+        self.pending_new = True
+        self.epoch = 0
+        self.since_activation = None
+        self.activations = []
+
         # ingest
-        self.in_symbol = False
+        self.count = 0
         self.symbol = None
         self.group = None
 
@@ -387,6 +449,7 @@ class Detector:
         if address == words.REG_COMMIT:
             if data & 1:
                 self.pending = Config.from_registers(self.registers)
+                self.pending_new = True
         elif address == words.REG_BANK_HI:
             word_address = self.registers.get(words.REG_BANK_ADDR, 0)
             if self.active.enable and word_address in self.active.bank_words_used():
@@ -406,62 +469,71 @@ class Detector:
         if address == words.REG_ID:
             return words.ID_VALUE
         if address == words.REG_STATUS:
-            return 1
+            return ((1 << words.STATUS_CLK_UP) | (int(self.pending_new) << words.STATUS_PENDING)
+                    | (self.epoch << words.STATUS_EPOCH))
         return self.registers.get(address, 0)
 
     # ------------------------------------------------------------------------
     # Sample ingest
     # ------------------------------------------------------------------------
 
+    def activate(self):
+        self.active = self.pending
+        self.pending_new = False
+        self.epoch ^= 1
+        self.since_activation = 0
+        self.activations.append((self.count, self.epoch))
+        for error in self.active.rule_errors():
+            self.hazards.append("symbol %d activates a configuration with %s"
+                                % (self.count, error))
+
     def beat(self, beat):
         if beat.first:
-            if self.in_symbol and not self.symbol["complete"]:
+            if self.symbol is not None and not self.symbol["complete"]:
                 self.disarm()
-            if beat.symbol == 0:
-                self.active = self.pending
-                self.epoch ^= 1
+            if self.since_activation is not None:
+                self.since_activation += 1
+            if (beat.symbol == 0 and self.pending_new
+                    and (self.since_activation is None or self.since_activation >= 4)):
+                self.activate()
             cfg = self.active
-            self.in_symbol = True
             self.group = None
             self.symbol = {"cfg": cfg, "epoch": self.epoch, "index": beat.symbol,
-                           "prach": {}, "pucch": [], "groups": 0,
-                           "expected": cfg.group_count(), "complete": False}
+                           "count": self.count, "prach": {}, "pucch": {}, "pucch_groups": 0,
+                           "complete": False}
+            self.count += 1
             if not cfg.enable:
                 self.symbol["complete"] = True
                 self.disarm()
                 return
-            if self.symbol["expected"] == 0:
-                self.finish_symbol()
-                return
-        elif not self.in_symbol or self.symbol["complete"]:
+        elif self.symbol is None or self.symbol["complete"]:
             return
 
-        if self.group is None:
-            if beat.occasion == 3:
-                return
-            size = PRACH_SIZE if beat.occasion < 2 else PUCCH_SIZE
-            self.group = {"occasion": beat.occasion, "size": size, "samples": []}
-        self.group["samples"].append([beat.stream(s) for s in range(words.STREAMS)])
-        if len(self.group["samples"]) == self.group["size"]:
-            self.store_group(self.group)
+        if beat.occasion != 3:
+            if self.group is None:
+                size = PRACH_SIZE if beat.occasion < 2 else PUCCH_SIZE
+                self.group = {"occasion": beat.occasion, "size": size, "samples": []}
+            self.group["samples"].append([beat.stream(s) for s in range(words.STREAMS)])
+            if len(self.group["samples"]) == self.group["size"]:
+                self.store_group(self.group)
+                self.group = None
+        if beat.last:
             self.group = None
+            self.symbol["complete"] = True
+            self.correlate(self.symbol)
+            self.symbols_done.append(self.symbol["count"])
 
     def store_group(self, group):
         samples = np.array(group["samples"], dtype=np.int64)     # [k, stream, iq]
-        y_i = samples[:, :, 0].T.copy()
-        y_q = samples[:, :, 1].T.copy()
+        y = (samples[:, :, 0].T.copy(), samples[:, :, 1].T.copy())
         if group["occasion"] < 2:
-            self.symbol["prach"][group["occasion"]] = (y_i, y_q)
-        else:
-            self.symbol["pucch"].append((y_i, y_q))
-        self.symbol["groups"] += 1
-        if self.symbol["groups"] == self.symbol["expected"]:
-            self.finish_symbol()
-
-    def finish_symbol(self):
-        self.symbol["complete"] = True
-        self.correlate(self.symbol)
-        self.symbols_done.append(self.symbol["index"])
+            self.symbol["prach"][group["occasion"]] = y
+            return
+        enabled = self.symbol["cfg"].enabled_slots()
+        n = self.symbol["pucch_groups"]
+        self.symbol["pucch_groups"] += 1
+        if n < len(enabled):
+            self.symbol["pucch"][enabled[n]] = y
 
     def disarm(self):
         self.prach_armed = [False, False]
@@ -507,15 +579,17 @@ class Detector:
             if place is None:
                 continue
             position, last = place
-            if position == 0:
-                self.prach_armed[o] = True
-            elif not self.prach_armed[o]:
+            if position != 0 and not self.prach_armed[o]:
                 continue
-            y_i, y_q = symbol["prach"].get(o, (np.zeros((8, PRACH_SIZE), np.int64),) * 2)
+            if o not in symbol["prach"]:
+                self.prach_armed[o] = False
+                continue
+            self.prach_armed[o] = True
+            y_i, y_q = symbol["prach"][o]
             root_metrics = []
             for r in range(cfg.roots):
                 x_i, x_q = self.sequence(cfg.root_base[r], PRACH_SIZE)
-                c_i, c_q = prach_sums(y_i, y_q, x_i, x_q, position)
+                c_i, c_q = prach_sums(y_i, y_q, x_i, x_q, position, cfg.rotation[o])
                 previous = self.prach_previous.get((o, r)) if position else None
                 energy, cross, _ = combine(c_i, c_q, previous)
                 self.prach_previous[(o, r)] = (c_i, c_q)
@@ -528,34 +602,34 @@ class Detector:
                     self.prach_running[(o, r)] = running
             if last:
                 self.prach_armed[o] = False
+                self.prach_spine.append({"count": symbol["count"], "occasion": o,
+                                         "symbol": l, "epoch": epoch, "metrics": root_metrics})
                 self.reports.extend(decide_prach(cfg, o, l, root_metrics, self.decisions))
 
         # PUCCH PRB slots
-        enabled = [s for s in range(4) if cfg.slots[s].enable]
-        for n, s in enumerate(enabled):
+        for s in cfg.enabled_slots():
             slot = cfg.slots[s]
             position = slot.position(l)
             if position is None:
                 continue
-            if position == 0:
-                self.pucch_armed[s] = True
-            elif not self.pucch_armed[s]:
+            if position != 0 and not self.pucch_armed[s]:
                 continue
+            if s not in symbol["pucch"]:
+                self.pucch_armed[s] = False
+                continue
+            self.pucch_armed[s] = True
             last = position == slot.length - 1
-            if n < len(symbol["pucch"]):
-                y_i, y_q = symbol["pucch"][n]
-            else:
-                y_i = y_q = np.zeros((8, PUCCH_SIZE), np.int64)
+            y_i, y_q = symbol["pucch"][s]
             x_i, x_q = self.sequence(slot.base, PUCCH_SIZE)
-            c_i, c_q = pucch_sums(y_i, y_q, x_i, x_q, cfg.hop[l])
+            c_i, c_q = pucch_sums(y_i, y_q, x_i, x_q, cfg.hop[l] % PUCCH_SIZE)
             previous = self.pucch_previous.get(s) if position else None
             energy, cross_r, cross_i = combine(c_i, c_q, previous)
             self.pucch_previous[s] = (c_i, c_q)
 
             energy = per_partition(energy)
             if slot.format1 and position % 2 == 1:
-                cross_r, cross_i = rotate_cover(cross_r, cross_i, slot.cover[l])
-                real, imag = per_partition(cross_r), per_partition(cross_i)
+                real, imag = rotate_cover(per_partition(cross_r), per_partition(cross_i),
+                                          slot.cover[position // 2])
             else:
                 real = imag = np.zeros_like(energy)
             if position == 0:

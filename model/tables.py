@@ -50,8 +50,9 @@ def to_signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def rotation_index(subcarriers, position):
-    return (DRIFT_STEP * subcarriers * position) % ROTATION_SIZE
+def rotation_index(subcarriers, position, constant=0):
+    """q = (9 k p + c_o p) mod 128 of the drift rotation."""
+    return (DRIFT_STEP * subcarriers * position + constant * position) % ROTATION_SIZE
 
 
 def twiddle_index(subcarriers, shift, size):

@@ -28,6 +28,7 @@ REG_PRACH_THR = 0x028
 REG_PUCCH_THR = 0x02C
 REG_PUCCH_HOP0 = 0x030
 REG_PUCCH_HOP1 = 0x034
+REG_PRACH_ROT = 0x038
 REG_BANK_ADDR = 0x080
 REG_BANK_LO = 0x084
 REG_BANK_HI = 0x088
@@ -37,8 +38,20 @@ def reg_pucch_prb(slot):
     return 0x040 + 0x10 * slot
 
 
-def reg_pucch_cover(slot):
+def reg_pucch_cov0(slot):
     return 0x044 + 0x10 * slot
+
+
+def reg_pucch_cov1(slot):
+    return 0x048 + 0x10 * slot
+
+
+STATUS_CLK_UP = 0
+STATUS_COPYING = 1
+STATUS_JOIN = 2
+STATUS_OVERFLOW = 3
+STATUS_PENDING = 4
+STATUS_EPOCH = 5
 
 
 # Bits that hold a field. Other bits of a register read 0.
@@ -50,13 +63,15 @@ REGISTER_MASKS = {
     REG_PUCCH_THR:  0xFFFFFFFF,
     REG_PUCCH_HOP0: 0xFFFFFFFF,
     REG_PUCCH_HOP1: 0x00FFFFFF,
+    REG_PRACH_ROT:  0x00007F7F,
     REG_IRQ_ENABLE: 0x00000003,
     REG_BANK_ADDR:  0x000000FF,
     REG_BANK_LO:    0xFFFFFFFF,
 }
 for _slot in range(4):
     REGISTER_MASKS[reg_pucch_prb(_slot)] = 0x00FFFF7F
-    REGISTER_MASKS[reg_pucch_cover(_slot)] = 0x0FFFFFFF
+    REGISTER_MASKS[reg_pucch_cov0(_slot)] = 0x7F7F7F7F
+    REGISTER_MASKS[reg_pucch_cov1(_slot)] = 0x007F7F7F
 
 CONFIG_REGISTERS = [REG_CTRL] + [a for a in range(0x020, 0x080, 4) if a in REGISTER_MASKS]
 
@@ -78,8 +93,17 @@ def hop_words(offsets):
     return hop0, hop1
 
 
-def cover_word(covers):
-    return sum((covers[l] & 3) << (2 * l) for l in range(14))
+def prach_rot_word(constants):
+    """PRACH_ROT from the drift constants c_0 and c_1."""
+    return (constants[0] & 0x7F) | ((constants[1] & 0x7F) << 8)
+
+
+def cover_words(covers):
+    """PUCCH_COV0 and PUCCH_COV1 from the differences c_0 to c_6."""
+    covers = list(covers) + [0] * (7 - len(covers))
+    cov0 = sum((covers[n] & 0x7F) << (8 * n) for n in range(4))
+    cov1 = sum((covers[n] & 0x7F) << (8 * (n - 4)) for n in range(4, 7))
+    return cov0, cov1
 
 
 # ----------------------------------------------------------------------------
@@ -114,6 +138,7 @@ class Beat:
     occasion: int
     symbol: int
     data: int
+    last: int = 0
 
     def stream(self, s):
         """(I, Q) of stream s. I sits in the upper ten bits of the field."""
@@ -130,14 +155,15 @@ def pack_data(samples):
 
 
 def beat_line(beat):
-    word = (beat.first << 166) | (beat.occasion << 164) | (beat.symbol << 160) | beat.data
+    word = ((beat.last << 167) | (beat.first << 166) | (beat.occasion << 164)
+            | (beat.symbol << 160) | beat.data)
     return "%042x" % word
 
 
 def parse_beat(line):
     word = int(line, 16)
     return Beat((word >> 166) & 1, (word >> 164) & 3, (word >> 160) & 0xF,
-                word & ((1 << 160) - 1))
+                word & ((1 << 160) - 1), (word >> 167) & 1)
 
 
 # ----------------------------------------------------------------------------

@@ -11,22 +11,31 @@ and met_nw.hex (word formats in tests/cases/README.rst).
 
 Stimulus:
 
-* PRACH roots are Zadoff-Chu sequences of length 139, transformed by a
-  139-point DFT. The bank holds round(127 v / peak), where peak is the
-  largest |I| or |Q| of the transformed root, and a user transmits v / peak
-  unquantized.
+* PRACH roots are NR Zadoff-Chu sequences x_u(n) = exp(-j pi u n (n + 1) /
+  139), transformed by a 139-point DFT. The bank holds round(127 v / peak),
+  where peak is the largest |I| or |Q| of the transformed root, and a user
+  transmits v / peak unquantized.
+* A PRACH user of zone z with timing advance d sends the root advanced by
+  z x ncs samples (NR's cyclic shift), delayed by d samples, so that it
+  peaks at shift v = (d - z x ncs) mod 139. Its FFT window in preamble
+  position p starts p x 9/128 of a repetition late, which turns absolute
+  subcarrier K_o + k by exp(+j 2 pi 9 (K_o + k) p / 128), where K_o is the
+  occasion's first subcarrier counted from the FFT centre. PRACH_ROT holds
+  c_o = 9 K_o mod 128. phi is a phase per stream plus a random walk from
+  symbol to symbol (phase noise).
 * PUCCH base sequences are fixed QPSK sequences of 12 unit samples (phases
-  of odd multiples of pi/4), held in the bank as I, Q = +-127.
-* A PRACH user with delay d = zone x ncs + advance on stream s in preamble
-  position p gives a v[k] exp(-j 2 pi k d / 139) exp(+j 2 pi 9 k p / 128)
-  exp(j phi_s,p). phi is a phase per stream plus a random walk from symbol
-  to symbol (phase noise).
-* A PUCCH user on hypothesis m in symbol l gives a b[k] exp(-j 2 pi k u / 12)
-  exp(j phi_s,l) with u = (m + h[l]) mod 12. The detector tests hypothesis
-  m with the twiddle exp(+j 2 pi k u / 12), so the user carries the opposite
-  sign. A format 1 data symbol is the preceding DMRS symbol's signal times
-  the modulation symbol times j^c, with c the cover difference of the data
-  symbol, and DMRS symbols carry a free quarter-turn cover of their own.
+  of odd multiples of pi/4), held in the bank as I, Q = +-127. A user on
+  hypothesis m in symbol l sends b[k] exp(+j 2 pi k u / 12) with
+  u = (m + h[l]) mod 12, NR's cyclic shift.
+* A format 1 user spreads with NR's orthogonal sequence of index i: DMRS
+  symbol n (position 2 n) carries exp(j 2 pi phi_R(n) / N_R) and data
+  symbol n (position 2 n + 1) carries the modulation symbol times
+  exp(j 2 pi phi_D(n) / N_D), with N_R = ceil(len / 2) and N_D =
+  floor(len / 2) as in NR without intra-slot hopping. The stimulus uses the
+  exact phases and the configuration the difference rounded to 1/128 turn.
+* The FFT block sends the groups of its own configuration, normally those
+  of the detector's. A slot plan can change them for chosen symbols, insert
+  smp_occasion = 3 beats, add beats after smp_last or cut a symbol short.
 * Complex Gaussian noise of the given sigma per component is added, and the
   sum is rounded and saturated to s10.
 
@@ -37,6 +46,7 @@ across numpy versions, so the cases are reproducible.
 import argparse
 import os
 import sys
+import textwrap
 from dataclasses import dataclass, field, replace
 
 import numpy as np
@@ -45,11 +55,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import words                                   # noqa: E402
-from model.prd_model import Config, run                   # noqa: E402
+from model.prd_model import run                           # noqa: E402
 
 PRACH_SIZE = 139
 PUCCH_SIZE = 12
 STREAMS = 8
+EXTRA_PRB = -1            # a PUCCH group that no PRB slot of the detector takes
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
 BASE_PHASES = [
@@ -59,19 +70,47 @@ BASE_PHASES = [
     [-3, -3, -1, 3, 3, 3, -3, 3, -3, 1, -1, -3],
 ]
 
+# NR orthogonal sequences of PUCCH format 1, phi of index i for each N_SF
+COVER_PHI = {
+    1: [[0]],
+    2: [[0, 0], [0, 1]],
+    3: [[0, 0, 0], [0, 1, 2], [0, 2, 1]],
+    4: [[0, 0, 0, 0], [0, 2, 0, 2], [0, 0, 2, 2], [0, 2, 2, 0]],
+    5: [[0, 0, 0, 0, 0], [0, 1, 2, 3, 4], [0, 2, 4, 1, 3], [0, 3, 1, 4, 2], [0, 4, 3, 2, 1]],
+    6: [[0, 0, 0, 0, 0, 0], [0, 1, 2, 3, 4, 5], [0, 2, 4, 0, 2, 4], [0, 3, 0, 3, 0, 3],
+        [0, 4, 2, 0, 4, 2], [0, 5, 4, 3, 2, 1]],
+    7: [[0, 0, 0, 0, 0, 0, 0], [0, 1, 2, 3, 4, 5, 6], [0, 2, 4, 6, 1, 3, 5],
+        [0, 3, 6, 2, 5, 1, 4], [0, 4, 1, 5, 2, 6, 3], [0, 5, 3, 1, 6, 4, 2],
+        [0, 6, 5, 4, 3, 2, 1]],
+}
+
 
 # ============================================================================
 # Sequences
 # ============================================================================
 
+@dataclass
+class Sequence:
+    values: np.ndarray        # what the bank approximates, peak |I| or |Q| of 1
+    root: int = None          # Zadoff-Chu root, None for a PUCCH base sequence
+    scale: float = 1.0
+
+    def advanced(self, samples):
+        """DFT of the root advanced by samples, on the scale of values."""
+        n = np.arange(PRACH_SIZE)
+        time = np.exp(-1j * np.pi * self.root * n * (n + 1) / PRACH_SIZE)
+        return np.fft.fft(np.roll(time, -samples)) / self.scale
+
+
 def zadoff_chu(root):
     n = np.arange(PRACH_SIZE)
     values = np.fft.fft(np.exp(-1j * np.pi * root * n * (n + 1) / PRACH_SIZE))
-    return values / max(np.abs(values.real).max(), np.abs(values.imag).max())
+    scale = max(np.abs(values.real).max(), np.abs(values.imag).max())
+    return Sequence(values / scale, root, scale)
 
 
 def base_sequence(index):
-    return np.exp(1j * np.pi * np.array(BASE_PHASES[index]) / 4)
+    return Sequence(np.exp(1j * np.pi * np.array(BASE_PHASES[index]) / 4))
 
 
 def bank_values(values):
@@ -79,6 +118,11 @@ def bank_values(values):
     peak = max(np.abs(values.real).max(), np.abs(values.imag).max())
     scaled = 127 * values / peak
     return [(int(round(v.real)), int(round(v.imag))) for v in scaled]
+
+
+def drift_constant(offset):
+    """c_o of an occasion whose first subcarrier is offset from the centre."""
+    return (9 * offset) % 128
 
 
 # ============================================================================
@@ -106,6 +150,7 @@ class PucchUser:
     bits: int = 0             # format 1: BPSK bit, or QPSK bit 1 and bit 0
     drift: float = 0.02
     phase: object = None
+    report: bool = True
 
 
 @dataclass
@@ -116,7 +161,28 @@ class PrbPlan:
     start: int
     length: int
     base: int                 # bank word
-    cover: tuple = (0,) * 14
+    cover: int = 0            # NR orthogonal sequence index i (format 1)
+
+    def cover_turns(self, position):
+        """Phase in turns of the orthogonal cover at a position of the resource."""
+        if not self.format1:
+            return 0.0
+        n, data = divmod(position, 2)
+        spread = self.length // 2 if data else (self.length + 1) // 2
+        return COVER_PHI[spread][self.cover][n] / spread
+
+    def differences(self):
+        """c_n of the data symbols, rounded to the 128-point grid."""
+        if not self.format1:
+            return [0] * 7
+        result = []
+        for n in range(7):
+            if 2 * n + 1 < self.length:
+                turns = self.cover_turns(2 * n + 1) - self.cover_turns(2 * n)
+                result.append(int(round(128 * turns)) % 128)
+            else:
+                result.append(0)
+        return result
 
 
 @dataclass
@@ -128,6 +194,7 @@ class SlotPlan:
     ncs: int = 1
     zones: int = 1
     roots: tuple = (0, 0)     # bank words
+    offsets: tuple = (0, 0)   # first subcarrier of each occasion from the FFT centre
     prach_thr: int = 0
     pucch0_thr: int = 0
     pucch1_thr: int = 0
@@ -140,6 +207,13 @@ class SlotPlan:
     quiet: dict = field(default_factory=dict)    # symbol -> noise sigma
     symbols: int = 14
     dtx: tuple = ()           # PRB slots expected to report DTX
+    groups: dict = field(default_factory=dict)   # symbol -> (occasions, PRB slots) sent
+    drops: dict = field(default_factory=dict)    # symbol -> [(data beat, smp_occasion 3 beats)]
+    tails: dict = field(default_factory=dict)    # symbol -> beats after smp_last
+    cuts: dict = field(default_factory=dict)     # symbol -> beats sent before it ends early
+
+    def constants(self):
+        return tuple(drift_constant(k) for k in self.offsets)
 
     def registers(self):
         hop0, hop1 = words.hop_words(self.hop)
@@ -148,19 +222,27 @@ class SlotPlan:
                                                        self.start, self.length, self.ncs,
                                                        self.zones)),
             (words.REG_PRACH_ROOT, self.roots[0] | (self.roots[1] << 8)),
+            (words.REG_PRACH_ROT, words.prach_rot_word(self.constants())),
             (words.REG_PRACH_THR, self.prach_thr),
             (words.REG_PUCCH_THR, self.pucch0_thr | (self.pucch1_thr << 16)),
         ]
         for s, prb in enumerate(self.prbs):
             if prb is None:
-                regs += [(words.reg_pucch_prb(s), 0), (words.reg_pucch_cover(s), 0)]
+                regs += [(words.reg_pucch_prb(s), 0), (words.reg_pucch_cov0(s), 0),
+                         (words.reg_pucch_cov1(s), 0)]
                 continue
+            cov0, cov1 = words.cover_words(prb.differences())
             regs += [(words.reg_pucch_prb(s),
                       words.pucch_prb_word(True, prb.format1, prb.m0, prb.two_bits,
                                            prb.start, prb.length, prb.base)),
-                     (words.reg_pucch_cover(s), words.cover_word(prb.cover))]
+                     (words.reg_pucch_cov0(s), cov0), (words.reg_pucch_cov1(s), cov1)]
         regs += [(words.REG_PUCCH_HOP0, hop0), (words.REG_PUCCH_HOP1, hop1)]
         return regs
+
+    def sent_groups(self, symbol):
+        default = ([o for o in range(2) if self.occasions >> o & 1],
+                   [s for s, prb in enumerate(self.prbs) if prb is not None])
+        return self.groups.get(symbol, default)
 
 
 # ============================================================================
@@ -175,8 +257,9 @@ class Case:
         self.beats = []
         self.ops = []
         self.symbols = 0
-        self.sequences = {}       # bank word -> complex values a user transmits
+        self.sequences = {}       # bank word -> Sequence
         self.expected = []
+        self.checks = []
 
     # ------------------------------------------------------------------------
     # APB
@@ -185,11 +268,11 @@ class Case:
     def op(self, kind, address, data=0):
         self.ops.append(words.ApbOp(self.symbols, kind, address, data & 0xFFFFFFFF))
 
-    def load(self, base, values):
+    def load(self, base, sequence):
         """Write a sequence into the bank from word base on."""
-        self.sequences[base] = values
+        self.sequences[base] = sequence
         self.op(words.OP_WRITE, words.REG_BANK_ADDR, base)
-        for word in words.sequence_words(bank_values(values)):
+        for word in words.sequence_words(bank_values(sequence.values)):
             self.op(words.OP_WRITE, words.REG_BANK_LO, word & 0xFFFFFFFF)
             self.op(words.OP_WRITE, words.REG_BANK_HI, word >> 32)
 
@@ -197,14 +280,15 @@ class Case:
         """Program every configuration register, load the bank and commit."""
         if check_id:
             self.op(words.OP_READ, words.REG_ID, words.ID_VALUE)
-        registers = plan.registers()
-        prach_cfg = registers[0][1]
-        for address, value in registers:
+        registers = dict(plan.registers())
+        for address, value in plan.registers():
             self.op(words.OP_WRITE, address, value)
-        for base, values in loads:
-            self.load(base, values)
+        for base, sequence in loads:
+            self.load(base, sequence)
         self.op(words.OP_WRITE, words.REG_CTRL, int(plan.enable))
-        self.op(words.OP_READ, words.REG_PRACH_CFG, prach_cfg)
+        for address in (words.REG_PRACH_CFG, words.REG_PRACH_ROT, words.reg_pucch_cov0(3),
+                        words.reg_pucch_cov1(3)):
+            self.op(words.OP_READ, address, registers[address])
         self.op(words.OP_COMMIT, words.REG_COMMIT, 1)
 
     # ------------------------------------------------------------------------
@@ -227,91 +311,112 @@ class Case:
         return sigma * (self.rng.normal(size=(STREAMS, size))
                         + 1j * self.rng.normal(size=(STREAMS, size)))
 
-    def add_slot(self, plan, before=None):
-        """Build the samples of one slot and append them as beats.
-
-        before maps a symbol of the slot to a function that adds the APB
-        operations done before that symbol.
-        """
-        k139 = np.arange(PRACH_SIZE)
-        k12 = np.arange(PUCCH_SIZE)
-
-        # PRACH users over their preamble
-        prach = {}
+    def prach_signals(self, plan):
+        k = np.arange(PRACH_SIZE)
+        signals = {}
         for user in plan.prach_users:
             phi = self.phases(user, plan.length)
-            delay = user.zone * plan.ncs + user.advance
-            values = self.sequences[plan.roots[user.root]]
+            values = self.sequences[plan.roots[user.root]].advanced(user.zone * plan.ncs)
+            offset = plan.offsets[user.occasion]
             for p in range(plan.length):
-                signal = (user.amplitude * values * np.exp(-2j * np.pi * k139 * delay / PRACH_SIZE)
-                          * np.exp(2j * np.pi * 9 * k139 * p / 128))
+                signal = (user.amplitude * values
+                          * np.exp(-2j * np.pi * k * user.advance / PRACH_SIZE)
+                          * np.exp(2j * np.pi * 9 * (offset + k) * p / 128))
                 key = (user.occasion, user.first + p)
-                prach[key] = prach.get(key, 0) + signal[None, :] * np.exp(1j * phi[:, p])[:, None]
+                signals[key] = (signals.get(key, 0)
+                                + signal[None, :] * np.exp(1j * phi[:, p])[:, None])
             if user.report:
                 last = user.first + plan.length - 1
                 self.expected.append((words.REPORT_PRACH, user.occasion, last,
                                       user.root * plan.zones + user.zone, user.advance))
+        return signals
 
-        # PUCCH users over their resource
-        pucch = {}
+    def pucch_signals(self, plan):
+        k = np.arange(PUCCH_SIZE)
+        signals = {}
         for user in plan.pucch_users:
             prb = plan.prbs[user.slot]
             phi = self.phases(user, prb.length)
-            base = self.sequences[prb.base]
+            base = self.sequences[prb.base].values
             if prb.format1:
                 m = prb.m0 % PUCCH_SIZE
                 if prb.two_bits:
                     b1, b0 = user.bits >> 1 & 1, user.bits & 1
-                    symbol_value = ((1 - 2 * b0) + 1j * (1 - 2 * b1)) / np.sqrt(2)
+                    data = ((1 - 2 * b0) + 1j * (1 - 2 * b1)) / np.sqrt(2)
                 else:
-                    symbol_value = (1 - 2 * user.bits) * (1 + 1j) / np.sqrt(2)
-                hypothesis, value = m, user.bits
+                    data = (1 - 2 * user.bits) * (1 + 1j) / np.sqrt(2)
+                value = user.bits
             else:
                 step = 3 if prb.two_bits else 6
                 m = (prb.m0 + user.j * step) % PUCCH_SIZE
-                hypothesis, value = m, user.j
-            cover_phase = 1
+                data, value = 1, user.j
             for position in range(prb.length):
                 l = prb.start + position
                 u = (m + plan.hop[l]) % PUCCH_SIZE
-                signal = user.amplitude * base * np.exp(-2j * np.pi * k12 * u / PUCCH_SIZE)
+                signal = user.amplitude * base * np.exp(2j * np.pi * k * u / PUCCH_SIZE)
+                signal = signal * np.exp(2j * np.pi * prb.cover_turns(position))
                 if prb.format1 and position % 2 == 1:
-                    signal = signal * cover_phase * symbol_value * 1j ** prb.cover[l]
-                elif prb.format1:
-                    cover_phase = 1j ** self.rng.randint(4)
-                    signal = signal * cover_phase
-                pucch[(user.slot, l)] = signal[None, :] * np.exp(1j * phi[:, position])[:, None]
-            self.expected.append((words.REPORT_FORMAT1 if prb.format1 else words.REPORT_FORMAT0,
-                                  user.slot, prb.start + prb.length - 1, 0, value, hypothesis))
+                    signal = signal * data
+                signals[(user.slot, l)] = signal[None, :] * np.exp(1j * phi[:, position])[:, None]
+            if user.report:
+                self.expected.append((words.REPORT_FORMAT1 if prb.format1
+                                      else words.REPORT_FORMAT0,
+                                      user.slot, prb.start + prb.length - 1, 0, value, m))
         for s in plan.dtx:
             prb = plan.prbs[s]
             self.expected.append((words.REPORT_FORMAT1 if prb.format1 else words.REPORT_FORMAT0,
                                   s, prb.start + prb.length - 1, 1, 0, None))
+        return signals
 
-        # link order
+    def add_slot(self, plan, before=None):
+        """Build the samples of one slot and append them as beats.
+
+        before maps a symbol of the slot to a function that adds the APB
+        operations done before that symbol. Returns the run's count of the
+        slot's first symbol.
+        """
+        first_count = self.symbols
+        prach = self.prach_signals(plan)
+        pucch = self.pucch_signals(plan)
+
         for l in range(plan.symbols):
             if before and l in before:
                 before[l]()
             sigma = plan.quiet.get(l, plan.noise)
-            first = 1
-            for o in range(2):
-                if plan.occasions >> o & 1:
-                    y = self.noise(sigma, PRACH_SIZE) + prach.get((o, l), 0)
-                    first = self.send(l, o, y, first)
-            for s, prb in enumerate(plan.prbs):
-                if prb is not None:
-                    y = self.noise(sigma, PUCCH_SIZE) + pucch.get((s, l), 0)
-                    first = self.send(l, 2, y, first)
+            occasions, slots = plan.sent_groups(l)
+            groups = []
+            for o in occasions:
+                groups.append((o, self.noise(sigma, PRACH_SIZE) + prach.get((o, l), 0)))
+            for s in slots:
+                groups.append((2, self.noise(sigma, PUCCH_SIZE) + pucch.get((s, l), 0)))
+            self.send(plan, l, groups)
             self.symbols += 1
+        return first_count
 
-    def send(self, symbol, occasion, y, first):
-        i_part = np.clip(np.round(y.real), -512, 511).astype(int)
-        q_part = np.clip(np.round(y.imag), -512, 511).astype(int)
-        for k in range(y.shape[1]):
-            data = words.pack_data([(i_part[s, k], q_part[s, k]) for s in range(STREAMS)])
-            self.beats.append(words.Beat(first, occasion, symbol, data))
-            first = 0
-        return first
+    def send(self, plan, symbol, groups):
+        beats = []
+        for occasion, y in groups:
+            i_part = np.clip(np.round(y.real), -512, 511).astype(int)
+            q_part = np.clip(np.round(y.imag), -512, 511).astype(int)
+            for k in range(y.shape[1]):
+                data = words.pack_data([(i_part[s, k], q_part[s, k]) for s in range(STREAMS)])
+                beats.append(words.Beat(0, occasion, symbol, data))
+
+        # smp_occasion 3 beats, inserted from the back so indices hold
+        for index, count in sorted(plan.drops.get(symbol, []), reverse=True):
+            beats[index:index] = [self.junk(3, symbol) for _ in range(count)]
+        if symbol in plan.cuts:
+            beats = beats[:plan.cuts[symbol]]
+        else:
+            beats[-1].last = 1
+            beats += [self.junk(self.rng.randint(3), symbol)
+                      for _ in range(plan.tails.get(symbol, 0))]
+        beats[0].first = 1
+        self.beats += beats
+
+    def junk(self, occasion, symbol):
+        samples = self.rng.randint(-512, 512, (STREAMS, 2))
+        return words.Beat(0, occasion, symbol, words.pack_data(samples))
 
     # ------------------------------------------------------------------------
     # Expected results
@@ -345,6 +450,10 @@ class Case:
         if missing or extra:
             raise SystemExit("%s: reports differ from the plan\n  missing %s\n  extra %s"
                              % (self.name, missing, extra))
+        for check in self.checks:
+            problem = check(detector)
+            if problem:
+                raise SystemExit("%s: %s" % (self.name, problem))
 
     def margins(self):
         """Smallest margin of a detection and largest of a rejection, by kind."""
@@ -376,46 +485,83 @@ class Case:
 
 
 # ============================================================================
+# Checks beyond the reports
+# ============================================================================
+
+def neighbour_rule(count, occasion, root, shift, neighbour, threshold):
+    """The neighbour of a noise-free peak would pass the threshold on its own."""
+    def check(detector):
+        batch = next((b for b in detector.prach_spine
+                      if b["count"] == count and b["occasion"] == occasion), None)
+        if batch is None:
+            return "no PRACH batch at symbol %d" % count
+        metrics = batch["metrics"][root]
+        total = sum(sum(m) for m in batch["metrics"])
+        ratio = metrics[neighbour] / metrics[shift]
+        passes = 16 * PRACH_SIZE * len(batch["metrics"]) * metrics[neighbour] > threshold * total
+        if not 0.78 < ratio < 0.84 or not passes or metrics[shift] != max(metrics):
+            return ("neighbour %d of shift %d at %.3f of the peak, above threshold %s"
+                    % (neighbour, shift, ratio, passes))
+        return None
+    return check
+
+
+def activations(expected):
+    """The slot starts that activate a configuration, with their epochs."""
+    def check(detector):
+        if detector.activations != expected:
+            return "activations %s, planned %s" % (detector.activations, expected)
+        return None
+    return check
+
+
+# ============================================================================
 # Cases
 # ============================================================================
 
-ROOT_A, ROOT_B, ROOT_C, ROOT_D = 25, 71, 2, 137
+ROOT_A, ROOT_B, ROOT_C, ROOT_D, ROOT_E = 25, 71, 2, 137, 48
 
 
 def case_prach():
     case = Case("prach", 1001, "timing advances, SNR from strong to just above threshold, "
-                "noise only, neighbouring zones, drift rotation, length-1 preambles")
+                "noise only, NR zones (zone 1 advance 0 at shift 126), neighbouring zones "
+                "and the cyclic neighbour, drift rotation with occasions off the FFT centre, "
+                "length-1 preambles")
     loads = [(0, zadoff_chu(ROOT_A)), (35, zadoff_chu(ROOT_B))]
 
     # slot 0: two occasions, two roots, len 4 from symbol 0, zones of 13
     slot = SlotPlan(occasions=3, two_roots=True, start=0, length=4, ncs=13, zones=10,
-                    roots=(0, 35), prach_thr=64, noise=40.0)
+                    roots=(0, 35), offsets=(7, -1300), prach_thr=64, noise=40.0)
     slot.prach_users = [
         PrachUser(0, 0, 2, 0, 200.0, 0),
         PrachUser(0, 1, 5, 7, 80.0, 0),
         PrachUser(1, 0, 9, 12, 120.0, 0, drift=0.08),
         PrachUser(0, 1, 3, 4, 15.0, 4),
-        PrachUser(0, 0, 0, 3, 60.0, 8),
+        PrachUser(0, 0, 0, 3, 85.0, 8),
+        PrachUser(0, 0, 1, 0, 90.0, 8),
         PrachUser(0, 0, 6, 10, 150.0, 8),
         PrachUser(1, 1, 8, 1, 100.0, 8, drift=0.15),
     ]
     case.configure(slot, loads, check_id=True)
     case.add_slot(slot)
 
-    # slot 1: zones of 4 shifts, the first preamble noise free
+    # slot 1: zones of 4 shifts, two noise-free preambles
     slot = SlotPlan(occasions=1, two_roots=True, start=2, length=4, ncs=4, zones=32,
-                    roots=(0, 35), prach_thr=256, noise=30.0)
-    slot.quiet = {l: 0.0 for l in range(2, 6)}
+                    roots=(0, 35), offsets=(-1187, 412), prach_thr=256, noise=30.0)
+    slot.quiet = {l: 0.0 for l in (2, 3, 4, 5, 10, 11, 12, 13)}
     slot.prach_users = [
         PrachUser(0, 0, 10, 0, 150.0, 2, drift=0.0),
         PrachUser(0, 1, 20, 2, 120.0, 6),
+        PrachUser(0, 1, 0, 0, 150.0, 10, drift=0.0),
     ]
     case.configure(slot)
-    case.add_slot(slot)
+    count = case.add_slot(slot)
+    case.checks.append(neighbour_rule(count + 5, 0, 0, 99, 98, slot.prach_thr))
+    case.checks.append(neighbour_rule(count + 13, 0, 1, 0, 138, slot.prach_thr))
 
     # slot 2: occasion 1 alone, len 1 from symbol 9
     slot = SlotPlan(occasions=2, two_roots=False, start=9, length=1, ncs=23, zones=6,
-                    roots=(35, 0), prach_thr=48, noise=50.0)
+                    roots=(35, 0), offsets=(0, 901), prach_thr=48, noise=50.0)
     slot.prach_users = [
         PrachUser(1, 0, 1, 5, 150.0, 9),
         PrachUser(1, 0, 4, 22, 120.0, 11),
@@ -430,19 +576,21 @@ def case_prach():
 
 def case_pucch():
     case = Case("pucch", 2002, "PUCCH format 0 with one and two bits, format 1 BPSK and QPSK "
-                "with every bit value, hopping, covers, DTX, PUCCH-only slots")
+                "with every bit value, NR shift sign (m0 = 1), hopping, NR covers off the "
+                "quarter turns (length 5 at 1/6 turn), DTX, PUCCH-only slots, smp_occasion 3 "
+                "beats inside groups, PUCCH groups beyond the enabled slots")
     bases = [(70 + 3 * n, base_sequence(n)) for n in range(4)]
     loads = [(0, zadoff_chu(ROOT_A))] + bases
     thresholds = dict(pucch0_thr=64, pucch1_thr=48)
 
     # slot 0: one PRACH occasion beside four PRB slots
     slot = SlotPlan(occasions=1, start=0, length=4, ncs=13, zones=10, roots=(0, 0),
-                    prach_thr=64, hop=(0, 5, 2, 7, 11, 3, 8, 1, 10, 4, 9, 6, 2, 5),
-                    **thresholds)
+                    offsets=(-523, 0), prach_thr=64,
+                    hop=(0, 5, 2, 7, 11, 3, 8, 1, 10, 4, 9, 6, 2, 5), **thresholds)
     slot.prbs = (PrbPlan(False, 0, False, 12, 2, 70),
                  PrbPlan(False, 5, True, 13, 1, 73),
-                 PrbPlan(True, 4, False, 0, 14, 76, (3, 1, 2, 2, 1, 3, 0, 1, 3, 0, 2, 2, 1, 3)),
-                 PrbPlan(True, 9, True, 0, 14, 79, (0, 2, 1, 3, 0, 1, 2, 0, 3, 3, 1, 2, 0, 1)))
+                 PrbPlan(True, 4, False, 0, 14, 76, cover=3),
+                 PrbPlan(True, 9, True, 0, 13, 79, cover=5))
     slot.prach_users = [PrachUser(0, 0, 4, 6, 120.0, 0), PrachUser(0, 0, 8, 2, 90.0, 8)]
     slot.pucch_users = [PucchUser(0, 100.0, j=1), PucchUser(1, 120.0, j=2),
                         PucchUser(2, 90.0, bits=1, phase=2.2),
@@ -450,54 +598,57 @@ def case_pucch():
     case.configure(slot, loads, check_id=True)
     case.add_slot(slot)
 
-    # slot 1: no PRACH occasion
+    # slot 1: no PRACH occasion, a length-5 QPSK resource at 1/6 turn
     slot = SlotPlan(occasions=0, hop=(7, 1, 10, 4, 0, 9, 3, 11, 6, 2, 8, 5, 1, 10), **thresholds)
     slot.prbs = (PrbPlan(False, 3, False, 0, 2, 70),
                  PrbPlan(False, 7, True, 5, 2, 73),
-                 PrbPlan(True, 11, False, 2, 8, 76, (0, 0, 0, 2, 0, 1, 0, 3, 0, 1, 0, 0, 0, 0)),
-                 PrbPlan(True, 0, True, 4, 10, 79, (0, 0, 0, 0, 0, 3, 0, 2, 0, 1, 0, 0, 0, 1)))
+                 PrbPlan(True, 11, True, 2, 5, 76, cover=1),
+                 PrbPlan(True, 0, False, 4, 9, 79, cover=2))
     slot.pucch_users = [PucchUser(0, 80.0, j=0), PucchUser(1, 100.0, j=3),
-                        PucchUser(2, 70.0, bits=0, phase=-1.3),
-                        PucchUser(3, 130.0, bits=1, phase=1.9)]
+                        PucchUser(2, 70.0, bits=1, phase=-1.3),
+                        PucchUser(3, 130.0, bits=0, phase=1.9)]
     case.configure(slot)
     case.add_slot(slot)
 
-    # slot 2: two-bit format 0 across the m0 wrap, QPSK with the other values
+    # slot 2: two-bit format 0 across the m0 wrap and at m0 = 1, QPSK with the
+    # other values, smp_occasion 3 beats inside and between groups
     slot = SlotPlan(occasions=0, hop=(11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0, 11, 10),
                     noise=50.0, **thresholds)
     slot.prbs = (PrbPlan(False, 10, True, 3, 1, 73),
                  PrbPlan(False, 1, True, 8, 2, 70),
-                 PrbPlan(True, 6, True, 0, 14, 79, (2, 3, 1, 0, 2, 1, 3, 2, 0, 3, 1, 1, 2, 0)),
-                 PrbPlan(True, 2, True, 1, 12, 76, (0, 0, 1, 0, 2, 0, 3, 0, 1, 0, 2, 0, 3, 0)))
+                 PrbPlan(True, 6, True, 0, 14, 79, cover=6),
+                 PrbPlan(True, 2, True, 1, 11, 76, cover=4))
     slot.pucch_users = [PucchUser(0, 150.0, j=1), PucchUser(1, 90.0, j=0),
                         PucchUser(2, 100.0, bits=3, phase=0.7, drift=0.05),
                         PucchUser(3, 120.0, bits=0, phase=-2.5)]
+    slot.drops = {l: [(5, 2), (12, 1), (30, 3), (47, 1)] for l in (1, 4, 8, 9)}
     case.configure(slot)
     case.add_slot(slot)
 
-    # slot 3: DTX in both formats
+    # slot 3: DTX in both formats, a fifth PUCCH group that no PRB slot takes
     slot = SlotPlan(occasions=0, hop=(4, 8, 0, 3, 7, 11, 2, 6, 10, 1, 5, 9, 0, 4), **thresholds)
     slot.prbs = (PrbPlan(False, 6, False, 12, 2, 79),
                  PrbPlan(False, 11, False, 0, 1, 70),
-                 PrbPlan(True, 8, False, 0, 14, 73, (1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2)),
-                 PrbPlan(True, 5, False, 0, 4, 76, (0, 3, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0)))
+                 PrbPlan(True, 8, False, 0, 14, 73, cover=4),
+                 PrbPlan(True, 5, False, 0, 7, 76, cover=2))
     slot.pucch_users = [PucchUser(1, 110.0, j=1), PucchUser(3, 100.0, bits=1, phase=3.0)]
     slot.dtx = (0, 2)
+    slot.groups = {l: ([], [0, 1, 2, 3, EXTRA_PRB]) for l in range(14)}
     case.configure(slot)
     case.add_slot(slot)
     return case
 
 
 def case_workload():
-    case = Case("workload", 3003, "sustained workload: two occasions with two roots, "
-                "four PRBs on every symbol, users in several zones")
+    case = Case("workload", 3003, "sustained workload: two occasions with two roots off the "
+                "FFT centre, four PRBs on every symbol, users in several zones")
     loads = [(0, zadoff_chu(ROOT_A)), (35, zadoff_chu(ROOT_B))]
     loads += [(70 + 3 * n, base_sequence(n)) for n in range(4)]
     slot = SlotPlan(occasions=3, two_roots=True, start=0, length=4, ncs=10, zones=13,
-                    roots=(0, 35), prach_thr=64, pucch0_thr=64, pucch1_thr=48,
-                    hop=(3, 9, 0, 6, 1, 11, 5, 8, 2, 10, 4, 7, 0, 6))
-    slot.prbs = (PrbPlan(True, 2, False, 0, 14, 70, (0, 1, 0, 2, 0, 3, 0, 0, 0, 1, 0, 2, 0, 3)),
-                 PrbPlan(True, 7, True, 0, 14, 73, (0, 3, 0, 2, 0, 1, 0, 0, 0, 3, 0, 2, 0, 1)),
+                    roots=(0, 35), offsets=(-1100, 250), prach_thr=64, pucch0_thr=64,
+                    pucch1_thr=48, hop=(3, 9, 0, 6, 1, 11, 5, 8, 2, 10, 4, 7, 0, 6))
+    slot.prbs = (PrbPlan(True, 2, False, 0, 14, 70, cover=1),
+                 PrbPlan(True, 7, True, 0, 14, 73, cover=4),
                  PrbPlan(False, 1, True, 0, 14, 76),
                  PrbPlan(False, 4, False, 0, 14, 79))
     case.configure(slot, loads, check_id=True)
@@ -528,32 +679,38 @@ def case_workload():
 
 def case_config():
     case = Case("config", 4004, "configuration committed mid-slot and active at the next slot "
-                "start, old preamble decided with its epoch, bank writes to unused words, "
-                "detector disabled")
+                "start, old preamble decided with its epoch, FFT block groups changed one slot "
+                "early (extra groups dropped, a missing group disarms), bank writes to unused "
+                "words, detector disabled, a new copy held back until four symbols after the "
+                "last activation, no toggle without a new copy, a symbol ended early, beats "
+                "after smp_last")
 
     # slot 0: configuration A
     old = SlotPlan(occasions=1, start=2, length=4, ncs=13, zones=10, roots=(0, 0),
-                   prach_thr=64, pucch0_thr=64, pucch1_thr=48,
+                   offsets=(300, 0), prach_thr=64, pucch0_thr=64, pucch1_thr=48,
                    hop=(1, 4, 7, 10, 1, 4, 7, 10, 1, 4, 7, 10, 1, 4))
-    old.prbs = (PrbPlan(True, 3, False, 0, 14, 70, (0, 1, 0, 3, 0, 2, 0, 0, 0, 1, 0, 3, 0, 2)),
-                None, None, None)
+    old.prbs = (PrbPlan(True, 3, False, 0, 13, 70, cover=3), None, None, None)
     old.prach_users = [PrachUser(0, 0, 3, 5, 120.0, 2), PrachUser(0, 0, 7, 5, 110.0, 10)]
     old.pucch_users = [PucchUser(0, 100.0, bits=1, phase=0.4)]
+    # the FFT block carries B's groups from symbol 7 on
+    old.groups = {l: ([0, 1], [0, 1]) for l in range(7, 14)}
     case.configure(old, [(0, zadoff_chu(ROOT_A)), (70, base_sequence(0))], check_id=True)
 
     # configuration B, prepared in the middle of slot 0
     new = SlotPlan(occasions=3, two_roots=True, start=0, length=2, ncs=20, zones=6,
-                   roots=(100, 140), prach_thr=96, pucch0_thr=80, pucch1_thr=40,
-                   hop=(0, 2, 4, 6, 8, 10, 1, 3, 5, 7, 9, 11, 6, 0))
-    new.prbs = (PrbPlan(True, 8, True, 0, 14, 70, (0, 2, 0, 1, 0, 3, 0, 2, 0, 1, 0, 3, 0, 0)),
-                PrbPlan(False, 4, True, 12, 2, 200))
-    new.prbs += (None, None)
+                   roots=(100, 140), offsets=(300, -77), prach_thr=96, pucch0_thr=80,
+                   pucch1_thr=40, hop=(0, 2, 4, 6, 8, 10, 1, 3, 5, 7, 9, 11, 6, 0))
+    new.prbs = (PrbPlan(True, 8, True, 0, 14, 70, cover=5),
+                PrbPlan(False, 4, True, 10, 2, 200), None, None)
     new.prach_users = [
         PrachUser(0, 0, 2, 11, 130.0, 0), PrachUser(1, 1, 5, 3, 110.0, 2),
         PrachUser(0, 1, 0, 19, 150.0, 6), PrachUser(1, 0, 4, 0, 100.0, 10),
-        PrachUser(0, 0, 1, 7, 90.0, 12), PrachUser(1, 1, 3, 15, 120.0, 12),
+        PrachUser(0, 0, 1, 7, 90.0, 12),
+        PrachUser(1, 1, 3, 15, 120.0, 12, report=False),
     ]
     new.pucch_users = [PucchUser(0, 90.0, bits=2, phase=-1.7), PucchUser(1, 120.0, j=3)]
+    # the FFT block drops occasion 1 and PRB slot 1 one symbol early
+    new.groups = {13: ([0], [0])}
 
     def prepare():
         case.load(100, zadoff_chu(ROOT_C))
@@ -563,7 +720,7 @@ def case_config():
         case.configure(new)
 
     def shadow_only():
-        # never committed, so slot 1 must keep the threshold of B
+        # never committed with the detector enabled
         case.op(words.OP_WRITE, words.REG_PRACH_THR, 0xFFFF)
         case.op(words.OP_READ, words.REG_PRACH_THR, 0xFFFF)
 
@@ -576,10 +733,47 @@ def case_config():
     # slot 1: configuration B, disabled from slot 2 on
     case.add_slot(new, before={7: disable})
 
-    # slot 2: disabled, four symbols whose beats are dropped
-    quiet = replace(new, symbols=4, pucch_users=[],
+    # configuration C, committed two symbols before the next slot start
+    third = SlotPlan(occasions=1, start=0, length=2, ncs=11, zones=12, roots=(0, 0),
+                     offsets=(-450, 0), prach_thr=64, pucch0_thr=64, pucch1_thr=48,
+                     hop=(5, 0, 7, 2, 9, 4, 11, 6, 1, 8, 3, 10, 5, 0))
+    third.prbs = (None, None, PrbPlan(False, 2, False, 0, 2, 73),
+                  PrbPlan(True, 1, True, 4, 5, 70, cover=1))
+
+    def reconfigure():
+        case.load(0, zadoff_chu(ROOT_E))
+        case.load(73, base_sequence(1))
+        case.configure(third)
+
+    # slot 2: disabled, two symbols whose beats are dropped
+    quiet = replace(new, symbols=2, groups={}, pucch_users=[],
                     prach_users=[PrachUser(0, 0, 2, 5, 150.0, 0, report=False)])
-    case.add_slot(quiet)
+    case.add_slot(quiet, before={1: reconfigure})
+
+    # slot 3: C waits, the slot start comes two symbols after the last activation
+    waiting = replace(third, symbols=4,
+                      prach_users=[PrachUser(0, 0, 4, 3, 150.0, 0, report=False)],
+                      pucch_users=[PucchUser(2, 120.0, j=1, report=False)])
+    case.add_slot(waiting)
+
+    # slot 4: C active, symbol 6 ends early, beats after smp_last in symbol 3
+    third.prach_users = [
+        PrachUser(0, 0, 0, 4, 120.0, 0), PrachUser(0, 0, 5, 2, 130.0, 2),
+        PrachUser(0, 0, 11, 10, 110.0, 6, report=False),
+        PrachUser(0, 0, 3, 0, 140.0, 8), PrachUser(0, 0, 8, 6, 100.0, 12),
+    ]
+    third.pucch_users = [PucchUser(2, 100.0, j=1),
+                         PucchUser(3, 110.0, bits=3, phase=0.9, report=False)]
+    third.cuts = {6: 70}
+    third.tails = {3: 5}
+    active = case.add_slot(third)
+
+    # slot 5: no new copy, so C runs on with the same epoch
+    repeat = replace(third, symbols=2, cuts={}, tails={},
+                     prach_users=[PrachUser(0, 0, 4, 9, 150.0, 0)],
+                     pucch_users=[PucchUser(2, 110.0, j=0)])
+    case.add_slot(repeat)
+    case.checks.append(activations([(0, 1), (14, 0), (28, 1), (active, 0)]))
     return case
 
 
@@ -613,8 +807,8 @@ files of a case are listed in the table below.
 File             Digits     Word
 ===============  =========  ===============================================================
 ``count.hex``    8          beats, APB operations, reports and metric words, one a line
-``beats.hex``    42         bit 166 ``smp_first``, 165 to 164 ``smp_occasion``,
-                            163 to 160 ``smp_symbol``, 159 to 0 ``smp_data``
+``beats.hex``    42         bit 167 ``smp_last``, 166 ``smp_first``, 165 to 164
+                            ``smp_occasion``, 163 to 160 ``smp_symbol``, 159 to 0 ``smp_data``
 ``apb.hex``      14         55 to 48 symbol index, 47 to 44 operation (1 write, 2 read and
                             compare, 3 ``COMMIT`` and poll), 43 to 32 address, 31 to 0 data
 ``reports.hex``  16         expected report words in order
@@ -622,24 +816,32 @@ File             Digits     Word
 ===============  =========  ===============================================================
 
 Stream s sits at bits 20 s + 19 to 20 s of ``smp_data``, with I in the upper
-ten bits. The APB operations with symbol index n are done before the first
-beat of symbol n, counting the symbols of ``beats.hex`` from 0. The expected
-reports assume that ``rpt_ready`` is never held low long enough to fill the
-report queue. The cases are listed in the table below.
+ten bits. A symbol runs from one ``smp_first`` beat to the next. Some symbols
+hold ``smp_occasion`` = 3 beats inside their groups, some carry beats after
+their ``smp_last``, and one ends early without ``smp_last``, so every beat
+must be sent as it stands. The APB operations with symbol index n are done
+before the first beat of symbol n, counting the symbols of ``beats.hex``
+from 0. A read compares the whole register, so the cases read only
+registers whose value they fix and never ``STATUS``. The expected reports
+assume that ``rpt_ready`` is never held low long enough to fill the report
+queue. The cases are listed in the table below.
 
 """
 
 
 def readme(cases):
-    rows = [("Case", "Symbols", "Beats", "Reports", "Metric words", "Exercises")]
+    heading = ("Case", "Symbols", "Beats", "Reports", "Metric words", "Exercises")
+    rows = []
     for case in cases:
+        summary = textwrap.wrap(case.summary, 64)
         rows.append((case.name, str(case.symbols), str(len(case.beats)),
                      str(len(case.detector.reports)), str(len(case.detector.metrics[0])),
-                     case.summary))
-    widths = [max(len(row[c]) for row in rows) for c in range(len(rows[0]))]
+                     summary[0]))
+        rows += [("", "", "", "", "", line) for line in summary[1:]]
+    widths = [max(len(row[c]) for row in [heading] + rows) for c in range(len(heading))]
     rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(v.ljust(w) for v, w in zip(rows[0], widths)).rstrip(), rule]
-    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows[1:]]
+    lines = [rule, "  ".join(v.ljust(w) for v, w in zip(heading, widths)).rstrip(), rule]
+    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
     return README_HEAD + "\n".join(lines) + "\n"
 
