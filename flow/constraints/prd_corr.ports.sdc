@@ -1,0 +1,31 @@
+# ============================================================================
+# prd_corr.ports.sdc    partition port drive, load and budgets
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Delays count from the mean clock arrival at the partition's registers.
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# The spine's share of each port comes from the generated budget, which is
+# one set for all four instances.
+source [file join [file dirname [info script]] .. budget prd_corr_budget.tcl]
+
+foreach {ports direction share} $prd_corr_port_budget {
+    set objects [get_ports $ports]
+    if {![llength $objects]} {
+        error "the budget names $ports, which the design does not have"
+    }
+    set_${direction}_delay {*}$clk_outside -max [expr {$share * $clk_period}] $objects
+    set_${direction}_delay {*}$clk_outside -min 0 $objects
+}

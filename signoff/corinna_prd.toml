@@ -1,0 +1,77 @@
+# ============================================================================
+# corinna_prd.toml    sign-off of the top with its four partitions
+# ============================================================================
+
+include = "signoff/corinna_prd.limits.toml"
+design = "design.json"
+
+# The partition's abstract. An early run can point it at the views of a
+# placed partition with -D prd_corr_views=FOLDER.
+[vars]
+prd_corr_views = "build/prd_corr/abstract"
+
+[files]
+synth = "build/corinna_prd/synth.v"
+def   = "build/corinna_prd/final.def"
+gds   = "build/corinna_prd/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/corinna_prd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/corinna_prd.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The partition is hardened once and placed four times.
+[[macro]]
+name = "prd_corr"
+lef  = "$prd_corr_views/prd_corr.lef"
+gds  = "build/prd_corr/final.gds"
+lib  = { slow = "$prd_corr_views/prd_corr_ss.lib", typical = "$prd_corr_views/prd_corr_tt.lib", fast = "$prd_corr_views/prd_corr_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n"]
+reason = "raw resets, each synchronized by two flip-flops in its own domain and in the other one"
+
+# Four-phase request and acknowledge of the configuration copy, the bank
+# words and the events.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.cfg_req", "u_apb.bank_req", "u_apb.event_ack",
+          "u_link.cfg_ack", "u_link.bank_ack", "u_link.event_req"]
+reason = "request and acknowledge of each handshake, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.shadow", "u_apb.bank_word", "u_link.sent_join", "u_link.sent_drops"]
+reason = "handshake data, loaded before the request rises and held until the acknowledge has fallen"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"

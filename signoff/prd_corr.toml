@@ -1,0 +1,58 @@
+# ============================================================================
+# prd_corr.toml    sign-off of the correlator partition
+# ============================================================================
+
+include = "signoff/prd_corr.limits.toml"
+design = "designs/prd_corr.json"
+
+[files]
+synth = "build/prd_corr/synth.v"
+def   = "build/prd_corr/final.def"
+gds   = "build/prd_corr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/prd_corr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/prd_corr.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The spine's share of each port as a port delay, in both modes. These follow
+# the partition budget table, and the budget script checks that they agree.
+[[timing.port]]
+name       = ["scan_en"]
+input_pct  = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["rst_n", "smp_*", "bank_*", "cfg_*", "met_*", "scan_in*", "scan_out*"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
