@@ -1,0 +1,220 @@
+# ============================================================================
+# Makefile    synthesis and layout of CORINNA-PRD
+# ============================================================================
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+
+LEVELS := prd_corr corinna_prd
+
+include tools/flow.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: synth place abstract-prd_corr FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+# LVT is read first, so it sets the flops and the clock buffers, and SLVT
+# takes the late paths. One view of each SRAM serves every corner.
+LIB_DIR    = $(PLATFORM_DIR)/lib/NLDM
+lib_files  = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+
+export PLATFORM_DIR
+export TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS            = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                        $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# DFFHQx4 has no scan twin. The other cells are barred for congestion, and
+# scan flops and clock gates only come in as the RTL or the scan swap put
+# them.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+RTL_LIST_prd_corr      ?= rtl/prd_corr.f
+RTL_LIST_corinna_prd   ?= rtl/corinna_prd.f
+
+# The top reads the partition's sources only to know its ports.
+FILE_LISTS_prd_corr     = $(RTL_LIST_prd_corr)
+FILE_LISTS_corinna_prd  = $(RTL_LIST_corinna_prd) $(RTL_LIST_prd_corr)
+BLACKBOXES_corinna_prd  = prd_corr
+
+# Synthesis and the timing reports take the functional constraints, the
+# layout steps those with scan_en free.
+$(foreach level,$(LEVELS),$(eval SDC_FUNC_$(level)   ?= flow/constraints/$(level).func.sdc))
+$(foreach level,$(LEVELS),$(eval SDC_LAYOUT_$(level) ?= flow/constraints/$(level).layout.sdc))
+$(foreach level,$(LEVELS),$(eval SDC_INPUTS_$(level) ?= \
+    $$(sort $$(wildcard flow/constraints/$(level).*.sdc flow/budget/*.tcl))))
+
+# The top places the partition from its abstract.
+ABSTRACT_DIR            = $(BUILD)/prd_corr/abstract
+ABSTRACT_SOURCE        ?= $(BUILD)/prd_corr/place.odb
+LEFS_corinna_prd        = $(ABSTRACT_DIR)/prd_corr.lef
+libs_corinna_prd        = $(ABSTRACT_DIR)/prd_corr_$(1).lib
+
+# Scan chains are stitched by a later stage's script after global placement.
+POST_GLOBAL_PLACE_TCL  ?=
+
+# $(call level_env,level,sdc)
+level_env = DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=$(2) \
+            REPORTS_DIR=$(BUILD)/$(1)/reports \
+            MACRO_LEFS="$(MACRO_LEFS) $(LEFS_$(1))" \
+            LIB_FILES_SS="$(call lib_files,SS) $(MACRO_LIBS) $(call libs_$(1),ss)" \
+            LIB_FILES_FF="$(call lib_files,FF) $(MACRO_LIBS) $(call libs_$(1),ff)" \
+            LIB_FILES_TT="$(call lib_files,TT) $(MACRO_LIBS) $(call libs_$(1),tt)" \
+            POST_GLOBAL_PLACE_TCL="$(POST_GLOBAL_PLACE_TCL)"
+
+# Stamps hold the content of a stage's inputs, so a stage runs again when an
+# input changes and not for a newer date alone. Settings count by the
+# section of their stage.
+# $(call stamp,inputs,settings section,settings)
+stamp = @$(PYTHON) scripts/stamp.py $@ $(1) tools/flow.mk \
+        $(if $(2),--section "flow/settings/$*.tcl:$(2)") $(3)
+
+# $(call timed,level,stage,command)
+timed = @mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/stages; \
+        echo "[$(1)] $(2)"; start=$$(date +%s); \
+        $(3); \
+        echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.log
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/stamps/synth.stamp: FORCE
+	$(call stamp,tools/synth.tcl $(SDC_INPUTS_$*) $(MACRO_LIBS) \
+	    $(foreach list,$(FILE_LISTS_$*),--list $(list)),, \
+	    --var "tool=$(SYNTH_VERSION)" --var "blackboxes=$(BLACKBOXES_$*)" \
+	    --var "libs=$(call lib_files,SS)")
+
+$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth.stamp
+	$(call timed,$*,synth,$(call run_synth, \
+	    DESIGN=$* FILE_LISTS="$(FILE_LISTS_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	    LIB_FILES="$(call lib_files,SS) $(MACRO_LIBS)" SDC_FILE=$(SDC_FUNC_$*) \
+	    NETLIST=$@ REPORTS_DIR=$(BUILD)/$*/reports,$(BUILD)/$*/logs/synth.log))
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+# $(call layout_stage,script,input,output,settings section)
+define layout_stage
+$(BUILD)/%/stamps/$(1).stamp: $(BUILD)/%/$(2) FORCE
+	$$(call stamp,$(BUILD)/$$*/$(2) flow/scripts/$(1).tcl flow/scripts/load.tcl \
+	    $$(SDC_INPUTS_$$*) $$(EXTRA_$(1)_$$*),$(4), \
+	    --var "tool=$$(LAYOUT_VERSION)" --var "libs=$$(call lib_files,SS)" \
+	    --var "hook=$$(POST_GLOBAL_PLACE_TCL)")
+
+$(BUILD)/%/$(3): $(BUILD)/%/stamps/$(1).stamp
+	$$(call timed,$$*,$(1),$$(call run_layout, \
+	    $$(call level_env,$$*,$$(SDC_LAYOUT_$$*)) INPUT_DB=$(BUILD)/$$*/$(2) \
+	    NETLIST=$(BUILD)/$$*/$(2) OUTPUT_DB=$$@, \
+	    flow/scripts/$(1).tcl,$(BUILD)/$$*/logs/$(1).log))
+endef
+
+$(eval $(call layout_stage,floorplan,synth.v,stages/2_1_floorplan.odb,Floorplan))
+$(eval $(call layout_stage,scan_swap,stages/2_1_floorplan.odb,stages/2_2_scan_swap.odb,Scan))
+$(eval $(call layout_stage,macro_place,stages/2_2_scan_swap.odb,stages/2_3_macro_place.odb,Macros))
+$(eval $(call layout_stage,pin_place,stages/2_3_macro_place.odb,stages/2_4_pin_place.odb,Pins))
+$(eval $(call layout_stage,tapcell,stages/2_4_pin_place.odb,stages/2_5_tapcell.odb,Taps))
+$(eval $(call layout_stage,pdn,stages/2_5_tapcell.odb,floorplan.odb,Power grid))
+$(eval $(call layout_stage,global_place,floorplan.odb,stages/3_1_global_place.odb,Placement))
+$(eval $(call layout_stage,detail_place,stages/3_1_global_place.odb,place.odb,Placement))
+
+# DEF copies serve the picture and the tools that can't read the database.
+$(BUILD)/%.def: $(BUILD)/%.odb
+	$(call timed,$(firstword $(subst /, ,$*)),write_def,$(call run_layout, \
+	    INPUT_DB=$< OUTPUT_DEF=$@,flow/scripts/write_def.tcl, \
+	    $(BUILD)/$(firstword $(subst /, ,$*))/logs/$(notdir $*)_def.log))
+
+# The top's floorplan reads the partition's abstract, and its timed stages
+# the partition's slow view.
+EXTRA_floorplan_corinna_prd    = $(ABSTRACT_DIR)/prd_corr.lef $(ABSTRACT_DIR)/prd_corr_ss.lib
+EXTRA_global_place_corinna_prd = $(ABSTRACT_DIR)/prd_corr_ss.lib
+EXTRA_detail_place_corinna_prd = $(ABSTRACT_DIR)/prd_corr_ss.lib
+EXTRA_report_corinna_prd       = $(ABSTRACT_DIR)/prd_corr_ss.lib
+$(BUILD)/corinna_prd/stamps/floorplan.stamp: $(EXTRA_floorplan_corinna_prd)
+$(BUILD)/corinna_prd/stamps/global_place.stamp: $(EXTRA_global_place_corinna_prd)
+$(BUILD)/corinna_prd/stamps/detail_place.stamp: $(EXTRA_detail_place_corinna_prd)
+$(BUILD)/corinna_prd/stamps/report.stamp: $(EXTRA_report_corinna_prd)
+
+# ----------------------------------------------------------------------------
+# Reports and picture
+# ----------------------------------------------------------------------------
+
+# Timing at SS is reported against the functional constraints.
+$(BUILD)/%/stamps/report.stamp: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$(BUILD)/$*/place.odb flow/scripts/report.tcl flow/scripts/load.tcl \
+	    $(SDC_INPUTS_$*) $(EXTRA_report_$*),, \
+	    --var "tool=$(LAYOUT_VERSION)" --var "libs=$(call lib_files,SS)")
+
+$(BUILD)/%/reports/place_summary.rpt: $(BUILD)/%/stamps/report.stamp
+	$(call timed,$*,report,$(call run_layout, \
+	    $(call level_env,$*,$(SDC_FUNC_$*)) INPUT_DB=$(BUILD)/$*/place.odb \
+	    SYNTH_REPORTS=$(BUILD)/$*/reports, \
+	    flow/scripts/report.tcl,$(BUILD)/$*/logs/report.log))
+
+$(BUILD)/%/stamps/image.stamp: $(BUILD)/%/place.def FORCE
+	$(call stamp,$(BUILD)/$*/place.def flow/scripts/image.tcl $(LEFS_$*),, \
+	    --var "tool=$(VIEW_VERSION)")
+
+$(BUILD)/%/place.png: $(BUILD)/%/stamps/image.stamp
+	$(call timed,$*,image,$(call run_view, \
+	    MACRO_LEFS="$(MACRO_LEFS) $(LEFS_$*)" DEF_FILE=$(BUILD)/$*/place.def IMAGE_FILE=$@, \
+	    flow/scripts/image.tcl,$(BUILD)/$*/logs/image.log))
+
+# ----------------------------------------------------------------------------
+# Partition abstract
+# ----------------------------------------------------------------------------
+
+# Each corner's view is written in a session of its own, from constraints
+# without a driving cell on the clock port.
+$(BUILD)/prd_corr/stamps/abstract_%.stamp: $(ABSTRACT_SOURCE) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ABSTRACT_SOURCE) flow/scripts/abstract.tcl \
+	    flow/scripts/load.tcl tools/flow.mk $(SDC_INPUTS_prd_corr) \
+	    --var "tool=$(LAYOUT_VERSION)" --var "libs=$(call lib_files,$(shell echo $* | tr a-z A-Z))"
+
+$(ABSTRACT_DIR)/prd_corr.lef: $(BUILD)/prd_corr/stamps/abstract_lef.stamp
+	$(call timed,prd_corr,abstract_lef,mkdir -p $(ABSTRACT_DIR) && $(call run_layout, \
+	    $(call level_env,prd_corr,$(SDC_LAYOUT_prd_corr)) INPUT_DB=$(ABSTRACT_SOURCE) \
+	    VIEW=lef OUTPUT_FILE=$@, \
+	    flow/scripts/abstract.tcl,$(BUILD)/prd_corr/logs/abstract_lef.log))
+
+$(ABSTRACT_DIR)/prd_corr_%.lib: $(BUILD)/prd_corr/stamps/abstract_%.stamp
+	$(call timed,prd_corr,abstract_$*,mkdir -p $(ABSTRACT_DIR) && $(call run_layout, \
+	    $(call level_env,prd_corr,$(SDC_LAYOUT_prd_corr)) INPUT_DB=$(ABSTRACT_SOURCE) \
+	    VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) OUTPUT_FILE=$@, \
+	    flow/scripts/abstract.tcl,$(BUILD)/prd_corr/logs/abstract_$*.log))
+
+ABSTRACT_FILES = $(ABSTRACT_DIR)/prd_corr.lef $(foreach corner,ss ff tt,$(ABSTRACT_DIR)/prd_corr_$(corner).lib)
+
+abstract-prd_corr: $(ABSTRACT_FILES)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+synth-%: $(BUILD)/%/synth.v
+	@cat $(BUILD)/$*/reports/synth_vt.rpt
+
+floorplan-%: $(BUILD)/%/floorplan.odb $(BUILD)/%/floorplan.def
+	@true
+
+place-%: $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/reports/place_summary.rpt $(BUILD)/%/place.png
+	@cat $(BUILD)/$*/reports/place_summary.rpt
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,118 @@
+# ============================================================================
+# prd_corr.tcl    layout settings of the correlator partition
+# ============================================================================
+
+set thread_count        4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set die_area            {0 0 178 176}
+set core_area           {0 0 177.984 175.77}
+set place_site          asap7sc7p5t
+set signal_layers       M1-M6
+set clock_layers        M4-M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port    scan_en
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Columns from the far (west) edge, each with its orientation and its macros
+# north to south. The macro pins face the spine, so the macros are mirrored.
+# The first macros of a column stack down from the top of the span and the
+# last one sits on its bottom, so a short column leaves its gap in the middle.
+set macro_columns {
+    {MY {prev0_hi prev0_lo}}
+    {MY {prev1_hi prev1_lo}}
+    {MY {bank metric}}
+    {MY {symbol0_a symbol0_b symbol1_a symbol1_b}}
+}
+
+# Role, master and the wrapper instance that holds it (a regular expression
+# on the end of the macro's instance path).
+set macro_roles {
+    prev0_hi   fakeram_256x128  {g_combine\[0\]\.u_previous_high}
+    prev0_lo   fakeram_256x128  {g_combine\[0\]\.u_previous_low}
+    prev1_hi   fakeram_256x128  {g_combine\[1\]\.u_previous_high}
+    prev1_lo   fakeram_256x128  {g_combine\[1\]\.u_previous_low}
+    metric     fakeram_256x128  {u_metric_store}
+    bank       fakeram_256x64   {u_sequence_bank}
+    symbol0_a  fakeram_256x64   {g_stream\[0\]\.g_buffer\[0\]\.u_symbol_buffer}
+    symbol0_b  fakeram_256x64   {g_stream\[0\]\.g_buffer\[1\]\.u_symbol_buffer}
+    symbol1_a  fakeram_256x64   {g_stream\[1\]\.g_buffer\[0\]\.u_symbol_buffer}
+    symbol1_b  fakeram_256x64   {g_stream\[1\]\.g_buffer\[1\]\.u_symbol_buffer}
+}
+
+# The span starts on a multiple of 2.16 um, where the 0.27 um rows meet the
+# 0.048 um M4 tracks that the macro pins sit on.
+set macro_first_x       0.0
+set macro_span_y        {4.32 172.32}
+set macro_channel       10.0
+
+# Each macro keeps cells off its pin side for pin access and the escape of
+# its wide buses, and off its ends by a row gap.
+set macro_keepout_pin   1.08
+set macro_keepout_end   0.54
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every port lies on the spine-facing edge, north to south, with clock and
+# reset on the middle of the edge. Each group is spread evenly from its first
+# to its last place (um along the edge), ports in the order given and buses
+# from bit 0. Only the x of the pins changes under MY, so the order holds in
+# the mirrored instances too.
+set pin_groups {
+    {right 174.00 161.00 M4 {smp_valid smp_ready smp_first smp_last smp_symbol smp_occasion smp_data}}
+    {right 160.00 142.00 M4 {bank_we bank_addr bank_wdata}}
+    {right 141.00  90.00 M4 {cfg_enable cfg_epoch cfg_prach_occ cfg_prach_roots
+                             cfg_prach_start cfg_prach_len cfg_root_base cfg_prach_rot
+                             cfg_pucch_en cfg_pucch_fmt cfg_pucch_start cfg_pucch_len
+                             cfg_pucch_base cfg_pucch_cover cfg_pucch_hop}}
+    {right  88.00  87.52 M4 {clk rst_n}}
+    {right  86.00  60.00 M4 {met_valid met_ready met_last met_data}}
+    {right  58.00  40.00 M4 {scan_en scan_in scan_out}}
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Rows stop this far from the macros' backs and ends. ASAP7 wants a tap
+# within 30 um of every cell.
+set row_halo_x          0.27
+set row_halo_y          0.54
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+set tap_reach           30
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Straps: layer, width, space between the nets, pitch and offset (um). The
+# M5 and M6 straps run over the macros too and feed them at their M4 pins.
+set pdn_pin_layers      {M6}
+set pdn_rail_width      0.018
+set pdn_straps {
+    {M5  0.120  0.072  5.4  0.300}
+    {M6  0.288  0.096  5.4  0.513}
+}
+set pdn_connects        {{M1 M2} {M2 M5} {M5 M6}}
+set pdn_macro_cells     {fakeram_256x64 fakeram_256x128}
+set pdn_macro_connects  {{M4 M5}}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set place_seed          1
