@@ -65,6 +65,10 @@ libs_corinna_prd        = $(ABSTRACT_DIR)/prd_corr_$(1).lib
 # Scan chains are stitched by a later stage's script after global placement.
 POST_GLOBAL_PLACE_TCL  ?=
 
+# Only the timed stages read the constraints.
+TIMED_STAGES            = global_place detail_place
+INPUTS_global_place     = $(POST_GLOBAL_PLACE_TCL)
+
 # $(call level_env,level,sdc)
 level_env = DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=$(2) \
             REPORTS_DIR=$(BUILD)/$(1)/reports \
@@ -111,9 +115,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth.stamp
 define layout_stage
 $(BUILD)/%/stamps/$(1).stamp: $(BUILD)/%/$(2) FORCE
 	$$(call stamp,$(BUILD)/$$*/$(2) flow/scripts/$(1).tcl flow/scripts/load.tcl \
-	    $$(SDC_INPUTS_$$*) $$(EXTRA_$(1)_$$*),$(4), \
-	    --var "tool=$$(LAYOUT_VERSION)" --var "libs=$$(call lib_files,SS)" \
-	    --var "hook=$$(POST_GLOBAL_PLACE_TCL)")
+	    $$(if $$(filter $(1),$$(TIMED_STAGES)),$$(SDC_INPUTS_$$*)) \
+	    $$(INPUTS_$(1)) $$(EXTRA_$(1)_$$*),$(4), \
+	    --var "tool=$$(LAYOUT_VERSION)" --var "libs=$$(call lib_files,SS)")
 
 $(BUILD)/%/$(3): $(BUILD)/%/stamps/$(1).stamp
 	$$(call timed,$$*,$(1),$$(call run_layout, \
@@ -210,11 +214,11 @@ synth-%: $(BUILD)/%/synth.v
 floorplan-%: $(BUILD)/%/floorplan.odb $(BUILD)/%/floorplan.def
 	@true
 
-place-%: $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/reports/place_summary.rpt $(BUILD)/%/place.png
+place-%: $(BUILD)/%/floorplan.def $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/reports/place_summary.rpt $(BUILD)/%/place.png
 	@cat $(BUILD)/$*/reports/place_summary.rpt
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
-place: $(foreach level,$(LEVELS),place-$(level))
+place: place-prd_corr abstract-prd_corr place-corinna_prd
 
 clean-%:
 	rm -rf $(BUILD)/$*

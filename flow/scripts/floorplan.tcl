@@ -11,7 +11,6 @@ foreach lef_file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
-read_sdc $::env(SDC_FILE)
 
 initialize_floorplan -die_area $die_area -core_area $core_area -site $place_site
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

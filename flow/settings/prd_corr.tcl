@@ -114,5 +114,7 @@ set pdn_macro_connects  {{M4 M5}}
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density       0.60
+# The first full-size netlist needs 0.67 of the free area, well over the
+# plan's 62 % utilization, so the target sits just above that.
+set place_density       0.72
 set place_seed          1
