@@ -20,7 +20,7 @@ VIEW_VERSION   := $(shell $(VIEW_TOOL) -version 2>/dev/null)
 # ----------------------------------------------------------------------------
 
 # LEAK_PRICE is the share by which an SLVT cell counts as larger than its LVT
-# twin. 0.3 kept SLVT near 12 % of the cells at 741 ps.
+# twin. At 0.3 the partition took 9 % SLVT cells at 741 ps.
 SYNTH_THREADS  ?= 4
 LEAK_PRICE     ?= 0.3
 SLVT_LIMIT     ?= 25
