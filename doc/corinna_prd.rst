@@ -458,7 +458,11 @@ accepted from 4 to 9, and is never overridden at instantiation. Cells are
 counted at the first synthesis, and ``LANES`` is then set so that four
 partitions and the top come nearest 310,000 placed cells, counting the buffers
 that the trial placement adds and an allowance for hold buffers on the SRAM
-inputs. The sustained workload prints ``FIGURE symbol_cycles N``, the most
+inputs. The first synthesis gave about 3,100 cells a lane and 52,000 for the
+rest of the partition, so four partitions and the top come nearest 310,000
+placed cells at 4 lanes (308,600 with a hold allowance of 10,000), and
+``LANES`` is 4. The detector then serves PRACH occasion 0 and the four PUCCH
+PRBs in 10,202 of the 12,041 cycles of a symbol. The sustained workload prints ``FIGURE symbol_cycles N``, the most
 cycles between the starts of two symbols when the sample link is offered
 symbols back to back, and N must not exceed 12,041.
 
@@ -468,18 +472,21 @@ symbols back to back, and N must not exceed 12,041.
 7.1 Outline
 -----------
 
-The die is 416 um wide and 364 um high. Each partition is 178 um by 176 um
-(31,328 um2). Its ten macros take 10,534 um2, so 62% utilization leaves
-8,889 um2 for cells. The west pair is placed in R0 and the east pair mirrored
-about the spine (MY). The sizes follow from the table below.
+The die is 428 um wide and 372 um high. Each partition is 184 um by 180 um
+(33,120 um2). Its ten macros take 10,534 um2, so 62% utilization leaves
+9,990 um2 for cells and taps, which is what the first placement at 4 lanes
+needs (about 9,800 um2 of placed cells). The west pair is placed in R0 and the
+east pair mirrored about the spine (MY). The sizes follow from the table
+below.
 
 ==============================  ==========================================
 Dimension                       Derivation
 ==============================  ==========================================
-partition width 178 um          4 macro columns x 16.72 + 4 x 10 um channels + 70 um of lanes, rounded up
-partition height 176 um         4 x 42 um of symbol buffers + 8 um of rows
-die width 416 um                2 x 178 + 60 um spine
-die height 364 um               2 x 176 + 12 um channel
+partition area 33,120 um2       (10,534 + 9,990) um2 / 0.62
+partition width 184 um          4 macro columns x 16.72 + 4 x 10 um channels + 77 um of lanes
+partition height 180 um         4 x 42 um of symbol buffers + 12 um of rows, aspect 1.02
+die width 428 um                2 x 184 + 60 um spine
+die height 372 um               2 x 180 + 12 um channel
 ==============================  ==========================================
 
 7.2 Partition
