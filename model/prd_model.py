@@ -60,8 +60,13 @@ open, the model takes the reading below.
   Reading a word that was never written is an error of the case. A bank
   write into a word that the active configuration uses is listed in
   ``Detector.hazards``, because the hardware may give either word.
-* Lanes. The metric stream and the reports do not depend on LANES, except
-  that with 4 to 6 lanes occasion 1 is not correlated.
+* Lanes. LANES is 4 unless another size is given. The metric stream and the
+  reports do not depend on it, except that with 4 to 6 lanes occasion 1 is
+  not correlated. Its group is still taken and stored, but the occasion is
+  never armed, so its mask bit, its drift constant and a missing group of
+  it change nothing, and it gives no batch and no report. Lanes that test
+  a shift of 139 or more or a hypothesis of 12 or more never reach the
+  metric stream and are not modelled.
 """
 
 import argparse
@@ -76,6 +81,7 @@ from .tables import (PRACH_SIZE, PUCCH_SIZE, ROT_COS, ROT_SIN, SEGMENT_STARTS,
                      TW12_COS, TW12_SIN, TW139_COS, TW139_SIN, rotation_index,
                      saturate, wrap)
 
+LANES = 4
 SYMBOLS_PER_SLOT = 14
 BANK_WORDS = 256
 ROOT_WORDS = 35
@@ -393,7 +399,7 @@ def decide_pucch(cfg, slot_index, symbol, energy, real, imag, log=None):
 class Detector:
     """Sample ingest, four partitions and the spine, fed beat by beat."""
 
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=LANES):
         if not 4 <= lanes <= 9:
             raise ValueError("LANES must be 4 to 9")
         self.lanes = lanes
@@ -651,7 +657,7 @@ class Detector:
 # Cases
 # ============================================================================
 
-def run(beats, ops, lanes=8):
+def run(beats, ops, lanes=LANES):
     """Run a case and return the detector with its reports and metrics."""
     detector = Detector(lanes)
     ops = sorted(ops, key=lambda op: op.symbol)
@@ -675,7 +681,7 @@ def read_lines(path):
         return [line.strip() for line in handle if line.strip()]
 
 
-def check_case(folder, lanes=8):
+def check_case(folder, lanes=LANES):
     """Recompute a case folder and compare it; returns (ok, message lines)."""
     beats = [words.parse_beat(line) for line in read_lines(os.path.join(folder, "beats.hex"))]
     ops = [words.parse_apb(line) for line in read_lines(os.path.join(folder, "apb.hex"))]
@@ -714,7 +720,8 @@ def main(argv=None):
                     "from their beats.hex and apb.hex, and compare them with the files.")
     parser.add_argument("cases", nargs="+",
                         help="case folder (tests/cases/prach) or a folder of cases (tests/cases)")
-    parser.add_argument("--lanes", type=int, default=8, help="LANES of the partition (4 to 9)")
+    parser.add_argument("--lanes", type=int, default=LANES,
+                        help="LANES of the partition, 4 to 9 (default %d)" % LANES)
     args = parser.parse_args(argv)
 
     folders = []

@@ -5,9 +5,15 @@
 """Write the bench cases of CORINNA-PRD into tests/cases.
 
 Each case is built as slots of received samples from a physical stimulus,
-run through the bit-accurate model, checked against the outcome the case
-was designed for, and written as count.hex, beats.hex, apb.hex, reports.hex
-and met_nw.hex (word formats in tests/cases/README.rst).
+run through the bit-accurate model at the model's lane count, checked
+against the outcome the case was designed for, and written as count.hex,
+beats.hex, apb.hex, reports.hex and met_nw.hex (word formats in
+tests/cases/README.rst).
+
+At 4 lanes occasion 1 is not served. Its users stay in the stimulus and
+must give no report. They are also checked on a run at 8 lanes, where each
+of them must be reported, so that their absence at 4 lanes is not just a
+weak signal.
 
 Stimulus:
 
@@ -55,12 +61,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import words                                   # noqa: E402
-from model.prd_model import run                           # noqa: E402
+from model.prd_model import LANES, run                    # noqa: E402
 
 PRACH_SIZE = 139
 PUCCH_SIZE = 12
 STREAMS = 8
 EXTRA_PRB = -1            # a PUCCH group that no PRB slot of the detector takes
+FULL_LANES = 8            # a size that serves occasion 1
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
 
 BASE_PHASES = [
@@ -139,7 +146,7 @@ class PrachUser:
     first: int                # first symbol of its preamble
     drift: float = 0.02       # phase noise, radians rms a symbol
     phase: object = None      # common phase: None random per stream, or a value
-    report: bool = True       # whether the case expects the detection
+    report: bool = True       # whether a detector that serves the occasion reports it
 
 
 @dataclass
@@ -259,6 +266,7 @@ class Case:
         self.symbols = 0
         self.sequences = {}       # bank word -> Sequence
         self.expected = []
+        self.unserved = []        # reports expected only where occasion 1 is served
         self.checks = []
 
     # ------------------------------------------------------------------------
@@ -327,8 +335,12 @@ class Case:
                                 + signal[None, :] * np.exp(1j * phi[:, p])[:, None])
             if user.report:
                 last = user.first + plan.length - 1
-                self.expected.append((words.REPORT_PRACH, user.occasion, last,
-                                      user.root * plan.zones + user.zone, user.advance))
+                item = (words.REPORT_PRACH, user.occasion, last,
+                        user.root * plan.zones + user.zone, user.advance)
+                if user.occasion == 1 and LANES < 7:
+                    self.unserved.append(item)
+                else:
+                    self.expected.append(item)
         return signals
 
     def pucch_signals(self, plan):
@@ -423,22 +435,11 @@ class Case:
     # ------------------------------------------------------------------------
 
     def solve(self):
-        detector = run(self.beats, self.ops)
+        detector = run(self.beats, self.ops, LANES)
         if detector.hazards:
             raise SystemExit("%s: %s" % (self.name, "; ".join(detector.hazards)))
         self.detector = detector
-        found = []
-        for word in detector.reports:
-            f = words.report_fields(word)
-            if f["kind"] == words.REPORT_PRACH:
-                found.append((f["kind"], f["group"], f["symbol"], f["index"], f["advance"]))
-            else:
-                found.append((f["kind"], f["group"], f["symbol"], f["dtx"], f["value"],
-                              f["hypothesis"]))
-
-        def matches(want, got):
-            return len(want) == len(got) and all(w is None or w == g for w, g in zip(want, got))
-
+        found = report_items(detector.reports)
         missing = list(self.expected)
         extra = []
         for item in found:
@@ -454,6 +455,15 @@ class Case:
             problem = check(detector)
             if problem:
                 raise SystemExit("%s: %s" % (self.name, problem))
+
+        # Occasion-1 users must be strong enough that a detector serving
+        # occasion 1 reports them, or their absence above proves nothing.
+        if self.unserved:
+            full = report_items(run(self.beats, self.ops, FULL_LANES).reports)
+            lost = [w for w in self.unserved if not any(matches(w, f) for f in full)]
+            if lost:
+                raise SystemExit("%s: occasion 1 users not reported at %d lanes: %s"
+                                 % (self.name, FULL_LANES, lost))
 
     def margins(self):
         """Smallest margin of a detection and largest of a rejection, by kind."""
@@ -487,6 +497,23 @@ class Case:
 # ============================================================================
 # Checks beyond the reports
 # ============================================================================
+
+def report_items(reports):
+    """Report words as tuples in the form of Case.expected."""
+    items = []
+    for word in reports:
+        f = words.report_fields(word)
+        if f["kind"] == words.REPORT_PRACH:
+            items.append((f["kind"], f["group"], f["symbol"], f["index"], f["advance"]))
+        else:
+            items.append((f["kind"], f["group"], f["symbol"], f["dtx"], f["value"],
+                          f["hypothesis"]))
+    return items
+
+
+def matches(want, got):
+    return len(want) == len(got) and all(w is None or w == g for w, g in zip(want, got))
+
 
 def neighbour_rule(count, occasion, root, shift, neighbour, threshold):
     """The neighbour of a noise-free peak would pass the threshold on its own."""
@@ -526,21 +553,24 @@ def case_prach():
     case = Case("prach", 1001, "timing advances, SNR from strong to just above threshold, "
                 "noise only, NR zones (zone 1 advance 0 at shift 126), neighbouring zones "
                 "and the cyclic neighbour, drift rotation with occasions off the FFT centre, "
-                "length-1 preambles")
+                "length-1 preambles, strong occasion 1 users that are not reported")
     loads = [(0, zadoff_chu(ROOT_A)), (35, zadoff_chu(ROOT_B))]
 
-    # slot 0: two occasions, two roots, len 4 from symbol 0, zones of 13
+    # slot 0: two roots, len 4 from symbol 0, zones of 13, occasion 0 at 7
+    # subcarriers from the centre, occasion 1 sent but not served
     slot = SlotPlan(occasions=3, two_roots=True, start=0, length=4, ncs=13, zones=10,
-                    roots=(0, 35), offsets=(7, -1300), prach_thr=64, noise=40.0)
+                    roots=(0, 35), offsets=(7, -1300), prach_thr=64, noise=40.0, symbols=12)
     slot.prach_users = [
         PrachUser(0, 0, 2, 0, 200.0, 0),
-        PrachUser(0, 1, 5, 7, 80.0, 0),
-        PrachUser(1, 0, 9, 12, 120.0, 0, drift=0.08),
+        PrachUser(0, 1, 5, 7, 100.0, 0),
+        PrachUser(0, 0, 9, 12, 120.0, 0, drift=0.08),
         PrachUser(0, 1, 3, 4, 15.0, 4),
         PrachUser(0, 0, 0, 3, 85.0, 8),
         PrachUser(0, 0, 1, 0, 90.0, 8),
         PrachUser(0, 0, 6, 10, 150.0, 8),
-        PrachUser(1, 1, 8, 1, 100.0, 8, drift=0.15),
+        PrachUser(0, 1, 8, 1, 100.0, 8, drift=0.15),
+        PrachUser(1, 0, 4, 6, 250.0, 0),
+        PrachUser(1, 1, 7, 2, 200.0, 8),
     ]
     case.configure(slot, loads, check_id=True)
     case.add_slot(slot)
@@ -559,15 +589,16 @@ def case_prach():
     case.checks.append(neighbour_rule(count + 5, 0, 0, 99, 98, slot.prach_thr))
     case.checks.append(neighbour_rule(count + 13, 0, 1, 0, 138, slot.prach_thr))
 
-    # slot 2: occasion 1 alone, len 1 from symbol 9
-    slot = SlotPlan(occasions=2, two_roots=False, start=9, length=1, ncs=23, zones=6,
-                    roots=(35, 0), offsets=(0, 901), prach_thr=48, noise=50.0)
+    # slot 2: one root, len 1 from symbol 2, symbols 3 and 7 noise only
+    slot = SlotPlan(occasions=3, two_roots=False, start=2, length=1, ncs=23, zones=6,
+                    roots=(35, 0), offsets=(901, -233), prach_thr=48, noise=50.0, symbols=8)
     slot.prach_users = [
-        PrachUser(1, 0, 1, 5, 150.0, 9),
-        PrachUser(1, 0, 4, 22, 120.0, 11),
-        PrachUser(1, 0, 0, 0, 250.0, 12),
-        PrachUser(1, 0, 2, 9, 110.0, 13),
-        PrachUser(1, 0, 5, 17, 90.0, 13),
+        PrachUser(0, 0, 1, 5, 150.0, 2),
+        PrachUser(0, 0, 4, 22, 120.0, 4),
+        PrachUser(0, 0, 0, 0, 250.0, 5),
+        PrachUser(0, 0, 2, 9, 110.0, 6),
+        PrachUser(0, 0, 5, 17, 90.0, 6),
+        PrachUser(1, 0, 3, 11, 250.0, 4),
     ]
     case.configure(slot)
     case.add_slot(slot)
@@ -599,11 +630,12 @@ def case_pucch():
     case.add_slot(slot)
 
     # slot 1: no PRACH occasion, a length-5 QPSK resource at 1/6 turn
-    slot = SlotPlan(occasions=0, hop=(7, 1, 10, 4, 0, 9, 3, 11, 6, 2, 8, 5, 1, 10), **thresholds)
+    slot = SlotPlan(occasions=0, hop=(7, 1, 10, 4, 0, 9, 3, 11, 6, 2, 8, 5, 1, 10), symbols=7,
+                    **thresholds)
     slot.prbs = (PrbPlan(False, 3, False, 0, 2, 70),
                  PrbPlan(False, 7, True, 5, 2, 73),
                  PrbPlan(True, 11, True, 2, 5, 76, cover=1),
-                 PrbPlan(True, 0, False, 4, 9, 79, cover=2))
+                 PrbPlan(True, 0, False, 0, 7, 79, cover=2))
     slot.pucch_users = [PucchUser(0, 80.0, j=0), PucchUser(1, 100.0, j=3),
                         PucchUser(2, 70.0, bits=1, phase=-1.3),
                         PucchUser(3, 130.0, bits=0, phase=1.9)]
@@ -613,10 +645,10 @@ def case_pucch():
     # slot 2: two-bit format 0 across the m0 wrap and at m0 = 1, QPSK with the
     # other values, smp_occasion 3 beats inside and between groups
     slot = SlotPlan(occasions=0, hop=(11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1, 0, 11, 10),
-                    noise=50.0, **thresholds)
+                    noise=50.0, symbols=12, **thresholds)
     slot.prbs = (PrbPlan(False, 10, True, 3, 1, 73),
                  PrbPlan(False, 1, True, 8, 2, 70),
-                 PrbPlan(True, 6, True, 0, 14, 79, cover=6),
+                 PrbPlan(True, 6, True, 0, 12, 79, cover=5),
                  PrbPlan(True, 2, True, 1, 11, 76, cover=4))
     slot.pucch_users = [PucchUser(0, 150.0, j=1), PucchUser(1, 90.0, j=0),
                         PucchUser(2, 100.0, bits=3, phase=0.7, drift=0.05),
@@ -626,11 +658,12 @@ def case_pucch():
     case.add_slot(slot)
 
     # slot 3: DTX in both formats, a fifth PUCCH group that no PRB slot takes
-    slot = SlotPlan(occasions=0, hop=(4, 8, 0, 3, 7, 11, 2, 6, 10, 1, 5, 9, 0, 4), **thresholds)
-    slot.prbs = (PrbPlan(False, 6, False, 12, 2, 79),
+    slot = SlotPlan(occasions=0, hop=(4, 8, 0, 3, 7, 11, 2, 6, 10, 1, 5, 9, 0, 4), symbols=6,
+                    **thresholds)
+    slot.prbs = (PrbPlan(False, 6, False, 4, 2, 79),
                  PrbPlan(False, 11, False, 0, 1, 70),
-                 PrbPlan(True, 8, False, 0, 14, 73, cover=4),
-                 PrbPlan(True, 5, False, 0, 7, 76, cover=2))
+                 PrbPlan(True, 8, False, 0, 6, 73, cover=2),
+                 PrbPlan(True, 5, False, 0, 6, 76, cover=1))
     slot.pucch_users = [PucchUser(1, 110.0, j=1), PucchUser(3, 100.0, bits=1, phase=3.0)]
     slot.dtx = (0, 2)
     slot.groups = {l: ([], [0, 1, 2, 3, EXTRA_PRB]) for l in range(14)}
@@ -640,8 +673,9 @@ def case_pucch():
 
 
 def case_workload():
-    case = Case("workload", 3003, "sustained workload: two occasions with two roots off the "
-                "FFT centre, four PRBs on every symbol, users in several zones")
+    case = Case("workload", 3003, "sustained workload: both occasion groups on every symbol, "
+                "two roots with occasion 0 off the FFT centre, four PRBs on every symbol, "
+                "users in several zones, strong occasion 1 users that are not reported")
     loads = [(0, zadoff_chu(ROOT_A)), (35, zadoff_chu(ROOT_B))]
     loads += [(70 + 3 * n, base_sequence(n)) for n in range(4)]
     slot = SlotPlan(occasions=3, two_roots=True, start=0, length=4, ncs=10, zones=13,
@@ -654,22 +688,26 @@ def case_workload():
     case.configure(slot, loads, check_id=True)
 
     slot.prach_users = [
-        PrachUser(0, 0, 1, 2, 120.0, 0), PrachUser(0, 1, 7, 9, 90.0, 0),
-        PrachUser(1, 0, 12, 0, 150.0, 0),
-        PrachUser(0, 0, 4, 5, 200.0, 4), PrachUser(1, 1, 2, 7, 100.0, 4),
-        PrachUser(1, 1, 11, 4, 80.0, 4),
-        PrachUser(1, 0, 9, 3, 110.0, 8), PrachUser(0, 1, 0, 0, 130.0, 8),
+        PrachUser(0, 0, 1, 2, 120.0, 0), PrachUser(0, 1, 7, 9, 110.0, 0),
+        PrachUser(0, 0, 12, 0, 150.0, 0), PrachUser(0, 1, 10, 1, 120.0, 0),
+        PrachUser(0, 0, 4, 5, 200.0, 4), PrachUser(0, 1, 2, 7, 120.0, 4),
+        PrachUser(0, 1, 11, 4, 100.0, 4), PrachUser(0, 0, 8, 6, 130.0, 4),
+        PrachUser(0, 0, 9, 3, 110.0, 8), PrachUser(0, 1, 0, 0, 130.0, 8),
+        PrachUser(0, 1, 5, 2, 120.0, 8),
+        PrachUser(1, 0, 6, 4, 220.0, 0), PrachUser(1, 1, 3, 8, 180.0, 8),
     ]
     slot.pucch_users = [PucchUser(0, 90.0, bits=0, phase=1.2), PucchUser(1, 100.0, bits=3),
                         PucchUser(2, 80.0, j=2), PucchUser(3, 110.0, j=1)]
     case.add_slot(slot)
 
     slot.prach_users = [
-        PrachUser(0, 1, 3, 6, 100.0, 0), PrachUser(1, 0, 6, 1, 140.0, 0),
-        PrachUser(0, 0, 10, 9, 160.0, 4), PrachUser(0, 0, 5, 0, 70.0, 4),
-        PrachUser(1, 1, 12, 8, 120.0, 4),
-        PrachUser(0, 1, 8, 3, 90.0, 8), PrachUser(1, 0, 1, 1, 180.0, 8),
-        PrachUser(1, 1, 4, 5, 100.0, 8),
+        PrachUser(0, 1, 3, 6, 100.0, 0), PrachUser(0, 0, 6, 1, 140.0, 0),
+        PrachUser(0, 0, 11, 7, 130.0, 0),
+        PrachUser(0, 0, 10, 9, 160.0, 4), PrachUser(0, 0, 5, 0, 90.0, 4),
+        PrachUser(0, 1, 12, 8, 120.0, 4),
+        PrachUser(0, 1, 8, 3, 90.0, 8), PrachUser(0, 0, 1, 1, 180.0, 8),
+        PrachUser(0, 1, 4, 5, 100.0, 8),
+        PrachUser(1, 1, 9, 2, 220.0, 4),
     ]
     slot.pucch_users = [PucchUser(0, 100.0, bits=1, phase=-2.0), PucchUser(1, 90.0, bits=2),
                         PucchUser(2, 120.0, j=0), PucchUser(3, 100.0, j=0)]
@@ -688,29 +726,30 @@ def case_config():
     # slot 0: configuration A
     old = SlotPlan(occasions=1, start=2, length=4, ncs=13, zones=10, roots=(0, 0),
                    offsets=(300, 0), prach_thr=64, pucch0_thr=64, pucch1_thr=48,
-                   hop=(1, 4, 7, 10, 1, 4, 7, 10, 1, 4, 7, 10, 1, 4))
-    old.prbs = (PrbPlan(True, 3, False, 0, 13, 70, cover=3), None, None, None)
-    old.prach_users = [PrachUser(0, 0, 3, 5, 120.0, 2), PrachUser(0, 0, 7, 5, 110.0, 10)]
+                   hop=(1, 4, 7, 10, 1, 4, 7, 10, 1, 4, 7, 10, 1, 4), symbols=10)
+    old.prbs = (PrbPlan(True, 3, False, 0, 10, 70, cover=3), None, None, None)
+    old.prach_users = [PrachUser(0, 0, 3, 5, 120.0, 2), PrachUser(0, 0, 7, 5, 110.0, 6)]
     old.pucch_users = [PucchUser(0, 100.0, bits=1, phase=0.4)]
     # the FFT block carries B's groups from symbol 7 on
-    old.groups = {l: ([0, 1], [0, 1]) for l in range(7, 14)}
+    old.groups = {l: ([0, 1], [0, 1]) for l in range(7, 10)}
     case.configure(old, [(0, zadoff_chu(ROOT_A)), (70, base_sequence(0))], check_id=True)
 
     # configuration B, prepared in the middle of slot 0
     new = SlotPlan(occasions=3, two_roots=True, start=0, length=2, ncs=20, zones=6,
                    roots=(100, 140), offsets=(300, -77), prach_thr=96, pucch0_thr=80,
-                   pucch1_thr=40, hop=(0, 2, 4, 6, 8, 10, 1, 3, 5, 7, 9, 11, 6, 0))
-    new.prbs = (PrbPlan(True, 8, True, 0, 14, 70, cover=5),
-                PrbPlan(False, 4, True, 10, 2, 200), None, None)
+                   pucch1_thr=40, hop=(0, 2, 4, 6, 8, 10, 1, 3, 5, 7, 9, 11, 6, 0), symbols=12)
+    new.prbs = (PrbPlan(True, 8, True, 0, 12, 70, cover=5),
+                PrbPlan(False, 4, True, 6, 2, 200), None, None)
     new.prach_users = [
-        PrachUser(0, 0, 2, 11, 130.0, 0), PrachUser(1, 1, 5, 3, 110.0, 2),
-        PrachUser(0, 1, 0, 19, 150.0, 6), PrachUser(1, 0, 4, 0, 100.0, 10),
-        PrachUser(0, 0, 1, 7, 90.0, 12),
-        PrachUser(1, 1, 3, 15, 120.0, 12, report=False),
+        PrachUser(0, 0, 2, 11, 130.0, 0), PrachUser(0, 1, 5, 3, 110.0, 2),
+        PrachUser(0, 1, 0, 19, 150.0, 6), PrachUser(0, 0, 4, 0, 100.0, 8),
+        PrachUser(0, 0, 1, 7, 90.0, 10, report=False),
+        PrachUser(0, 1, 3, 15, 120.0, 10, report=False),
+        PrachUser(1, 0, 5, 9, 160.0, 4),
     ]
     new.pucch_users = [PucchUser(0, 90.0, bits=2, phase=-1.7), PucchUser(1, 120.0, j=3)]
-    # the FFT block drops occasion 1 and PRB slot 1 one symbol early
-    new.groups = {13: ([0], [0])}
+    # the FFT block drops occasion 0 and PRB slot 1 one symbol early
+    new.groups = {11: ([1], [0])}
 
     def prepare():
         case.load(100, zadoff_chu(ROOT_C))
@@ -728,7 +767,7 @@ def case_config():
         case.op(words.OP_WRITE, words.REG_CTRL, 0)
         case.op(words.OP_COMMIT, words.REG_COMMIT, 1)
 
-    case.add_slot(old, before={7: prepare, 11: shadow_only})
+    case.add_slot(old, before={7: prepare, 9: shadow_only})
 
     # slot 1: configuration B, disabled from slot 2 on
     case.add_slot(new, before={7: disable})
@@ -757,10 +796,11 @@ def case_config():
     case.add_slot(waiting)
 
     # slot 4: C active, symbol 6 ends early, beats after smp_last in symbol 3
+    third.symbols = 10
     third.prach_users = [
         PrachUser(0, 0, 0, 4, 120.0, 0), PrachUser(0, 0, 5, 2, 130.0, 2),
         PrachUser(0, 0, 11, 10, 110.0, 6, report=False),
-        PrachUser(0, 0, 3, 0, 140.0, 8), PrachUser(0, 0, 8, 6, 100.0, 12),
+        PrachUser(0, 0, 3, 0, 140.0, 8),
     ]
     third.pucch_users = [PucchUser(2, 100.0, j=1),
                          PucchUser(3, 110.0, bits=3, phase=0.9, report=False)]
@@ -773,7 +813,7 @@ def case_config():
                      prach_users=[PrachUser(0, 0, 4, 9, 150.0, 0)],
                      pucch_users=[PucchUser(2, 110.0, j=0)])
     case.add_slot(repeat)
-    case.checks.append(activations([(0, 1), (14, 0), (28, 1), (active, 0)]))
+    case.checks.append(activations([(0, 1), (10, 0), (22, 1), (active, 0)]))
     return case
 
 
@@ -800,6 +840,13 @@ and check a case against the model with::
 
     python3 -m model.prd_model tests/cases/prach
 
+The expected results are those of the detector at ``LANES`` = 4, which
+correlates PRACH occasion 0 only. The prach, workload and config cases still
+send occasion 1 groups, some with strong users, and these give no metric
+batch and no report. The generator checks that the same users are reported
+at 8 lanes. ``--lanes`` checks a case at another size, and from 7 lanes on
+these cases no longer match.
+
 Every file holds one hex word a line and is read with ``$readmemh``. The
 files of a case are listed in the table below.
 
@@ -816,14 +863,16 @@ File             Digits     Word
 ===============  =========  ===============================================================
 
 Stream s sits at bits 20 s + 19 to 20 s of ``smp_data``, with I in the upper
-ten bits. A symbol runs from one ``smp_first`` beat to the next. Some symbols
-hold ``smp_occasion`` = 3 beats inside their groups, some carry beats after
-their ``smp_last``, and one ends early without ``smp_last``, so every beat
-must be sent as it stands. The APB operations with symbol index n are done
-before the first beat of symbol n, counting the symbols of ``beats.hex``
-from 0. A read compares the whole register, so the cases read only
-registers whose value they fix and never ``STATUS``. The expected reports
-assume that ``rpt_ready`` is never held low long enough to fill the report
+ten bits. A symbol runs from one ``smp_first`` beat to the next. Many slots
+end after the last symbol that their case needs, so symbol 0 of the next
+slot can follow any symbol index. Some symbols hold ``smp_occasion`` = 3
+beats inside their groups, some carry beats after their ``smp_last``, and
+one ends early without ``smp_last``, so every beat must be sent as it
+stands. The APB operations with symbol index n are done before the first
+beat of symbol n, counting the symbols of ``beats.hex`` from 0. A read
+compares the whole register, so the cases read only registers whose value
+they fix and never ``STATUS``. The expected reports assume that
+``rpt_ready`` is never held low long enough to fill the report
 queue. The cases are listed in the table below.
 
 """

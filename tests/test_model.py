@@ -4,6 +4,8 @@
 # ============================================================================
 """Tests of the model. Run with pytest, or as a script where pytest is absent."""
 
+import contextlib
+import io
 import os
 import re
 import sys
@@ -16,8 +18,8 @@ sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, "tests"))
 
 from model import tables, words                                   # noqa: E402
-from model.prd_model import (Detector, check_case, local_maxima,      # noqa: E402
-                             prach_sums, pucch_sums, rotate_cover, run, zone_of,
+from model.prd_model import (LANES, Detector, check_case, local_maxima,  # noqa: E402
+                             main, prach_sums, pucch_sums, rotate_cover, run, zone_of,
                              zone_peaks)
 
 K139 = np.arange(139)
@@ -314,6 +316,41 @@ def test_drift_constant_of_an_occasion_off_centre():
     assert peak_right > 2 * peak_wrong
 
 
+def test_occasion_one_served_only_from_seven_lanes():
+    values_0, samples = zc_bank(25, 5 * 13)
+    values_1, _ = zc_bank(25, 2 * 13)
+    _, other = zc_bank(71)
+    offsets = (-1100, 250)
+    ops = bank_ops(0, samples) + bank_ops(35, other)
+    ops += config_ops([
+        (words.REG_PRACH_CFG, words.prach_cfg_word(3, True, 0, 4, 13, 10)),
+        (words.REG_PRACH_ROOT, 0 | (35 << 8)),
+        (words.REG_PRACH_ROT, words.prach_rot_word([(9 * k) % 128 for k in offsets])),
+        (words.REG_PRACH_THR, 64)])
+    beats = []
+    for p in range(4):
+        beats += beats_of(p, [(0, preamble(values_0, 3, p, offsets[0])),
+                              (1, preamble(values_1, 0, p, offsets[1]))])
+
+    # zone 5 advance 3 on occasion 0, zone 2 advance 0 on occasion 1
+    wanted = {0: (5, 3), 1: (2, 0)}
+    for lanes in range(4, 10):
+        detector = run(beats, ops, lanes)
+        fields = [words.report_fields(w) for w in detector.reports]
+        served = [0, 1] if lanes >= 7 else [0]
+        assert [f["group"] for f in fields] == served, (lanes, fields)
+        assert all((f["index"], f["advance"], f["symbol"]) == wanted[f["group"]] + (3,)
+                   for f in fields), (lanes, fields)
+        headers = [d for n, (_, d) in enumerate(detector.metrics[0])
+                   if n == 0 or detector.metrics[0][n - 1][0]]
+        assert [(h >> 27 & 3, h >> 26 & 1) for h in headers] == \
+            [(o, r) for o in served for r in range(2)], lanes
+
+    # the default is the project's size, which leaves occasion 1 out
+    assert LANES == 4 and Detector().lanes == 4
+    assert run(beats, ops).reports == run(beats, ops, 4).reports
+
+
 # ============================================================================
 # End to end: PUCCH
 # ============================================================================
@@ -584,6 +621,17 @@ def test_cases_match_the_model():
         ok, messages = check_case(folder)
         assert ok, (folder, messages)
         assert not any(m.startswith("hazard") for m in messages), messages
+
+
+def test_command_line_default_and_lanes():
+    prach = os.path.join(CASES, "prach")
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        assert main([prach]) == 0
+        # the case's occasion 1 users are reported once occasion 1 is served
+        assert main(["--lanes", "8", prach]) == 1
+    text = output.getvalue()
+    assert "1 passed, 0 failed" in text and "0 passed, 1 failed" in text, text
 
 
 # ============================================================================
