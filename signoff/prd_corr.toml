@@ -32,6 +32,12 @@ sdc  = ["flow/constraints/prd_corr.shift.sdc"]
 name       = ["scan_en"]
 input_pct  = [0.0, 50.0]
 
+# met_ready comes straight from a spine register and steers the partition's
+# output stage, so the partition takes the larger share.
+[[timing.port]]
+name       = ["met_ready"]
+input_pct  = [0.0, 40.0]
+
 [[timing.port]]
 name       = ["rst_n", "smp_*", "bank_*", "cfg_*", "met_*", "scan_in*", "scan_out*"]
 input_pct  = [0.0, 60.0]

@@ -34,7 +34,7 @@ set prd_corr_port_budget {
     cfg_pucch_cover[*]  input   0.60
     cfg_pucch_hop[*]    input   0.60
     met_valid           output  0.60
-    met_ready           input   0.60
+    met_ready           input   0.40
     met_data[*]         output  0.60
     met_last            output  0.60
     scan_en             input   0.50
