@@ -9,10 +9,11 @@ PYTHON       ?= python3
 LEVELS := prd_corr corinna_prd
 
 include tools/flow.mk
+include tools/equiv.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth place abstract-prd_corr FORCE
+.PHONY: synth place abstract-prd_corr ci ci-tests ci-budget ci-flow FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -105,7 +106,8 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth.stamp
 	$(call timed,$*,synth,$(call run_synth, \
 	    DESIGN=$* FILE_LISTS="$(FILE_LISTS_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
 	    LIB_FILES="$(call lib_files,SS) $(MACRO_LIBS)" SDC_FILE=$(SDC_FUNC_$*) \
-	    NETLIST=$@ REPORTS_DIR=$(BUILD)/$*/reports,$(BUILD)/$*/logs/synth.log))
+	    NETLIST=$@ REPORTS_DIR=$(BUILD)/$*/reports STAGES_DIR=$(BUILD)/$*/synth_stages, \
+	    $(BUILD)/$*/logs/synth.log))
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
@@ -143,7 +145,8 @@ $(BUILD)/%.def: $(BUILD)/%.odb
 
 # The top's floorplan reads the partition's abstract, and its timed stages
 # the partition's slow view.
-EXTRA_floorplan_corinna_prd    = $(ABSTRACT_DIR)/prd_corr.lef $(ABSTRACT_DIR)/prd_corr_ss.lib
+EXTRA_floorplan_corinna_prd    = $(ABSTRACT_DIR)/prd_corr.lef $(ABSTRACT_DIR)/prd_corr_ss.lib \
+                                 flow/settings/prd_corr.tcl
 EXTRA_global_place_corinna_prd = $(ABSTRACT_DIR)/prd_corr_ss.lib
 EXTRA_detail_place_corinna_prd = $(ABSTRACT_DIR)/prd_corr_ss.lib
 EXTRA_report_corinna_prd       = $(ABSTRACT_DIR)/prd_corr_ss.lib
@@ -205,6 +208,43 @@ ABSTRACT_FILES = $(ABSTRACT_DIR)/prd_corr.lef $(foreach corner,ss ff tt,$(ABSTRA
 abstract-prd_corr: $(ABSTRACT_FILES)
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The placed netlist is proved against the RTL in functional mode, with the
+# scan enable held at 0 and the scan outputs left out of both.
+CLOCKS_prd_corr      = clk
+CLOCKS_corinna_prd   = clk apb_clk
+EQUIV_HOLD           = scan_en: 0
+EQUIV_REMOVED_PORTS  = scan_out
+EQUIV_LIBS           = $(call lib_files,SS) $(MACRO_LIBS)
+
+rtl_sources = $(shell cat $(1) | awk 'NF && !seen[$$0]++')
+
+$(BUILD)/%/place.v $(BUILD)/%/equiv/in/net.v: $(BUILD)/%/place.odb flow/scripts/write_netlist.tcl
+	$(call timed,$*,write_netlist,mkdir -p $(BUILD)/$*/equiv/in && $(call run_layout, \
+	    SETTINGS=flow/settings/$*.tcl INPUT_DB=$< OUTPUT_NETLIST=$(BUILD)/$*/place.v \
+	    EQUIV_NETLIST=$(BUILD)/$*/equiv/in/net.v REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)", \
+	    flow/scripts/write_netlist.tcl,$(BUILD)/$*/logs/write_netlist.log))
+
+$(BUILD)/%/stamps/reference.stamp: FORCE
+	$(call stamp,tools/equiv.mk $(foreach list,$(FILE_LISTS_$*),--list $(list)),, \
+	    --var "tool=$(SYNTH_VERSION)" --var "blackboxes=$(BLACKBOXES_$*)" \
+	    --var "removed=$(EQUIV_REMOVED_PORTS)" --var "libs=$(EQUIV_LIBS)")
+
+$(BUILD)/%/equiv/in/ref.v: $(BUILD)/%/stamps/reference.stamp
+	$(call timed,$*,reference,mkdir -p $(@D) && $(call run_ref,$*,$(EQUIV_LIBS), \
+	    $(BLACKBOXES_$*),$(EQUIV_REMOVED_PORTS),$(call rtl_sources,$(FILE_LISTS_$*)), \
+	    $@,$(BUILD)/$*/logs/reference.log))
+
+# The synthesis stages guide the proof.
+$(BUILD)/%/equiv/job.yaml: $(BUILD)/%/equiv/in/net.v $(BUILD)/%/equiv/in/ref.v $(BUILD)/%/synth.v \
+                           $(EQUIV_JOB) tools/equiv.mk
+	@rm -rf $(BUILD)/$*/equiv/in/stages
+	@cp -r $(BUILD)/$*/synth_stages $(BUILD)/$*/equiv/in/stages
+	@$(call equiv_job,$*,$(EQUIV_LIBS),$(CLOCKS_$*),$(EQUIV_HOLD),$@)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -217,8 +257,75 @@ floorplan-%: $(BUILD)/%/floorplan.odb $(BUILD)/%/floorplan.def
 place-%: $(BUILD)/%/floorplan.def $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/reports/place_summary.rpt $(BUILD)/%/place.png
 	@cat $(BUILD)/$*/reports/place_summary.rpt
 
+equiv-%: $(BUILD)/%/equiv/job.yaml
+	$(call run_equiv,$(BUILD)/$*/equiv)
+
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: place-prd_corr abstract-prd_corr place-corinna_prd
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The stages of CI run in order and stop at the first failure. Within a
+# stage the two levels' checks run side by side.
+CI_LOGS        = $(BUILD)/ci
+CI_JOBS        = 2
+SIGNOFF_CORES  = 4
+SIGNOFF_FIRST  = lock,design,bench
+LEFS_CHECK     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+EARLY_VARS_corinna_prd = -D prd_corr_views=$(ABSTRACT_DIR)
+
+# Runs a check into its own log and prints its verdict and time. A check
+# that fails while its key is a row of signoff/pending is OPEN and does not
+# stop the run, but its log is still shown.
+# $(call ci_step,name,pending key,command)
+ci_step = @mkdir -p $(CI_LOGS); start=$$(date +%s); \
+          if ( $(3) ) > $(CI_LOGS)/$(1).log 2>&1; then verdict=PASS; \
+          elif [ -n "$(2)" ] && grep -q '^$(2)[[:space:]]' signoff/pending; then verdict=OPEN; \
+          else verdict=FAIL; fi; \
+          printf '%-5s %-24s %5d s   %s\n' $$verdict $(1) $$(( $$(date +%s) - start )) $(CI_LOGS)/$(1).log; \
+          if [ $$verdict != PASS ]; then tail -n 25 $(CI_LOGS)/$(1).log | sed 's/^/      /'; fi; \
+          [ $$verdict != FAIL ]
+
+ci:
+	@$(MAKE) --no-print-directory ci-tests ci-budget
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-signoff-$(level))
+	@$(MAKE) --no-print-directory ci-flow
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-early-$(level))
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-floorplan-$(level))
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-equiv-$(level))
+	@echo "ci: every check passed or is pending"
+
+ci-tests:
+	$(call ci_step,tests,,$(PYTHON) -m pytest -q tests)
+
+ci-budget:
+	$(call ci_step,budget,,$(PYTHON) scripts/budget.py --check)
+
+ci-signoff-%: FORCE
+	$(call ci_step,signoff-$*,,signoff run signoff/$*.toml --only $(SIGNOFF_FIRST) \
+	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.first)
+
+ci-flow:
+	$(call ci_step,flow,,$(MAKE) --no-print-directory -j$(CI_JOBS) place)
+	@cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place_summary.rpt) | sed 's/^/      /'
+
+ci-early-%: $(BUILD)/%/place.def FORCE
+	$(call ci_step,early-$*,,signoff run signoff/$*.toml --early $< $(EARLY_VARS_$*) \
+	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.early)
+
+ci-floorplan-%: $(BUILD)/%/place.def FORCE
+	$(call ci_step,floorplan-$*,check_floorplan,$(PYTHON) scripts/check_floorplan.py $* $< \
+	    --settings flow/settings/$*.tcl $(foreach lef,$(LEFS_CHECK) $(LEFS_$*),--lef $(lef)))
+
+# The top's checks read the partition's abstract.
+ci-early-corinna_prd ci-floorplan-corinna_prd: $(ABSTRACT_FILES)
+
+ci-equiv-%: $(BUILD)/%/equiv/job.yaml FORCE
+	$(call ci_step,equiv-$*,eqcheck_$*,$(call run_equiv,$(BUILD)/$*/equiv))
+	@if [ -f $(BUILD)/$*/equiv/eqcheck.log ]; then \
+	    sed -n 's/.*\] Verdict: /      /p' $(BUILD)/$*/equiv/eqcheck.log | cut -c1-200; fi

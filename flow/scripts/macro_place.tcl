@@ -96,6 +96,9 @@ foreach column $macro_columns {
         if {[$box xMin] != round($column_x * $dbu) || [$box yMin] != round($y * $dbu)} {
             error "macro role $role landed at [$box xMin] [$box yMin]"
         }
+        if {[$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] || [$box yMin] < [$die yMin]} {
+            error "macro role $role reaches past the die"
+        }
 
         # The keep-out on the pin side is a hard blockage, which the row
         # cutting follows: the layout tool drops the sides of a mirrored

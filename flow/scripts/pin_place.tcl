@@ -51,6 +51,11 @@ proc expand_ports {block names} {
 set placed {}
 foreach group $pin_groups {
     lassign $group edge first last layers names
+
+    # First and last places are expressions over the settings.
+    set first [expr $first]
+    set last  [expr $last]
+
     set ports [expand_ports $block $names]
     set count [llength $ports]
     set step  [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0.0}]

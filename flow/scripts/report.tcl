@@ -16,13 +16,13 @@ set dbu     [$block getDbUnitsPerMicron]
 # Timing at SS
 # ----------------------------------------------------------------------------
 
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-    -digits 1 > $reports/place_timing.rpt
-report_checks -path_delay max -group_path_count 100 -format end \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end \
     -digits 1 > $reports/place_endpoints.rpt
 report_checks -path_delay max -from [all_registers -clock_pins] \
-    -to [all_registers -data_pins] -group_path_count 10 -fields {slew cap fanout} \
-    -digits 1 > $reports/place_internal.rpt
+    -to [all_registers -data_pins] -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $reports/place_internal.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/place_limits.rpt
 

@@ -8,25 +8,41 @@ set thread_count        4
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The partitions fill the die to its edges, so the core is the whole die.
-set die_area            {0 0 416 364}
-set core_area           {0 0 416 364}
+# The partitions sit in the corners, with the spine between the pairs and
+# the channel between the two of a pair, so they fill the die to its edges.
+# Their outline comes from their own settings.
+set reader [interp create]
+$reader eval [list source [file join [file dirname [info script]] prd_corr.tcl]]
+lassign [$reader eval {set die_area}] - - partition_width partition_height
+interp delete $reader
+
+set spine_width         60.0
+set channel_height      12.0
+set die_area [list 0 0 [expr {2 * $partition_width + $spine_width}] \
+                       [expr {2 * $partition_height + $channel_height}]]
 set place_site          asap7sc7p5t
+set site_width          0.054
 set signal_layers       M1-M7
 set clock_layers        M4-M7
+
+# The core stops a site short of the east and west edges, because rails and
+# straps that touch the die edge become supply pins of their own layers.
+set core_area [list $site_width 0 [expr {[lindex $die_area 2] - $site_width}] [lindex $die_area 3]]
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 set scan_enable_port    scan_en
+set scan_input_port     scan_in
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
-# The west pair in R0 and the east pair mirrored about the 60 um spine, with
-# the 12 um channel between the two of a pair.
+# The west pair in R0 and the east pair mirrored about the spine. Each
+# column stacks its first partition from the top of the die and sets its
+# last on the bottom, which leaves the channel between them.
 set macro_columns {
     {R0 {corr_nw corr_sw}}
     {MY {corr_ne corr_se}}
@@ -38,8 +54,8 @@ set macro_roles {
     corr_se    prd_corr  {u_corr_se}
 }
 set macro_first_x       0.0
-set macro_span_y        {0 364}
-set macro_channel       60.0
+set macro_span_y        [list 0 [lindex $die_area 3]]
+set macro_channel       $spine_width
 
 set macro_keepout_pin   1.08
 set macro_keepout_end   0.54
@@ -48,22 +64,28 @@ set macro_keepout_end   0.54
 # Pins
 # ----------------------------------------------------------------------------
 
-# North and south pins stay within the spine (x 178 to 238): the PUSCH halves
-# in its outer columns on M5 and M7, the rest in its centre column on M3 and
-# M5, with the clock on M7 on the centre line. APB pins sit on M4 and M6 in
-# the mouth of the east channel (y 176 to 188).
+# North and south pins stay within the spine, 0.6 um in from the edges of
+# its three 20 um columns: the PUSCH halves in the outer columns on M5 and
+# M7, the rest in the centre column on M3 and M5, with the clock on M7 on the
+# centre line. APB pins sit on M4 and M6 in the mouth of the east channel.
+# Places are expressions over these settings, in um along the edge.
+set spine_left          $partition_width
+set spine_centre        [expr {$spine_left + $spine_width / 2}]
+set channel_bottom      $partition_height
 set pin_groups {
-    {top    178.60 197.40 {M5 M7} {pusch_in_valid pusch_in_data[255:0]}}
-    {top    218.60 237.40 {M5 M7} {pusch_in_data[511:256]}}
-    {top    208.00 208.00 M7      {clk}}
-    {top    198.60 207.40 {M3 M5} {rst_n smp_valid smp_ready smp_first smp_last smp_symbol smp_occasion}}
-    {top    208.60 217.40 {M3 M5} {smp_data}}
-    {bottom 178.60 197.40 {M5 M7} {pusch_out_valid pusch_out_data[255:0]}}
-    {bottom 218.60 237.40 {M5 M7} {pusch_out_data[511:256]}}
-    {bottom 198.60 203.00 {M3 M5} {rpt_valid rpt_ready rpt_data}}
-    {bottom 203.60 217.40 {M3 M5} {scan_en scan_in scan_out}}
-    {right  187.40 176.60 {M4 M6} {apb_clk apb_rst_n apb_sel apb_enable apb_write apb_addr
-                                   apb_wdata apb_rdata apb_ready apb_slverr irq}}
+    {top    {$spine_left +  0.6} {$spine_left + 19.4} {M5 M7} {pusch_in_valid pusch_in_data[255:0]}}
+    {top    {$spine_left + 40.6} {$spine_left + 59.4} {M5 M7} {pusch_in_data[511:256]}}
+    {top    {$spine_centre}      {$spine_centre}      M7      {clk}}
+    {top    {$spine_left + 20.6} {$spine_left + 29.4} {M3 M5}
+        {rst_n smp_valid smp_ready smp_first smp_last smp_symbol smp_occasion}}
+    {top    {$spine_left + 30.6} {$spine_left + 39.4} {M3 M5} {smp_data}}
+    {bottom {$spine_left +  0.6} {$spine_left + 19.4} {M5 M7} {pusch_out_valid pusch_out_data[255:0]}}
+    {bottom {$spine_left + 40.6} {$spine_left + 59.4} {M5 M7} {pusch_out_data[511:256]}}
+    {bottom {$spine_left + 20.6} {$spine_left + 25.0} {M3 M5} {rpt_valid rpt_ready rpt_data}}
+    {bottom {$spine_left + 25.6} {$spine_left + 39.4} {M3 M5} {scan_en scan_in scan_out}}
+    {right  {$channel_bottom + $channel_height - 0.6} {$channel_bottom + 0.6} {M4 M6}
+        {apb_clk apb_rst_n apb_sel apb_enable apb_write apb_addr apb_wdata apb_rdata apb_ready
+         apb_slverr irq}}
 }
 
 # ----------------------------------------------------------------------------

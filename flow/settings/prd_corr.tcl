@@ -8,17 +8,27 @@ set thread_count        4
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set die_area            {0 0 178 176}
-set core_area           {0 0 177.984 175.77}
+set die_area            {0 0 184 180}
 set place_site          asap7sc7p5t
+set site_width          0.054
+set row_height          0.270
 set signal_layers       M1-M6
 set clock_layers        M4-M6
+
+# The core holds whole sites and rows inside the die. It starts a site in
+# from the far edge, because rails that touch the die edge become supply
+# pins of their own layers.
+lassign $die_area - - die_width die_height
+set core_area [list $site_width 0 \
+    [format %.3f [expr {int($die_width / $site_width + 1e-6) * $site_width}]] \
+    [format %.3f [expr {int($die_height / $row_height + 1e-6) * $row_height}]]]
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 set scan_enable_port    scan_en
+set scan_input_port     scan_in
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -50,11 +60,16 @@ set macro_roles {
     symbol1_b  fakeram_256x64   {g_stream\[1\]\.g_buffer\[1\]\.u_symbol_buffer}
 }
 
-# The span starts on a multiple of 2.16 um, where the 0.27 um rows meet the
-# 0.048 um M4 tracks that the macro pins sit on.
+# The span holds the four symbol buffers of the last column and is centred
+# on the edge. It starts on a multiple of 2.16 um, where the 0.27 um rows
+# meet the 0.048 um M4 tracks that the macro pins sit on.
 set macro_first_x       0.0
-set macro_span_y        {4.32 172.32}
+set macro_stack_height  168.0
+set macro_grid          2.16
 set macro_channel       10.0
+
+set span_bottom [expr {round(($die_height - $macro_stack_height) / 2 / $macro_grid) * $macro_grid}]
+set macro_span_y [list [format %.3f $span_bottom] [format %.3f [expr {$span_bottom + $macro_stack_height}]]]
 
 # Each macro keeps cells off its pin side for pin access and the escape of
 # its wide buses, and off its ends by a row gap.
@@ -67,19 +82,21 @@ set macro_keepout_end   0.54
 
 # Every port lies on the spine-facing edge, north to south, with clock and
 # reset on the middle of the edge. Each group is spread evenly from its first
-# to its last place (um along the edge), ports in the order given and buses
-# from bit 0. Only the x of the pins changes under MY, so the order holds in
-# the mirrored instances too.
+# to its last place, ports in the order given and buses from bit 0. Places are
+# expressions over these settings, in um along the edge. Only the x of the
+# pins changes under MY, so the order holds in the mirrored instances too.
+set pin_middle          [expr {$die_height / 2}]
 set pin_groups {
-    {right 174.00 161.00 M4 {smp_valid smp_ready smp_first smp_last smp_symbol smp_occasion smp_data}}
-    {right 160.00 142.00 M4 {bank_we bank_addr bank_wdata}}
-    {right 141.00  90.00 M4 {cfg_enable cfg_epoch cfg_prach_occ cfg_prach_roots
-                             cfg_prach_start cfg_prach_len cfg_root_base cfg_prach_rot
-                             cfg_pucch_en cfg_pucch_fmt cfg_pucch_start cfg_pucch_len
-                             cfg_pucch_base cfg_pucch_cover cfg_pucch_hop}}
-    {right  88.00  87.52 M4 {clk rst_n}}
-    {right  86.00  60.00 M4 {met_valid met_ready met_last met_data}}
-    {right  58.00  40.00 M4 {scan_en scan_in scan_out}}
+    {right {$pin_middle + 86.00} {$pin_middle + 73.00} M4
+        {smp_valid smp_ready smp_first smp_last smp_symbol smp_occasion smp_data}}
+    {right {$pin_middle + 72.00} {$pin_middle + 54.00} M4 {bank_we bank_addr bank_wdata}}
+    {right {$pin_middle + 53.00} {$pin_middle +  2.00} M4
+        {cfg_enable cfg_epoch cfg_prach_occ cfg_prach_roots cfg_prach_start cfg_prach_len
+         cfg_root_base cfg_prach_rot cfg_pucch_en cfg_pucch_fmt cfg_pucch_start cfg_pucch_len
+         cfg_pucch_base cfg_pucch_cover cfg_pucch_hop}}
+    {right {$pin_middle}         {$pin_middle -  0.48} M4 {clk rst_n}}
+    {right {$pin_middle -  2.00} {$pin_middle - 28.00} M4 {met_valid met_ready met_last met_data}}
+    {right {$pin_middle - 30.00} {$pin_middle - 48.00} M4 {scan_en scan_in scan_out}}
 }
 
 # ----------------------------------------------------------------------------
@@ -114,7 +131,7 @@ set pdn_macro_connects  {{M4 M5}}
 # Placement
 # ----------------------------------------------------------------------------
 
-# The first full-size netlist needs 0.67 of the free area, well over the
-# plan's 62 % utilization, so the target sits just above that.
-set place_density       0.72
+# At 62 % utilization the cells fill a little under half of the free area
+# (0.48 at the first placement at 4 lanes), so 0.60 leaves the placer room.
+set place_density       0.60
 set place_seed          1
