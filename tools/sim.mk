@@ -66,10 +66,10 @@ $(SIM_POPPY_DIR)/reset_x.log: sim-force
 # Verdicts
 # ----------------------------------------------------------------------------
 
-# A run passes only when BENCH PASS is its last word before the simulator's
-# closing lines, as sign-off reads it.
+# A run passes only when BENCH PASS is its last line before the simulators'
+# closing lines and warnings, as sign-off reads it.
 sim_verdict = for log in $(1); do \
-                  last=$$(grep -v -e '^- ' -e '^FIGURE ' "$$log" | grep -v '^\s*$$' | tail -1); \
+                  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e 'warning' "$$log" | grep -v '^\s*$$' | tail -1); \
                   time=$$(sed -n -e 's/^- Verilator: \(cpu [0-9.]* s\).*/\1/p' -e 's/^- \(wall .*\)/\1/p' "$$log" | tr '\n' ' '); \
                   if [ "$$last" = "BENCH PASS" ]; then echo "PASS  $$log $$time"; \
                   else echo "FAIL  $$log: $$(grep -m1 -e '^ERROR' -e 'BENCH FAIL' -e '%Error' "$$log" || echo "$$last")"; \

@@ -120,7 +120,10 @@ read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 # Synthesis and reports
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it
+# is.
+file delete -force $::env(STAGES_DIR)
+synthesize -stages $::env(STAGES_DIR)
 
 report_results                  > $reports_dir/synth_results.rpt
 report_cell_usage               > $reports_dir/synth_cells.rpt
