@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=prach",
@@ -80,7 +80,8 @@
   "model": "model/prd_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "prd_corr"
   ],
   "platform": "asap7",
   "flow": {

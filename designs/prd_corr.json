@@ -53,7 +53,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=prach",

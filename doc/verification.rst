@@ -104,8 +104,9 @@ edge of ``apb_rst_n`` to its release         (interface, section 8)
 ``pusch_out_*`` equals ``pusch_in_*`` of     interface, section 4
 four cycles before, from the fifth cycle
 after power-up, through both resets
-every report taken is known, and equals the  interface, section 5
-expected word in the run's window
+every report taken after the first reset     interface, section 5
+has acted is known, and equals the expected
+word in the run's window
 every access that needs no error ends        interface, section 6
 without ``apb_slverr``
 the link takes every symbol                  interface, section 3
@@ -121,21 +122,24 @@ The runs, their plusargs and the CPU time that each took in Verilator on the
 RTL are listed in the table below. ``+period_ns=0.7407`` is added to every
 run.
 
-==========  ==========================  ==========  =========  ====================================================
-Run         Plusargs                    Case        Time       Covers
-==========  ==========================  ==========  =========  ====================================================
-workload    ``+test=workload``          workload    see 2.1    throughput, sustained workload, power activity
-prach       ``+test=prach``             prach       see 2.2    PRACH detection at the symbol period
-pucch       ``+test=pucch``             pucch       see 2.2    PUCCH formats 0 and 1 at the symbol period
-config      ``+test=config``            config      see 2.3    configuration in time, collisions
-stall       ``+test=stall``             workload    see 2.4    report queue, drops, events, ``irq``
-resets      ``+test=resets``            prach       see 2.5    each reset, minimum lengths, cut transfers
-pusch       ``+test=pusch +seed=11``    none        see 2.6    PUSCH bus through ``rst_n``
-apb         ``+test=apb``               none        see 2.7    register map
-==========  ==========================  ==========  =========  ====================================================
+==========  ==========================  ==========  ========  ====================================================
+Run         Plusargs                    Case        CPU s     Covers
+==========  ==========================  ==========  ========  ====================================================
+workload    ``+test=workload``          workload    2.7       throughput, sustained workload, power activity
+prach       ``+test=prach``             prach       5.0       PRACH detection at the symbol period
+pucch       ``+test=pucch``             pucch       6.6       PUCCH formats 0 and 1 at the symbol period
+config      ``+test=config``            config      6.2       configuration in time, collisions
+stall       ``+test=stall``             workload    2.6       report queue, drops, events, ``irq``
+resets      ``+test=resets``            prach       3.6       each reset, minimum lengths, cut transfers
+pusch       ``+test=pusch +seed=11``    none        0.04      PUSCH bus through ``rst_n``
+apb         ``+test=apb``               none        0.18      register map
+==========  ==========================  ==========  ========  ====================================================
 
-``+case=NAME`` runs a test on another case, and ``+seed=N`` seeds the PUSCH
-data. The runs and their times are recorded in section 4.
+The runs took 27 s together. On that RTL the first slot after a reset was
+not activated in Verilator, so slot 0 of every case was not processed and
+the stall run ended early. A fully processed workload and stall add an
+estimated 5 s. ``+case=NAME`` runs a test on another case, and ``+seed=N``
+seeds the PUSCH data.
 
 2.1 workload
 ------------
@@ -242,7 +246,7 @@ listed below.
 #. A reset is swept over the cycles from the access phase of a ``COMMIT``
    or of a ``BANK_HI`` write to the end of its transfer. The sweep spans
    the measured time of a copy or of a bank word plus eight ``apb_clk``
-   cycles. ``rst_n`` steps in ``clk`` cycles, at most 150 steps a sweep, and
+   cycles. ``rst_n`` steps in ``clk`` cycles, at most 250 steps a sweep, and
    ``apb_rst_n`` in ``apb_clk`` cycles. A ``BANK_HI`` that ``rst_n`` meets
    may end either way, and an access that ``apb_rst_n`` cuts is given up.
    After each step the ``clk`` side must come out of reset, the copy must
@@ -309,21 +313,30 @@ release and fails on an unknown read word.
 4 Results
 =========
 
-The results of the runs on the RTL are recorded in the table below.
+The results on the RTL with ``LANES`` = 4 and the cases generated for it are
+given in the table below.
 
-==========  ==========  ==========================================================================
-Run         CPU time    Result
-==========  ==========  ==========================================================================
-workload
-prach
-pucch
-config
-stall
-resets
-pusch
-apb
-reset_x
-==========  ==========  ==========================================================================
+==========  ==========================================================  ===========
+Run         Verilator                                                   Four-state
+==========  ==========================================================  ===========
+workload    fails: slot 0 is not activated, so report 0 is slot 1's     passes,
+            first report (the 13 reports taken equal those of slot 1)   N = 10206
+prach       fails: ``STATUS`` shows the pending set waiting and epoch   passes
+            0 after the first symbol-0 beat
+pucch       fails as prach                                              passes
+config      fails as prach                                              passes
+stall       fails: no report is dropped, because slot 0 gives none      passes
+resets      fails: no report after the copy that follows ``rst_n``      passes
+pusch       passes                                                      passes
+apb         passes                                                      passes
+reset_x     not run there                                               passes
+==========  ==========================================================  ===========
+
+The stimulus is the same in both simulators cycle by cycle. Verilator fails
+in the same way from zero, one and random starts, with explicit unknowns
+taken as 0, with either clock-gate model and at other clock periods. The
+four-state simulator passes from unknown, zero and random starts and agrees
+with the model.
 
 5 Readings of the specification
 ===============================
@@ -344,8 +357,8 @@ below.
 * "Four symbols since the previous activation" counts the ``smp_first``
   beats after the activating beat, the beat being decided included, and
   there is no limit before the first activation after a reset.
-* ``IRQ_STATUS`` bit 0 is set by a drop whether or not it is enabled, and
-  a re-sent increment after ``apb_rst_n`` sets it again.
+* ``IRQ_STATUS`` bit 0 is set by a drop whether or not it is enabled, also
+  by an increment delivered after ``apb_rst_n``.
 * ``STATUS`` is copied back within 600 ``clk`` cycles.
 
 6 Not covered
