@@ -472,22 +472,28 @@ symbols back to back, and N must not exceed 12,041.
 7.1 Outline
 -----------
 
-The die is 428 um wide and 372 um high. Each partition is 184 um by 180 um
-(33,120 um2). Its ten macros take 10,534 um2, so 62% utilization leaves
-9,990 um2 for cells and taps, which is what the first placement at 4 lanes
-needs (about 9,800 um2 of placed cells). The west pair is placed in R0 and the
-east pair mirrored about the spine (MY). The sizes follow from the table
-below.
+The die is 436 um wide and 379.2 um high. Each partition is 188 um by
+183.6 um (34,517 um2). Its ten macros take 10,534 um2, so 62% utilization
+leaves 10,867 um2 for cells and taps. Placement with timing repair at 4 lanes
+needs about 10,500 um2 of them (61.0%), which leaves about 350 um2 in hand.
+The west pair is placed in R0 and the east pair mirrored about the spine
+(MY). The sizes follow from the table below.
 
 ==============================  ==========================================
 Dimension                       Derivation
 ==============================  ==========================================
-partition area 33,120 um2       (10,534 + 9,990) um2 / 0.62
-partition width 184 um          4 macro columns x 16.72 + 4 x 10 um channels + 77 um of lanes
-partition height 180 um         4 x 42 um of symbol buffers + 12 um of rows, aspect 1.02
-die width 428 um                2 x 184 + 60 um spine
-die height 372 um               2 x 180 + 12 um channel
+partition area 34,517 um2       (10,534 + 10,867) um2 / 0.62
+partition width 188 um          4 macro columns x 16.72 + 4 x 10 um channels + 81 um of lanes
+partition height 183.6 um       4 x 42 um of symbol buffers + 15.6 um of rows, aspect 1.02
+die width 436 um                2 x 188 + 60 um spine
+die height 379.2 um             2 x 183.6 + 12 um channel
 ==============================  ==========================================
+
+The partition height is 85 steps of the 2.16 um macro grid, so it holds
+whole 0.27 um rows and the macro stack sits on the grid at 8.64 um. With the
+channel the north pair stands at 195.6 um, a whole number of 0.048 um M4
+tracks, so the partition pins of all four instances lie on the top's M4
+tracks in R0 and MY alike.
 
 7.2 Partition
 -------------

@@ -5,12 +5,12 @@ CORINNA-PRD integration notes
 1 Placement in the chip
 =======================
 
-CORINNA-PRD is a 428 um by 372 um block with its sample link and the PUSCH
+CORINNA-PRD is a 436 um by 379.2 um block with its sample link and the PUSCH
 input on the north edge, the PUSCH output, the report link and scan on the
 south edge, and APB with the interrupt on the east edge. The north edge abuts
 the FFT block. The north and south signal pins lie within the 60 um spine at
 the middle of the edge, on M3, M5 and M7. The APB pins lie on M4 and M6 at the
-mouth of the east channel, 180 um to 192 um from the south edge. Signals route
+mouth of the east channel, 183.6 um to 195.6 um from the south edge. Signals route
 up to M7 inside the block. M8 and M9 carry the block's supply grid and must be
 left to it over the whole outline.
 

@@ -22,12 +22,14 @@ INTERFACE = ROOT / "doc" / "interface.rst"
 # Targets
 # ----------------------------------------------------------------------------
 
-PARTITION_DIE = (178.0, 176.0)
-TOP_DIE = (416.0, 364.0)
+# The die sets the partitions in its corners, with the spine between the pairs
+# and the channel between the two of a pair.
+PARTITION_DIE = (188.0, 183.6)
 SPINE_WIDTH = 60.0
+CHANNEL_UM = 12.0
+TOP_DIE = (2 * PARTITION_DIE[0] + SPINE_WIDTH, 2 * PARTITION_DIE[1] + CHANNEL_UM)
 UTILIZATION_PCT = 62.0
 ASPECT = (0.8, 1.25)
-CHANNEL_UM = 12.0
 CHAIN_FLOPS = 600
 APB_CHAINS = 2
 
@@ -73,7 +75,7 @@ TOP_EDGES = [
     (r"(apb_\w+|irq)$", "east"),
 ]
 EDGE_LAYERS = {"north": {"M3", "M5", "M7"}, "south": {"M3", "M5", "M7"}, "east": {"M4", "M6"}}
-EAST_CHANNEL_UM = (176.0, 188.0)
+EAST_CHANNEL_UM = (PARTITION_DIE[1], PARTITION_DIE[1] + CHANNEL_UM)
 CLOCK_CENTRE_UM = 2.0
 
 EDGE_UM = 0.5
@@ -82,7 +84,7 @@ FAR_EDGE_UM = 1.0
 FLOP = re.compile(r"(ASYNC_)?(DFF|SDF)")
 LATCH = re.compile(r"D[HL]Lx")
 CLOCK_GATE = re.compile(r"ICGx")
-NOT_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)")
+NOT_CELLS = re.compile(r"(FILLER|DECAP)")
 
 
 class Unreadable(Exception):
@@ -543,21 +545,22 @@ def check_outline(report, level, design, die_setting):
 
 
 def check_utilization(report, design, masters, die):
-    """Macros and cells over the partition's whole area, as the floorplan derives its 62%."""
-    cells = macros = 0.0
+    """Macros, cells and taps over the partition's whole area, as the floorplan derives its 62%."""
+    cells = taps = macros = 0.0
     for component in design.components.values():
         macro = masters[component["master"]]
         area = macro.size[0] * macro.size[1]
         if macro.kind.startswith("BLOCK"):
             macros += area
-        elif macro.kind.startswith("CORE") and not NOT_CELLS.match(macro.name) and "WELLTAP" not in macro.kind \
-                and "SPACER" not in macro.kind:
+        elif "WELLTAP" in macro.kind or macro.name.startswith("TAPCELL"):
+            taps += area
+        elif macro.kind.startswith("CORE") and not NOT_CELLS.match(macro.name) and "SPACER" not in macro.kind:
             cells += area
     total = (die[2] - die[0]) * (die[3] - die[1])
-    share = 100.0 * (cells + macros) / total
+    share = 100.0 * (cells + taps + macros) / total
     report.item("utilization", share <= UTILIZATION_PCT,
-                f"{share:.1f}% (cells {cells:,.0f} um2 and macros {macros:,.0f} um2 of {total:,.0f} um2, "
-                f"at most {UTILIZATION_PCT:g}%)")
+                f"{share:.1f}% (cells {cells:,.0f} um2, taps {taps:,.0f} um2 and macros {macros:,.0f} um2 "
+                f"of {total:,.0f} um2, at most {UTILIZATION_PCT:g}%)")
 
 
 def blocks_of(design, masters):

@@ -20,9 +20,19 @@ import check_floorplan  # noqa: E402
 DBU = 1000
 FLOP = "SDFHx1_ASAP7_75t_L"
 
+# Partition outline and the die around it, written out here and in the
+# settings below, so that a change of the check's targets shows as a failure.
+WIDTH = 188.0
+HEIGHT = 183.6
+MIDDLE = HEIGHT / 2
+TOP_WIDTH = 436.0
+TOP_HEIGHT = 379.2
+SPINE_LEFT = WIDTH
+SPINE_CENTRE = WIDTH + 30.0
+
 SETTINGS = """\
-set die_area        {0 0 178 176}
-set core_area       {0 0 177.984 175.77}
+set die_area        {0 0 188 183.6}
+set core_area       {0.054 0 187.974 183.6}
 set signal_layers   M1-M6
 set pdn_pin_layers  {M6}
 set pdn_straps {
@@ -31,18 +41,21 @@ set pdn_straps {
 }
 """
 
-# Columns from the far edge: x, then (master, y) from the bottom.
+# Columns from the far edge: x, then (master, y) from the bottom. The stack
+# of 168 um starts on the 2.16 um grid nearest the middle.
+SPAN_BOTTOM = 8.64
 COLUMNS = [
-    (0.0, [("fakeram_256x128", 4.32), ("fakeram_256x128", 88.32)]),
-    (26.72, [("fakeram_256x128", 4.32), ("fakeram_256x128", 88.32)]),
-    (53.44, [("fakeram_256x128", 4.32), ("fakeram_256x64", 130.32)]),
-    (80.16, [("fakeram_256x64", 4.32), ("fakeram_256x64", 46.32), ("fakeram_256x64", 88.32),
-             ("fakeram_256x64", 130.32)]),
+    (0.0, [("fakeram_256x128", SPAN_BOTTOM), ("fakeram_256x128", SPAN_BOTTOM + 84.0)]),
+    (26.72, [("fakeram_256x128", SPAN_BOTTOM), ("fakeram_256x128", SPAN_BOTTOM + 84.0)]),
+    (53.44, [("fakeram_256x128", SPAN_BOTTOM), ("fakeram_256x64", SPAN_BOTTOM + 126.0)]),
+    (80.16, [("fakeram_256x64", SPAN_BOTTOM), ("fakeram_256x64", SPAN_BOTTOM + 42.0),
+             ("fakeram_256x64", SPAN_BOTTOM + 84.0), ("fakeram_256x64", SPAN_BOTTOM + 126.0)]),
 ]
 
 # Pin groups, north to south, spread from their first to their last y.
-PIN_SPANS = [("smp_", 174.0, 161.0), ("bank_", 160.0, 142.0), ("cfg_", 141.0, 90.0),
-             ("clk", 88.0, 88.0), ("rst_n", 87.52, 87.52), ("met_", 86.0, 60.0), ("scan_", 58.0, 40.0)]
+PIN_SPANS = [("smp_", MIDDLE + 86.0, MIDDLE + 73.0), ("bank_", MIDDLE + 72.0, MIDDLE + 54.0),
+             ("cfg_", MIDDLE + 53.0, MIDDLE + 2.0), ("clk", MIDDLE, MIDDLE), ("rst_n", MIDDLE - 0.48, MIDDLE - 0.48),
+             ("met_", MIDDLE - 2.0, MIDDLE - 28.0), ("scan_", MIDDLE - 30.0, MIDDLE - 48.0)]
 
 
 def um(value):
@@ -65,9 +78,9 @@ def partition_def(turn_macro=False, pin_north=None, wide_channel=False, break_ch
         group = [name for name in ports if name.startswith(prefix)]
         step = (last - first) / (len(group) - 1) if len(group) > 1 else 0.0
         for index, name in enumerate(group):
-            x, y = 178.0, first + index * step
+            x, y = WIDTH, first + index * step
             if name == pin_north:
-                x, y = 150.0, 176.0
+                x, y = 150.0, HEIGHT
             pins.append(f"- {name} + NET {name} + DIRECTION {ports[name][1]} + USE SIGNAL + PORT "
                         f"+ LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( {um(x)} {um(y)} ) N ;")
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
@@ -85,15 +98,15 @@ def partition_def(turn_macro=False, pin_north=None, wide_channel=False, break_ch
     nets.append(f"- clk {' '.join(clock)} + USE CLOCK ;")
     components.append(f"- tap_0 TAPCELL_ASAP7_75t_L + PLACED ( {um(100.0)} {um(10.0)} ) N ;")
 
-    special = [f"- {supply} ( * {supply} ) + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 {um(offset)} ) ( 178000 {um(offset)} ) "
-               f"NEW M2 18 + SHAPE FOLLOWPIN ( 0 {um(offset)} ) ( 178000 {um(offset)} ) "
-               f"NEW M5 120 + SHAPE STRIPE ( {um(offset + 100)} 0 ) ( {um(offset + 100)} 176000 ) "
-               f"NEW M6 288 + SHAPE STRIPE ( 0 {um(offset + 50)} ) ( 178000 {um(offset + 50)} ) + USE {use} ;"
+    special = [f"- {supply} ( * {supply} ) + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 {um(offset)} ) ( {um(WIDTH)} {um(offset)} ) "
+               f"NEW M2 18 + SHAPE FOLLOWPIN ( 0 {um(offset)} ) ( {um(WIDTH)} {um(offset)} ) "
+               f"NEW M5 120 + SHAPE STRIPE ( {um(offset + 100)} 0 ) ( {um(offset + 100)} {um(HEIGHT)} ) "
+               f"NEW M6 288 + SHAPE STRIPE ( 0 {um(offset + 50)} ) ( {um(WIDTH)} {um(offset + 50)} ) + USE {use} ;"
                for supply, use, offset in (("VDD", "POWER", 0.0), ("VSS", "GROUND", 0.27))]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN prd_corr ;",
-             f"UNITS DISTANCE MICRONS {DBU} ;", "DIEAREA ( 0 0 ) ( 178000 176000 ) ;",
-             "ROW ROW_0 asap7sc7p5t 0 0 FS DO 659 BY 1 STEP 270 0 ;",
+             f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {um(WIDTH)} {um(HEIGHT)} ) ;",
+             "ROW ROW_0 asap7sc7p5t 54 0 FS DO 3480 BY 1 STEP 54 0 ;",
              f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
              f"PINS {len(pins)} ;", *pins, "END PINS",
              f"SPECIALNETS {len(special)} ;", *special, "END SPECIALNETS",
@@ -102,8 +115,8 @@ def partition_def(turn_macro=False, pin_north=None, wide_channel=False, break_ch
 
 
 TOP_SETTINGS = """\
-set die_area        {0 0 416 364}
-set core_area       {0 0 415.98 363.96}
+set die_area        {0 0 436 379.2}
+set core_area       {0.054 0 435.946 379.2}
 set signal_layers   M2-M7
 set pdn_straps {
     {M7  0.544  0.400  10.0  1.0}
@@ -113,8 +126,8 @@ set pdn_straps {
 """
 
 # Corner of each partition, its orientation and its first chain at the top.
-PLACES = {"u_corr_nw": (0.0, 188.0, "N"), "u_corr_sw": (0.0, 0.0, "N"),
-          "u_corr_ne": (238.0, 188.0, "FN"), "u_corr_se": (238.0, 0.0, "FN")}
+PLACES = {"u_corr_nw": (0.0, HEIGHT + 12.0, "N"), "u_corr_sw": (0.0, 0.0, "N"),
+          "u_corr_ne": (WIDTH + 60.0, HEIGHT + 12.0, "FN"), "u_corr_se": (WIDTH + 60.0, 0.0, "FN")}
 
 
 def partition_lef():
@@ -122,11 +135,12 @@ def partition_lef():
     ports = check_floorplan.expected_ports(
         check_floorplan.read_port_table(ROOT / "doc" / "interface.rst", "7 Partition ports"))
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "MACRO prd_corr", "  CLASS BLOCK ;",
-             "  ORIGIN 0 0 ;", "  SIZE 178 BY 176 ;"]
+             "  ORIGIN 0 0 ;", f"  SIZE {WIDTH:g} BY {HEIGHT:g} ;"]
     for index, (name, (_, direction)) in enumerate(ports.items()):
-        y = 174.0 - index * 0.25
+        y = HEIGHT - 2.0 - index * 0.25
         lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
-                  "      LAYER M4 ;", f"        RECT 177.9 {y:.3f} 178 {y + 0.024:.3f} ;", "    END", f"  END {name}"]
+                  "      LAYER M4 ;", f"        RECT {WIDTH - 0.1:g} {y:.3f} {WIDTH:g} {y + 0.024:.3f} ;", "    END",
+                  f"  END {name}"]
     lines += ["END prd_corr", "END LIBRARY", ""]
     return "\n".join(lines)
 
@@ -149,10 +163,10 @@ def top_def(turn_block=False, apb_north=False, mixed_chain=False):
         names.sort(key=lambda name: name != "clk")
         for index, name in enumerate(names):
             if edge == "east":
-                x, y, layer = 416.0, 177.0 + index * 10.0 / len(names), "M4"
+                x, y, layer = TOP_WIDTH, HEIGHT + 1.0 + index * 10.0 / len(names), "M4"
             else:
-                x = 208.0 if name == "clk" else 179.0 + index * 58.0 / len(names)
-                y, layer = (364.0 if edge == "north" else 0.0), "M5"
+                x = SPINE_CENTRE if name == "clk" else SPINE_LEFT + 1.0 + index * 58.0 / len(names)
+                y, layer = (TOP_HEIGHT if edge == "north" else 0.0), "M5"
             pins.append(f"- {name} + NET {name} + DIRECTION {ports[name][1]} + USE SIGNAL + PORT "
                         f"+ LAYER {layer} ( -12 -12 ) ( 12 12 ) + PLACED ( {um(x)} {um(y)} ) N ;")
 
@@ -171,13 +185,13 @@ def top_def(turn_block=False, apb_north=False, mixed_chain=False):
         nets.append(f"- chain_{chain}_q ( {flop} QN ) ( PIN scan_out[{chain}] ) ;")
     nets += [f"- {clock} {' '.join(terms)} + USE CLOCK ;" for clock, terms in clocks.items()]
 
-    special = [f"- {supply} ( * {supply} ) + ROUTED M7 544 + SHAPE STRIPE ( {um(200 + offset)} 0 ) ( {um(200 + offset)} 364000 ) "
-               f"NEW M8 1600 + SHAPE STRIPE ( 0 {um(100 + offset)} ) ( 416000 {um(100 + offset)} ) "
-               f"NEW M9 1600 + SHAPE STRIPE ( {um(150 + offset)} 0 ) ( {um(150 + offset)} 364000 ) + USE {use} ;"
+    special = [f"- {supply} ( * {supply} ) + ROUTED M7 544 + SHAPE STRIPE ( {um(200 + offset)} 0 ) ( {um(200 + offset)} {um(TOP_HEIGHT)} ) "
+               f"NEW M8 1600 + SHAPE STRIPE ( 0 {um(100 + offset)} ) ( {um(TOP_WIDTH)} {um(100 + offset)} ) "
+               f"NEW M9 1600 + SHAPE STRIPE ( {um(150 + offset)} 0 ) ( {um(150 + offset)} {um(TOP_HEIGHT)} ) + USE {use} ;"
                for supply, use, offset in (("VDD", "POWER", 0.0), ("VSS", "GROUND", 5.0))]
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN corinna_prd ;",
-             f"UNITS DISTANCE MICRONS {DBU} ;", "DIEAREA ( 0 0 ) ( 416000 364000 ) ;",
+             f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {um(TOP_WIDTH)} {um(TOP_HEIGHT)} ) ;",
              f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
              f"PINS {len(pins)} ;", *pins, "END PINS",
              f"SPECIALNETS {len(special)} ;", *special, "END SPECIALNETS",
@@ -187,10 +201,10 @@ def top_def(turn_block=False, apb_north=False, mixed_chain=False):
 
 class CheckFloorplan(unittest.TestCase):
 
-    def run_check(self, text):
+    def run_check(self, text, settings_text=SETTINGS):
         with tempfile.TemporaryDirectory() as folder:
             settings = Path(folder) / "prd_corr.tcl"
-            settings.write_text(SETTINGS)
+            settings.write_text(settings_text)
             def_file = Path(folder) / "place.def"
             def_file.write_text(text)
             return subprocess.run([sys.executable, str(CHECK), "prd_corr", str(def_file), "--settings", str(settings)],
@@ -211,11 +225,43 @@ class CheckFloorplan(unittest.TestCase):
         self.assertIn("smp_valid on north", result.stdout)
         self.assertIn("chain 3 ends nowhere", result.stdout)
 
-    def run_top_check(self, text):
+    def test_old_partition_outline_fails(self):
+        old = SETTINGS.replace("{0 0 188 183.6}", "{0 0 184 180}").replace("{0.054 0 187.974 183.6}",
+                                                                           "{0.054 0 183.978 179.82}")
+        result = self.run_check(partition_def(), old)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        misses = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("MISS")}
+        self.assertEqual(misses, {"settings/die", "die/settings"})
+        self.assertIn("184 x 180 um (target 188 x 183.6)", result.stdout)
+
+    def test_taps_count_in_utilization(self):
+        masters = {}
+        for name, kind, size in (("fakeram_256x64", "BLOCK", (16.72, 42.0)), ("fakeram_256x128", "BLOCK", (16.72, 84.0)),
+                                 ("CELL", "CORE", (100.0, 108.0)), ("TAPCELL_ASAP7_75t_L", "CORE WELLTAP", (100.0, 2.0))):
+            masters[name] = check_floorplan.Macro(name)
+            masters[name].kind, masters[name].size = kind, size
+        design = check_floorplan.Design()
+        design.components = {f"ram_{master}_{index}": {"master": master}
+                             for master in ("fakeram_256x64", "fakeram_256x128") for index in range(5)}
+        design.components.update({"cell": {"master": "CELL"}, "tap": {"master": "TAPCELL_ASAP7_75t_L"}})
+        die = (0.0, 0.0, WIDTH, HEIGHT)
+
+        # 10,534 um2 of macros and 10,800 um2 of cells fill 61.8%, and 200 um2
+        # of taps bring them to 62.4%.
+        with_taps = check_floorplan.Report()
+        check_floorplan.check_utilization(with_taps, design, masters, die)
+        del design.components["tap"]
+        without_taps = check_floorplan.Report()
+        check_floorplan.check_utilization(without_taps, design, masters, die)
+        self.assertEqual(with_taps.misses, ["utilization"])
+        self.assertIn("62.4% (cells 10,800 um2, taps 200 um2", with_taps.results[0][2])
+        self.assertEqual(without_taps.misses, [])
+
+    def run_top_check(self, text, settings_text=TOP_SETTINGS):
         platform = check_floorplan.default_lefs("prd_corr")
         with tempfile.TemporaryDirectory() as folder:
             settings = Path(folder) / "corinna_prd.tcl"
-            settings.write_text(TOP_SETTINGS)
+            settings.write_text(settings_text)
             lef = Path(folder) / "prd_corr.lef"
             lef.write_text(partition_lef())
             def_file = Path(folder) / "place.def"
@@ -237,6 +283,15 @@ class CheckFloorplan(unittest.TestCase):
         self.assertIn("u_corr_ne is N, not FN", result.stdout)
         self.assertIn("apb_sel on north, not east", result.stdout)
         self.assertIn("chain 70 holds flip-flops clocked from ['apb_clk']", result.stdout)
+
+    def test_old_top_outline_fails(self):
+        old = TOP_SETTINGS.replace("{0 0 436 379.2}", "{0 0 428 372}").replace("{0.054 0 435.946 379.2}",
+                                                                              "{0.054 0 427.946 372}")
+        result = self.run_top_check(top_def(), old)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        misses = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("MISS")}
+        self.assertEqual(misses, {"settings/die", "die/settings"})
+        self.assertIn("428 x 372 um (target 436 x 379.2)", result.stdout)
 
     def test_unreadable_def_fails(self):
         text = partition_def()

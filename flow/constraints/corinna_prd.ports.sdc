@@ -85,3 +85,12 @@ set apb_scan_out {scan_out[96] scan_out[97]}
 
 set_port_budget $clk_outside $scan_clk_budget [get_ports [concat scan_en $clk_scan_in]] [get_ports $clk_scan_out]
 set_port_budget $apb_outside $scan_apb_budget [get_ports $apb_scan_in] [get_ports $apb_scan_out]
+
+# scan_en is held by case analysis in both sign-off modes, so no sign-off
+# check times its paths. Layout gives them two clk cycles, because at one the
+# path from the south pin over about 250 um of spine into the north pair
+# missed by 64 ps, and the repair then left functional paths open.
+if {$constraint_mode eq "layout"} {
+    set_multicycle_path -setup 2 -from [get_ports scan_en]
+    set_multicycle_path -hold 1 -from [get_ports scan_en]
+}

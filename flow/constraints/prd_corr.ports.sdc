@@ -29,3 +29,16 @@ foreach {ports direction share} $prd_corr_port_budget {
     set_${direction}_delay {*}$clk_outside -max [expr {$share * $clk_period}] $objects
     set_${direction}_delay {*}$clk_outside -min 0 $objects
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en is held by case analysis in both sign-off modes, so no sign-off
+# check times its paths. Layout gives them two clk cycles, because at one
+# the tree to every SE pin and to the clock gates' test enable took most of
+# the setup repair.
+if {$constraint_mode eq "layout"} {
+    set_multicycle_path -setup 2 -from [get_ports scan_en]
+    set_multicycle_path -hold 1 -from [get_ports scan_en]
+}

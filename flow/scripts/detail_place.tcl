@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_place.tcl    design repair and legal placement
+# detail_place.tcl    design and timing repair, legal placement
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
@@ -10,6 +10,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair aims past zero to leave room for the clock tree and wires.
+repair_timing -setup -setup_margin $place_setup_margin
+report_wns
+report_tns
 
 detailed_placement
 improve_placement -random_seed $place_seed

@@ -20,6 +20,8 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $reports/place_timing.rpt
 report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end \
     -digits 1 > $reports/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/place_paths.rpt
 report_checks -path_delay max -from [all_registers -clock_pins] \
     -to [all_registers -data_pins] -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $reports/place_internal.rpt
@@ -41,6 +43,7 @@ set taps       0
 set tap_area   0.0
 set macros     0
 set macro_area 0.0
+set slvt_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -53,6 +56,9 @@ foreach inst [$block getInsts] {
     } else {
         incr cells
         set cell_area [expr {$cell_area + $area}]
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
+        }
     }
 }
 set core [$block getCoreArea]
@@ -76,6 +82,7 @@ puts $summary [format "%-32s %s" "design" [$block getName]]
 puts $summary [format "%-32s %s" "cells after synthesis" $synth_cells]
 puts $summary [format "%-32s %d" "cells after placement" $cells]
 puts $summary [format "%-32s %.1f um2" "cell area" $cell_area]
+puts $summary [format "%-32s %d (%.1f %%)" "SLVT cells" $slvt_cells [expr {100.0 * $slvt_cells / max($cells, 1)}]]
 puts $summary [format "%-32s %d (%.1f um2)" "taps and end cells" $taps $tap_area]
 puts $summary [format "%-32s %d (%.1f um2)" "macros" $macros $macro_area]
 puts $summary [format "%-32s %.1f um2" "core area" $core_area]

@@ -125,3 +125,4 @@ set pdn_macro_connects  {{M6 M7 0.078}}
 
 set place_density       0.60
 set place_seed          1
+set place_setup_margin  10

@@ -8,7 +8,7 @@ set thread_count        4
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set die_area            {0 0 184 180}
+set die_area            {0 0 188 183.6}
 set place_site          asap7sc7p5t
 set site_width          0.054
 set row_height          0.270
@@ -135,3 +135,4 @@ set pdn_macro_connects  {{M4 M5}}
 # (0.48 at the first placement at 4 lanes), so 0.60 leaves the placer room.
 set place_density       0.60
 set place_seed          1
+set place_setup_margin  10
