@@ -99,7 +99,9 @@ T10   ``rst_n`` cleared event data while the      medium    Crossing data regist
       APB side captured it, and ``apb_rst_n``               cross as increments
       resent a cleared overflow
 T11   The top's 16 ``clk`` chains of 600 flops    medium    32 ``clk`` chains, ``scan_in`` and              scan shift simulation               open
-      could not hold about 13,800 flops                     ``scan_out`` 98 bits
+      could not hold about 13,800 flops                     ``scan_out`` 114 bits
+T12   The partition's 16 chains of 600 flops      medium    20 chains in each partition, 555 flops at       scan chain report of the layout,    open
+      could not hold its 11,082 scan flops                  most                                            scan shift simulation
 ====  ==========================================  ========  ==============================================  ==================================  =====================
 
 3 Not faults

@@ -55,7 +55,9 @@ The clock enters at the north pin on the spine's centre line and runs to the
 die centre, then to the four partition clock pins at the middles of the
 spine-facing edges. The block's insertion delay is given with its timing
 views. ``apb_clk`` enters at the east edge and is asynchronous to ``clk``.
-Scan shift runs both clocks at 10 ns with ``scan_en`` high.
+Scan shift runs both clocks at 10 ns with ``scan_en`` high. The layout gives
+paths from ``scan_en`` two ``clk`` cycles, so ``scan_en`` must be stable for
+two clock cycles before the first shift edge and before the capture edge.
 
 5 Power
 =======

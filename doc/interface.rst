@@ -50,13 +50,13 @@ Port                            Dir    Bits   Clock       Budget        Function
 ``apb_slverr``                  out    1      ``apb_clk`` 4 ns          PSLVERR
 ``irq``                         out    1      ``apb_clk`` 4 ns          interrupt, active high, level
 ``scan_en``                     in     1                  30%           scan shift enable
-``scan_in``                     in     98                 30%           chains 63 to 0 partitions, 95 to 64 ``clk``,
-                                                                        97 to 96 ``apb_clk``
-``scan_out``                    out    98                 30%           chain outputs
+``scan_in``                     in     114                30%           chains 79 to 0 partitions, 111 to 80 ``clk``,
+                                                                        113 to 112 ``apb_clk``
+``scan_out``                    out    114                30%           chain outputs
 ==============================  =====  =====  ==========  ============  ==============================================
 
-Partition ``u_corr_nw`` owns scan chains 15 to 0, ``u_corr_sw`` 31 to 16,
-``u_corr_ne`` 47 to 32 and ``u_corr_se`` 63 to 48.
+Partition ``u_corr_nw`` owns scan chains 19 to 0, ``u_corr_sw`` 39 to 20,
+``u_corr_ne`` 59 to 40 and ``u_corr_se`` 79 to 60.
 
 3 Sample link
 =============
@@ -198,8 +198,8 @@ Port                   Dir    Bits   Function
 ``met_data``           out    32     header or metric
 ``met_last``           out    1      last word of a batch
 ``scan_en``            in     1      scan shift enable
-``scan_in``            in     16     chain inputs
-``scan_out``           out    16     chain outputs
+``scan_in``            in     20     chain inputs
+``scan_out``           out    20     chain outputs
 =====================  =====  =====  ====================================================================
 
 ``cfg_*`` change only in a cycle in which a beat with ``smp_first`` reaches

@@ -71,17 +71,17 @@ set_port_budget $apb_outside $apb_budget $apb_inputs [outputs_of {apb_* irq}]
 # Scan
 # ----------------------------------------------------------------------------
 
-# Chains 95 to 0 run on clk (63 to 0 through the partitions), 97 and 96 on
+# Chains 111 to 0 run on clk (79 to 0 through the partitions), 113 and 112 on
 # apb_clk. scan_en takes the clk budget alone, since it is held in both
 # sign-off modes.
 set clk_scan_in  {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 96} {incr chain} {
+for {set chain 0} {$chain < 112} {incr chain} {
     lappend clk_scan_in  "scan_in\[$chain\]"
     lappend clk_scan_out "scan_out\[$chain\]"
 }
-set apb_scan_in  {scan_in[96] scan_in[97]}
-set apb_scan_out {scan_out[96] scan_out[97]}
+set apb_scan_in  {scan_in[112] scan_in[113]}
+set apb_scan_out {scan_out[112] scan_out[113]}
 
 set_port_budget $clk_outside $scan_clk_budget [get_ports [concat scan_en $clk_scan_in]] [get_ports $clk_scan_out]
 set_port_budget $apb_outside $scan_apb_budget [get_ports $apb_scan_in] [get_ports $apb_scan_out]

@@ -34,8 +34,8 @@ module reset_x_tb;
     logic         apb_slverr;
     logic         irq;
     logic         scan_en        = 1'b0;
-    logic [97:0]  scan_in        = '0;
-    logic [97:0]  scan_out;
+    logic [113:0] scan_in        = '0;
+    logic [113:0] scan_out;
 
     corinna_prd dut (
         .clk             (clk),
