@@ -42,3 +42,8 @@ equiv_job = sed -e "s|@TOP@|$(1)|" \
 # real folder.
 # $(call run_equiv,folder)
 run_equiv = cd "$$(realpath $(1))" && rm -f eqcheck.log report.json && timeout $(EQUIV_TIMEOUT) $(EQUIV_TOOL) --config job.yaml
+
+# The proof's verdict line, indented for the CI log.
+# $(call equiv_verdict,folder)
+equiv_verdict = if [ -f $(1)/eqcheck.log ]; then \
+                    sed -n 's/.*\] Verdict: /      /p' $(1)/eqcheck.log | cut -c1-200; fi
