@@ -30,13 +30,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 # ----------------------------------------------------------------------------
 
 # rst_n is asynchronous at the pin and feeds only two-flop synchronizers, so
-# its release only needs to settle within one clk period.
+# its release only needs to settle within one clk period. A path from a port
+# is timed only from an input delay, so the pin gets one of zero.
+set_input_delay 0 -clock [get_clocks clk] [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous release has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
 
 # apb_rst_n is asynchronous at the pin and feeds only two-flop synchronizers,
 # so its release only needs to settle within one clk period.
+set_input_delay 0 -clock [get_clocks apb_clk] [get_ports apb_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports apb_rst_n]
 # An asynchronous release has no hold relation to either clock.
 set_false_path -hold -from [get_ports apb_rst_n]
