@@ -15,10 +15,15 @@ SIM_BENCH  = tb/corinna_tb_pkg.sv tb/corinna_tb.sv
 # ----------------------------------------------------------------------------
 
 # The same runs, with the same plusargs, as the bench entry of design.json.
-SIM_RUNS = workload prach pucch config stall resets pusch apb
+SIM_RUNS = workload prach pucch config stall resets pusch apb zones
 
-sim_args = +test=$(1) $(SIM_SEED_$(1)) +period_ns=$(SIM_PERIOD_NS)
-SIM_SEED_pusch = +seed=11
+sim_args = +test=$(or $(SIM_TEST_$(1)),$(1)) $(SIM_ARGS_$(1)) +period_ns=$(SIM_PERIOD_NS)
+SIM_ARGS_prach  = +pace=6000
+SIM_ARGS_pucch  = +pace=1200
+SIM_ARGS_config = +pace=4000
+SIM_ARGS_pusch  = +seed=11
+SIM_TEST_zones  = prach
+SIM_ARGS_zones  = +case=zones +cases=bench_cases +pace=6000
 
 # Runs a command into a log and adds its wall time as a closing line.
 sim_timed = start=$$(date +%s.%N); $(1) > $(2) 2>&1; \
@@ -31,12 +36,12 @@ sim_timed = start=$$(date +%s.%N); $(1) > $(2) 2>&1; \
 SIM_VERILATOR_DIR = $(SIM_BUILD)/verilator
 SIM_VERILATOR_BIN = $(SIM_VERILATOR_DIR)/obj/Vcorinna_tb
 
-SIM_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps --top-module corinna_tb \
-                      --x-initial unique --x-assign unique \
-                      -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-                      -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
-                      -j $(SIM_JOBS) --Mdir $(SIM_VERILATOR_DIR)/obj \
-                      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+SIM_VERILATOR_COMMON = --binary --timing --timescale 1ns/1ps \
+                       --x-initial unique --x-assign unique \
+                       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+                       -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY \
+                       -j $(SIM_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+SIM_VERILATOR_FLAGS  = $(SIM_VERILATOR_COMMON) --top-module corinna_tb --Mdir $(SIM_VERILATOR_DIR)/obj
 
 $(SIM_VERILATOR_BIN): $(SIM_BENCH) $(SIM_MODELS) rtl/prd_corr.f rtl/corinna_prd.f $(SIM_RTL)
 	@mkdir -p $(SIM_VERILATOR_DIR)
@@ -63,6 +68,83 @@ $(SIM_POPPY_DIR)/reset_x.log: sim-force
 	-@$(call sim_timed,$(SIM_POPPY) --top reset_x_tb $(SIM_RTL) $(SIM_MODELS) tests/reset_x/reset_x_tb.sv,$@)
 
 # ----------------------------------------------------------------------------
+# Partition bench, in both simulators
+# ----------------------------------------------------------------------------
+
+# The same runs, with the same plusargs, as the bench entry of designs/prd_corr.json.
+SIM_PART_RUNS          = workload workload_stall pucch config prach zones
+SIM_PART_ARGS_workload = +case=workload
+SIM_PART_ARGS_workload_stall = +case=workload +stall=30 +hold=400 +seed=3
+SIM_PART_ARGS_pucch    = +case=pucch +stall=30 +hold=400 +seed=5
+SIM_PART_ARGS_config   = +case=config +stall=20 +hold=300 +seed=7
+SIM_PART_ARGS_prach    = +case=prach +stall=10 +seed=9
+SIM_PART_ARGS_zones    = +case=zones +cases=bench_cases +stall=30 +hold=400 +seed=11
+
+SIM_PART_RTL   = $(shell awk 'NF && !seen[$$0]++' rtl/prd_corr.f)
+SIM_PART_BENCH = tb/corinna_tb_pkg.sv tb/prd_corr_tb.sv
+SIM_PART_DIR   = $(SIM_BUILD)/partition
+SIM_PART_BIN   = $(SIM_PART_DIR)/verilator/obj/Vprd_corr_tb
+
+$(SIM_PART_BIN): $(SIM_PART_BENCH) $(SIM_MODELS) rtl/prd_corr.f $(SIM_PART_RTL)
+	@mkdir -p $(SIM_PART_DIR)/verilator
+	verilator $(SIM_VERILATOR_COMMON) --top-module prd_corr_tb --Mdir $(SIM_PART_DIR)/verilator/obj \
+	    $(SIM_PART_RTL) $(SIM_MODELS) $(SIM_PART_BENCH) \
+	    > $(SIM_PART_DIR)/verilator/build.log 2>&1 || (tail -20 $(SIM_PART_DIR)/verilator/build.log; exit 1)
+
+$(SIM_PART_DIR)/verilator/%.log: $(SIM_PART_BIN) sim-force
+	-@$(call sim_timed,$(SIM_PART_BIN) +verilator+seed+1 $(SIM_PART_ARGS_$*) +period_ns=$(SIM_PERIOD_NS),$@)
+
+$(SIM_PART_DIR)/four-state/%.log: sim-force
+	@mkdir -p $(SIM_PART_DIR)/four-state
+	-@$(call sim_timed,$(SIM_POPPY) --top prd_corr_tb $(SIM_PART_RTL) $(SIM_MODELS) $(SIM_PART_BENCH) \
+	    $(SIM_PART_ARGS_$*) +period_ns=$(SIM_PERIOD_NS),$@)
+
+# ----------------------------------------------------------------------------
+# Scan shift on the stitched netlists, four states
+# ----------------------------------------------------------------------------
+
+SCAN_ROUTE  ?= build/route
+SCAN_DIR     = $(SIM_BUILD)/scan
+SCAN_KIT     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_LAYOUT  = laypnr
+SCAN_POPPY   = poppy sim --timescale 1ns/1ps -nospecify --threads $(SIM_JOBS) --build-threads $(SIM_JOBS) \
+               --cache $(SCAN_DIR)/cache
+SCAN_MODELS  = $(SCAN_DIR)/cells.v tb/ICGx2_ASAP7_75t_L.sv tb/fakeram_256x64.sv tb/fakeram_256x128.sv
+
+SCAN_REPORT_prd_corr       = $(SCAN_ROUTE)/prd_corr/reports/scan_chains.rpt
+SCAN_REPORT_corinna_prd    = $(SCAN_ROUTE)/corinna_prd/reports/scan_chains.rpt
+SCAN_BLOCKS_corinna_prd    = --block 'u_corr_*=$(SCAN_REPORT_prd_corr)'
+SCAN_NETLISTS_prd_corr     = $(SCAN_DIR)/prd_corr/netlist.v
+SCAN_NETLISTS_corinna_prd  = $(SCAN_DIR)/prd_corr/netlist.v $(SCAN_DIR)/corinna_prd/netlist.v
+SCAN_DEFINES_prd_corr      = -DSCAN_PARTITION
+
+# The kit models only its regular-Vt cells. Renamed copies stand in for the
+# other flavours, and the clock gate is the bench's own model.
+$(SCAN_DIR)/cells.v: $(wildcard $(SCAN_KIT)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	@test -n "$^" || { echo "no cell models in $(SCAN_KIT)"; exit 1; }
+	for flavour in R L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^ | \
+	    awk '/^module ICG/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }'; \
+	done > $@
+
+$(SCAN_DIR)/%/netlist.v: $(SCAN_ROUTE)/%/final.odb tests/scan_shift/write_netlist.tcl
+	@mkdir -p $(@D)
+	env INPUT_DB=$(abspath $<) OUTPUT_NETLIST=$(abspath $@) \
+	    $(SCAN_LAYOUT) -exit tests/scan_shift/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -20 $(@D)/netlist.log; exit 1; }
+
+$(SCAN_DIR)/prd_corr/chains.hex: $(SCAN_REPORT_prd_corr) tests/scan_shift/chains.py
+$(SCAN_DIR)/corinna_prd/chains.hex: $(SCAN_REPORT_corinna_prd) $(SCAN_REPORT_prd_corr) tests/scan_shift/chains.py
+$(SCAN_DIR)/%/chains.hex:
+	python3 tests/scan_shift/chains.py $(SCAN_REPORT_$*) $(SCAN_BLOCKS_$*) --out $(@D)
+
+.SECONDEXPANSION:
+$(SCAN_DIR)/%/shift.log: $(SCAN_MODELS) $(SCAN_DIR)/%/chains.hex $$(SCAN_NETLISTS_$$*) tests/scan_shift/scan_shift_tb.sv sim-force
+	-@$(call sim_timed,$(SCAN_POPPY) $(SCAN_DEFINES_$*) -I $(@D) --top scan_shift_tb $(SCAN_MODELS) \
+	    $(SCAN_NETLISTS_$*) tests/scan_shift/scan_shift_tb.sv +chains=$(@D)/chains.hex,$@)
+
+# ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
 
@@ -76,7 +158,7 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-four-state reset-x sim-force
+.PHONY: bench bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
 	@$(call sim_verdict,$^)
@@ -84,6 +166,22 @@ bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
 bench-four-state: $(foreach run,$(SIM_RUNS),$(SIM_POPPY_DIR)/$(run).log)
 	@$(call sim_verdict,$^)
 
+bench-partition: $(foreach run,$(SIM_PART_RUNS),$(SIM_PART_DIR)/verilator/$(run).log)
+	@$(call sim_verdict,$^)
+
+bench-partition-four-state: $(foreach run,$(SIM_PART_RUNS),$(SIM_PART_DIR)/four-state/$(run).log)
+	@$(call sim_verdict,$^)
+
 reset-x: $(SIM_POPPY_DIR)/reset_x.log
 	@if tail -5 $< | grep -q '^RESET X PASS'; then grep '^RESET X PASS' $<; \
 	 else cat $<; exit 1; fi
+
+# A level passes when SCAN PASS is its last line and no check failed.
+scan-shift-prd_corr scan-shift-corinna_prd: scan-shift-%: $(SCAN_DIR)/%/shift.log
+	@if grep -q -e '^SCAN FAIL' -e '^ERROR' -e '%Error' $< || \
+	    [ "$$(grep -v -e '^- ' -e '^\s*$$' $< | tail -1)" != "SCAN PASS" ]; then \
+	     grep -m20 -e '^ERROR' -e '^SCAN FAIL' -e '%Error' -e 'FATAL' $< || tail -20 $<; \
+	     echo "FAIL  $<"; exit 1; \
+	 else echo "PASS  $< $$(grep '^[0-9]* chains' $<), $$(grep '^- wall' $< | sed 's/^- //')"; fi
+
+scan-shift: scan-shift-prd_corr scan-shift-corinna_prd
