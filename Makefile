@@ -64,7 +64,7 @@ LEFS_corinna_prd        = $(ABSTRACT_DIR)/prd_corr.lef
 libs_corinna_prd        = $(ABSTRACT_DIR)/prd_corr_$(1).lib
 
 # Scan chains are stitched by a later stage's script after global placement.
-POST_GLOBAL_PLACE_TCL  ?=
+POST_GLOBAL_PLACE_TCL  ?= flow/scripts/scan_stitch.tcl
 
 # Only the timed stages read the constraints.
 TIMED_STAGES            = global_place detail_place
@@ -326,6 +326,8 @@ ci-floorplan-%: $(BUILD)/%/place.def FORCE
 ci-early-corinna_prd ci-floorplan-corinna_prd: $(ABSTRACT_FILES)
 
 ci-equiv-%: $(BUILD)/%/equiv/job.yaml FORCE
-	$(call ci_step,equiv-$*,eqcheck_$*,$(call run_equiv,$(BUILD)/$*/equiv))
-	@if [ -f $(BUILD)/$*/equiv/eqcheck.log ]; then \
-	    sed -n 's/.*\] Verdict: /      /p' $(BUILD)/$*/equiv/eqcheck.log | cut -c1-200; fi
+	$(call ci_step,equiv-$*,equiv_$*,$(call run_equiv,$(BUILD)/$*/equiv))
+	@$(call equiv_verdict,$(BUILD)/$*/equiv)
+
+include flow/route.mk
+include flow/timing.mk

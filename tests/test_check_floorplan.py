@@ -88,7 +88,7 @@ def partition_def(turn_macro=False, pin_north=None, wide_channel=False, break_ch
                     f"+ LAYER M6 ( -500 -144 ) ( 500 144 ) + FIXED ( 170000 {um(100.0 if use == 'POWER' else 101.0)} ) N ;")
 
     clock = ["( PIN clk )"]
-    for chain in range(16):
+    for chain in range(20):
         flop = f"u_lane.chain_{chain}_reg"
         components.append(f"- {flop} {FLOP} + PLACED ( {um(120.0)} {um(40.0 + chain * 0.27)} ) N ;")
         clock.append(f"( {flop} CLK )")
@@ -171,13 +171,13 @@ def top_def(turn_block=False, apb_north=False, mixed_chain=False):
                         f"+ LAYER {layer} ( -12 -12 ) ( 12 12 ) + PLACED ( {um(x)} {um(y)} ) N ;")
 
     clocks = {"clk": ["( PIN clk )"], "apb_clk": ["( PIN apb_clk )"]}
-    for chain in range(98):
-        if chain < 64:
-            block, bit = list(PLACES)[chain // 16], chain % 16
+    for chain in range(114):
+        if chain < 80:
+            block, bit = list(PLACES)[chain // 20], chain % 20
             nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {block} scan_in[{bit}] ) ;")
             nets.append(f"- scan_out[{chain}] ( {block} scan_out[{bit}] ) ( PIN scan_out[{chain}] ) ;")
             continue
-        clock = "clk" if chain < 96 and not (mixed_chain and chain == 70) else "apb_clk"
+        clock = "clk" if chain < 112 and not (mixed_chain and chain == 90) else "apb_clk"
         flop = f"u_spine.chain_{chain}_reg"
         components.append(f"- {flop} {FLOP} + PLACED ( {um(190.0)} {um(100.0 + chain * 0.27)} ) N ;")
         clocks[clock].append(f"( {flop} CLK )")
@@ -282,7 +282,7 @@ class CheckFloorplan(unittest.TestCase):
         self.assertEqual(misses, {"blocks/placement", "pins/edge", "scan/domains"})
         self.assertIn("u_corr_ne is N, not FN", result.stdout)
         self.assertIn("apb_sel on north, not east", result.stdout)
-        self.assertIn("chain 70 holds flip-flops clocked from ['apb_clk']", result.stdout)
+        self.assertIn("chain 90 holds flip-flops clocked from ['apb_clk']", result.stdout)
 
     def test_old_top_outline_fails(self):
         old = TOP_SETTINGS.replace("{0 0 436 379.2}", "{0 0 428 372}").replace("{0.054 0 435.946 379.2}",

@@ -86,6 +86,7 @@ foreach column $macro_columns {
             set y [expr {$span_bottom + $height}]
         }
         set y [expr {$y - $height}]
+        set next_y [expr {$y - $macro_stack_gap}]
 
         # Set in the database, because partitions that fill the die reach past
         # the core, whose rows end on whole sites.
@@ -115,6 +116,7 @@ foreach column $macro_columns {
             set x_pin [expr {min($x_max + $macro_keepout_pin, $die_right)}]
             create_blockage -region [list $x_max $y_low $x_pin $y_high]
         }
+        set y $next_y
     }
     set column_x [expr {round(($column_x + $column_width + $macro_channel) * $dbu) / double($dbu)}]
 }

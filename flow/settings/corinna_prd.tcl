@@ -106,16 +106,32 @@ set tap_reach           30
 # M6 feed the spine's rows and stop at the partitions, which M7 crosses to
 # reach their M6 supply pins. Cuts between M6 and M7 and between M8 and M9
 # are spread to the pitches that the ASAP7 rules allow.
+#
+# The static analysis feeds each partition at the middle of every pin strap
+# (x 94.014 um in R0, 341.986 um in MY), so an M7 pair and an M9 pair sit
+# over that line in every instance. M8 runs at 10 um, so that each bump of
+# the array lands on a strap crossing of its own net (VDD rows at 14.6 um
+# plus multiples of 50 um, VSS rows 25 um higher).
 set pdn_pin_layers      {M9}
 set pdn_rail_width      0.018
+#
+# The signal pins on the north and south edges keep M5 off the spine's edge
+# rails, so six M3 pairs across the spine (the last field is the count) tie
+# each edge rail to the rail next to it.
 set pdn_straps {
+    {M3  0.018   0.054  10.8 189.954  6}
     {M5  0.120   0.072   5.4   0.300}
     {M6  0.288   0.096   5.4   0.513}
-    {M7  0.544   2.160  10.8   1.000}
-    {M8  1.600  10.900  25.0   2.000}
-    {M9  1.600  23.400  50.0   5.000}
+    {M7  0.544   0.072   5.4   1.852}
+    {M8  2.000   3.000  10.0   9.600}
+    {M9  4.800   1.000  50.0  38.160}
 }
-set pdn_connects        {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set pdn_connects        {{M1 M2} {M2 M3} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+
+# The spine's rows end at the partitions, where the regular M5 straps can
+# leave a rail fed from one side only.
+set pdn_row_end_straps  {M5  0.120  0.072  0.300  1.350}
+
 set pdn_macro_cells     {prd_corr}
 set pdn_macro_connects  {{M6 M7 0.078}}
 
@@ -126,3 +142,49 @@ set pdn_macro_connects  {{M6 M7 0.078}}
 set place_density       0.60
 set place_seed          1
 set place_setup_margin  10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree is balanced against the partitions' clock pins with the insertion
+# delay that their routed views give. The top has no SRAMs of its own to
+# hang on the register tree.
+set cts_wire_layer          M5
+set cts_buffers             {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set cts_root_buffer         BUFx16f_ASAP7_75t_L
+set cts_cluster_size        24
+set cts_cluster_diameter    40
+set cts_hung_macros         {}
+set cts_macro_clock_pin     clk
+set cts_port_buffer         BUFx2_ASAP7_75t_L
+set repair_setup_margin     5
+set repair_hold_margin      6
+set repair_hold_buffers     40
+
+# The wide-spaced rule stays on the root alone. On the leaves into the
+# partitions' clock pins it overfilled the gcell at the pin on M4.
+set cts_apply_ndr           root_only
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_thread_count      8
+set route_layer_adjustments {}
+set route_end_iterations    64
+
+# The ECO on the routed database repairs hold and setup misses of up to
+# this much (ps). Larger setup misses go back to the stages before.
+set eco_setup_reach         20
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set fill_cells              {}
+foreach flavour {L SL} {
+    foreach fill_name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill_name}_ASAP7_75t_$flavour
+    }
+}

@@ -60,11 +60,15 @@ set macro_roles {
     symbol1_b  fakeram_256x64   {g_stream\[1\]\.g_buffer\[1\]\.u_symbol_buffer}
 }
 
-# The span holds the four symbol buffers of the last column and is centred
-# on the edge. It starts on a multiple of 2.16 um, where the 0.27 um rows
-# meet the 0.048 um M4 tracks that the macro pins sit on.
+# The span holds the four symbol buffers of the last column, one grid step
+# apart, and is centred on the edge. It starts on a multiple of 2.16 um,
+# where the 0.27 um rows meet the 0.048 um M4 tracks that the macro pins sit
+# on. Abutted macros left the lowest pin of the upper one too close to the
+# M4 obstruction of the lower one, and the keep-outs at the ends fill the
+# gap.
 set macro_first_x       0.0
-set macro_stack_height  168.0
+set macro_stack_height  174.48
+set macro_stack_gap     2.16
 set macro_grid          2.16
 set macro_channel       10.0
 
@@ -74,7 +78,7 @@ set macro_span_y [list [format %.3f $span_bottom] [format %.3f [expr {$span_bott
 # Each macro keeps cells off its pin side for pin access and the escape of
 # its wide buses, and off its ends by a row gap.
 set macro_keepout_pin   1.08
-set macro_keepout_end   0.54
+set macro_keepout_end   1.08
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -124,6 +128,12 @@ set pdn_straps {
     {M6  0.288  0.096  5.4  0.513}
 }
 set pdn_connects        {{M1 M2} {M2 M5} {M5 M6}}
+
+# Rows that end at a macro or at the core edge get an M5 pair 0.3 um in
+# from the end, unless a regular strap lies within 1.35 um of it: layer,
+# width, space, inset and reach (um).
+set pdn_row_end_straps  {M5  0.120  0.072  0.300  1.350}
+
 set pdn_macro_cells     {fakeram_256x64 fakeram_256x128}
 set pdn_macro_connects  {{M4 M5}}
 
@@ -136,3 +146,51 @@ set pdn_macro_connects  {{M4 M5}}
 set place_density       0.60
 set place_seed          1
 set place_setup_margin  10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree runs on M5 wires and strong LVT buffers. Repair keeps a hold
+# margin (ps) for the flat timing of the top, and its hold buffers may add
+# up to 40% of the cells, twice what repair allows by default.
+set cts_wire_layer          M5
+set cts_buffers             {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set cts_root_buffer         BUFx16f_ASAP7_75t_L
+set cts_apply_ndr           half
+set cts_cluster_size        24
+set cts_cluster_diameter    40
+set cts_hung_macros         {fakeram_256x64 fakeram_256x128}
+set cts_macro_clock_pin     clk
+set cts_port_buffer         BUFx2_ASAP7_75t_L
+set repair_setup_margin     5
+set repair_hold_margin      6
+set repair_hold_buffers     40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing takes the layers of the floorplan at full capacity. The
+# detailed router stops after this many rounds with its violations left,
+# so a route that does not converge is seen and stopped.
+set route_thread_count      8
+set route_layer_adjustments {}
+set route_end_iterations    64
+
+# The ECO on the routed database repairs hold and setup misses of up to
+# this much (ps). Larger setup misses go back to the stages before.
+set eco_setup_reach         20
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Decaps go in before fillers, and neither has signal pins. Each Vt's rows
+# of implant need fill cells of their own flavour.
+set fill_cells              {}
+foreach flavour {L SL} {
+    foreach fill_name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill_name}_ASAP7_75t_$flavour
+    }
+}
