@@ -62,18 +62,20 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/bench_cases"
     ],
-    "seconds": 32,
+    "seconds": 31,
     "plusargs": [
       "+test=workload",
-      "+test=prach",
-      "+test=pucch",
-      "+test=config",
+      "+test=prach +pace=6000",
+      "+test=pucch +pace=1200",
+      "+test=config +pace=4000",
       "+test=stall",
       "+test=resets",
       "+test=pusch +seed=11",
-      "+test=apb"
+      "+test=apb",
+      "+test=prach +case=zones +cases=bench_cases +pace=6000"
     ]
   },
   "spec": "doc/corinna_prd.rst",

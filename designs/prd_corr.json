@@ -30,39 +30,24 @@
     "sync": true
   },
   "bench": {
-    "top": "corinna_tb",
-    "instance": "dut.u_corr_nw",
+    "top": "prd_corr_tb",
     "files": [
-      "rtl/corinna_prd/corinna_prd_pkg.sv",
-      "rtl/corinna_prd/corinna_prd_reset.sv",
-      "rtl/corinna_prd/corinna_prd_pusch.sv",
-      "rtl/corinna_prd/corinna_prd_ingress.sv",
-      "rtl/corinna_prd/corinna_prd_config.sv",
-      "rtl/corinna_prd/corinna_prd_apb.sv",
-      "rtl/corinna_prd/corinna_prd_link.sv",
-      "rtl/corinna_prd/corinna_prd_join.sv",
-      "rtl/corinna_prd/corinna_prd_peak.sv",
-      "rtl/corinna_prd/corinna_prd_pucch.sv",
-      "rtl/corinna_prd/corinna_prd_decide.sv",
-      "rtl/corinna_prd/corinna_prd_report.sv",
-      "rtl/corinna_prd/corinna_prd.sv",
       "tb/corinna_tb_pkg.sv",
-      "tb/corinna_tb.sv"
+      "tb/prd_corr_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/bench_cases"
     ],
-    "seconds": 32,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload",
-      "+test=prach",
-      "+test=pucch",
-      "+test=config",
-      "+test=stall",
-      "+test=resets",
-      "+test=pusch +seed=11",
-      "+test=apb"
+      "+case=workload",
+      "+case=workload +stall=30 +hold=400 +seed=3",
+      "+case=pucch +stall=30 +hold=400 +seed=5",
+      "+case=config +stall=20 +hold=300 +seed=7",
+      "+case=prach +stall=10 +seed=9",
+      "+case=zones +cases=bench_cases +stall=30 +hold=400 +seed=11"
     ]
   },
   "spec": "doc/corinna_prd.rst",
