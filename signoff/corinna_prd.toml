@@ -5,10 +5,10 @@
 include = "signoff/corinna_prd.limits.toml"
 design = "design.json"
 
-# The partition's abstract. An early run can point it at the views of a
-# placed partition with -D prd_corr_views=FOLDER.
+# The routed partition's views. An early run can point it at the abstract of
+# a placed partition with -D prd_corr_views=FOLDER.
 [vars]
-prd_corr_views = "build/prd_corr/abstract"
+prd_corr_views = "build/prd_corr/views"
 
 [files]
 synth = "build/corinna_prd/synth.v"

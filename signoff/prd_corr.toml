@@ -44,6 +44,17 @@ input_pct  = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The port keeps both occasion bits for every lane count, and occasion 1 is
+# correlated only from 7 lanes up.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_prach_occ[1]"]
+reason = "at 4 lanes only PRACH occasion 0 is correlated, so the mask bit of occasion 1 is read by no logic"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
