@@ -275,7 +275,7 @@ clean-%:
 CI_LOGS        = $(BUILD)/ci
 CI_JOBS        = 2
 SIGNOFF_CORES  = 4
-SIGNOFF_FIRST  = lock,design,bench
+SIGNOFF_FIRST  = lock,design,bench,coverage,mutants
 LEFS_CHECK     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 EARLY_VARS_corinna_prd = -D prd_corr_views=$(ABSTRACT_DIR)
 
@@ -298,6 +298,7 @@ ci:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-early-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-floorplan-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-equiv-$(level))
+	@$(MAKE) --no-print-directory ci-timing
 	@echo "ci: every check passed or is pending"
 
 ci-tests:
@@ -311,7 +312,7 @@ ci-signoff-%: FORCE
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.first)
 
 ci-flow:
-	$(call ci_step,flow,,$(MAKE) --no-print-directory -j$(CI_JOBS) place)
+	$(call ci_step,flow,,$(MAKE) --no-print-directory -j$(CI_JOBS) place route)
 	@cat $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/place_summary.rpt) | sed 's/^/      /'
 
 ci-early-%: $(BUILD)/%/place.def FORCE
@@ -331,3 +332,8 @@ ci-equiv-%: $(BUILD)/%/equiv/job.yaml FORCE
 
 include flow/route.mk
 include flow/timing.mk
+
+# Flat timing, port budgets and the SLVT share on the routed levels. A port
+# over its share is listed in signoff/pending.
+ci-timing: FORCE
+	$(call ci_step,timing,port_budget,$(MAKE) --no-print-directory timing)

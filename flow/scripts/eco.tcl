@@ -146,14 +146,82 @@ if {[llength $sides] > 0} {
 # ----------------------------------------------------------------------------
 
 # The nets at the router's last markers are routed again with the edit.
+set marked {}
+set marker_boxes {}
 if {$markers > 0} {
     set channel_drc [open $reports/detail_route_drc.rpt r]
     foreach line [split [read $channel_drc] \n] {
         foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
             lappend touched $name
+            lappend marked $name
+        }
+        if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line - x1 y1 x2 y2]} {
+            lappend marker_boxes [list $x1 $y1 $x2 $y2]
         }
     }
     close $channel_drc
+}
+
+# The cells of a marked net get a site of room on each side and are placed
+# again with every other cell locked, because a last marker that stays is a
+# pin that abutting cells leave the router no access to.
+set spread {}
+foreach name [lsort -unique $marked] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend spread [$inst getName]
+        }
+    }
+}
+# Their neighbours within the marker's reach move with them, since a fault
+# that one cell's move only shifts lies in the crowd around it.
+set dbu    [$block getDbUnitsPerMicron]
+set reach  [expr {round($eco_marker_reach * $dbu)}]
+foreach box $marker_boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMax] >= $x1 - $reach && [$cell xMin] <= $x2 + $reach &&
+            [$cell yMax] >= $y1 - $reach && [$cell yMin] <= $y2 + $reach} {
+            lappend spread [$inst getName]
+        }
+    }
+}
+set spread [lsort -unique $spread]
+puts $channel [format "%-32s %d" "cells given room" [llength $spread]]
+if {[llength $spread] > 0} {
+    set places_before [cell_places $block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $spread} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -instances [get_cells $spread] -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances [get_cells $spread] -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name $spread {
+        set inst [$block findInst $name]
+        if {[dict get $places_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend touched [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
 }
 
 set touched [lsort -unique $touched]

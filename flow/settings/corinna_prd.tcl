@@ -57,6 +57,10 @@ set macro_first_x       0.0
 set macro_span_y        [list 0 [lindex $die_area 3]]
 set macro_channel       $spine_width
 
+# The pairs of a column sit at the die's ends, so the north-south channel
+# between them comes from the span, not from a stacking gap.
+set macro_stack_gap     0.0
+
 set macro_keepout_pin   1.08
 set macro_keepout_end   0.54
 
@@ -112,12 +116,12 @@ set tap_reach           30
 # over that line in every instance. M8 runs at 10 um, so that each bump of
 # the array lands on a strap crossing of its own net (VDD rows at 14.6 um
 # plus multiples of 50 um, VSS rows 25 um higher).
-set pdn_pin_layers      {M9}
-set pdn_rail_width      0.018
 #
 # The signal pins on the north and south edges keep M5 off the spine's edge
 # rails, so six M3 pairs across the spine (the last field is the count) tie
 # each edge rail to the rail next to it.
+set pdn_pin_layers      {M9}
+set pdn_rail_width      0.018
 set pdn_straps {
     {M3  0.018   0.054  10.8 189.954  6}
     {M5  0.120   0.072   5.4   0.300}
@@ -177,6 +181,7 @@ set route_end_iterations    64
 # The ECO on the routed database repairs hold and setup misses of up to
 # this much (ps). Larger setup misses go back to the stages before.
 set eco_setup_reach         20
+set eco_marker_reach        2.0
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -181,6 +181,7 @@ set route_end_iterations    64
 # The ECO on the routed database repairs hold and setup misses of up to
 # this much (ps). Larger setup misses go back to the stages before.
 set eco_setup_reach         20
+set eco_marker_reach        2.0
 
 # ----------------------------------------------------------------------------
 # Finish
