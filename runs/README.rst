@@ -6,9 +6,11 @@ CORINNA-PRD runs
 ===========
 
 Every run that decided something is listed in the table below, with its
-record. Timing is at SS with the functional constraints and ideal clocks
-before the clock tree. Overflow and DRC count are blank until a run routes.
-Cell counts leave out taps and macros.
+record. Setup (WNS, TNS) is at SS and hold at FF with the functional
+constraints, with ideal clocks before the clock tree and extracted wires
+after routing. Overflow and DRC count are blank until a run routes, and the
+DRC column counts the router's faults. Cell counts leave out taps, fill and
+macros.
 
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 Run         Level          Stage   WNS (ps)     TNS (ps)     Hold     Overflow  DRC    Area (um2)   Cells     Record
@@ -16,6 +18,10 @@ Run         Level          Stage   WNS (ps)     TNS (ps)     Hold     Overflow  
 p8          ``prd_corr``   place   -142.0       -8,395.5                               13,215       90,526    ``2026-12-24_place_lanes8``
 p8          corinna_prd    place   -37.8        -2,123.7                                            37,367    ``2026-12-24_place_lanes8``
 p4          ``prd_corr``   place   -95.6        -3,667.2                               10,338       69,983    ``2026-12-24_place_lanes4``
+p5          ``prd_corr``   place   +31.7        0                                      10,335       69,287    ``2026-12-24_place_outline``
+p5          corinna_prd    place   +81.9        0                                      7,958        37,519    ``2026-12-24_place_outline``
+r1          ``prd_corr``   route   +23.9        0            +8.1     0         0      11,022       77,124    ``2026-12-24_route``
+r1          corinna_prd    route   +17.4        0            +6.7     0         0      8,865        52,731    ``2026-12-24_route``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -27,3 +33,9 @@ it, the fix that followed and what went unchecked.
 - ``2026-12-24_lanes.rst``: the choice of ``LANES`` from the first synthesis.
 - ``2026-12-24_place_lanes8.rst``: first placement of both levels at 8 lanes.
 - ``2026-12-24_place_lanes4.rst``: placement of the partition at 4 lanes.
+- ``2026-12-24_place_outline.rst``: placement with repair on the new outline.
+- ``2026-12-24_route.rst``: clock trees, routing, GDS, flat timing and the
+  partition's whole sign-off run.
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the figures
+of the last recorded whole run of each level.
