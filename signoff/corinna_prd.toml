@@ -28,6 +28,15 @@ name = "shift"
 sdc  = ["flow/constraints/corinna_prd.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every register is a 32-bit word, so the two low bits of the byte address select nothing and are ignored"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
