@@ -70,9 +70,16 @@ from   = ["u_apb.cfg_req", "u_apb.bank_req", "u_apb.event_ack",
           "u_link.cfg_ack", "u_link.bank_ack", "u_link.event_req"]
 reason = "request and acknowledge of each handshake, through a two-flop synchronizer"
 
+# Each domain's synchronized reset also enters the other domain through a
+# two-flop synchronizer, so that either side sees the other held in reset.
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.u_sync_apb.sync_out", "u_reset.unit_rst[0]"]
+reason = "synchronized reset of one domain, taken into the other by two flip-flops"
+
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.shadow", "u_apb.bank_word", "u_link.sent_join", "u_link.sent_drops"]
+from   = ["u_apb.image", "u_apb.bank_word", "u_link.sent_join", "u_link.sent_drops", "u_link.sent_status"]
 reason = "handshake data, loaded before the request rises and held until the acknowledge has fallen"
 
 # ----------------------------------------------------------------------------
