@@ -69,10 +69,28 @@ An earlier whole run of the partition ended FAIL on drc and lvs because the
 GDS on disk was older than the layout, since the stage that streams it had
 not run again. The GDS was streamed anew and the whole run repeated.
 
+The top's whole sign-off run passed 25 checks and failed four::
+
+    FAIL  structure    fail unread_input: apb_addr[0], apb_addr[1]
+    FAIL  crossings    fail unlisted/func: 453 crossings with no [[crossing]] entry
+    FAIL  drc          fail rule/M9.W.5: 16 of 'Max. width of M9 : 2000nm'
+                       fail rule/V0.M1.AUX.3: 2 at (322.27, 71.14), (112.55, 361.78)
+    FAIL  levels       fail pending/*: nothing fails under the pending row corinna_prd:levels
+    SIGNOFF FAIL corinna_prd (not signed off): 25 passed
+
+The two low address bits are ignored by design and are now allowed with
+their reason. The qualified crossing entry still named the shadow registers,
+where the netlist carries the configuration image and the status copy, and
+the cross-domain reset synchronizers had no entry. Both were mended in the
+configuration, and structure and crossings pass in a run of their own. The
+M9 straps of the top grid are 4.8 um wide against the 2 um maximum of the
+rules, so the grid must take narrower straps at a finer pitch.
+
 4 Not checked
 =============
 
-The top's whole sign-off run had not ended when this record was written.
+The top has not had a whole sign-off run since the configuration was
+mended, and its grid is not yet narrowed.
 The port budget report flags ``bank_wdata`` and ``cfg_pucch_cover``, whose
 spine side takes up to 62.4% of the period against a 60% share, with
 positive flat slack. The layout constraints still time ``scan_en`` into
