@@ -13,7 +13,9 @@ that they could show with a failing case. A second reading of the plan later
 gave five more cases (R1 to R5), and a review of the plan as it stood after
 those fixes gave eleven (T1 to T11). Every fix below is in the CORINNA-PRD
 specification. The last column names the test or run that must show it, and
-the result column says what that test or run has shown so far.
+the result column says what that test or run has shown so far. The bench
+runs and model tests passed in the sign-off runs of run r1, and the layout
+findings are shown by the placement and routing runs of the run table.
 
 2 Findings
 ==========
@@ -24,83 +26,83 @@ CORINNA-PRD verification plan.
 ====  ==========================================  ========  ==============================================  ==================================  =====================
 ID    Failing case                                Severity  Fix                                             Test or run                         Result
 ====  ==========================================  ========  ==============================================  ==================================  =====================
-A1    Format 1 bits sit in the data symbols'      high      Each hypothesis returns E, R and I, and the     bench ``pucch``                     open
+A1    Format 1 bits sit in the data symbols'      high      Each hypothesis returns E, R and I, and the     bench ``pucch``                     passed (run r1)
       phase, so one summed metric cannot give                spine decides from the sign or quadrant
       the sign or quadrant
-A2    PUCCH had no lane time, and 12 does not     high      Four PRBs are budgeted, lanes hold a            bench ``pucch``, ``workload``       open
+A2    PUCCH had no lane time, and 12 does not     high      Four PRBs are budgeted, lanes hold a            bench ``pucch``, ``workload``       passed (run r1)
       divide 139                                            12-point table for PUCCH mode
-A3    At 7 lanes with 28 lost cycles a pass a     high      At most 4 lost lane cycles between passes,      bench ``workload``                  open
+A3    At 7 lanes with 28 lost cycles a pass a     high      At most 4 lost lane cycles between passes,      bench ``workload``                  passed, 10,205 cycles
       full symbol overran 12,041 cycles                     budget per lane count (specification 3.5)       (``FIGURE symbol_cycles``)
-A4    A PUCCH-only symbol had no noise floor      medium    Format 0 takes its floor from the unused        bench ``pucch`` (PUCCH-only slot)   open
+A4    A PUCCH-only symbol had no noise floor      medium    Format 0 takes its floor from the unused        bench ``pucch`` (PUCCH-only slot)   passed (run r1)
                                                             hypotheses, with its own threshold
-A5    The single-port bank was read every         high      Bank read one word in four cycles, a write      bench ``config``                    open
+A5    The single-port bank was read every         high      Bank read one word in four cycles, a write      bench ``config``                    passed (run r1)
       cycle, so a bank write was lost                       waits at most four cycles
-B1    A stall on ``rpt_ready`` backed up into     high      The spine always accepts metrics, a report      bench ``stall``                     open
+B1    A stall on ``rpt_ready`` backed up into     high      The spine always accepts metrics, a report      bench ``stall``                     passed (run r1)
       the partitions and the sample link                    that finds the queue full is dropped and
                                                             counted, overflow raises ``irq``
-B2    A configuration or bank write changed       high      Configuration becomes active only at a slot     bench ``config``                    open
+B2    A configuration or bank write changed       high      Configuration becomes active only at a slot     bench ``config``                    passed (run r1)
       roots or thresholds mid-correlation                   start and travels with each symbol (epoch)
-B3    ``rst_n`` stopped PUSCH, APB waited on a    high      PUSCH stations have no reset, ``apb_slverr``    bench ``resets``, ``pusch``, the    open
+B3    ``rst_n`` stopped PUSCH, APB waited on a    high      PUSCH stations have no reset, ``apb_slverr``    bench ``resets``, ``pusch``, the    passed (run r1)
       domain in reset, and the first symbol                 for accesses that need ``clk`` in reset,        four-state reset simulation
       after reset read unwritten entries                    occasions wait for a first symbol
-B4    Toggle synchronizers lost or doubled an     medium    Events are counts held in ``clk`` until         bench ``resets``                    open
+B4    Toggle synchronizers lost or doubled an     medium    Events are counts held in ``clk`` until         bench ``resets``                    passed (run r1)
       event across a reset                                  acknowledged by a four-phase handshake
-B5    At 7 lanes the budget overran (as A3)       high      As A2 and A3                                    as A3                               open
-B6    Raw resets and crossings had no timing      low       ``set_max_delay -ignore_clock_latency`` of one  sign-off timing, both modes         open
+B5    At 7 lanes the budget overran (as A3)       high      As A2 and A3                                    as A3                               passed, 10,205 cycles
+B6    Raw resets and crossings had no timing      low       ``set_max_delay -ignore_clock_latency`` of one  sign-off timing, both modes         passed (run r1)
       bound                                                 ``clk`` period with ``set_false_path -hold``
-C1    With combiners beside the lanes about       high      Combiners beside their stores, two sums a       partition placement and global      open
+C1    With combiners beside the lanes about       high      Combiners beside their stores, two sums a       partition placement and global      passed, no overflow
       1,500 wires crossed the macro columns                 cycle, about 400 signals over the nearest       route congestion
                                                             column
-C2    Five 256x64 macros in one column need       high      Four buffers in the lane-side column, bank      floorplan check                     open
+C2    Five 256x64 macros in one column need       high      Four buffers in the lane-side column, bank      floorplan check                     passed (p5, r1)
       210 um of a 172 um partition                          beside the metric store, height 176 um
-C3    The budget counted 12,050 cycles a          medium    Bound 12,041 cycles, overhead per lane count    as A3                               open
+C3    The budget counted 12,050 cycles a          medium    Bound 12,041 cycles, overhead per lane count    as A3                               passed, 10,205 cycles
       symbol
-C4    Hold buffers on SRAM inputs (10,000 to      medium    ``LANES`` chosen from the trial placement       cell counts in the run table        open
+C4    Hold buffers on SRAM inputs (10,000 to      medium    ``LANES`` chosen from the trial placement       cell counts in the run table        passed (run p5)
       21,000 cells) were not counted                        with a hold-buffer allowance
-C5    Equal IR shares left the top's M9 feed      medium    0.75% partition, 2.25% top, bumps on the M9     sign-off ir at both levels          open
+C5    Equal IR shares left the top's M9 feed      medium    0.75% partition, 2.25% top, bumps on the M9     sign-off ir at both levels          passed (run r1)
       over its half                                         straps at 50 um
-R1    One preamble at the first shift of a        high      Only local maxima enter the zone peaks, with    bench ``prach`` (neighbour-zone     open
+R1    One preamble at the first shift of a        high      Only local maxima enter the zone peaks, with    bench ``prach`` (neighbour-zone     passed (run r1)
       zone of 4 shifts also passed the                      the neighbours taken cyclically per root        case), model test
       threshold in the zone below (0.81 of the
       peak)
-R2    PUCCH cyclic-shift hopping moved the user   high      Hopping offsets per symbol in the               bench ``pucch`` (hopping every      open
+R2    PUCCH cyclic-shift hopping moved the user   high      Hopping offsets per symbol in the               bench ``pucch`` (hopping every      passed (run r1)
       between shifts from symbol to symbol                  configuration, added to each lane's shift       symbol)
-R3    On the normal-CP grid a short preamble's    high      Ingest rotates PRACH subcarrier k of            bench ``prach`` (length 4 with      open
+R3    On the normal-CP grid a short preamble's    high      Ingest rotates PRACH subcarrier k of            bench ``prach`` (length 4 with      passed (run r1)
       peak moves 9.8 shifts a symbol                        position p by exp(-j 2 pi 9 k p / 128)          drift), model test
-R4    A configuration change corrupted the        high      Activation at a slot start, configuration       bench ``config``                    open
+R4    A configuration change corrupted the        high      Activation at a slot start, configuration       bench ``config``                    passed (run r1)
       preamble or PUCCH resource in flight                  latched with each symbol, epoch in the
                                                             batch header, two snapshots in the spine
-R5    After a reset in mid-symbol, samples were   high      ``smp_first`` marks a symbol's first beat,      bench ``resets``                    open
+R5    After a reset in mid-symbol, samples were   high      ``smp_first`` marks a symbol's first beat,      bench ``resets``                    passed (run r1)
       taken as the wrong subcarriers                        ingest discards until it and drops a symbol
                                                             that ends early
-T1    A user of zone 1 with advance 0 peaked at   high      Zones follow NR's advanced cyclic shifts:       bench ``prach``, model test         open
+T1    A user of zone 1 with advance 0 peaked at   high      Zones follow NR's advanced cyclic shifts:       bench ``prach``, model test         passed (run r1)
       v = 126 (ncs 13) and was reported as                  zone (139 - v + ncs - 1) div ncs, advance
       preamble 9 with advance 9                             v + z ncs - 139
-T2    An occasion 7 subcarriers from the FFT      high      Per-occasion constant c_o in the rotation       bench ``prach``, ``workload``       open
+T2    An occasion 7 subcarriers from the FFT      high      Per-occasion constant c_o in the rotation       bench ``prach``, ``workload``       passed (run r1)
       centre turned x by 0.49 turn a symbol                 index, q = (9 k p + c_o p) mod 128              (occasions off centre)
       and lost 8.5 dB
-T3    PUCCH m0 = 1 peaked at hypothesis 11 with   high      NR's shift sign, lanes use w12[(-k u) mod 12]   bench ``pucch``, model test         open
+T3    PUCCH m0 = 1 peaked at hypothesis 11 with   high      NR's shift sign, lanes use w12[(-k u) mod 12]   bench ``pucch``, model test         passed (run r1)
       NR's shift sign, so the report was DTX
-T4    At 8 lanes hypotheses 12 to 15 of PRB       high      Lanes with m of 12 or more never reach the      bench ``pucch`` (two PRB slots,     open
+T4    At 8 lanes hypotheses 12 to 15 of PRB       high      Lanes with m of 12 or more never reach the      bench ``pucch`` (two PRB slots,     passed (run r1)
       slot 0 overwrote slot 1's running sums                metric store or the stream                      length 4 or more)
-T5    Two roots with zones of 4 shifts gave       medium    zones x ncs at most 139, zones at most 32       model test, register rules          open
+T5    Two roots with zones of 4 shifts gave       medium    zones x ncs at most 139, zones at most 32       model test, register rules          passed (run r1)
       preamble index 67 in a 6-bit field                    with two roots
-T6    A mask change of the FFT block one slot     medium    ``smp_last`` ends a symbol, ``STATUS`` shows    bench ``resets``, ``config``        open
+T6    A mask change of the FFT block one slot     medium    ``smp_last`` ends a symbol, ``STATUS`` shows    bench ``resets``, ``config``        passed (run r1)
       before the detector's lost every symbol               a waiting pending set and the active epoch
       of that slot
-T7    Two symbol-0 beats one symbol apart         medium    A new pending set activates only at a slot      bench ``config``                    open
+T7    Two symbol-0 beats one symbol apart         medium    A new pending set activates only at a slot      bench ``config``                    passed (run r1)
       activated twice and overwrote the                     start four or more symbols after the last
       snapshot of a batch still in flight                   activation
-T8    A ``rst_n`` pulse sent shadow values that   medium    ``COMMIT`` loads a committed image, which is    bench ``resets``, ``config``        open
+T8    A ``rst_n`` pulse sent shadow values that   medium    ``COMMIT`` loads a committed image, which is    bench ``resets``, ``config``        passed (run r1)
       were never committed                                  the only data sent
-T9    A length-5 format 1 cover differs by 1/6    medium    Cover difference on a 128-point phase grid      bench ``pucch``, model test         open
+T9    A length-5 format 1 cover differs by 1/6    medium    Cover difference on a 128-point phase grid      bench ``pucch``, model test         passed (run r1)
       turn, 30 degrees from any quarter turn
-T10   ``rst_n`` cleared event data while the      medium    Crossing data registers are not reset, events   bench ``resets``, ``stall``         open
+T10   ``rst_n`` cleared event data while the      medium    Crossing data registers are not reset, events   bench ``resets``, ``stall``         passed (run r1)
       APB side captured it, and ``apb_rst_n``               cross as increments
       resent a cleared overflow
-T11   The top's 16 ``clk`` chains of 600 flops    medium    32 ``clk`` chains, ``scan_in`` and              scan shift simulation               open
+T11   The top's 16 ``clk`` chains of 600 flops    medium    32 ``clk`` chains, ``scan_in`` and              scan shift simulation               passed (scan shift)
       could not hold about 13,800 flops                     ``scan_out`` 114 bits
-T12   The partition's 16 chains of 600 flops      medium    20 chains in each partition, 555 flops at       scan chain report of the layout,    open
+T12   The partition's 16 chains of 600 flops      medium    20 chains in each partition, 555 flops at       scan chain report of the layout,    passed, 555 flops
       could not hold its 11,082 scan flops                  most                                            scan shift simulation
 ====  ==========================================  ========  ==============================================  ==================================  =====================
 
