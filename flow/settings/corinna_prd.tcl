@@ -118,12 +118,12 @@ set tap_reach           30
 # plus multiples of 50 um, VSS rows 25 um higher).
 #
 # The signal pins on the north and south edges keep M5 off the spine's edge
-# rails, so six M3 pairs across the spine (the last field is the count) tie
-# each edge rail to the rail next to it.
+# rails, so seven M3 pairs across the spine (the last field is the count)
+# tie each edge rail to the rail next to it.
 set pdn_pin_layers      {M9}
 set pdn_rail_width      0.018
 set pdn_straps {
-    {M3  0.018   0.054  10.8 189.954  6}
+    {M3  0.018   0.054   9.324 189.954  7}
     {M5  0.120   0.072   5.4   0.300}
     {M6  0.288   0.096   5.4   0.513}
     {M7  0.544   0.072   5.4   1.852}
