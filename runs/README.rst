@@ -22,6 +22,8 @@ p5          ``prd_corr``   place   +31.7        0                               
 p5          corinna_prd    place   +81.9        0                                      7,958        37,519    ``2026-12-24_place_outline``
 r1          ``prd_corr``   route   +23.9        0            +8.1     0         0      11,022       77,124    ``2026-12-24_route``
 r1          corinna_prd    route   +17.4        0            +6.7     0         0      8,865        52,731    ``2026-12-24_route``
+g1          ``prd_corr``   route   +23.9        0                     0         0                             ``2026-12-24_power_grid``
+g1          corinna_prd    route                                      0         0                             ``2026-12-24_power_grid``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -36,6 +38,8 @@ it, the fix that followed and what went unchecked.
 - ``2026-12-24_place_outline.rst``: placement with repair on the new outline.
 - ``2026-12-24_route.rst``: clock trees, routing, GDS, flat timing and the
   partition's whole sign-off run.
+- ``2026-12-24_power_grid.rst``: the power grids of both levels and their
+  static IR drop.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of the last recorded whole run of each level.

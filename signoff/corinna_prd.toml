@@ -54,6 +54,36 @@ gds  = "build/prd_corr/final.gds"
 lib  = { slow = "$prd_corr_views/prd_corr_ss.lib", typical = "$prd_corr_views/prd_corr_tt.lib", fast = "$prd_corr_views/prd_corr_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each partition draws the power of its own sign-off run. The supplies are
+# fed at the modelled bumps, one point a bump on its M9 strap over an M8
+# crossing of the same net: VDD in 8 columns from x 44.014 um and 8 rows from
+# y 14.6 um, VSS in 8 columns from x 38.214 um and 7 rows from y 39.6 um, all
+# at a 50 um pitch.
+[power]
+macro_mw = { prd_corr = 96.9 }
+sources.VDD = [
+    ["M9", 44.014, 14.600], ["M9", 44.014, 64.600], ["M9", 44.014, 114.600], ["M9", 44.014, 164.600], ["M9", 44.014, 214.600], ["M9", 44.014, 264.600], ["M9", 44.014, 314.600], ["M9", 44.014, 364.600],
+    ["M9", 94.014, 14.600], ["M9", 94.014, 64.600], ["M9", 94.014, 114.600], ["M9", 94.014, 164.600], ["M9", 94.014, 214.600], ["M9", 94.014, 264.600], ["M9", 94.014, 314.600], ["M9", 94.014, 364.600],
+    ["M9", 144.014, 14.600], ["M9", 144.014, 64.600], ["M9", 144.014, 114.600], ["M9", 144.014, 164.600], ["M9", 144.014, 214.600], ["M9", 144.014, 264.600], ["M9", 144.014, 314.600], ["M9", 144.014, 364.600],
+    ["M9", 194.014, 14.600], ["M9", 194.014, 64.600], ["M9", 194.014, 114.600], ["M9", 194.014, 164.600], ["M9", 194.014, 214.600], ["M9", 194.014, 264.600], ["M9", 194.014, 314.600], ["M9", 194.014, 364.600],
+    ["M9", 244.014, 14.600], ["M9", 244.014, 64.600], ["M9", 244.014, 114.600], ["M9", 244.014, 164.600], ["M9", 244.014, 214.600], ["M9", 244.014, 264.600], ["M9", 244.014, 314.600], ["M9", 244.014, 364.600],
+    ["M9", 294.014, 14.600], ["M9", 294.014, 64.600], ["M9", 294.014, 114.600], ["M9", 294.014, 164.600], ["M9", 294.014, 214.600], ["M9", 294.014, 264.600], ["M9", 294.014, 314.600], ["M9", 294.014, 364.600],
+    ["M9", 344.014, 14.600], ["M9", 344.014, 64.600], ["M9", 344.014, 114.600], ["M9", 344.014, 164.600], ["M9", 344.014, 214.600], ["M9", 344.014, 264.600], ["M9", 344.014, 314.600], ["M9", 344.014, 364.600],
+    ["M9", 394.014, 14.600], ["M9", 394.014, 64.600], ["M9", 394.014, 114.600], ["M9", 394.014, 164.600], ["M9", 394.014, 214.600], ["M9", 394.014, 264.600], ["M9", 394.014, 314.600], ["M9", 394.014, 364.600]]
+sources.VSS = [
+    ["M9", 38.214, 39.600], ["M9", 38.214, 89.600], ["M9", 38.214, 139.600], ["M9", 38.214, 189.600], ["M9", 38.214, 239.600], ["M9", 38.214, 289.600], ["M9", 38.214, 339.600],
+    ["M9", 88.214, 39.600], ["M9", 88.214, 89.600], ["M9", 88.214, 139.600], ["M9", 88.214, 189.600], ["M9", 88.214, 239.600], ["M9", 88.214, 289.600], ["M9", 88.214, 339.600],
+    ["M9", 138.214, 39.600], ["M9", 138.214, 89.600], ["M9", 138.214, 139.600], ["M9", 138.214, 189.600], ["M9", 138.214, 239.600], ["M9", 138.214, 289.600], ["M9", 138.214, 339.600],
+    ["M9", 188.214, 39.600], ["M9", 188.214, 89.600], ["M9", 188.214, 139.600], ["M9", 188.214, 189.600], ["M9", 188.214, 239.600], ["M9", 188.214, 289.600], ["M9", 188.214, 339.600],
+    ["M9", 238.214, 39.600], ["M9", 238.214, 89.600], ["M9", 238.214, 139.600], ["M9", 238.214, 189.600], ["M9", 238.214, 239.600], ["M9", 238.214, 289.600], ["M9", 238.214, 339.600],
+    ["M9", 288.214, 39.600], ["M9", 288.214, 89.600], ["M9", 288.214, 139.600], ["M9", 288.214, 189.600], ["M9", 288.214, 239.600], ["M9", 288.214, 289.600], ["M9", 288.214, 339.600],
+    ["M9", 338.214, 39.600], ["M9", 338.214, 89.600], ["M9", 338.214, 139.600], ["M9", 338.214, 189.600], ["M9", 338.214, 239.600], ["M9", 338.214, 289.600], ["M9", 338.214, 339.600],
+    ["M9", 388.214, 39.600], ["M9", 388.214, 89.600], ["M9", 388.214, 139.600], ["M9", 388.214, 189.600], ["M9", 388.214, 239.600], ["M9", 388.214, 289.600], ["M9", 388.214, 339.600]]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
