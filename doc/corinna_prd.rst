@@ -528,6 +528,192 @@ the die centre, then to the four partition clock pins at the middles of the
 spine-facing edges. The top tree is balanced against each partition's
 insertion delay, and SRAM clock pins hang on the register tree.
 
+7.4 Power
+---------
+
+Both levels run from one 0.7 V supply. The static drop is judged at the
+typical corner with the power of the sustained workload, and the 3%
+allowance is shared between the levels as given in the table below.
+
+=========  ===========  =========  ================================================
+Level      Allowance    At 0.7 V   Power that the drop is judged with
+=========  ===========  =========  ================================================
+partition  0.75%        5.25 mV    96.9 mW, of which 16 mW in the ten SRAMs
+top        2.25%        15.75 mV   22.6 mW in the spine and 96.9 mW in each partition
+=========  ===========  =========  ================================================
+
+7.4.1 Partition grid
+~~~~~~~~~~~~~~~~~~~~
+
+The partition's grid is listed in the table below. Straps come in pairs, VSS
+first and VDD one width and one space to its right or above it. Positions
+are strap centres from the die origin. The M6 straps are the supply pins,
+34 for each net, and the M5 straps also reach the SRAMs' M4 pins.
+
+=====  ===================  ==========  ==========  ==========  ========================
+Layer  Shapes               Width (um)  Space (um)  Pitch (um)  First VSS centre (um)
+=====  ===================  ==========  ==========  ==========  ========================
+M1     follow-pin rails     0.018                   0.27        0
+M2     follow-pin rails     0.018                   0.27        0
+M5     straps               0.120       0.072       5.4         0.354
+M5     row-end pairs        0.120       0.072                   0.3 um in from a row end
+M6     straps and pins      0.288       0.096       5.4         0.513
+=====  ===================  ==========  ==========  ==========  ========================
+
+The drop of the partition lies in its rails. M1 and M2 in parallel have
+27.9 ohm/um (1.268 and 0.832 ohm/sq at 0.018 um). In the middle of a row no cell is more than
+2.7 um from a strap, but a row that ends at a macro or at the core edge is
+fed from one side only. With the regular straps alone the last cells of
+such rows lay 4.1 um to 5.1 um from the first strap. The clock root buffer
+(BUFx16f, 31.5 uW, 45 uA) sat 4.2 um from it at the start of the lane rows
+and lost 5.3 mV on the rail, which is the whole allowance.
+
+Each row end that lies more than 1.35 um (a quarter of the pitch) from a
+regular strap is therefore given a pair of its own, 0.3 um in from the end.
+No rail then runs more than 1.35 um past its last strap, which holds the
+same buffer to 1.7 mV on the rail. The pairs follow the rows, so the grid
+needs no change when the macros move. In the present floorplan eleven pairs
+are added: at the starts of the rows east of the four macro columns, at the
+ends of the channel rows and of the rows between stacked macros, and at the
+core's east edge. They take 3% of the M5 tracks.
+
+7.4.2 Top grid
+~~~~~~~~~~~~~~
+
+The top's grid is listed in the table below, in the same form. M5 and M6
+cover the spine and the channel only. M7, M8 and M9 cover the whole die,
+and M9 holds the supply pins.
+
+=====  ===================  ==========  ==========  ==========  ========================
+Layer  Shapes               Width (um)  Space (um)  Pitch (um)  First VSS centre (um)
+=====  ===================  ==========  ==========  ==========  ========================
+M1     follow-pin rails     0.018                   0.27        0
+M2     follow-pin rails     0.018                   0.27        0
+M3     edge-rail ties       0.018       0.054       9.324       190.008, seven pairs
+M5     straps               0.120       0.072       5.4         0.354
+M5     row-end pairs        0.120       0.072                   0.3 um in from a row end
+M6     straps               0.288       0.096       5.4         0.513
+M7     straps               0.544       0.072       5.4         1.906
+M8     straps               2.000       3.000       10.0        9.600
+M9     straps and pins      4.800       1.000       50.0        38.214
+=====  ===================  ==========  ==========  ==========  ========================
+
+Cuts between M6 and M7 are spread to a 0.078 um pitch and cuts between M8
+and M9 to 0.114 um, as the ASAP7 rules require. The partitions connect to
+M7 over their M6 pins.
+
+The analysis takes each partition as a block that draws the power of its
+own run (96.9 mW, 138 mA) and feeds it at the middle of each of its pin
+straps, 4.1 mA at each of 34 points for each net. These points lie on one
+line in every instance, at x = 94.014 um in R0 and at x = 341.986 um in MY,
+so the top must carry 138 mA straight up from each line. The M7 pairs at
+5.4 um with a 0.072 um space put a strap of each net within 0.5 um of both
+lines, because the lines lie 45.92 steps apart. The M9 pairs of 4.8 um put a
+strap of each net within 1.5 um of them, and the bumps sit on those straps.
+M8 runs at 10 um with the two nets 5 um apart, so that every bump lands on
+a crossing of its M9 strap with an M8 strap of its own net.
+
+The north and south signal pins on M3, M5 and M7 keep the M5 straps off the
+spine's outermost rails (y = 0 and y = 379.08 um), which are VSS. The M3
+pairs tie each of these rails to the VSS rail 0.54 um inside it, so that no
+part of an edge rail lies more than half a tie pitch from a feed.
+
+7.4.3 Bumps
+~~~~~~~~~~~
+
+The supplies are fed at bumps modelled as 16 um pads at a 50 um pitch for
+each rail. In each bump column the two nets alternate every 25 um, and
+each pad is taken as one feed point where its M9 strap crosses an M8 strap
+of its own net. The array is given in the table below.
+
+=====  ======================  ======================  =====
+Net    Column x (um)           Row y (um)              Bumps
+=====  ======================  ======================  =====
+VDD    44.014 + 50 i, i = 0-7  14.6 + 50 j, j = 0-7    64
+VSS    38.214 + 50 i, i = 0-7  39.6 + 50 j, j = 0-6    56
+=====  ======================  ======================  =====
+
+The chip's bump array must match these positions, or the top's drop must be
+judged again with the real ones.
+
+7.4.4 Results
+~~~~~~~~~~~~~
+
+The drops before and after these grids (run g1 of the run table) are given
+in the table below, each at the worst instance of its net. The M9 straps of
+the top break the 2 um maximum width of M9 and must be split.
+
+=========  ====  ================================  ================================
+Level      Net   Former grid                       This grid
+=========  ====  ================================  ================================
+partition  VDD   0.94% (6.60 mV, clock root)       0.37% (2.58 mV)
+partition  VSS   0.88% (6.14 mV, clock root)       0.40% (2.81 mV)
+top        VDD   15.67% (110 mV, ``u_corr_sw``)    1.56% (10.9 mV, ``u_corr_se``)
+top        VSS   12.26% (85.8 mV, ``u_corr_se``)   1.75% (12.3 mV, north edge rail)
+=========  ====  ================================  ================================
+
+The top's former figures are those of the former grid fed at bumps on its
+own M9 straps, with 95.8 mW in each partition. Current density is not
+judged, because the ASAP7 technology LEF states no limits.
+
+7.5 Timing across the partitions
+--------------------------------
+
+After routing, the design is timed flat. The top's netlist is linked with
+the routed netlist of the partition, which serves all four instances, and
+each level's extracted parasitics are read, those of the partition once for
+each instance. A session loads one corner and one mode of the top's
+constraints, so the design is timed in four sessions, ``func`` and ``shift``
+at SS and at FF. The partitions' SRAMs are derated by 10% each way, as the
+partition's own constraints derate them. A session fails when a file cannot
+be read, a cell has no timing view, a loaded net has no parasitics or the
+constraints name an object that the netlist lacks.
+
+Every partition pin is held to its port budget. The worst setup path through
+the pin of each instance is split where it crosses the partition edge, and
+the wire across the edge counts to the driving side. Both sides are counted
+from the mean arrival of ``clk`` at the registers of that instance, as the
+partition's port delays are. The path must meet setup and hold, and neither
+side may use more of the period than its share in the budget table. Pins
+that are held constant (``scan_en``) or that nothing inside the partition
+reads (``cfg_prach_occ[1]`` at 4 lanes) have no path and are listed apart.
+
+SLVT cells may make up at most 25% of the standard cells of each level and
+of the whole design, in which the partition counts four times. Taps, decaps
+and fillers are not counted.
+
+The routed layout gave the flat results in the table below.
+
+=========  ==============  ==============  ===================  ======================
+Session    Setup WNS (ps)  Hold WNS (ps)   Failing endpoints    Ports over budget
+=========  ==============  ==============  ===================  ======================
+func, SS   22.0            19.1            0                    2
+func, FF   195.2           8.0             0                    0
+shift, SS  522.8           19.1            0                    0
+shift, FF  624.0           8.0             0                    0
+=========  ==============  ==============  ===================  ======================
+
+At SS in ``func``, every path through a partition pin meets setup by 60 ps
+or more, but the spine side of 15 ``scan_out`` pins and of 2 ``bank_wdata``
+pins takes more than its 60% of the period (up to 66.5% and 64.0%). The
+worst setup path at SS and the worst hold path at FF lie inside the
+partitions and match the partition's own timing. At SS the worst hold path
+runs from ``pusch_in_data`` into the PUSCH registers of the north edge.
+Four endpoints are unconstrained in every session. Two are
+``apb_addr[1:0]``, which drive nothing, and two are the first stages of the
+reset synchronizers, because ``rst_n`` and ``apb_rst_n`` have no input
+delay from which their bound could count.
+
+The SLVT shares of the routed netlists are given in the table below.
+
+=====================  ==========  ==========  ===========
+Scope                  Cells       SLVT        Share
+=====================  ==========  ==========  ===========
+``prd_corr``           77,072      12,249      15.9%
+``corinna_prd`` own    55,576      3,337       6.0%
+whole design           363,864     52,333      14.4%
+=====================  ==========  ==========  ===========
+
 8 Verification
 ==============
 
