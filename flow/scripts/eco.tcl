@@ -24,13 +24,15 @@ proc count_markers {path} {
     return $count
 }
 
-# {side corner slack} of each side and corner that misses.
+# {side corner slack} of each side and corner that misses. Hold counts as
+# missed below the repair margin, which the flat timing of the top needs.
 proc misses {} {
     set missed {}
     foreach corner {ss ff} {
         foreach side {max min} {
             set slack [worst_slack -$side -corner $corner]
-            if {$slack < 0} {
+            set floor [expr {$side eq "min" ? $::repair_hold_margin : 0}]
+            if {$slack < $floor} {
                 lappend missed [list $side $corner [format %.1f $slack]]
             }
         }

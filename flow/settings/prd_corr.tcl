@@ -12,7 +12,10 @@ set die_area            {0 0 188 183.6}
 set place_site          asap7sc7p5t
 set site_width          0.054
 set row_height          0.270
-set signal_layers       M1-M6
+# Signals route from M2 up, as the cells' pins on M1 are reached by vias. A
+# wire on M1 across a pin's M1 stub leaves its V0 under a crossing of M1,
+# which the kit's rule V0.M1.AUX.3 forbids (four places in run r1).
+set signal_layers       M2-M6
 set clock_layers        M4-M6
 
 # The core holds whole sites and rows inside the die. It starts a site in
