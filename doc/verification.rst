@@ -385,7 +385,7 @@ release and fails on an unknown read word.
 
 The scan shift test ``scan_shift_tb`` loads the stitched netlist of a level
 at gate level and shifts a pattern through every chain with ``scan_en``
-held high. Its inputs are listed in the table below.
+high. Its inputs are listed in the table below.
 
 =================  ==========================================================================
 Input              Source
@@ -405,8 +405,10 @@ in the four-state simulator from an unknown state, with the functional
 inputs left open. It pulses ``clk`` alone at 10 ns for the ``clk`` chains
 and then ``apb_clk`` alone for the ``apb_clk`` chains, for the longest chain
 plus 48 pulses, driving a random bit into each chain half a period before
-each pulse and sampling ``scan_out`` half a period after it. The checks are
-listed below.
+each pulse and sampling ``scan_out`` half a period after it. For each
+clock, ``scan_en`` is raised while the clock is stopped, two periods before
+its first pulse, and lowered after its last pulse. The checks are listed
+below.
 
 * From pulse L on, where L is the chain's length in the report, ``scan_out``
   equals the bit driven L - 1 pulses earlier, inverted when L is odd,
@@ -417,6 +419,11 @@ listed below.
 * The chains of the clock that is not pulsed hold their outputs, so no
   chain crosses from one clock to the other.
 * No chain holds more than 600 flops (specification, section 2.1).
+* Every rising edge of ``clk``, and at the top of ``apb_clk``, reaches the
+  design at least two periods (20 ns) after ``scan_en`` last changed,
+  because the layout gives the paths from ``scan_en`` two cycles
+  (integration notes, section 4). A change in the time step of an edge
+  fails whichever of the two the simulator takes first.
 
 ``make -f tools/sim.mk scan-shift`` runs both levels, and a level fails
 when its netlist or chain report is missing. A chain table with one length
@@ -435,6 +442,34 @@ corinna_prd    114       112 ``clk`` (80 through the       575          603, 623
 
 The test covers shift only. Capture, the scan outputs' timing and the
 chains' order against the placement are not checked here.
+
+5.1 Late scan_en
+----------------
+
+The plusarg ``+scan_en_late=CLOCK`` raises ``scan_en`` one period before
+the first pulse of CLOCK, or of ``clk`` when no clock is named.
+``make -f tools/sim.mk scan-en-late`` runs the test with it, and a run
+passes only when the test ends with ``SCAN FAIL`` and every error that it
+prints is the settling message for that clock. The runs on the netlists of
+run r1 and their messages are given in the table below (run folder
+``build/scan_assert/scan``).
+
+=============  ============================  ====================================================
+Level          Plusarg                       Message
+=============  ============================  ====================================================
+prd_corr       ``+scan_en_late=clk``         scan_en settled for 10.0 ns before clk rose at
+                                             15.0 ns, under the 20.0 ns of two cycles
+corinna_prd    ``+scan_en_late=clk``         the same
+corinna_prd    ``+scan_en_late=apb_clk``     scan_en settled for 10.0 ns before apb_clk rose at
+                                             6065.0 ns, under the 20.0 ns of two cycles
+=============  ============================  ====================================================
+
+A change of ``scan_en`` in the time step of a ``clk`` edge, made once
+before and once after the edge's own processes, failed the check as well.
+The normal runs of both levels pass with the check in place and give the
+figures of the table above. The functional testbenches ``corinna_tb`` and
+``prd_corr_tb`` tie ``scan_en`` to 0 for the whole run, so they carry no
+such check.
 
 6 Results
 =========

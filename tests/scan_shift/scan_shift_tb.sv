@@ -13,6 +13,7 @@ module scan_shift_tb;
     localparam int    MAX_STEPS     = 4096;
     localparam int    MARGIN        = 48;
     localparam real   SHIFT_NS      = 10.0;
+    localparam real   SETTLE_NS     = 2.0 * SHIFT_NS;
 
     // ========================================================================
     // Design
@@ -22,13 +23,13 @@ module scan_shift_tb;
     logic [1:0]        running   = 2'b00;
     logic              clk;
     logic              apb_clk;
-    logic              scan_en   = 1'b1;
+    logic              scan_en   = 1'b0;
     logic [CHAINS-1:0] scan_in   = '0;
     logic [CHAINS-1:0] scan_out;
 
     // Functional inputs are left open: with scan_en high every scan flop
     // takes its scan input, and every clock gate is open through its test
-    // enable.
+    // enable. No clock is pulsed while scan_en is low.
     assign clk     = tick & running[0];
     assign apb_clk = tick & running[1];
 
@@ -50,6 +51,44 @@ module scan_shift_tb;
 `endif
 
     initial forever #(SHIFT_NS / 2.0) tick = ~tick;
+
+    // ========================================================================
+    // scan_en settling
+    // ========================================================================
+
+    // The layout gives paths from scan_en two cycles of the clock they end
+    // on, and both clocks shift at SHIFT_NS. Every rising edge of a register
+    // clock must therefore come at least SETTLE_NS after scan_en last changed.
+    // A change in the time step of an edge is caught whichever of the two
+    // processes runs first.
+    realtime scan_en_changed = 0.0;
+    realtime clock_rose [0:1] = '{-1.0, -1.0};
+
+    function automatic void check_settled(input int domain);
+        realtime settled;
+        settled = $realtime - scan_en_changed;
+        assert (settled >= SETTLE_NS)
+            else error($sformatf("scan_en settled for %.1f ns before %s rose at %.1f ns, under the %.1f ns of two cycles",
+                                 settled, domain == 0 ? "clk" : "apb_clk", $realtime, SETTLE_NS));
+    endfunction
+
+    always @(posedge clk) begin
+        clock_rose[0] = $realtime;
+        check_settled(0);
+    end
+
+`ifndef SCAN_PARTITION
+    always @(posedge apb_clk) begin
+        clock_rose[1] = $realtime;
+        check_settled(1);
+    end
+`endif
+
+    always @(scan_en) begin
+        scan_en_changed = $realtime;
+        for (int domain = 0; domain < 2; domain++)
+            if (clock_rose[domain] == $realtime) check_settled(domain);
+    end
 
     // ========================================================================
     // Chain table
@@ -128,11 +167,13 @@ module scan_shift_tb;
         return 0;
     endfunction
 
-    // Pulses the clock of one domain. The bench drives bit m of each chain
-    // half a period before pulse m and samples scan_out half a period after
-    // it, and the clock is started and stopped while it is low. The chains
-    // of the other domain must hold their outputs.
-    task automatic shift_domain(input int domain, input string name);
+    // Pulses the clock of one domain. scan_en rises on a stopped clock
+    // settle_cycles before the first pulse and falls after the last. The
+    // bench drives bit m of each chain half a period before pulse m and
+    // samples scan_out half a period after it, and the clock is started and
+    // stopped while it is low. The chains of the other domain must hold
+    // their outputs.
+    task automatic shift_domain(input int domain, input string name, input int settle_cycles);
         int  steps;
         int  chains_here;
         int  delay;
@@ -149,6 +190,10 @@ module scan_shift_tb;
             random_state[c] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(c + 1) << 32) ^ 64'(domain);
         end
         if (chains_here == 0) return;
+
+        @(posedge tick);
+        scan_en = 1'b1;
+        repeat (settle_cycles - 1) @(posedge tick);
 
         @(negedge tick);
         for (int c = 0; c < CHAINS; c++) held[c] = scan_out[c];
@@ -171,6 +216,7 @@ module scan_shift_tb;
             end
         end
         running[domain] = 1'b0;
+        scan_en = 1'b0;
 
         // Each scan flop inverts, so a chain of odd length inverts its data.
         for (int c = 0; c < CHAINS; c++) begin
@@ -205,16 +251,35 @@ module scan_shift_tb;
     // ========================================================================
 
     initial begin
-        int longest;
+        int    longest;
+        string late_clock;
+        bit    late_found;
+
         load_table();
         longest = 0;
         for (int c = 0; c < CHAINS; c++) if (chain_length[c] > longest) longest = chain_length[c];
         $display("%0d chains, longest %0d flops", CHAINS, longest);
 
-        // scan_en settles for two cycles before the first pulse.
-        repeat (2) @(posedge tick);
-        shift_domain(0, "clk");
-        shift_domain(1, "apb_clk");
+        // +scan_en_late[=CLOCK] raises scan_en one cycle before the first
+        // pulse of CLOCK (clk unless named), which the settling check must fail.
+        late_clock = "";
+        if (!$value$plusargs("scan_en_late=%s", late_clock) && $test$plusargs("scan_en_late"))
+            late_clock = "clk";
+        if (late_clock != "" && late_clock != "clk" && late_clock != "apb_clk") begin
+            $display("SCAN FAIL: +scan_en_late names %s, which is neither clk nor apb_clk", late_clock);
+            $fatal(1, "plusargs");
+        end
+        late_found = late_clock == "";
+        for (int c = 0; c < CHAINS; c++)
+            if (late_clock == (chain_clock[c] == 0 ? "clk" : "apb_clk")) late_found = 1'b1;
+        if (!late_found) begin
+            $display("SCAN FAIL: +scan_en_late names %s, which clocks no chain", late_clock);
+            $fatal(1, "plusargs");
+        end
+        if (late_clock != "") $display("scan_en raised one cycle before the first %s pulse", late_clock);
+
+        shift_domain(0, "clk", late_clock == "clk" ? 1 : 2);
+        shift_domain(1, "apb_clk", late_clock == "apb_clk" ? 1 : 2);
 
         if (error_count == 0) begin
             $display("SCAN PASS");
