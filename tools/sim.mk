@@ -139,10 +139,19 @@ $(SCAN_DIR)/corinna_prd/chains.hex: $(SCAN_REPORT_corinna_prd) $(SCAN_REPORT_prd
 $(SCAN_DIR)/%/chains.hex:
 	python3 tests/scan_shift/chains.py $(SCAN_REPORT_$*) $(SCAN_BLOCKS_$*) --out $(@D)
 
+scan_run = $(SCAN_POPPY) $(SCAN_DEFINES_$*) -I $(@D) --top scan_shift_tb $(SCAN_MODELS) \
+           $(SCAN_NETLISTS_$*) tests/scan_shift/scan_shift_tb.sv +chains=$(@D)/chains.hex
+
 .SECONDEXPANSION:
 $(SCAN_DIR)/%/shift.log: $(SCAN_MODELS) $(SCAN_DIR)/%/chains.hex $$(SCAN_NETLISTS_$$*) tests/scan_shift/scan_shift_tb.sv sim-force
-	-@$(call sim_timed,$(SCAN_POPPY) $(SCAN_DEFINES_$*) -I $(@D) --top scan_shift_tb $(SCAN_MODELS) \
-	    $(SCAN_NETLISTS_$*) tests/scan_shift/scan_shift_tb.sv +chains=$(@D)/chains.hex,$@)
+	-@$(call sim_timed,$(scan_run),$@)
+
+# Bad input for the scan_en settling check
+$(SCAN_DIR)/%/late_clk.log: $(SCAN_MODELS) $(SCAN_DIR)/%/chains.hex $$(SCAN_NETLISTS_$$*) tests/scan_shift/scan_shift_tb.sv sim-force
+	-@$(call sim_timed,$(scan_run) +scan_en_late=clk,$@)
+
+$(SCAN_DIR)/%/late_apb_clk.log: $(SCAN_MODELS) $(SCAN_DIR)/%/chains.hex $$(SCAN_NETLISTS_$$*) tests/scan_shift/scan_shift_tb.sv sim-force
+	-@$(call sim_timed,$(scan_run) +scan_en_late=apb_clk,$@)
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -158,7 +167,8 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd sim-force
+.PHONY: bench bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+        scan-en-late scan-en-late-prd_corr scan-en-late-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
 	@$(call sim_verdict,$^)
@@ -185,3 +195,23 @@ scan-shift-prd_corr scan-shift-corinna_prd: scan-shift-%: $(SCAN_DIR)/%/shift.lo
 	 else echo "PASS  $< $$(grep '^[0-9]* chains' $<), $$(grep '^- wall' $< | sed 's/^- //')"; fi
 
 scan-shift: scan-shift-prd_corr scan-shift-corinna_prd
+
+# A late run passes only when the bench ends on its error count and every
+# error it prints is the settling message for the clock raised late.
+scan_late_verdict = for log in $(1); do \
+                        clock=$$(basename "$$log" .log | sed 's/^late_//'); \
+                        message="^ERROR: scan_en settled for [0-9.]* ns before $$clock rose at "; \
+                        if grep -q "$$message" "$$log" && ! grep '^ERROR' "$$log" | grep -q -v "$$message" && \
+                           grep -q '^SCAN FAIL: [0-9]* errors$$' "$$log" && ! grep -q '^SCAN PASS' "$$log"; then \
+                            echo "PASS  $$log fails as it must: $$(grep -m1 "$$message" "$$log")"; \
+                        else grep -m20 -e '^ERROR' -e '^SCAN' -e '%Error' -e 'FATAL' "$$log" || tail -20 "$$log"; \
+                             echo "FAIL  $$log: no settling failure on $$clock alone"; failed=1; fi; \
+                    done; test -z "$$failed"
+
+scan-en-late-prd_corr: $(SCAN_DIR)/prd_corr/late_clk.log
+	@$(call scan_late_verdict,$^)
+
+scan-en-late-corinna_prd: $(SCAN_DIR)/corinna_prd/late_clk.log $(SCAN_DIR)/corinna_prd/late_apb_clk.log
+	@$(call scan_late_verdict,$^)
+
+scan-en-late: scan-en-late-prd_corr scan-en-late-corinna_prd
