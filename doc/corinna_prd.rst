@@ -507,8 +507,10 @@ memory logic. Macros block M1 to M4, so only M6 crosses a column. Pins lie on
 the spine-facing edge, north to south: samples, sequence bank, configuration,
 clock and reset at the middle, metric stream, scan.
 
-The partition routes M1 to M6. Its grid is M1 and M2 rails with M5 and M6
-straps, also over the macros, and its supply pins are on M6.
+The partition routes signals on M2 to M6 and reaches the cells' M1 pins by
+vias, because a wire on M1 across a pin would leave that pin's V0 under a
+crossing of M1. Its grid is M1 and M2 rails with M5 and M6 straps, also over
+the macros, and its supply pins are on M6.
 
 7.3 Top
 -------
@@ -516,8 +518,8 @@ straps, also over the macros, and its supply pins are on M6.
 The PUSCH bus runs on M7 in two 256-bit halves along the spine's outer
 columns, with stations at one third and two thirds of the height. The centre
 column holds the sample stations, the metric join and noise and peak. The top
-routes signals up to M7 and builds its grid on M7, M8 and M9, fed at modelled
-bumps, 16 um pads on the M9 straps at a 50 um pitch for each rail.
+routes signals on M2 to M7 and builds its grid on M7, M8 and M9, fed at
+modelled bumps on the M9 straps at a 50 um pitch for each rail.
 
 The static IR drop of 3% is shared as 0.75% in the partition and 2.25% in the
 top. SRAM power is taken as 1.2 mW for a 256x64 macro and 2.0 mW for a
@@ -595,7 +597,7 @@ M5     row-end pairs        0.120       0.072                   0.3 um in from a
 M6     straps               0.288       0.096       5.4         0.513
 M7     straps               0.544       0.072       5.4         1.906
 M8     straps               2.000       3.000       10.0        9.600
-M9     straps and pins      4.800       1.000       50.0        38.214
+M9     straps and pins      2.000       1.000       25.0        15.000
 =====  ===================  ==========  ==========  ==========  ========================
 
 Cuts between M6 and M7 are spread to a 0.078 um pitch and cuts between M8
@@ -608,10 +610,12 @@ straps, 4.1 mA at each of 34 points for each net. These points lie on one
 line in every instance, at x = 94.014 um in R0 and at x = 341.986 um in MY,
 so the top must carry 138 mA straight up from each line. The M7 pairs at
 5.4 um with a 0.072 um space put a strap of each net within 0.5 um of both
-lines, because the lines lie 45.92 steps apart. The M9 pairs of 4.8 um put a
-strap of each net within 1.5 um of them, and the bumps sit on those straps.
-M8 runs at 10 um with the two nets 5 um apart, so that every bump lands on
-a crossing of its M9 strap with an M8 strap of its own net.
+lines, because the lines lie 45.92 steps apart. M9 may be at most 2 um wide,
+so it runs in 2 um pairs at 25 um, which puts a VDD strap within 1.02 um of
+both lines and a VSS strap within 4.02 um. Each bump column lies on every
+other strap of its net. M8 runs at 10 um with the two nets 5 um apart, so
+that every bump lands on a crossing of its M9 strap with an M8 strap of its
+own net.
 
 The north and south signal pins on M3, M5 and M7 keep the M5 straps off the
 spine's outermost rails (y = 0 and y = 379.08 um), which are VSS. The M3
@@ -621,16 +625,16 @@ part of an edge rail lies more than half a tie pitch from a feed.
 7.4.3 Bumps
 ~~~~~~~~~~~
 
-The supplies are fed at bumps modelled as 16 um pads at a 50 um pitch for
-each rail. In each bump column the two nets alternate every 25 um, and
-each pad is taken as one feed point where its M9 strap crosses an M8 strap
-of its own net. The array is given in the table below.
+The supplies are fed at bumps at a 50 um pitch for each rail. The VDD and
+VSS columns lie 3 um apart on neighbouring M9 straps, the rows of the two
+nets alternate every 25 um, and each bump is taken as one feed point where
+its M9 strap crosses an M8 strap of its own net. The array is given in the table below.
 
 =====  ======================  ======================  =====
 Net    Column x (um)           Row y (um)              Bumps
 =====  ======================  ======================  =====
-VDD    44.014 + 50 i, i = 0-7  14.6 + 50 j, j = 0-7    64
-VSS    38.214 + 50 i, i = 0-7  39.6 + 50 j, j = 0-6    56
+VDD    43 + 50 i, i = 0-7      14.6 + 50 j, j = 0-7    64
+VSS    40 + 50 i, i = 0-7      39.6 + 50 j, j = 0-6    56
 =====  ======================  ======================  =====
 
 The chip's bump array must match these positions, or the top's drop must be
@@ -639,18 +643,20 @@ judged again with the real ones.
 7.4.4 Results
 ~~~~~~~~~~~~~
 
-The drops before and after these grids (run g1 of the run table) are given
-in the table below, each at the worst instance of its net. The M9 straps of
-the top break the 2 um maximum width of M9 and must be split.
+The drops of the former grids, of the grids of run g1 and of the present
+grids (run r2 of the run table) are given in the table below, each at the
+worst instance of its net. Run g1's top had M9 pairs of 4.8 um, which break
+the 2 um maximum width of M9, and run r2 splits them into 2 um pairs at
+25 um.
 
-=========  ====  ================================  ================================
-Level      Net   Former grid                       This grid
-=========  ====  ================================  ================================
-partition  VDD   0.94% (6.60 mV, clock root)       0.37% (2.58 mV)
-partition  VSS   0.88% (6.14 mV, clock root)       0.40% (2.81 mV)
-top        VDD   15.67% (110 mV, ``u_corr_sw``)    1.56% (10.9 mV, ``u_corr_se``)
-top        VSS   12.26% (85.8 mV, ``u_corr_se``)   1.75% (12.3 mV, north edge rail)
-=========  ====  ================================  ================================
+=========  ====  ============================  ===============================  ===============================
+Level      Net   Former grid                   Run g1                           Run r2
+=========  ====  ============================  ===============================  ===============================
+partition  VDD   0.94% (6.60 mV, clock root)   0.37% (2.58 mV)                  not judged again (same grid)
+partition  VSS   0.88% (6.14 mV, clock root)   0.40% (2.81 mV)                  not judged again (same grid)
+top        VDD   15.67% (110 mV, u_corr_sw)    1.56% (10.9 mV, u_corr_se)       1.95% (13.7 mV, u_corr_se)
+top        VSS   12.26% (85.8 mV, u_corr_se)   1.75% (12.3 mV, north edge rail) 2.07% (14.5 mV, u_corr_sw)
+=========  ====  ============================  ===============================  ===============================
 
 The top's former figures are those of the former grid fed at bumps on its
 own M9 straps, with 95.8 mW in each partition. Current density is not

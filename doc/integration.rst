@@ -62,10 +62,12 @@ two clock cycles before the first shift edge and before the capture edge.
 5 Power
 =======
 
-The supply grid is built on M7, M8 and M9 and is fed at bumps modelled as
-16 um pads on the M9 straps at a 50 um pitch for each rail. The chip's bump
-array must match that pitch, or the static drop must be rerun with the real
-bump positions. The partitions are fed over their M6 pins from the top grid.
+The supply grid is built on M7, M8 and M9 and is fed at bumps on the M9
+straps at a 50 um pitch for each rail. The M9 supply pins are 2 um straps in
+pairs at a 25 um pitch, VSS at x = 15 um and VDD at x = 18 um plus multiples
+of 25 um, and the bumps are modelled at VDD x = 43 um and VSS x = 40 um plus
+multiples of 50 um. The chip's bump array must match these positions, or the
+static drop must be rerun with the real bump positions. The partitions are fed over their M6 pins from the top grid.
 The static IR drop allowance of 3% is shared as 0.75% in each partition and
 2.25% in the top.
 

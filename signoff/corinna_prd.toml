@@ -59,29 +59,29 @@ lib  = { slow = "$prd_corr_views/prd_corr_ss.lib", typical = "$prd_corr_views/pr
 
 # Each partition draws the power of its own sign-off run. The supplies are
 # fed at the modelled bumps, one point a bump on its M9 strap over an M8
-# crossing of the same net: VDD in 8 columns from x 44.014 um and 8 rows from
-# y 14.6 um, VSS in 8 columns from x 38.214 um and 7 rows from y 39.6 um, all
+# crossing of the same net: VDD in 8 columns from x 43 um and 8 rows from
+# y 14.6 um, VSS in 8 columns from x 40 um and 7 rows from y 39.6 um, all
 # at a 50 um pitch.
 [power]
 macro_mw = { prd_corr = 96.9 }
 sources.VDD = [
-    ["M9", 44.014, 14.600], ["M9", 44.014, 64.600], ["M9", 44.014, 114.600], ["M9", 44.014, 164.600], ["M9", 44.014, 214.600], ["M9", 44.014, 264.600], ["M9", 44.014, 314.600], ["M9", 44.014, 364.600],
-    ["M9", 94.014, 14.600], ["M9", 94.014, 64.600], ["M9", 94.014, 114.600], ["M9", 94.014, 164.600], ["M9", 94.014, 214.600], ["M9", 94.014, 264.600], ["M9", 94.014, 314.600], ["M9", 94.014, 364.600],
-    ["M9", 144.014, 14.600], ["M9", 144.014, 64.600], ["M9", 144.014, 114.600], ["M9", 144.014, 164.600], ["M9", 144.014, 214.600], ["M9", 144.014, 264.600], ["M9", 144.014, 314.600], ["M9", 144.014, 364.600],
-    ["M9", 194.014, 14.600], ["M9", 194.014, 64.600], ["M9", 194.014, 114.600], ["M9", 194.014, 164.600], ["M9", 194.014, 214.600], ["M9", 194.014, 264.600], ["M9", 194.014, 314.600], ["M9", 194.014, 364.600],
-    ["M9", 244.014, 14.600], ["M9", 244.014, 64.600], ["M9", 244.014, 114.600], ["M9", 244.014, 164.600], ["M9", 244.014, 214.600], ["M9", 244.014, 264.600], ["M9", 244.014, 314.600], ["M9", 244.014, 364.600],
-    ["M9", 294.014, 14.600], ["M9", 294.014, 64.600], ["M9", 294.014, 114.600], ["M9", 294.014, 164.600], ["M9", 294.014, 214.600], ["M9", 294.014, 264.600], ["M9", 294.014, 314.600], ["M9", 294.014, 364.600],
-    ["M9", 344.014, 14.600], ["M9", 344.014, 64.600], ["M9", 344.014, 114.600], ["M9", 344.014, 164.600], ["M9", 344.014, 214.600], ["M9", 344.014, 264.600], ["M9", 344.014, 314.600], ["M9", 344.014, 364.600],
-    ["M9", 394.014, 14.600], ["M9", 394.014, 64.600], ["M9", 394.014, 114.600], ["M9", 394.014, 164.600], ["M9", 394.014, 214.600], ["M9", 394.014, 264.600], ["M9", 394.014, 314.600], ["M9", 394.014, 364.600]]
+    ["M9", 43.000, 14.600], ["M9", 43.000, 64.600], ["M9", 43.000, 114.600], ["M9", 43.000, 164.600], ["M9", 43.000, 214.600], ["M9", 43.000, 264.600], ["M9", 43.000, 314.600], ["M9", 43.000, 364.600],
+    ["M9", 93.000, 14.600], ["M9", 93.000, 64.600], ["M9", 93.000, 114.600], ["M9", 93.000, 164.600], ["M9", 93.000, 214.600], ["M9", 93.000, 264.600], ["M9", 93.000, 314.600], ["M9", 93.000, 364.600],
+    ["M9", 143.000, 14.600], ["M9", 143.000, 64.600], ["M9", 143.000, 114.600], ["M9", 143.000, 164.600], ["M9", 143.000, 214.600], ["M9", 143.000, 264.600], ["M9", 143.000, 314.600], ["M9", 143.000, 364.600],
+    ["M9", 193.000, 14.600], ["M9", 193.000, 64.600], ["M9", 193.000, 114.600], ["M9", 193.000, 164.600], ["M9", 193.000, 214.600], ["M9", 193.000, 264.600], ["M9", 193.000, 314.600], ["M9", 193.000, 364.600],
+    ["M9", 243.000, 14.600], ["M9", 243.000, 64.600], ["M9", 243.000, 114.600], ["M9", 243.000, 164.600], ["M9", 243.000, 214.600], ["M9", 243.000, 264.600], ["M9", 243.000, 314.600], ["M9", 243.000, 364.600],
+    ["M9", 293.000, 14.600], ["M9", 293.000, 64.600], ["M9", 293.000, 114.600], ["M9", 293.000, 164.600], ["M9", 293.000, 214.600], ["M9", 293.000, 264.600], ["M9", 293.000, 314.600], ["M9", 293.000, 364.600],
+    ["M9", 343.000, 14.600], ["M9", 343.000, 64.600], ["M9", 343.000, 114.600], ["M9", 343.000, 164.600], ["M9", 343.000, 214.600], ["M9", 343.000, 264.600], ["M9", 343.000, 314.600], ["M9", 343.000, 364.600],
+    ["M9", 393.000, 14.600], ["M9", 393.000, 64.600], ["M9", 393.000, 114.600], ["M9", 393.000, 164.600], ["M9", 393.000, 214.600], ["M9", 393.000, 264.600], ["M9", 393.000, 314.600], ["M9", 393.000, 364.600]]
 sources.VSS = [
-    ["M9", 38.214, 39.600], ["M9", 38.214, 89.600], ["M9", 38.214, 139.600], ["M9", 38.214, 189.600], ["M9", 38.214, 239.600], ["M9", 38.214, 289.600], ["M9", 38.214, 339.600],
-    ["M9", 88.214, 39.600], ["M9", 88.214, 89.600], ["M9", 88.214, 139.600], ["M9", 88.214, 189.600], ["M9", 88.214, 239.600], ["M9", 88.214, 289.600], ["M9", 88.214, 339.600],
-    ["M9", 138.214, 39.600], ["M9", 138.214, 89.600], ["M9", 138.214, 139.600], ["M9", 138.214, 189.600], ["M9", 138.214, 239.600], ["M9", 138.214, 289.600], ["M9", 138.214, 339.600],
-    ["M9", 188.214, 39.600], ["M9", 188.214, 89.600], ["M9", 188.214, 139.600], ["M9", 188.214, 189.600], ["M9", 188.214, 239.600], ["M9", 188.214, 289.600], ["M9", 188.214, 339.600],
-    ["M9", 238.214, 39.600], ["M9", 238.214, 89.600], ["M9", 238.214, 139.600], ["M9", 238.214, 189.600], ["M9", 238.214, 239.600], ["M9", 238.214, 289.600], ["M9", 238.214, 339.600],
-    ["M9", 288.214, 39.600], ["M9", 288.214, 89.600], ["M9", 288.214, 139.600], ["M9", 288.214, 189.600], ["M9", 288.214, 239.600], ["M9", 288.214, 289.600], ["M9", 288.214, 339.600],
-    ["M9", 338.214, 39.600], ["M9", 338.214, 89.600], ["M9", 338.214, 139.600], ["M9", 338.214, 189.600], ["M9", 338.214, 239.600], ["M9", 338.214, 289.600], ["M9", 338.214, 339.600],
-    ["M9", 388.214, 39.600], ["M9", 388.214, 89.600], ["M9", 388.214, 139.600], ["M9", 388.214, 189.600], ["M9", 388.214, 239.600], ["M9", 388.214, 289.600], ["M9", 388.214, 339.600]]
+    ["M9", 40.000, 39.600], ["M9", 40.000, 89.600], ["M9", 40.000, 139.600], ["M9", 40.000, 189.600], ["M9", 40.000, 239.600], ["M9", 40.000, 289.600], ["M9", 40.000, 339.600],
+    ["M9", 90.000, 39.600], ["M9", 90.000, 89.600], ["M9", 90.000, 139.600], ["M9", 90.000, 189.600], ["M9", 90.000, 239.600], ["M9", 90.000, 289.600], ["M9", 90.000, 339.600],
+    ["M9", 140.000, 39.600], ["M9", 140.000, 89.600], ["M9", 140.000, 139.600], ["M9", 140.000, 189.600], ["M9", 140.000, 239.600], ["M9", 140.000, 289.600], ["M9", 140.000, 339.600],
+    ["M9", 190.000, 39.600], ["M9", 190.000, 89.600], ["M9", 190.000, 139.600], ["M9", 190.000, 189.600], ["M9", 190.000, 239.600], ["M9", 190.000, 289.600], ["M9", 190.000, 339.600],
+    ["M9", 240.000, 39.600], ["M9", 240.000, 89.600], ["M9", 240.000, 139.600], ["M9", 240.000, 189.600], ["M9", 240.000, 239.600], ["M9", 240.000, 289.600], ["M9", 240.000, 339.600],
+    ["M9", 290.000, 39.600], ["M9", 290.000, 89.600], ["M9", 290.000, 139.600], ["M9", 290.000, 189.600], ["M9", 290.000, 239.600], ["M9", 290.000, 289.600], ["M9", 290.000, 339.600],
+    ["M9", 340.000, 39.600], ["M9", 340.000, 89.600], ["M9", 340.000, 139.600], ["M9", 340.000, 189.600], ["M9", 340.000, 239.600], ["M9", 340.000, 289.600], ["M9", 340.000, 339.600],
+    ["M9", 390.000, 39.600], ["M9", 390.000, 89.600], ["M9", 390.000, 139.600], ["M9", 390.000, 189.600], ["M9", 390.000, 239.600], ["M9", 390.000, 289.600], ["M9", 390.000, 339.600]]
 
 # ----------------------------------------------------------------------------
 # Crossings

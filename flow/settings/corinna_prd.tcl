@@ -22,7 +22,8 @@ set die_area [list 0 0 [expr {2 * $partition_width + $spine_width}] \
                        [expr {2 * $partition_height + $channel_height}]]
 set place_site          asap7sc7p5t
 set site_width          0.054
-set signal_layers       M1-M7
+# Signals route from M2 up, for the reason given in the partition's settings.
+set signal_layers       M2-M7
 set clock_layers        M4-M7
 
 # The core stops a site short of the east and west edges, because rails and
@@ -112,10 +113,15 @@ set tap_reach           30
 # are spread to the pitches that the ASAP7 rules allow.
 #
 # The static analysis feeds each partition at the middle of every pin strap
-# (x 94.014 um in R0, 341.986 um in MY), so an M7 pair and an M9 pair sit
-# over that line in every instance. M8 runs at 10 um, so that each bump of
-# the array lands on a strap crossing of its own net (VDD rows at 14.6 um
-# plus multiples of 50 um, VSS rows 25 um higher).
+# (x 94.014 um in R0, 341.986 um in MY), so an M7 pair sits over that line in
+# every instance and an M9 pair within 2 um of it. M9 may be at most 2 um
+# wide, so its 2 um pairs run at 25 um (VSS at x 15 um, VDD at 18 um, plus
+# multiples of 25 um), and the bump columns of each net lie on every other
+# strap of its net (VDD at x 43 um, VSS at 40 um, plus multiples of 50 um).
+# M8 runs at 10 um, so that each bump of the array lands on a strap crossing
+# of its own net (VDD rows at 14.6 um plus multiples of 50 um, VSS rows 25 um
+# higher). Straps of one layer come from a single pattern, because the grid
+# builder dropped every other strap where two patterns interleave.
 #
 # The signal pins on the north and south edges keep M5 off the spine's edge
 # rails, so seven M3 pairs across the spine (the last field is the count)
@@ -128,7 +134,7 @@ set pdn_straps {
     {M6  0.288   0.096   5.4   0.513}
     {M7  0.544   0.072   5.4   1.852}
     {M8  2.000   3.000  10.0   9.600}
-    {M9  4.800   1.000  50.0  38.160}
+    {M9  2.000   1.000  25.0  14.946}
 }
 set pdn_connects        {{M1 M2} {M2 M3} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 
