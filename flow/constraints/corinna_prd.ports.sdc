@@ -94,3 +94,16 @@ if {$constraint_mode eq "layout"} {
     set_multicycle_path -setup 2 -from [get_ports scan_en]
     set_multicycle_path -hold 1 -from [get_ports scan_en]
 }
+
+# scan_en also selects the scan inputs of the apb_clk chains, which shift on
+# apb_clk. In layout it is therefore timed against apb_clk too, with that
+# clock's scan budget, and the clk-launched paths into apb_clk registers and
+# the apb_clk-launched paths into clk registers are false: each register
+# sees scan_en from its own clock only. (Timed from clk alone, the paths into
+# the apb_clk registers took the 740 ps crossing bound and missed it.)
+if {$constraint_mode eq "layout"} {
+    set_input_delay {*}$apb_outside -max $scan_apb_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+    set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
+}
