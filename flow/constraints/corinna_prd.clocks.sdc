@@ -17,6 +17,10 @@ create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock-tree slew is held to about 11% of the clk period at every pin of
+# the tree, at both corners and in every mode.
+set_max_transition -clock_path 80 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -12,6 +12,10 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
+# Clock-tree slew is held to about 11% of the clk period at every pin of
+# the tree, at both corners and in every mode.
+set_max_transition -clock_path 80 [all_clocks]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

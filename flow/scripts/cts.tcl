@@ -104,9 +104,14 @@ foreach inst [$block getInsts] {
 
 # The layout tool's own options, such as its skew bound, come from the
 # tool settings.
+set tree_options {}
+if {[info exists cts_buffer_distance]} {
+    lappend tree_options -distance_between_buffers $cts_buffer_distance
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -apply_ndr $cts_apply_ndr -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter {*}$::env(CTS_TOOL_OPTIONS)
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}$tree_options \
+    {*}$::env(CTS_TOOL_OPTIONS)
 
 set leaves {}
 foreach inst [$block getInsts] {

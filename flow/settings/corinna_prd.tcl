@@ -176,6 +176,11 @@ set repair_hold_buffers     40
 # partitions' clock pins it overfilled the gcell at the pin on M4.
 set cts_apply_ndr           root_only
 
+# Trunk wires get a buffer every 60 um. Left to itself the tree builder ran
+# a 120 um apb_clk trunk from one buffer, which reached 85 ps of slew at its
+# far end against the 80 ps clock-path limit.
+set cts_buffer_distance     60
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
