@@ -211,8 +211,9 @@ abstract-prd_corr: $(ABSTRACT_FILES)
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# The placed netlist is proved against the RTL in functional mode, with the
-# scan enable held at 0 and the scan outputs left out of both.
+# The placed and the routed netlist are each proved against the RTL in
+# functional mode, with the scan enable held at 0 and the scan outputs left
+# out of both. The routed netlist is the one that counts.
 CLOCKS_prd_corr      = clk
 CLOCKS_corinna_prd   = clk apb_clk
 EQUIV_HOLD           = scan_en: 0
@@ -220,12 +221,6 @@ EQUIV_REMOVED_PORTS  = scan_out
 EQUIV_LIBS           = $(call lib_files,SS) $(MACRO_LIBS)
 
 rtl_sources = $(shell cat $(1) | awk 'NF && !seen[$$0]++')
-
-$(BUILD)/%/place.v $(BUILD)/%/equiv/in/net.v: $(BUILD)/%/place.odb flow/scripts/write_netlist.tcl
-	$(call timed,$*,write_netlist,mkdir -p $(BUILD)/$*/equiv/in && $(call run_layout, \
-	    SETTINGS=flow/settings/$*.tcl INPUT_DB=$< OUTPUT_NETLIST=$(BUILD)/$*/place.v \
-	    EQUIV_NETLIST=$(BUILD)/$*/equiv/in/net.v REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)", \
-	    flow/scripts/write_netlist.tcl,$(BUILD)/$*/logs/write_netlist.log))
 
 $(BUILD)/%/stamps/reference.stamp: FORCE
 	$(call stamp,tools/equiv.mk $(foreach list,$(FILE_LISTS_$*),--list $(list)),, \
@@ -237,12 +232,30 @@ $(BUILD)/%/equiv/in/ref.v: $(BUILD)/%/stamps/reference.stamp
 	    $(BLACKBOXES_$*),$(EQUIV_REMOVED_PORTS),$(call rtl_sources,$(FILE_LISTS_$*)), \
 	    $@,$(BUILD)/$*/logs/reference.log))
 
+# The job names its inputs inside its own folder, so the routed proof takes
+# a copy of the reference.
+$(BUILD)/%/equiv_final/in/ref.v: $(BUILD)/%/equiv/in/ref.v
+	@mkdir -p $(@D)
+	@cp $< $<.boxes $(@D)/
+
+# $(call equiv_proof,database,folder)
+define equiv_proof
+$(BUILD)/%/$(1).v $(BUILD)/%/$(2)/in/net.v: $(BUILD)/%/$(1).odb flow/scripts/write_netlist.tcl
+	$$(call timed,$$*,write_netlist_$(1),mkdir -p $(BUILD)/$$*/$(2)/in && $$(call run_layout, \
+	    SETTINGS=flow/settings/$$*.tcl INPUT_DB=$$< OUTPUT_NETLIST=$(BUILD)/$$*/$(1).v \
+	    EQUIV_NETLIST=$(BUILD)/$$*/$(2)/in/net.v REMOVED_PORTS="$$(EQUIV_REMOVED_PORTS)", \
+	    flow/scripts/write_netlist.tcl,$(BUILD)/$$*/logs/write_netlist_$(1).log))
+
 # The synthesis stages guide the proof.
-$(BUILD)/%/equiv/job.yaml: $(BUILD)/%/equiv/in/net.v $(BUILD)/%/equiv/in/ref.v $(BUILD)/%/synth.v \
-                           $(EQUIV_JOB) tools/equiv.mk
-	@rm -rf $(BUILD)/$*/equiv/in/stages
-	@cp -r $(BUILD)/$*/synth_stages $(BUILD)/$*/equiv/in/stages
-	@$(call equiv_job,$*,$(EQUIV_LIBS),$(CLOCKS_$*),$(EQUIV_HOLD),$@)
+$(BUILD)/%/$(2)/job.yaml: $(BUILD)/%/$(2)/in/net.v $(BUILD)/%/$(2)/in/ref.v $(BUILD)/%/synth.v \
+                          $$(EQUIV_JOB) tools/equiv.mk
+	@rm -rf $(BUILD)/$$*/$(2)/in/stages
+	@cp -r $(BUILD)/$$*/synth_stages $(BUILD)/$$*/$(2)/in/stages
+	@$$(call equiv_job,$$*,$$(EQUIV_LIBS),$$(CLOCKS_$$*),$$(EQUIV_HOLD),$$@)
+endef
+
+$(eval $(call equiv_proof,place,equiv))
+$(eval $(call equiv_proof,final,equiv_final))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -257,8 +270,19 @@ floorplan-%: $(BUILD)/%/floorplan.odb $(BUILD)/%/floorplan.def
 place-%: $(BUILD)/%/floorplan.def $(BUILD)/%/place.odb $(BUILD)/%/place.def $(BUILD)/%/reports/place_summary.rpt $(BUILD)/%/place.png
 	@cat $(BUILD)/$*/reports/place_summary.rpt
 
-equiv-%: $(BUILD)/%/equiv/job.yaml
+equiv-place-%: $(BUILD)/%/equiv/job.yaml
 	$(call run_equiv,$(BUILD)/$*/equiv)
+
+equiv-final-%: $(BUILD)/%/equiv_final/job.yaml
+	$(call run_equiv,$(BUILD)/$*/equiv_final)
+
+equiv-%: equiv-place-% equiv-final-%
+	@true
+
+layout-%: $(BUILD)/%/reports/layout_checks_func.rpt $(BUILD)/%/reports/layout_checks_shift.rpt \
+          $(BUILD)/%/reports/final_metrics.rpt $(BUILD)/%/reports/final_shift_metrics.rpt \
+          scripts/check_layout.py FORCE
+	@$(call check_layout,$*) --output $(BUILD)/$*/reports/layout_verdicts.rpt
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: place-prd_corr abstract-prd_corr place-corinna_prd
@@ -279,6 +303,10 @@ SIGNOFF_FIRST  = lock,design,bench,coverage,mutants
 LEFS_CHECK     = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 EARLY_VARS_corinna_prd = -D prd_corr_views=$(ABSTRACT_DIR)
 
+# $(call check_floorplan,level)
+check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def \
+                  --settings flow/settings/$(1).tcl $(foreach lef,$(LEFS_CHECK) $(LEFS_$(1)),--lef $(lef))
+
 # Runs a check into its own log and prints its verdict and time. A check
 # that fails while its key is a row of signoff/pending is OPEN and does not
 # stop the run, but its log is still shown.
@@ -297,7 +325,8 @@ ci:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-early-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-floorplan-$(level))
-	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-equiv-$(level))
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-layout-$(level))
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-equiv-place-$(level) ci-equiv-final-$(level))
 	@$(MAKE) --no-print-directory ci-timing
 	@echo "ci: every check passed or is pending"
 
@@ -320,15 +349,24 @@ ci-early-%: $(BUILD)/%/place.def FORCE
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.early)
 
 ci-floorplan-%: $(BUILD)/%/place.def FORCE
-	$(call ci_step,floorplan-$*,check_floorplan,$(PYTHON) scripts/check_floorplan.py $* $< \
-	    --settings flow/settings/$*.tcl $(foreach lef,$(LEFS_CHECK) $(LEFS_$*),--lef $(lef)))
+	$(call ci_step,floorplan-$*,check_floorplan,$(call check_floorplan,$*))
 
 # The top's checks read the partition's abstract.
 ci-early-corinna_prd ci-floorplan-corinna_prd: $(ABSTRACT_FILES)
 
-ci-equiv-%: $(BUILD)/%/equiv/job.yaml FORCE
-	$(call ci_step,equiv-$*,equiv_$*,$(call run_equiv,$(BUILD)/$*/equiv))
+# Each item of the layout checks is judged against the pending list by the
+# checker, whose verdicts follow the step's.
+ci-layout-%: FORCE
+	$(call ci_step,layout-$*,,$(MAKE) --no-print-directory layout-$*)
+	@grep -E '^(PASS|OPEN|FAIL|note) ' $(CI_LOGS)/layout-$*.log | sed 's/^/      /'
+
+ci-equiv-place-%: $(BUILD)/%/equiv/job.yaml FORCE
+	$(call ci_step,equiv-place-$*,equiv_place_$*,$(call run_equiv,$(BUILD)/$*/equiv))
 	@$(call equiv_verdict,$(BUILD)/$*/equiv)
+
+ci-equiv-final-%: $(BUILD)/%/equiv_final/job.yaml FORCE
+	$(call ci_step,equiv-final-$*,equiv_$*,$(call run_equiv,$(BUILD)/$*/equiv_final))
+	@$(call equiv_verdict,$(BUILD)/$*/equiv_final)
 
 include flow/route.mk
 include flow/timing.mk
@@ -337,3 +375,100 @@ include flow/timing.mk
 # over its share is listed in signoff/pending.
 ci-timing: FORCE
 	$(call ci_step,timing,port_budget,$(MAKE) --no-print-directory timing)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-build signoff-runs signoff-own
+
+# Layout checks of each routed level, one session for each mode's sign-off
+# constraints at SS. The checker judges them with the final stage reports.
+$(BUILD)/%/stamps/layout_checks.stamp: $(BUILD)/%/final.odb FORCE
+	$(call stamp,$(BUILD)/$*/final.odb flow/scripts/layout_checks.tcl flow/scripts/load.tcl \
+	    $(SDC_INPUTS_$*) $(TIMING_HELPER) $(ROUTE_INPUTS_$*),, \
+	    --var "tool=$(LAYOUT_VERSION)" --var "libs=$(call lib_files,SS)")
+
+$(BUILD)/corinna_prd/stamps/layout_checks.stamp: $(ROUTE_INPUTS_corinna_prd)
+
+# $(call layout_checks,mode,constraints)
+define layout_checks
+$(BUILD)/%/reports/layout_checks_$(1).rpt: $(BUILD)/%/stamps/layout_checks.stamp
+	$$(call timed,$$*,layout_checks_$(1),$$(call run_layout, \
+	    $$(call route_env,$$*,$(2)) INPUT_DB=$(BUILD)/$$*/final.odb MODE=$(1) REPORT_FILE=$$@, \
+	    flow/scripts/layout_checks.tcl,$(BUILD)/$$*/logs/layout_checks_$(1).log))
+endef
+
+$(eval $(call layout_checks,func,$$(SDC_FUNC_$$*)))
+$(eval $(call layout_checks,shift,$$(SDC_SHIFT_$$*)))
+
+# $(call check_layout,level)
+check_layout = $(PYTHON) scripts/check_layout.py $(1) --reports $(BUILD)/$(1)/reports \
+               $(foreach mode,func shift,--checks $(mode)=$(BUILD)/$(1)/reports/layout_checks_$(mode).rpt)
+
+# SIGNOFF_RECORD=--record writes the whole runs' figures to runs/signoff.csv.
+# SIGNOFF_OWN_CHECKS names further make targets that sign-off runs as steps.
+SIGNOFF_STEPS_LOG   = $(BUILD)/signoff_steps
+SIGNOFF_RECORD     ?=
+SIGNOFF_OWN_CHECKS ?=
+SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
+
+SIGNOFF_STEPS = build $(foreach level,$(LEVELS),signoff-$(level)) flat-timing port-budget slvt-share \
+                $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift reset-x \
+                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
+
+# Runs one step into its own log and adds its verdict to the list. A step
+# is OPEN where the open test holds, which still fails sign-off, because only
+# a pass is signed off. The next step runs whatever this one gave.
+# $(call signoff_step,name,command,open test)
+signoff_step = mkdir -p $(SIGNOFF_STEPS_LOG); log=$(SIGNOFF_STEPS_LOG)/$(1).log; start=$$(date +%s); \
+               if ( $(2) ) > $$log 2>&1; then verdict=PASS; \
+               elif $(or $(3),false); then verdict=OPEN; else verdict=FAIL; fi; \
+               printf '%-5s %-24s %5d s   %s\n' $$verdict $(1) $$(( $$(date +%s) - start )) $$log \
+                   | tee -a $(SIGNOFF_STEPS_LOG)/verdicts.txt
+
+# $(call pending_row,key)
+pending_row = grep -q '^$(1)[[:space:]]' signoff/pending
+
+# The whole runs read the levels from build/, as their configurations name
+# them, and the top's run looks for the partition's pass under build/signoff.
+# A run passes only on its SIGNOFF PASS line, since SIGNOFF OPEN also exits 0.
+# $(call whole_run,level)
+whole_run = [ "$$(realpath $(BUILD))" = "$$(realpath build)" ] || \
+                { echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; }; \
+            signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) $(SIGNOFF_RECORD); \
+            [ "$$(tail -n 1 $$log)" = "SIGNOFF PASS" ]
+run_open   = [ "$$(tail -n 1 $$log)" = "SIGNOFF OPEN" ]
+
+signoff:
+	@rm -rf $(SIGNOFF_STEPS_LOG)
+	@$(MAKE) --no-print-directory signoff-build
+	@$(MAKE) --no-print-directory signoff-runs
+	@$(MAKE) --no-print-directory signoff-own
+	@missing=""; for step in $(SIGNOFF_STEPS); do \
+	     grep -q "^[A-Z]* *$$step " $(SIGNOFF_STEPS_LOG)/verdicts.txt 2>/dev/null || missing="$$missing $$step"; \
+	 done; \
+	 failed=$$(grep -c -v '^PASS ' $(SIGNOFF_STEPS_LOG)/verdicts.txt); \
+	 if [ -n "$$missing" ]; then echo "signoff: no verdict from$$missing"; exit 1; fi; \
+	 if [ $$failed -gt 0 ]; then echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; exit 1; fi; \
+	 echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed"
+
+signoff-build:
+	@$(call signoff_step,build,$(MAKE) --no-print-directory -j$(CI_JOBS) route)
+
+signoff-runs:
+	@$(call signoff_step,signoff-prd_corr,$(call whole_run,prd_corr),$(run_open))
+	@$(call signoff_step,signoff-corinna_prd,$(call whole_run,corinna_prd),$(run_open))
+
+signoff-own:
+	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory timing-flat)
+	@$(call signoff_step,port-budget,$(MAKE) --no-print-directory timing-budget,$(call pending_row,port_budget))
+	@$(call signoff_step,slvt-share,$(MAKE) --no-print-directory timing-slvt)
+	@$(foreach level,$(LEVELS),$(call signoff_step,floorplan-$(level),$(call check_floorplan,$(level)), \
+	    $(call pending_row,check_floorplan));)
+	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) scan-shift)
+	@$(call signoff_step,reset-x,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) reset-x)
+	@$(foreach level,$(LEVELS),$(call signoff_step,layout-$(level), \
+	    $(MAKE) --no-print-directory layout-$(level) && ! grep -q '^OPEN ' $$log, \
+	    grep -q '^OPEN ' $$log && ! grep -q '^FAIL ' $$log);)
+	@$(foreach check,$(SIGNOFF_OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check));)

@@ -7,7 +7,7 @@ read_db $::env(INPUT_DB)
 
 set block [ord::get_db_block]
 
-write_verilog -remove_cells [list $tap_cell] $::env(OUTPUT_NETLIST)
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $::env(OUTPUT_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Equivalence copy
@@ -47,4 +47,4 @@ foreach inst [$block getInsts] {
 }
 puts "scan inputs joined to ${scan_input_port}\[0\]: $joined"
 
-write_verilog -remove_cells [list $tap_cell] $::env(EQUIV_NETLIST)
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $::env(EQUIV_NETLIST)
