@@ -370,11 +370,13 @@ ci-equiv-final-%: $(BUILD)/%/equiv_final/job.yaml FORCE
 
 include flow/route.mk
 include flow/timing.mk
+include flow/slew.mk
 
 # Flat timing, port budgets and the SLVT share on the routed levels. A port
 # over its share is listed in signoff/pending.
 ci-timing: FORCE
 	$(call ci_step,timing,port_budget,$(MAKE) --no-print-directory timing)
+	$(call ci_step,clock-slew,,$(MAKE) --no-print-directory clock-slew)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -410,11 +412,11 @@ check_layout = $(PYTHON) scripts/check_layout.py $(1) --reports $(BUILD)/$(1)/re
 # SIGNOFF_OWN_CHECKS names further make targets that sign-off runs as steps.
 SIGNOFF_STEPS_LOG   = $(BUILD)/signoff_steps
 SIGNOFF_RECORD     ?=
-SIGNOFF_OWN_CHECKS ?=
+SIGNOFF_OWN_CHECKS ?= clock-slew
 SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
 SIGNOFF_STEPS = build $(foreach level,$(LEVELS),signoff-$(level)) flat-timing port-budget slvt-share \
-                $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift reset-x \
+                $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x \
                 $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
 
 # Runs one step into its own log and adds its verdict to the list. A step
@@ -467,6 +469,7 @@ signoff-own:
 	@$(foreach level,$(LEVELS),$(call signoff_step,floorplan-$(level),$(call check_floorplan,$(level)), \
 	    $(call pending_row,check_floorplan));)
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) scan-shift)
+	@$(call signoff_step,scan-en-late,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) scan-en-late)
 	@$(call signoff_step,reset-x,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) reset-x)
 	@$(foreach level,$(LEVELS),$(call signoff_step,layout-$(level), \
 	    $(MAKE) --no-print-directory layout-$(level) && ! grep -q '^OPEN ' $$log, \
