@@ -78,6 +78,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: [llength $port_buffers]"
 
+# Timing repair removes buffers it finds idle, port buffers among them (at
+# the top it left apb_rst_n on its synchronizer's first flop). Where the
+# settings ask for it, the port buffers are kept as they are.
+if {[info exists cts_keep_port_buffers] && $cts_keep_port_buffers} {
+    set kept 0
+    foreach name $port_buffers {
+        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match port_buffer* [$inst getName]]} {
+                set_dont_touch [$inst getName]
+                incr kept
+            }
+        }
+    }
+    puts "port buffers kept: $kept"
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------

@@ -168,6 +168,7 @@ set cts_cluster_diameter    40
 set cts_hung_macros         {}
 set cts_macro_clock_pin     clk
 set cts_port_buffer         BUFx2_ASAP7_75t_L
+set cts_keep_port_buffers    1
 set repair_setup_margin     5
 set repair_hold_margin      6
 set repair_hold_buffers     40
