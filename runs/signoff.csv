@@ -13,15 +13,15 @@ corinna_prd,setup_slack_ns,0.032506
 corinna_prd,synth_cells,32717
 corinna_prd,timed_endpoints,64424
 corinna_prd,wire_length_um,662556
-prd_corr,cell_area_um2,11089.7
+prd_corr,cell_area_um2,10993.3
 prd_corr,core_area_um2,34502.1
 prd_corr,die_area_um2,34516.8
 prd_corr,excepted_endpoints,0
 prd_corr,exceptions,2
-prd_corr,hold_slack_ns,0.009067
+prd_corr,hold_slack_ns,0.008101
 prd_corr,period_ns,0.7407
-prd_corr,power_mw,97.3919
-prd_corr,setup_slack_ns,0.027558
+prd_corr,power_mw,96.1337
+prd_corr,setup_slack_ns,0.026262
 prd_corr,synth_cells,66870
 prd_corr,timed_endpoints,46464
-prd_corr,wire_length_um,437156
+prd_corr,wire_length_um,437036

@@ -63,7 +63,7 @@ lib  = { slow = "$prd_corr_views/prd_corr_ss.lib", typical = "$prd_corr_views/pr
 # y 14.6 um, VSS in 8 columns from x 40 um and 7 rows from y 39.6 um, all
 # at a 50 um pitch.
 [power]
-macro_mw = { prd_corr = 97.4 }
+macro_mw = { prd_corr = 96.1 }
 sources.VDD = [
     ["M9", 43.000, 14.600], ["M9", 43.000, 64.600], ["M9", 43.000, 114.600], ["M9", 43.000, 164.600], ["M9", 43.000, 214.600], ["M9", 43.000, 264.600], ["M9", 43.000, 314.600], ["M9", 43.000, 364.600],
     ["M9", 93.000, 14.600], ["M9", 93.000, 64.600], ["M9", 93.000, 114.600], ["M9", 93.000, 164.600], ["M9", 93.000, 214.600], ["M9", 93.000, 264.600], ["M9", 93.000, 314.600], ["M9", 93.000, 364.600],
