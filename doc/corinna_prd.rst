@@ -472,10 +472,12 @@ symbols back to back, and N must not exceed 12,041.
 7.1 Outline
 -----------
 
-The die is 436 um wide and 379.2 um high. Each partition is 188 um by
-183.6 um (34,517 um2). Its ten macros take 10,534 um2, so 62% utilization
-leaves 10,867 um2 for cells and taps. Placement with timing repair at 4 lanes
-needs about 10,500 um2 of them (61.0%), which leaves about 350 um2 in hand.
+The RTL is frozen, and the outline below is frozen with it. Each partition
+is 188 um wide and 183.6 um high (34,517 um2, aspect 1.02), which gives 62%
+utilization, and the die that follows is 436 um wide and 379.2 um high
+(165,331 um2). The ten macros of a partition take 10,534 um2, so 62%
+utilization leaves 10,867 um2 for cells and taps. The placed partition of
+run r2 takes 10,503 um2 of them (60.9%), which leaves about 360 um2 in hand.
 The west pair is placed in R0 and the east pair mirrored about the spine
 (MY). The sizes follow from the table below.
 
@@ -540,8 +542,8 @@ allowance is shared between the levels as given in the table below.
 =========  ===========  =========  ================================================
 Level      Allowance    At 0.7 V   Power that the drop is judged with
 =========  ===========  =========  ================================================
-partition  0.75%        5.25 mV    96.9 mW, of which 16 mW in the ten SRAMs
-top        2.25%        15.75 mV   22.6 mW in the spine and 96.9 mW in each partition
+partition  0.75%        5.25 mV    97.4 mW, of which 16 mW in the ten SRAMs
+top        2.25%        15.75 mV   23.9 mW in the spine and 97.4 mW in each partition
 =========  ===========  =========  ================================================
 
 7.4.1 Partition grid
@@ -605,10 +607,10 @@ and M9 to 0.114 um, as the ASAP7 rules require. The partitions connect to
 M7 over their M6 pins.
 
 The analysis takes each partition as a block that draws the power of its
-own run (96.9 mW, 138 mA) and feeds it at the middle of each of its pin
+own run (97.4 mW, 139 mA) and feeds it at the middle of each of its pin
 straps, 4.1 mA at each of 34 points for each net. These points lie on one
 line in every instance, at x = 94.014 um in R0 and at x = 341.986 um in MY,
-so the top must carry 138 mA straight up from each line. The M7 pairs at
+so the top must carry 139 mA straight up from each line. The M7 pairs at
 5.4 um with a 0.072 um space put a strap of each net within 0.5 um of both
 lines, because the lines lie 45.92 steps apart. M9 may be at most 2 um wide,
 so it runs in 2 um pairs at 25 um, which puts a VDD strap within 1.02 um of
@@ -652,10 +654,10 @@ the 2 um maximum width of M9, and run r2 splits them into 2 um pairs at
 =========  ====  ============================  ===============================  ===============================
 Level      Net   Former grid                   Run g1                           Run r2
 =========  ====  ============================  ===============================  ===============================
-partition  VDD   0.94% (6.60 mV, clock root)   0.37% (2.58 mV)                  not judged again (same grid)
-partition  VSS   0.88% (6.14 mV, clock root)   0.40% (2.81 mV)                  not judged again (same grid)
-top        VDD   15.67% (110 mV, u_corr_sw)    1.56% (10.9 mV, u_corr_se)       1.95% (13.7 mV, u_corr_se)
-top        VSS   12.26% (85.8 mV, u_corr_se)   1.75% (12.3 mV, north edge rail) 2.07% (14.5 mV, u_corr_sw)
+partition  VDD   0.94% (6.60 mV, clock root)   0.37% (2.58 mV)                  0.33% (2.33 mV)
+partition  VSS   0.88% (6.14 mV, clock root)   0.40% (2.81 mV)                  0.36% (2.50 mV)
+top        VDD   15.67% (110 mV, u_corr_sw)    1.56% (10.9 mV, u_corr_se)       1.96% (13.7 mV, u_corr_se)
+top        VSS   12.26% (85.8 mV, u_corr_se)   1.75% (12.3 mV, north edge rail) 2.08% (14.6 mV, u_corr_sw)
 =========  ====  ============================  ===============================  ===============================
 
 The top's former figures are those of the former grid fed at bumps on its
@@ -688,36 +690,33 @@ SLVT cells may make up at most 25% of the standard cells of each level and
 of the whole design, in which the partition counts four times. Taps, decaps
 and fillers are not counted.
 
-The routed layout gave the flat results in the table below.
+The routed layout of run r2 gave the flat results in the table below.
 
 =========  ==============  ==============  ===================  ======================
 Session    Setup WNS (ps)  Hold WNS (ps)   Failing endpoints    Ports over budget
 =========  ==============  ==============  ===================  ======================
-func, SS   22.0            19.1            0                    2
-func, FF   195.2           8.0             0                    0
-shift, SS  522.8           19.1            0                    0
-shift, FF  624.0           8.0             0                    0
+func, SS   22.0            16.3            0                    0
+func, FF   177.7           6.8             0                    0
+shift, SS  231.8           16.3            0                    0
+shift, FF  459.5           6.8             0                    0
 =========  ==============  ==============  ===================  ======================
 
-At SS in ``func``, every path through a partition pin meets setup by 60 ps
-or more, but the spine side of 15 ``scan_out`` pins and of 2 ``bank_wdata``
-pins takes more than its 60% of the period (up to 66.5% and 64.0%). The
-worst setup path at SS and the worst hold path at FF lie inside the
-partitions and match the partition's own timing. At SS the worst hold path
-runs from ``pusch_in_data`` into the PUSCH registers of the north edge.
-Four endpoints are unconstrained in every session. Two are
-``apb_addr[1:0]``, which drive nothing, and two are the first stages of the
-reset synchronizers, because ``rst_n`` and ``apb_rst_n`` have no input
-delay from which their bound could count.
+Every one of the 33 partition ports keeps its budget in every session. The
+closest are ``bank_wdata`` and ``cfg_pucch_cover``, whose spine side takes
+58.8% and 58.9% of the period at SS in ``func``. The worst setup path at SS
+lies inside the partitions and matches the partition's own timing, and the
+worst hold path at FF lies at the top. Two endpoints are unconstrained in
+every session, ``apb_addr[1:0]``, which drive nothing.
 
-The SLVT shares of the routed netlists are given in the table below.
+The SLVT shares of the routed netlists of run r2 are given in the table
+below.
 
 =====================  ==========  ==========  ===========
 Scope                  Cells       SLVT        Share
 =====================  ==========  ==========  ===========
-``prd_corr``           77,072      12,249      15.9%
-``corinna_prd`` own    55,576      3,337       6.0%
-whole design           363,864     52,333      14.4%
+``prd_corr``           77,466      14,621      18.9%
+``corinna_prd`` own    53,337      1,303       2.4%
+whole design           363,201     59,787      16.5%
 =====================  ==========  ==========  ===========
 
 8 Verification

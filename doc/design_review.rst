@@ -59,7 +59,7 @@ C3    The budget counted 12,050 cycles a          medium    Bound 12,041 cycles,
       symbol
 C4    Hold buffers on SRAM inputs (10,000 to      medium    ``LANES`` chosen from the trial placement       cell counts in the run table        passed (run p5)
       21,000 cells) were not counted                        with a hold-buffer allowance
-C5    Equal IR shares left the top's M9 feed      medium    0.75% partition, 2.25% top, bumps on the M9     sign-off ir at both levels          passed (run r1)
+C5    Equal IR shares left the top's M9 feed      medium    0.75% partition, 2.25% top, bumps on the M9     sign-off ir at both levels          passed (run r2)
       over its half                                         straps at 50 um
 R1    One preamble at the first shift of a        high      Only local maxima enter the zone peaks, with    bench ``prach`` (neighbour-zone     passed (run r1)
       zone of 4 shifts also passed the                      the neighbours taken cyclically per root        case), model test
