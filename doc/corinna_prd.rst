@@ -477,7 +477,7 @@ is 188 um wide and 183.6 um high (34,517 um2, aspect 1.02), which gives 62%
 utilization, and the die that follows is 436 um wide and 379.2 um high
 (165,331 um2). The ten macros of a partition take 10,534 um2, so 62%
 utilization leaves 10,867 um2 for cells and taps. The placed partition of
-run r2 takes 10,503 um2 of them (60.9%), which leaves about 360 um2 in hand.
+run r3 takes 10,522 um2 of them (61.0%), which leaves about 345 um2 in hand.
 The west pair is placed in R0 and the east pair mirrored about the spine
 (MY). The sizes follow from the table below.
 
@@ -530,7 +530,10 @@ top. SRAM power is taken as 1.2 mW for a 256x64 macro and 2.0 mW for a
 The clock enters at the north edge on the spine's centre line and runs to
 the die centre, then to the four partition clock pins at the middles of the
 spine-facing edges. The top tree is balanced against each partition's
-insertion delay, and SRAM clock pins hang on the register tree.
+insertion delay, and SRAM clock pins hang on the register tree. The slew
+at every pin of both levels' clock trees is held to 80 ps, about 11% of
+the clk period, and the top's tree buffers its trunk wires every 60 um to
+meet it.
 
 7.4 Power
 ---------
@@ -542,8 +545,8 @@ allowance is shared between the levels as given in the table below.
 =========  ===========  =========  ================================================
 Level      Allowance    At 0.7 V   Power that the drop is judged with
 =========  ===========  =========  ================================================
-partition  0.75%        5.25 mV    97.4 mW, of which 16 mW in the ten SRAMs
-top        2.25%        15.75 mV   23.9 mW in the spine and 97.4 mW in each partition
+partition  0.75%        5.25 mV    96.1 mW, of which 16 mW in the ten SRAMs
+top        2.25%        15.75 mV   23.3 mW in the spine and 96.1 mW in each partition
 =========  ===========  =========  ================================================
 
 7.4.1 Partition grid
@@ -607,10 +610,10 @@ and M9 to 0.114 um, as the ASAP7 rules require. The partitions connect to
 M7 over their M6 pins.
 
 The analysis takes each partition as a block that draws the power of its
-own run (97.4 mW, 139 mA) and feeds it at the middle of each of its pin
+own run (96.1 mW, 137 mA) and feeds it at the middle of each of its pin
 straps, 4.1 mA at each of 34 points for each net. These points lie on one
 line in every instance, at x = 94.014 um in R0 and at x = 341.986 um in MY,
-so the top must carry 139 mA straight up from each line. The M7 pairs at
+so the top must carry 137 mA straight up from each line. The M7 pairs at
 5.4 um with a 0.072 um space put a strap of each net within 0.5 um of both
 lines, because the lines lie 45.92 steps apart. M9 may be at most 2 um wide,
 so it runs in 2 um pairs at 25 um, which puts a VDD strap within 1.02 um of
@@ -646,18 +649,18 @@ judged again with the real ones.
 ~~~~~~~~~~~~~
 
 The drops of the former grids, of the grids of run g1 and of the present
-grids (run r2 of the run table) are given in the table below, each at the
+grids (run r3 of the run table) are given in the table below, each at the
 worst instance of its net. Run g1's top had M9 pairs of 4.8 um, which break
-the 2 um maximum width of M9, and run r2 splits them into 2 um pairs at
+the 2 um maximum width of M9, and run r2 split them into 2 um pairs at
 25 um.
 
 =========  ====  ============================  ===============================  ===============================
-Level      Net   Former grid                   Run g1                           Run r2
+Level      Net   Former grid                   Run g1                           Run r3
 =========  ====  ============================  ===============================  ===============================
-partition  VDD   0.94% (6.60 mV, clock root)   0.37% (2.58 mV)                  0.33% (2.33 mV)
-partition  VSS   0.88% (6.14 mV, clock root)   0.40% (2.81 mV)                  0.36% (2.50 mV)
-top        VDD   15.67% (110 mV, u_corr_sw)    1.56% (10.9 mV, u_corr_se)       1.96% (13.7 mV, u_corr_se)
-top        VSS   12.26% (85.8 mV, u_corr_se)   1.75% (12.3 mV, north edge rail) 2.08% (14.6 mV, u_corr_sw)
+partition  VDD   0.94% (6.60 mV, clock root)   0.37% (2.58 mV)                  0.37% (2.59 mV)
+partition  VSS   0.88% (6.14 mV, clock root)   0.40% (2.81 mV)                  0.40% (2.83 mV)
+top        VDD   15.67% (110 mV, u_corr_sw)    1.56% (10.9 mV, u_corr_se)       1.93% (13.5 mV, u_corr_se)
+top        VSS   12.26% (85.8 mV, u_corr_se)   1.75% (12.3 mV, north edge rail) 2.05% (14.4 mV, u_corr_sw)
 =========  ====  ============================  ===============================  ===============================
 
 The top's former figures are those of the former grid fed at bumps on its
@@ -690,33 +693,40 @@ SLVT cells may make up at most 25% of the standard cells of each level and
 of the whole design, in which the partition counts four times. Taps, decaps
 and fillers are not counted.
 
-The routed layout of run r2 gave the flat results in the table below.
+In layout, each partition input is bounded to the partition's share of
+the period by an output delay at its pin, counted from the spine's mean
+clock arrival as the top's port budgets are. The partition's view checks a
+pin against the whole period, so without the bound the top kept its
+registers beside one pair of partitions and reached the far pair over
+200 um of wire.
+
+The routed layout of run r3 gave the flat results in the table below.
 
 =========  ==============  ==============  ===================  ======================
 Session    Setup WNS (ps)  Hold WNS (ps)   Failing endpoints    Ports over budget
 =========  ==============  ==============  ===================  ======================
-func, SS   22.0            16.3            0                    0
-func, FF   177.7           6.8             0                    0
-shift, SS  231.8           16.3            0                    0
-shift, FF  459.5           6.8             0                    0
+func, SS   21.4            23.1            0                    0
+func, FF   179.5           6.8             0                    0
+shift, SS  431.0           23.1            0                    0
+shift, FF  565.0           7.3             0                    0
 =========  ==============  ==============  ===================  ======================
 
 Every one of the 33 partition ports keeps its budget in every session. The
-closest are ``bank_wdata`` and ``cfg_pucch_cover``, whose spine side takes
-58.8% and 58.9% of the period at SS in ``func``. The worst setup path at SS
-lies inside the partitions and matches the partition's own timing, and the
-worst hold path at FF lies at the top. Two endpoints are unconstrained in
-every session, ``apb_addr[1:0]``, which drive nothing.
+spine side of no port takes more than 48.0% of the period at SS in
+``func`` (``met_valid``). The worst setup path at SS lies inside the
+partitions and matches the partition's own timing, and the worst hold path
+at FF lies in the partition. Two endpoints are unconstrained in every
+session, ``apb_addr[1:0]``, which drive nothing.
 
-The SLVT shares of the routed netlists of run r2 are given in the table
+The SLVT shares of the routed netlists of run r3 are given in the table
 below.
 
 =====================  ==========  ==========  ===========
 Scope                  Cells       SLVT        Share
 =====================  ==========  ==========  ===========
-``prd_corr``           77,466      14,621      18.9%
-``corinna_prd`` own    53,337      1,303       2.4%
-whole design           363,201     59,787      16.5%
+``prd_corr``           76,568      15,340      20.0%
+``corinna_prd`` own    52,860      2,342       4.4%
+whole design           359,132     63,702      17.7%
 =====================  ==========  ==========  ===========
 
 8 Verification

@@ -85,3 +85,64 @@ The DRC deck ran on 73 of the partition's 361 windows and on 335 of the
 top's 1,672 windows, as sign-off draws them. The bumps are modelled as one
 feed point each. The SDC sets no clock-path slew limit in run r2, so the
 clock-tree slew script has no limit to judge against there.
+
+5 Run r3
+========
+
+Run r3 adds three changes to run r2 and was signed off whole at both
+levels again. Both clocks carry a clock-path slew limit of 80 ps (about
+11% of the clk period) in the constraints of both levels, which the tree
+builder also takes as its target. In layout, every partition input is
+bounded to the partition's share of the period by an output delay at its
+pin, counted from the spine's mean clock arrival. The top keeps its port
+buffers through timing repair.
+
+With the limit in place the tree builder left a 120 um ``apb_clk`` trunk
+on one buffer, which reached 85 ps at its far end. The top's tree now
+buffers trunk wires every 60 um, and the worst clock-tree pin reads
+53.6 ps at SS.
+
+The partition's view checks each pin against the whole period, so the top
+saw about 100 ps of slack on ``bank_wdata`` and ``cfg_pucch_cover`` and
+left their registers beside one pair of partitions, reaching the far pair
+over four buffers and about 200 um of wire. With the output delays the
+worst spine side of any port fell from 58.9% to 48.0% (``met_valid``),
+and those two ports to 46.2% and 46.5%.
+
+The first whole top run of r3 failed one check::
+
+    FAIL  electrical   12 of 13 items passed, 390 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_rst_n
+
+Timing repair after the tree had removed 146 idle buffers, among them the
+port buffer of ``apb_rst_n``, which then met its synchronizer's first flop
+directly. The top now marks its 788 port buffers dont-touch once they are
+inserted. The partition's database came out the same, so its whole run of
+r3 stands. The run was stopped and repeated on the new top, which ends
+SIGNOFF PASS with 29 checks::
+
+    PASS  electrical   13 of 13 items passed, 437 s
+    PASS  ir           2 of 2 items passed, 1331 s
+    SIGNOFF PASS corinna_prd: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The figures of runs r2 and r3 are given in the table below.
+
+===================================  =====================  =====================
+Figure                               Run r2                 Run r3
+===================================  =====================  =====================
+partition slack (sign-off)           +27.6 ps, +9.1 ps      +26.3 ps, +8.1 ps
+partition cells                      77,466                 76,568
+partition power                      97.4 mW                96.1 mW
+top setup at SS (flow)               +42.6 ps               +54.8 ps
+top hold at FF (flow)                +6.8 ps                +7.3 ps
+top slack (sign-off)                 +46.7 ps, +6.3 ps      +47.2 ps, +7.0 ps
+top cells (buffers)                  53,337 (20,636)        52,860 (20,145)
+static drop, partition               0.36%                  0.40%
+static drop, top                     2.08%                  2.05%
+flat setup / hold, func              +22.0 / +6.8 ps        +21.4 / +6.8 ps
+worst spine side of a port           58.9%                  48.0%
+worst clock-tree slew, SS            no limit set           61.1 ps (partition), 53.6 ps (top)
+SLVT share, whole design             16.5%                  17.7%
+top whole run                        PASS (29 passed)       PASS (29 passed)
+===================================  =====================  =====================

@@ -26,6 +26,8 @@ g1          ``prd_corr``   route   +23.9        0                     0         
 g1          corinna_prd    route                                      0         0                             ``2026-12-24_power_grid``
 r2          ``prd_corr``   route   +22.0        0            +7.7     0         0      11,048       77,466    ``2026-12-24_signoff``
 r2          corinna_prd    route   +42.6        0            +6.8     0         0      8,932        53,337    ``2026-12-24_signoff``
+r3          ``prd_corr``   route   +21.4        0            +6.8     0         0      10,993       76,568    ``2026-12-24_signoff``
+r3          corinna_prd    route   +54.8        0            +7.3     0         0      8,988        52,860    ``2026-12-24_signoff``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -42,8 +44,9 @@ it, the fix that followed and what went unchecked.
   partition's whole sign-off run.
 - ``2026-12-24_power_grid.rst``: the power grids of both levels and their
   static IR drop.
-- ``2026-12-24_signoff.rst``: routing from M2, the split M9 straps, and
-  the whole sign-off runs of both levels.
+- ``2026-12-24_signoff.rst``: routing from M2, the split M9 straps, the
+  clock-tree slew limit, the partition input bounds and the whole sign-off
+  runs of both levels.
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the figures
 of the last recorded whole run of each level.

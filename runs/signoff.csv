@@ -1,18 +1,18 @@
 name,figure,value
 corinna_prd,bench_symbol_cycles,10205
-corinna_prd,cell_area_um2,8932.22
+corinna_prd,cell_area_um2,8988.28
 corinna_prd,core_area_um2,165236
 corinna_prd,die_area_um2,165331
 corinna_prd,excepted_endpoints,2200
 corinna_prd,exceptions,10
-corinna_prd,hold_slack_ns,0.006328
+corinna_prd,hold_slack_ns,0.007027
 corinna_prd,max_delays_ns,0.74
 corinna_prd,period_ns,0.7407
-corinna_prd,power_mw,413.527
-corinna_prd,setup_slack_ns,0.046661
+corinna_prd,power_mw,407.708
+corinna_prd,setup_slack_ns,0.04721
 corinna_prd,synth_cells,32717
 corinna_prd,timed_endpoints,64424
-corinna_prd,wire_length_um,660584
+corinna_prd,wire_length_um,660630
 prd_corr,cell_area_um2,10993.3
 prd_corr,core_area_um2,34502.1
 prd_corr,die_area_um2,34516.8
