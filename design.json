@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=pusch +seed=11",
       "+test=apb",
-      "+test=prach +case=zones +cases=bench_cases +pace=6000"
+      "+test=prach +case=zones +cases=bench_cases +pace=6000",
+      "+test=burst +case=burst +cases=bench_cases"
     ]
   },
   "spec": "doc/corinna_prd.rst",

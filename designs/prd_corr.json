@@ -40,14 +40,16 @@
       "tests/cases",
       "tests/bench_cases"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "plusargs": [
       "+case=workload",
       "+case=workload +stall=30 +hold=400 +seed=3",
       "+case=pucch +stall=30 +hold=400 +seed=5",
       "+case=config +stall=20 +hold=300 +seed=7",
       "+case=prach +stall=10 +seed=9",
-      "+case=zones +cases=bench_cases +stall=30 +hold=400 +seed=11"
+      "+case=zones +cases=bench_cases +stall=30 +hold=400 +seed=11",
+      "+case=config +hold=1300 +hold_words=37",
+      "+case=burst +cases=bench_cases"
     ]
   },
   "spec": "doc/corinna_prd.rst",

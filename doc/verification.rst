@@ -29,8 +29,9 @@ input drivers                every input is staged at once and lands 0.1 ns afte
                              the calling task woke on, from a process of its own
 case loader                  reads ``count.hex``, ``beats.hex``, ``apb.hex`` and ``reports.hex`` of one
                              case, splits the beats into symbols at each ``smp_first``
-sample driver                puts the first beat of a symbol just after a ``clk`` edge, then offers the
-                             beats one a cycle and holds a beat while ``smp_ready`` is low
+sample driver                puts the first beat of a symbol just after a ``clk`` edge, or at once behind
+                             the last beat of the symbol before, then offers the beats one a cycle and
+                             holds a beat while ``smp_ready`` is low
 APB master                   setup and access phases, waits for ``apb_ready``, back to back where one
                              access follows another
 case operations              write, read and compare, and ``COMMIT`` followed by polling ``COMMIT``
@@ -101,10 +102,44 @@ testbench uses the cases as follows.
 
 The case ``zones`` fills the zone tables up to index 63, with one root and
 64 zones of 2 shifts and with two roots of 32 zones, and follows each such
-slot with a slot of fewer zones. The last occasion before each of those
-slots has a detection at index 59, and index 31 is detected with one root
-and with two, so a table entry that is not written, or a stale entry taken
-as written, changes the reports.
+slot with a slot of fewer zones, down to one zone. The first occasion of
+each of those slots carries no signal, so its sum is 0 and any stale entry
+with a peak would be reported if it were taken as written. Index 31 is
+detected with one root and with two, so an entry that is not written
+changes the reports as well. The segment sums span 35 subcarriers, so peaks
+closer than four shifts merge and a zone beside a strong peak often has no
+local maximum of its own. The last occasions before the smaller slots
+therefore place users seven shifts apart at indices 58 and 59. Of the
+entries 1 to 63, all but 8, 12, 18, 31, 57 and 60 are stale at least once
+with a peak that would be reported. The generator prints that list and
+stops when 58 or 59 drops out of it.
+
+The case ``burst`` sends one-beat symbols, each a single ``smp_occasion`` 3
+beat with ``smp_first`` and ``smp_last`` set. The parts of the case are
+listed below.
+
+* Symbol 1 ends a format 1 resource and carries an unconfigured occasion 0
+  group, so it takes longer to arrive than symbol 0 takes to correlate. A
+  one-beat symbol follows it at once into the free buffer, so the first beat
+  of symbol 3 waits while the buffer of symbol 1 is still closing.
+* The format 1 user reaches streams 6 and 7 alone, the streams of
+  ``u_corr_se``. Its data symbol arrives 20 degrees short of its QPSK point
+  with a cover difference of 0, so a turn of 1/8 in that partition's share
+  changes the reported value.
+* A run of nine one-beat symbols follows with nothing armed. The ingest
+  keeps the records of only two waiting starts, so some of them are taken as
+  disabled, which changes nothing here.
+* Symbols 7 and 8 arm a PUCCH resource, and three one-beat symbols follow
+  while both symbol buffers are busy. The first of them lies in the resource
+  and disarms it, and the record of one of the other two is dropped. If the
+  first were correlated with another's record, the resource would report at
+  symbol 10.
+* A bank load follows each run of one-beat symbols, and the link idles
+  during it until they have all started (section 8).
+
+The case ``records`` sends a run of nine one-beat symbols and, at once
+behind them, two symbols that end PUCCH resources. It is not a sign-off run,
+because the RTL fails it (section 8).
 
 1.4 Checks in every run
 -----------------------
@@ -141,25 +176,27 @@ the spine stations and the output register between a reset pin and a port.
 The runs of the sign-off bench, their plusargs and the CPU time that each
 took in the sign-off simulator are listed in the table below.
 ``+period_ns=0.7407`` is added to every run. The times come from the run
-folder ``build/verif/so_bench``, taken on a machine shared with other jobs
-(load about 10), and they vary by about a fifth from one run to the next.
+folder ``build/mutfix/top``, taken on a machine shared with other jobs
+(load about 9), and they vary by about a fifth from one run to the next.
 
 ==========  ==============================================  ==========  ========  ===========================================
 Run         Plusargs                                        Case        CPU s     Covers
 ==========  ==============================================  ==========  ========  ===========================================
 workload    ``+test=workload``                              workload    5.4       throughput, sustained workload, power
-prach       ``+test=prach +pace=6000``                      prach       4.9       PRACH detection
-pucch       ``+test=pucch +pace=1200``                      pucch       1.8       PUCCH formats 0 and 1
-config      ``+test=config +pace=4000``                     config      6.8       configuration in time, collisions
+prach       ``+test=prach +pace=6000``                      prach       5.3       PRACH detection
+pucch       ``+test=pucch +pace=1200``                      pucch       1.5       PUCCH formats 0 and 1
+config      ``+test=config +pace=4000``                     config      4.0       configuration in time, collisions
 stall       ``+test=stall``                                 workload    5.5       report queue, drops, events, ``irq``
-resets      ``+test=resets``                                prach       3.8       each reset, minimum lengths, cut transfers
+resets      ``+test=resets``                                prach       4.7       each reset, minimum lengths, cut transfers
 pusch       ``+test=pusch +seed=11``                        none        0.06      PUSCH bus through ``rst_n``
-apb         ``+test=apb``                                   none        0.25      register map, copy in flight
-zones       ``+test=prach +case=zones``                     zones       2.1       zone tables up to index 63
+apb         ``+test=apb``                                   none        0.29      register map, copy in flight
+zones       ``+test=prach +case=zones``                     zones       2.5       zone tables up to index 63, stale entries
             ``+cases=bench_cases +pace=6000``
+burst       ``+test=burst +case=burst``                     burst       0.17      one-beat symbols back to back
+            ``+cases=bench_cases``
 ==========  ==============================================  ==========  ========  ===========================================
 
-The runs took 30.5 s together, against the bar of 40 s. ``+case=NAME``
+The runs took 29.4 s together, against the bar of 40 s. ``+case=NAME``
 runs a test on another case, ``+cases=FOLDER`` takes the case from
 ``tests/FOLDER``, and ``+seed=N`` seeds the PUSCH data. ``+pace=N`` sets
 the cycles between the first offers of two symbols in a paced run, from 700
@@ -172,13 +209,14 @@ once is held at the link.
 
 The run sends the workload case with ``smp_valid`` held high from the first
 beat to the last, so the link takes a symbol as soon as the detector can.
-It prints ``FIGURE symbol_cycles N``, where N is the largest number of
-cycles between the first beats taken of two consecutive symbols from the
-third symbol on, and it fails if N exceeds 12,041. Pairs with case
-operations between them are left out. The PUSCH bus carries random words,
-because the run also gives the power activity. Every report is compared.
-It covers the specification's sections 3.5 and 6 and review cases A2, A3, B5,
-C3 and T2.
+Every beat is taken once, and the first beat of a symbol is offered in the
+cycle after the last beat of the symbol before. The run prints
+``FIGURE symbol_cycles N``, where N is the largest number of cycles between
+the first beats taken of two consecutive symbols from the third symbol on,
+and it fails if N exceeds 12,041. Pairs with case operations between them are
+left out. The PUSCH bus carries random words, because the run also gives
+the power activity. Every report is compared. It covers the
+specification's sections 3.5 and 6 and review cases A2, A3, B5, C3 and T2.
 
 2.2 prach, pucch and zones
 --------------------------
@@ -326,6 +364,15 @@ are listed below.
 * After ``apb_rst_n`` every register is back to its reset value, and a read
   in the first cycle after it is served normally.
 
+2.8 burst
+---------
+
+The run sends the burst case back to back, as the workload run sends its
+case, and compares every report, but it prints no figure. It covers the
+hand-over of a symbol buffer right behind a symbol, a start that finds two
+starts waiting, and the cover rotation of one partition's share apart from
+the others.
+
 3 Partition testbench
 =====================
 
@@ -336,28 +383,36 @@ beat a cycle while ``smp_ready`` was high at the edge before. It keeps the
 shadow, the committed image, the pending set and the active set as the
 spine does, and changes ``cfg_*`` only with a first beat, by the activation
 rule of specification section 3.2. A ``BANK_HI`` of the case becomes a
-``bank_we`` pulse, at most one in four cycles.
+``bank_we`` pulse, four to seven cycles after the one before. While
+``bank_we`` is low, ``bank_addr`` and ``bank_wdata`` carry random values.
 
 Unlike the spine, the testbench can hold ``met_ready`` low, in a share of
 the cycles set by ``+stall=P`` (percent) and for ``+hold=N`` cycles at a
-time about once in 4,096 cycles, seeded by ``+seed``. The output stage and
-the 32-word queue then fill, and the credits of the scheduler stop the
-passes. Sign-off runs this testbench as the bench of the partition, so the
-partition's coverage and mutant figures are its own. The runs and the CPU
-time of each in the sign-off simulator (run folder
-``build/verif/so_corrB``) are listed in the table below. They take 4.9 s
-together, and the run without stalls gives the partition's power activity.
+time about once in 4,096 cycles, seeded by ``+seed``. With
+``+hold_words=M`` a hold starts instead each time M more words have been
+taken since the last one ended. The output stage and the 32-word queue then
+fill, and the credits of the scheduler stop the passes. A hold of 1,300
+cycles lets eight PRACH passes queue their words, so the queue stops with
+29 to 32 words. Because M = 37 is no multiple of four, it stops with its
+write pointer at a new place each time. Sign-off runs this testbench as the
+bench of the partition, so the partition's coverage and mutant figures are
+its own. The runs and the CPU time of each in the sign-off simulator (run
+folder ``build/mutfix/part``) are listed in the table below. They take
+5.7 s together, and the run without stalls gives the partition's power
+activity.
 
 ================  =================================================  =======  =============
 Run               Plusargs                                           CPU s    Metric words
 ================  =================================================  =======  =============
-workload          ``+case=workload``                                 0.79     1,976
-workload, stall   ``+case=workload +stall=30 +hold=400 +seed=3``     1.37     1,976
-pucch             ``+case=pucch +stall=30 +hold=400 +seed=5``        0.35     1,012
-config            ``+case=config +stall=20 +hold=300 +seed=7``       0.68     2,565
-prach             ``+case=prach +stall=10 +seed=9``                  1.33     2,520
-zones             ``+case=zones +cases=bench_cases +stall=30``       0.35     2,240
+workload          ``+case=workload``                                 1.13     1,976
+workload, stall   ``+case=workload +stall=30 +hold=400 +seed=3``     0.99     1,976
+pucch             ``+case=pucch +stall=30 +hold=400 +seed=5``        0.32     1,012
+config            ``+case=config +stall=20 +hold=300 +seed=7``       0.79     2,565
+prach             ``+case=prach +stall=10 +seed=9``                  0.88     2,520
+zones             ``+case=zones +cases=bench_cases +stall=30``       0.55     2,520
                   ``+hold=400 +seed=11``
+config, full      ``+case=config +hold=1300 +hold_words=37``         0.99     2,565
+burst             ``+case=burst +cases=bench_cases``                 0.01     111
 ================  =================================================  =======  =============
 
 ``make -f tools/sim.mk bench-partition`` runs them in the sign-off
@@ -479,13 +534,13 @@ such check.
 
 The results on the RTL with ``LANES`` = 4 are given in the table below. The
 sign-off simulator's results come from the sign-off bench check (run folder
-``build/verif/so_bench``), the four-state results from
-``make -f tools/sim.mk bench-four-state``.
+``build/mutfix/top``), the four-state results from the same runs in the
+four-state simulator (run folder ``build/mutfix/fourstate``).
 
 ==========  ==========================================  ===========
 Run         Sign-off simulator                          Four-state
 ==========  ==========================================  ===========
-workload    passes, N = 10,205                          passes
+workload    passes, N = 10,206                          passes
 prach       passes                                      passes
 pucch       passes                                      passes
 config      passes                                      passes
@@ -494,12 +549,14 @@ resets      passes                                      passes
 pusch       passes                                      passes
 apb         passes                                      passes
 zones       passes                                      passes
+burst       passes                                      passes
 reset_x     not run there                               passes
 ==========  ==========================================  ===========
 
-The six runs of the partition testbench pass in both simulators. The
+The eight runs of the partition testbench pass in both simulators. The
 stimulus is the same in both simulators cycle by cycle, since the input
-drivers stopped using intra-assignment delays.
+drivers stopped using intra-assignment delays. The records case fails at
+both levels in both simulators (section 8).
 
 6.2 Coverage
 ------------
@@ -510,8 +567,8 @@ figures are given in the table below.
 =============  ========================  =====================  ==========================
 Level          Lines                     Branches               Run folder
 =============  ========================  =====================  ==========================
-corinna_prd    99.46% (1,836 of 1,846)   98.19% (760 of 774)    ``build/verif/so_cov``
-prd_corr       99.80% (988 of 990)       98.53% (401 of 407)    ``build/verif/so_corrB``
+corinna_prd    99.46% (1,836 of 1,846)   98.19% (760 of 774)    ``build/mutfix/top``
+prd_corr       99.80% (988 of 990)       98.53% (401 of 407)    ``build/mutfix/part``
 =============  ========================  =====================  ==========================
 
 No code is excluded. The points not reached are listed in section 8.
@@ -519,23 +576,37 @@ No code is excluded. The points not reached are listed in section 8.
 6.3 Mutants
 -----------
 
-The mutant figures of sign-off are given in the table below. The module
-``prd_corr_ingest`` is simulated as written, with no mutant inside, for the
-reason given in section 8.
+The mutant figures of sign-off are given in the table below.
 
 =============  =====================  =====================  ===============================
 Level          All (bar 85%)          Control (bar 70%)      Run folder
 =============  =====================  =====================  ===============================
-corinna_prd    28 of 30 (93.3%)       17 of 20 (85%)         ``build/verif/so_mut``
-prd_corr       28 of 30 (93.3%)       15 of 20 (75%)         ``build/verif/so_mut_corrB``
+corinna_prd    29 of 30 (96.7%)       15 of 20 (75%)         ``build/mutfix/top``
+prd_corr       28 of 30 (93.3%)       19 of 20 (95%)         ``build/mutfix/part``
 =============  =====================  =====================  ===============================
 
-Before the tests of this plan's revision the figures were 26 of 30 and 16
-of 20 at the top, and 28 of 30 and 12 of 20 at the partition, which missed
-its bar. The ``COMMIT`` read in the apb run, the zones run and the stalls of
-the partition testbench were added for survivors of those draws. Sign-off
-replaced or set aside the mutants that it proved or ruled harmless, and the
-survivors left are listed in section 8.
+Before the tests of this plan's revision the figures of run r2 were 27 of
+30 and 14 of 20 at the top, and 28 of 30 and 16 of 20 at the partition, and
+the same checks on the unchanged benches gave them again (run folders
+``build/mutfix/top_base`` and ``build/mutfix/part_base``). The survivors of
+that draw that the new tests catch are listed in the table below.
+
+=============  ======  ===================================================  ==================================
+Level          Number  Mutant                                               Caught by
+=============  ======  ===================================================  ==================================
+corinna_prd    8       zone table entry 58 of occasion 0 taken as written   zones
+                       in every cycle but its own write
+corinna_prd    14      cover phase bit 4 stuck at 1 in ``u_corr_se``        burst
+corinna_prd    100     a closing buffer taken for free in the third cycle   burst
+                       of its close, in ``u_corr_nw``
+prd_corr       102     the record of a start kept behind two waiting        burst
+prd_corr       105     the bank's write address taken in every cycle        config (both runs)
+prd_corr       110     queue word 29 written in every cycle with the        config, full
+                       write pointer at 27
+=============  ======  ===================================================  ==================================
+
+Sign-off replaced or set aside the mutants that it proved or ruled
+harmless, and the survivors left are argued in section 8.
 
 7 Readings of the specification
 ===============================
@@ -576,14 +647,6 @@ The points below are not checked, or fall short.
   either word.
 * ``join_error``, which needs partitions that disagree. Every run checks
   that it stays clear.
-* The sign-off simulator reads an indexed part-select at a negative signed
-  base (``v[$signed(b) +: 60]``) as if the base were positive. Yosys writes
-  the variable part-select write of ``prd_corr_ingest`` (``packed_word``
-  at 20 ``s3_slot``) in that form, so the bench failed on the RTL as Yosys
-  reads it, while it passed on the RTL and, in four states, on the same
-  Yosys form. ``prd_corr_ingest`` is therefore kept out of the mutants at
-  both levels. A case statement over ``s3_slot`` in the RTL would avoid the
-  form.
 * ``DROPPED`` and the ``clk`` side's drop count at their saturation of
   65,535 (``corinna_prd_apb`` line 426, ``corinna_prd_link`` lines 162 and
   209), which would take about 5,000 symbols of drops.
@@ -600,28 +663,76 @@ The points below are not checked, or fall short.
   and 140), a PUCCH pass with fewer than four lanes and a second metric
   word in a PRACH pass (``prd_corr_metric`` lines 137 and 246), and
   occasion 1 (``prd_corr_sched`` line 390).
-* Mutants that survive at the top: the job queue's entry 6 loading on
-  every push (``corinna_prd_decide`` line 59), which needs seven jobs
-  queued while a symbol gives at most five, decided faster than they
-  arrive; a cover phase bit stuck in ``u_corr_se`` (``prd_corr_fanout``
-  line 160), which turns one partition's share of R and I by 1/8 turn and
-  moves the sum by at most about 11 degrees, inside the margin of every
-  decision; the divider's quotient stepping in the cycle of an activation
-  (``corinna_prd_config`` line 158), which matters only if activations
-  came within nine cycles; the descriptor's PUCCH bit taken from the group
-  before the launch (``prd_corr_sched`` line 422), which every user samples
-  while the pass runs; and a queue write past the tail
-  (``prd_corr_metric`` line 504), which lands in words reserved for the same
-  pass and is overwritten before it is read.
-* Mutants that survive at the partition: negative saturation of a lane's
-  segment sum (``prd_corr_pkg`` line 128), unreachable because a segment
-  sum stays below 35 x 1,014; the lane clock gate held open
-  (``prd_clock_gate``), which changes only power; two queue writes past the
-  tail (``prd_corr_metric`` line 504); the bank's pending address taken in
-  every cycle (``prd_corr_bank`` line 43), equal because the address
-  changes only with a new word; the PUCCH bit of the descriptor (as at the
-  top); and ``step_valid`` not cleared by reset (``prd_corr_metric`` line
-  308), which empties within five cycles of a reset that lasts longer.
+* A run of one-beat symbols, which the interface allows (interface,
+  section 3), can give a later symbol the record of another. The ingest
+  keeps the records of two waiting starts and drops the record of a third,
+  meaning to take that symbol as disabled. The starts take the records in
+  order, though, so each start behind a dropped record takes the next
+  symbol's record and the last one finds none. A symbol with groups that
+  arrives before such a run has drained is then correlated with a one-beat
+  symbol's record or taken as disabled. The case ``records`` shows it, run
+  with ``+test=burst +case=records +cases=bench_cases`` at the top and with
+  ``+case=records +cases=bench_cases`` in the partition testbench. Symbol 3
+  finds no record, so its PUCCH resource gives no report, and both runs
+  fail in both simulators. They are not sign-off runs, because the RTL is
+  frozen, and the burst case lets the link idle after each run of one-beat
+  symbols instead.
+* Mutants that survive at the top, each of which no input within the
+  specification can tell from the RTL, are listed below.
+
+  - Mutant 4 loads job queue entry 6 on every push (``corinna_prd_decide``
+    line 59), which matters only with seven jobs queued. A symbol gives at
+    most five jobs at ``LANES`` = 4, each with the last word of its batch,
+    and the batches reach the spine one word a cycle. A PRACH batch is 140
+    words and a PUCCH batch 37, while a decision takes about 85 cycles, so
+    no more than three jobs can wait. A monitor on the job count in a debug
+    build of every run saw one at most (run folder ``build/mutfix/dbg``).
+  - Mutant 90 loads ``sc_buffer`` in every cycle but the launch
+    (``prd_corr_sched`` line 381), and mutant 108 does the same for the
+    descriptor's PUCCH bit (line 422). ``current`` and the group change only
+    in the IDLE and SELECT states, before the launch, so ``sc_buffer`` holds
+    its value in every cycle with a valid subcarrier. The PUCCH bit can hold
+    the previous group's kind in the first subcarrier of a pass launched
+    right after SELECT, where the segment bounds of both kinds agree, and
+    the lanes take it four cycles later.
+  - Mutant 92 writes queue word 1 past the tail in every cycle at one
+    position (``prd_corr_metric`` line 504), which overwrites an unread word
+    only with 31 words queued. At the top ``met_ready`` is high outside
+    reset, so the queue is popped in every cycle, and no run queued more
+    than 6 words. The partition testbench catches this kind of mutant with
+    its holds (section 3).
+  - Mutant 94 takes ``cfg.symbol >= start`` as true (``prd_corr_sched``
+    line 137). The term follows from the others, because for a symbol
+    before the start the 4-bit position is at least 16 - start, while a
+    resource inside the slot is at most 14 - start long.
+  - Mutant 102 shifts the divider's quotient also in the cycle of an
+    activation (``corinna_prd_config`` line 158). Every division shifts all
+    eight bits of the quotient before the zone start takes it, so an
+    earlier value never shows. Only an activation exactly eight cycles after
+    the previous one, on its last step, gives another zone start, and then
+    for the epoch in between, whose symbols hold at most eight beats and so
+    no PRACH batch that would read it.
+
+* Mutants that survive at the partition, each of which no input can tell
+  from the RTL, are listed below.
+
+  - Mutant 8 gives -2,047 for the negative saturation of a lane's segment
+    sum (``prd_corr_pkg`` line 128), which no sum reaches. A part of z is at
+    most 1,024 in magnitude (s10 samples times s8 sequence values, shifted
+    by 7), and the twiddles have magnitude 512.5 at most, so a product p is
+    at most 1,450 and a segment of 35 sums to at most 50,750. That is 1,585
+    after the shift by 5, well inside 12 bits.
+  - Mutant 12 holds the lane clock gate open (``prd_clock_gate``), which
+    changes only power. The gate is open while a subcarrier is anywhere
+    from stage 4 to stage 8, and every lane register that reaches the hold
+    registers is loaded at the pass start or the segment start before it is
+    used.
+  - Mutant 104 writes queue word 1 from a push of one word on, at one
+    position (``prd_corr_metric`` line 504). Only a header is pushed alone,
+    and a pass launches only with credits for its header and its metrics,
+    so the queue then holds at most 27 words and the extra word lands in
+    free space that the pass's next push writes.
+
 * The figures of a release count only a level's own bench. The partition's
   figures are those of ``prd_corr_tb``, so they bind. The top's bench no
   longer counts toward the partition.

@@ -39,6 +39,8 @@ Stimulus:
   exp(j 2 pi phi_D(n) / N_D), with N_R = ceil(len / 2) and N_D =
   floor(len / 2) as in NR without intra-slot hopping. The stimulus uses the
   exact phases and the configuration the difference rounded to 1/128 turn.
+  A PUCCH user can reach chosen streams only, and a format 1 user's data
+  symbols can carry an extra phase.
 * The FFT block sends the groups of its own configuration, normally those
   of the detector's. A slot plan can change them for chosen symbols, insert
   smp_occasion = 3 beats, add beats after smp_last or cut a symbol short.
@@ -158,6 +160,8 @@ class PucchUser:
     drift: float = 0.02
     phase: object = None
     report: bool = True
+    streams: tuple = None     # streams that receive the user, None for all
+    skew: float = 0.0         # format 1: extra phase of the data symbols, radians
 
 
 @dataclass
@@ -368,8 +372,12 @@ class Case:
                 signal = user.amplitude * base * np.exp(2j * np.pi * k * u / PUCCH_SIZE)
                 signal = signal * np.exp(2j * np.pi * prb.cover_turns(position))
                 if prb.format1 and position % 2 == 1:
-                    signal = signal * data
-                signals[(user.slot, l)] = signal[None, :] * np.exp(1j * phi[:, position])[:, None]
+                    signal = signal * data * np.exp(1j * user.skew)
+                gain = np.ones(STREAMS)
+                if user.streams is not None:
+                    gain = np.isin(np.arange(STREAMS), user.streams).astype(float)
+                signals[(user.slot, l)] = (signal[None, :] * gain[:, None]
+                                           * np.exp(1j * phi[:, position])[:, None])
             if user.report:
                 self.expected.append((words.REPORT_FORMAT1 if prb.format1
                                       else words.REPORT_FORMAT0,
