@@ -15,7 +15,7 @@ SIM_BENCH  = tb/corinna_tb_pkg.sv tb/corinna_tb.sv
 # ----------------------------------------------------------------------------
 
 # The same runs, with the same plusargs, as the bench entry of design.json.
-SIM_RUNS = workload prach pucch config stall resets pusch apb zones
+SIM_RUNS = workload prach pucch config stall resets pusch apb zones burst
 
 sim_args = +test=$(or $(SIM_TEST_$(1)),$(1)) $(SIM_ARGS_$(1)) +period_ns=$(SIM_PERIOD_NS)
 SIM_ARGS_prach  = +pace=6000
@@ -24,6 +24,12 @@ SIM_ARGS_config = +pace=4000
 SIM_ARGS_pusch  = +seed=11
 SIM_TEST_zones  = prach
 SIM_ARGS_zones  = +case=zones +cases=bench_cases +pace=6000
+SIM_ARGS_burst  = +case=burst +cases=bench_cases
+
+# Known misses, kept out of the runs above until the design answers them.
+SIM_MISSES         = records
+SIM_TEST_records   = burst
+SIM_ARGS_records   = +case=records +cases=bench_cases
 
 # Runs a command into a log and adds its wall time as a closing line.
 sim_timed = start=$$(date +%s.%N); $(1) > $(2) 2>&1; \
@@ -72,13 +78,16 @@ $(SIM_POPPY_DIR)/reset_x.log: sim-force
 # ----------------------------------------------------------------------------
 
 # The same runs, with the same plusargs, as the bench entry of designs/prd_corr.json.
-SIM_PART_RUNS          = workload workload_stall pucch config prach zones
+SIM_PART_RUNS          = workload workload_stall pucch config prach zones config_words burst
 SIM_PART_ARGS_workload = +case=workload
 SIM_PART_ARGS_workload_stall = +case=workload +stall=30 +hold=400 +seed=3
 SIM_PART_ARGS_pucch    = +case=pucch +stall=30 +hold=400 +seed=5
 SIM_PART_ARGS_config   = +case=config +stall=20 +hold=300 +seed=7
 SIM_PART_ARGS_prach    = +case=prach +stall=10 +seed=9
 SIM_PART_ARGS_zones    = +case=zones +cases=bench_cases +stall=30 +hold=400 +seed=11
+SIM_PART_ARGS_config_words = +case=config +hold=1300 +hold_words=37
+SIM_PART_ARGS_burst    = +case=burst +cases=bench_cases
+SIM_PART_ARGS_records  = +case=records +cases=bench_cases
 
 SIM_PART_RTL   = $(shell awk 'NF && !seen[$$0]++' rtl/prd_corr.f)
 SIM_PART_BENCH = tb/corinna_tb_pkg.sv tb/prd_corr_tb.sv
@@ -167,7 +176,7 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+.PHONY: bench bench-misses bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
         scan-en-late scan-en-late-prd_corr scan-en-late-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
@@ -180,6 +189,10 @@ bench-partition: $(foreach run,$(SIM_PART_RUNS),$(SIM_PART_DIR)/verilator/$(run)
 	@$(call sim_verdict,$^)
 
 bench-partition-four-state: $(foreach run,$(SIM_PART_RUNS),$(SIM_PART_DIR)/four-state/$(run).log)
+	@$(call sim_verdict,$^)
+
+# The known misses at both levels. This target fails while a miss stands.
+bench-misses: $(foreach run,$(SIM_MISSES),$(SIM_VERILATOR_DIR)/$(run).log $(SIM_PART_DIR)/verilator/$(run).log)
 	@$(call sim_verdict,$^)
 
 reset-x: $(SIM_POPPY_DIR)/reset_x.log
