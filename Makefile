@@ -439,8 +439,8 @@ pending_row = grep -q '^$(1)[[:space:]]' signoff/pending
 whole_run = [ "$$(realpath $(BUILD))" = "$$(realpath build)" ] || \
                 { echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; }; \
             signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) $(SIGNOFF_RECORD); \
-            [ "$$(tail -n 1 $$log)" = "SIGNOFF PASS" ]
-run_open   = [ "$$(tail -n 1 $$log)" = "SIGNOFF OPEN" ]
+            tail -n 1 $$log | grep -q "^SIGNOFF PASS "
+run_open   = tail -n 1 $$log | grep -q "^SIGNOFF OPEN "
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_LOG)
