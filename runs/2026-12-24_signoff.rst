@@ -30,6 +30,18 @@ with 29. The last lines of each run are::
     SIGNOFF PASS corinna_prd: 29 passed; not applicable: frozen, antenna,
     rebuilt, faults, record
 
+After bench runs for surviving mutants were added, ``make signoff`` at
+commit df8a4e6 found the layouts unchanged, ran both whole runs again and
+then the project's own scripts. All 14 steps passed::
+
+    PASS  signoff-prd_corr          1348 s
+    PASS  signoff-corinna_prd       2523 s
+    PASS  clock-slew                  11 s
+    signoff: all 14 steps passed
+
+The partition's run ends with 28 checks passed and the top's with 30, the
+record check included.
+
 The figures of runs r1 and r2 are given in the table below. Flow figures
 come from the final stage reports, sign-off figures from the whole runs.
 
@@ -125,6 +137,18 @@ SIGNOFF PASS with 29 checks::
     PASS  ir           2 of 2 items passed, 1331 s
     SIGNOFF PASS corinna_prd: 29 passed; not applicable: frozen, antenna,
     rebuilt, faults, record
+
+After bench runs for surviving mutants were added, ``make signoff`` at
+commit df8a4e6 found the layouts unchanged, ran both whole runs again and
+then the project's own scripts. All 14 steps passed::
+
+    PASS  signoff-prd_corr          1348 s
+    PASS  signoff-corinna_prd       2523 s
+    PASS  clock-slew                  11 s
+    signoff: all 14 steps passed
+
+The partition's run ends with 28 checks passed and the top's with 30, the
+record check included.
 
 The figures of runs r2 and r3 are given in the table below.
 
