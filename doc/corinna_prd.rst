@@ -188,6 +188,22 @@ snapshot of that epoch. The spine keeps two snapshots, which is enough because
 a batch is decided within two symbols of the symbol that produced it and two
 activations are at least four symbols apart.
 
+Each partition keeps the latched copy of a symbol, its record, from the
+cycle in which the symbol's first beat enters the partition's input FIFO until
+the symbol starts in a symbol buffer, and it keeps two such records. The
+rule that bounds the waiting starts is as follows. A partition holds its
+``smp_ready`` low while two starts wait, and the spine sends a beat with
+``smp_first`` into the partitions only once the partitions' ready that
+follows the previous beat with ``smp_first`` has come back, six cycles after
+it. At most one start is then in flight towards a partition, so no more than
+two starts ever wait and every start is judged with its own record in every
+order of symbols that the sample link allows. The worst case is a run of
+one-beat symbols while both symbol buffers are busy: two of them wait in each
+partition and the rest wait in the spine's input FIFO and at the FFT block,
+whose ``smp_ready`` falls. Such a run leaves the spine at one symbol in seven
+cycles at most, which bounds nothing else, since each symbol also takes a
+symbol buffer for its correlation.
+
 Without an active enable the partitions accept and drop beats. After either
 reset the detector is enabled only by a full copy that has become active.
 

@@ -65,7 +65,8 @@ A symbol is sent as groups in the order of the specification (section 3.1),
 with ``smp_first`` on its first beat, ``smp_last`` on its last beat and
 ``smp_symbol`` constant over it. A one-beat symbol has both flags set.
 ``smp_ready`` may fall at any beat. It falls when the detector's symbol
-buffers are both busy, and the FFT block must then hold the beat. The
+buffers are both busy, or when symbols start more often than once in seven
+cycles, and the FFT block must then hold the beat. The
 detector sustains one symbol in 12,041 cycles with every group present.
 
 4 PUSCH bus
@@ -169,7 +170,7 @@ Port                   Dir    Bits   Function
 ``clk``                in     1      detector clock
 ``rst_n``              in     1      synchronized reset from the spine, active low
 ``smp_valid``          in     1      beat valid
-``smp_ready``          out    1      high while at least 8 more beats can be taken
+``smp_ready``          out    1      high while 8 more beats and one more symbol start can be taken
 ``smp_data``           in     40     stream 0 at bits 19 to 0, stream 1 at bits 39 to 20
 ``smp_symbol``         in     4      as at the top
 ``smp_occasion``       in     2      as at the top
@@ -204,7 +205,13 @@ Port                   Dir    Bits   Function
 
 ``cfg_*`` change only in a cycle in which a beat with ``smp_first`` reaches
 the partition, and the partition latches them with that beat. ``smp_ready``
-allows 8 beats in flight between the spine's decision and the partition.
+allows 8 beats in flight between the spine's decision and the partition, and
+it is also low while two symbol starts wait in the partition. A beat with
+``smp_first`` may be sent only on a ``smp_ready`` that the partition drove
+after it took the previous beat with ``smp_first``, so that at most one
+symbol start is in flight. The spine's ingress holds each start for six
+cycles after the previous one, the return time of the ready. Under this rule
+no start finds two records waiting (specification, section 3.2).
 
 The metric stream carries batches. The header word holds the kind in bits 31
 to 30 (1 PRACH, 2 PUCCH), the epoch in bit 29, the occasion or PRB slot in

@@ -18,6 +18,12 @@ open, the model takes the reading below.
   its group in that symbol. A second group of one occasion in a symbol
   replaces the first, because both are written to the same buffer words.
   The order of the groups is not checked.
+* Symbol records. Every symbol is judged with the configuration latched at
+  its own first beat, in every order of symbols that the sample link
+  allows. The hardware keeps two records of waiting starts in each
+  partition and stalls the link so that no third one arrives
+  (specification, section 3.2); the model needs no such limit, because it
+  takes the beats in link order without timing.
 * Missing groups. An occasion or PRB slot is correlated in a symbol when its
   mask or enable bit is set, the symbol lies in a used preamble position or
   in the resource, and it is armed or the symbol is its first one. Only
