@@ -415,7 +415,7 @@ SIGNOFF_RECORD     ?=
 SIGNOFF_OWN_CHECKS ?= clock-slew
 SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
-SIGNOFF_STEPS = build $(foreach level,$(LEVELS),signoff-$(level)) flat-timing port-budget slvt-share \
+SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd flat-timing port-budget slvt-share \
                 $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x \
                 $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
 
@@ -442,6 +442,11 @@ whole_run = [ "$$(realpath $(BUILD))" = "$$(realpath build)" ] || \
             tail -n 1 $$log | grep -q "^SIGNOFF PASS "
 run_open   = tail -n 1 $$log | grep -q "^SIGNOFF OPEN "
 
+# The top's IR analysis loads each partition with the power its
+# configuration states, which must not be below the partition's last run.
+partition_power = $(PYTHON) scripts/partition_power.py --config signoff/corinna_prd.toml --block prd_corr \
+                      --report $(BUILD)/signoff/prd_corr/report.json
+
 signoff:
 	@rm -rf $(SIGNOFF_STEPS_LOG)
 	@$(MAKE) --no-print-directory signoff-build
@@ -460,6 +465,7 @@ signoff-build:
 
 signoff-runs:
 	@$(call signoff_step,signoff-prd_corr,$(call whole_run,prd_corr),$(run_open))
+	@$(call signoff_step,partition-power,$(partition_power))
 	@$(call signoff_step,signoff-corinna_prd,$(call whole_run,corinna_prd),$(run_open))
 
 signoff-own:

@@ -57,13 +57,15 @@ lib  = { slow = "$prd_corr_views/prd_corr_ss.lib", typical = "$prd_corr_views/pr
 # Power
 # ----------------------------------------------------------------------------
 
-# Each partition draws the power of its own sign-off run. The supplies are
+# Each partition draws 100 mW, above the 96.5 mW that the partition's whole
+# run r3 measured, to leave room for later bench changes; make signoff fails
+# when the partition's latest whole run measures more. The supplies are
 # fed at the modelled bumps, one point a bump on its M9 strap over an M8
 # crossing of the same net: VDD in 8 columns from x 43 um and 8 rows from
 # y 14.6 um, VSS in 8 columns from x 40 um and 7 rows from y 39.6 um, all
 # at a 50 um pitch.
 [power]
-macro_mw = { prd_corr = 96.1 }
+macro_mw = { prd_corr = 100.0 }
 sources.VDD = [
     ["M9", 43.000, 14.600], ["M9", 43.000, 64.600], ["M9", 43.000, 114.600], ["M9", 43.000, 164.600], ["M9", 43.000, 214.600], ["M9", 43.000, 264.600], ["M9", 43.000, 314.600], ["M9", 43.000, 364.600],
     ["M9", 93.000, 14.600], ["M9", 93.000, 64.600], ["M9", 93.000, 114.600], ["M9", 93.000, 164.600], ["M9", 93.000, 214.600], ["M9", 93.000, 264.600], ["M9", 93.000, 314.600], ["M9", 93.000, 364.600],
