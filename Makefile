@@ -13,7 +13,7 @@ include tools/equiv.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: synth place abstract-prd_corr ci ci-tests ci-budget ci-flow FORCE
+.PHONY: synth place abstract-prd_corr ci ci-tests ci-budget ci-function ci-layout ci-flow FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -294,8 +294,10 @@ clean-%:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The stages of CI run in order and stop at the first failure. Within a
-# stage the two levels' checks run side by side.
+# CI runs the function checks side by side with the flow and its layout
+# checks, since neither needs the other. Each chain stops at its first
+# failure, and within a stage the two levels' checks run side by side. The
+# function checks take 8 of the machine's cores and the flow the rest.
 CI_LOGS        = $(BUILD)/ci
 CI_JOBS        = 2
 SIGNOFF_CORES  = 4
@@ -321,14 +323,19 @@ ci_step = @mkdir -p $(CI_LOGS); start=$$(date +%s); \
 
 ci:
 	@$(MAKE) --no-print-directory ci-tests ci-budget
+	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@echo "ci: every check passed or is pending"
+
+ci-function:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-signoff-$(level))
+
+ci-layout:
 	@$(MAKE) --no-print-directory ci-flow
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-early-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-floorplan-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-layout-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-equiv-place-$(level) ci-equiv-final-$(level))
 	@$(MAKE) --no-print-directory ci-timing
-	@echo "ci: every check passed or is pending"
 
 ci-tests:
 	$(call ci_step,tests,,$(PYTHON) -m pytest -q tests)
