@@ -65,7 +65,7 @@
       "tests/cases",
       "tests/bench_cases"
     ],
-    "seconds": 31,
+    "seconds": 29,
     "plusargs": [
       "+test=workload",
       "+test=prach +pace=6000",
@@ -76,7 +76,8 @@
       "+test=pusch +seed=11",
       "+test=apb",
       "+test=prach +case=zones +cases=bench_cases +pace=6000",
-      "+test=burst +case=burst +cases=bench_cases"
+      "+test=burst +case=burst +cases=bench_cases",
+      "+test=burst +case=records +cases=bench_cases"
     ]
   },
   "spec": "doc/corinna_prd.rst",

@@ -126,20 +126,21 @@ listed below.
   ``u_corr_se``. Its data symbol arrives 20 degrees short of its QPSK point
   with a cover difference of 0, so a turn of 1/8 in that partition's share
   changes the reported value.
-* A run of nine one-beat symbols follows with nothing armed. The ingest
-  keeps the records of only two waiting starts, so some of them are taken as
-  disabled, which changes nothing here.
+* A run of nine one-beat symbols follows with nothing armed. The link takes
+  five of them at once and the rest one in seven cycles or slower, as the
+  spine's start gap and the partitions' ready allow.
 * Symbols 7 and 8 arm a PUCCH resource, and three one-beat symbols follow
   while both symbol buffers are busy. The first of them lies in the resource
-  and disarms it, and the record of one of the other two is dropped. If the
-  first were correlated with another's record, the resource would report at
-  symbol 10.
-* A bank load follows each run of one-beat symbols, and the link idles
-  during it until they have all started (section 8).
+  and disarms it. If it were judged with the record of one of the two behind
+  it, the resource would report at symbol 10.
+* No operation lies between the runs of one-beat symbols and the symbols
+  that follow them, so the link never idles behind a run.
 
-The case ``records`` sends a run of nine one-beat symbols and, at once
-behind them, two symbols that end PUCCH resources. It is not a sign-off run,
-because the RTL fails it (section 8).
+The case ``records`` sends a PUCCH resource in symbols 0 and 1, a run of
+nine one-beat symbols, and at once behind them a format 0 resource in
+symbols 3 and 4. Each symbol must be correlated with the record latched at
+its own first beat. A symbol judged with a one-beat symbol's record, or
+with none, loses the report of its resource.
 
 1.4 Checks in every run
 -----------------------
@@ -165,10 +166,24 @@ word in the run's window
 every access that needs no error ends        interface, section 6
 without ``apb_slverr``
 the link takes every symbol                  interface, section 3
+every symbol start that a partition's        specification, section 3.2
+ingest takes keeps its record (record
+check)
 ===========================================  ========================================================
 
 The grace of 12 ``clk`` and 4 ``apb_clk`` edges covers the synchronizer,
 the spine stations and the output register between a reset pin and a port.
+
+The record check reads ``record_push`` and ``record_kept`` of the ingest in
+each of ``u_corr_nw``, ``u_corr_sw``, ``u_corr_ne`` and ``u_corr_se``. It
+is compiled only when ``RECORD_CHECK`` is defined, which the make include of
+the simulators does for every build of both testbenches. The sign-off bench
+is built without it, because that bench may not look inside the design and
+the netlists of the gate-level runs lack the ingest's signals. A build of
+the top with the spine's start gap set to 0 in a copy of the ingress, as the
+spine stood before the fix, fails the records run on the record check at
+cycle 2,087 in all four partitions (``make -f tools/sim.mk
+bench-record-faults``).
 
 2 Runs
 ======
@@ -176,27 +191,31 @@ the spine stations and the output register between a reset pin and a port.
 The runs of the sign-off bench, their plusargs and the CPU time that each
 took in the sign-off simulator are listed in the table below.
 ``+period_ns=0.7407`` is added to every run. The times come from the run
-folder ``build/mutfix/top``, taken on a machine shared with other jobs
-(load about 9), and they vary by about a fifth from one run to the next.
+folder ``build/tb_records/signoff_top``, taken on a machine shared with
+other jobs (load about 10), and they vary by about a fifth from one run to
+the next.
 
 ==========  ==============================================  ==========  ========  ===========================================
 Run         Plusargs                                        Case        CPU s     Covers
 ==========  ==============================================  ==========  ========  ===========================================
-workload    ``+test=workload``                              workload    5.4       throughput, sustained workload, power
-prach       ``+test=prach +pace=6000``                      prach       5.3       PRACH detection
-pucch       ``+test=pucch +pace=1200``                      pucch       1.5       PUCCH formats 0 and 1
-config      ``+test=config +pace=4000``                     config      4.0       configuration in time, collisions
-stall       ``+test=stall``                                 workload    5.5       report queue, drops, events, ``irq``
-resets      ``+test=resets``                                prach       4.7       each reset, minimum lengths, cut transfers
-pusch       ``+test=pusch +seed=11``                        none        0.06      PUSCH bus through ``rst_n``
-apb         ``+test=apb``                                   none        0.29      register map, copy in flight
-zones       ``+test=prach +case=zones``                     zones       2.5       zone tables up to index 63, stale entries
+workload    ``+test=workload``                              workload    6.0       throughput, sustained workload, power
+prach       ``+test=prach +pace=6000``                      prach       4.8       PRACH detection
+pucch       ``+test=pucch +pace=1200``                      pucch       2.2       PUCCH formats 0 and 1
+config      ``+test=config +pace=4000``                     config      3.7       configuration in time, collisions
+stall       ``+test=stall``                                 workload    4.6       report queue, drops, events, ``irq``
+resets      ``+test=resets``                                prach       3.3       each reset, minimum lengths, cut transfers
+pusch       ``+test=pusch +seed=11``                        none        0.03      PUSCH bus through ``rst_n``
+apb         ``+test=apb``                                   none        0.20      register map, copy in flight
+zones       ``+test=prach +case=zones``                     zones       2.2       zone tables up to index 63, stale entries
             ``+cases=bench_cases +pace=6000``
-burst       ``+test=burst +case=burst``                     burst       0.17      one-beat symbols back to back
+burst       ``+test=burst +case=burst``                     burst       0.07      one-beat symbols back to back
             ``+cases=bench_cases``
+records     ``+test=burst +case=records``                   records     0.10      symbol records behind a run of one-beat
+            ``+cases=bench_cases``                                                symbols
 ==========  ==============================================  ==========  ========  ===========================================
 
-The runs took 29.4 s together, against the bar of 40 s. ``+case=NAME``
+The runs took 27.1 s together, against the bar of 40 s, and the same runs
+from ``make -f tools/sim.mk bench`` took 28.1 s. ``+case=NAME``
 runs a test on another case, ``+cases=FOLDER`` takes the case from
 ``tests/FOLDER``, and ``+seed=N`` seeds the PUSCH data. ``+pace=N`` sets
 the cycles between the first offers of two symbols in a paced run, from 700
@@ -369,9 +388,18 @@ are listed below.
 
 The run sends the burst case back to back, as the workload run sends its
 case, and compares every report, but it prints no figure. It covers the
-hand-over of a symbol buffer right behind a symbol, a start that finds two
-starts waiting, and the cover rotation of one partition's share apart from
-the others.
+hand-over of a symbol buffer right behind a symbol, starts held at the link
+while two starts wait in the partitions, and the cover rotation of one
+partition's share apart from the others.
+
+2.9 records
+-----------
+
+The run sends the records case back to back with the burst test. The
+resource behind the run of one-beat symbols must give its report, so the
+run fails if either of its symbols is judged with another symbol's record.
+It covers the start rule of specification section 3.2 at the link,
+together with the record check of section 1.4.
 
 3 Partition testbench
 =====================
@@ -379,12 +407,17 @@ the others.
 The testbench ``prd_corr_tb`` drives the ports of ``prd_corr`` as the spine
 does and compares its metric stream word by word, ``met_last`` included,
 with the case's ``met_nw.hex``. It sends streams 0 and 1 of every beat, one
-beat a cycle while ``smp_ready`` was high at the edge before. It keeps the
-shadow, the committed image, the pending set and the active set as the
-spine does, and changes ``cfg_*`` only with a first beat, by the activation
-rule of specification section 3.2. A ``BANK_HI`` of the case becomes a
-``bank_we`` pulse, four to seven cycles after the one before. While
-``bank_we`` is low, ``bank_addr`` and ``bank_wdata`` carry random values.
+beat a cycle while ``smp_ready`` was high at the edge before. A beat with
+``smp_first`` also waits for a ``smp_ready`` that the partition drove after
+it took the previous one (interface, section 7). The partition answers a
+start with its ready one edge after it takes it, so a start goes out three
+cycles after the previous one at the earliest, and one-beat symbols go at
+that rate while the ready stays high. It keeps the shadow, the committed
+image, the pending set and the active set as the spine does, and changes
+``cfg_*`` only with a first beat, by the activation rule of specification
+section 3.2. A ``BANK_HI`` of the case becomes a ``bank_we`` pulse, four to
+seven cycles after the one before. While ``bank_we`` is low, ``bank_addr``
+and ``bank_wdata`` carry random values.
 
 Unlike the spine, the testbench can hold ``met_ready`` low, in a share of
 the cycles set by ``+stall=P`` (percent) and for ``+hold=N`` cycles at a
@@ -396,23 +429,37 @@ cycles lets eight PRACH passes queue their words, so the queue stops with
 29 to 32 words. Because M = 37 is no multiple of four, it stops with its
 write pointer at a new place each time. Sign-off runs this testbench as the
 bench of the partition, so the partition's coverage and mutant figures are
-its own. The runs and the CPU time of each in the sign-off simulator (run
-folder ``build/mutfix/part``) are listed in the table below. They take
-5.7 s together, and the run without stalls gives the partition's power
+its own.
+
+A check at the port fails the run when a beat with ``smp_first`` comes
+earlier than the start rule allows, and the record check of section 1.4
+watches the partition's ingest in the builds that define ``RECORD_CHECK``.
+The plusarg ``+break_start_rule`` makes the driver send starts on
+``smp_ready`` alone, as it did before the rule, to inject a fault. The
+records run with it fails on both checks, first on the port check at cycle
+248 with a start one cycle after the previous one, and then on the record
+check at cycle 251 (``make -f tools/sim.mk bench-record-faults``). A driver
+built with a wait of two cycles in place of three fails both checks in the
+same way.
+
+The runs and the CPU time of each in the sign-off simulator (run folder
+``build/tb_records/signoff_part``) are listed in the table below. They take
+5.6 s together, and the run without stalls gives the partition's power
 activity.
 
 ================  =================================================  =======  =============
 Run               Plusargs                                           CPU s    Metric words
 ================  =================================================  =======  =============
-workload          ``+case=workload``                                 1.13     1,976
-workload, stall   ``+case=workload +stall=30 +hold=400 +seed=3``     0.99     1,976
-pucch             ``+case=pucch +stall=30 +hold=400 +seed=5``        0.32     1,012
-config            ``+case=config +stall=20 +hold=300 +seed=7``       0.79     2,565
-prach             ``+case=prach +stall=10 +seed=9``                  0.88     2,520
-zones             ``+case=zones +cases=bench_cases +stall=30``       0.55     2,520
+workload          ``+case=workload``                                 1.38     1,976
+workload, stall   ``+case=workload +stall=30 +hold=400 +seed=3``     1.26     1,976
+pucch             ``+case=pucch +stall=30 +hold=400 +seed=5``        0.30     1,012
+config            ``+case=config +stall=20 +hold=300 +seed=7``       0.56     2,565
+prach             ``+case=prach +stall=10 +seed=9``                  0.80     2,520
+zones             ``+case=zones +cases=bench_cases +stall=30``       0.57     2,520
                   ``+hold=400 +seed=11``
-config, full      ``+case=config +hold=1300 +hold_words=37``         0.99     2,565
+config, full      ``+case=config +hold=1300 +hold_words=37``         0.74     2,565
 burst             ``+case=burst +cases=bench_cases``                 0.01     111
+records           ``+case=records +cases=bench_cases``               0.01     74
 ================  =================================================  =======  =============
 
 ``make -f tools/sim.mk bench-partition`` runs them in the sign-off
@@ -534,8 +581,10 @@ such check.
 
 The results on the RTL with ``LANES`` = 4 are given in the table below. The
 sign-off simulator's results come from the sign-off bench check (run folder
-``build/mutfix/top``), the four-state results from the same runs in the
-four-state simulator (run folder ``build/mutfix/fourstate``).
+``build/tb_records/signoff_top``), the four-state results from the same runs
+in the four-state simulator with the record check (run folder
+``build/tb/four-state``). The runs of ``make -f tools/sim.mk bench``, with
+the record check, pass as well (run folder ``build/tb/verilator``).
 
 ==========  ==========================================  ===========
 Run         Sign-off simulator                          Four-state
@@ -550,13 +599,16 @@ pusch       passes                                      passes
 apb         passes                                      passes
 zones       passes                                      passes
 burst       passes                                      passes
+records     passes                                      passes
 reset_x     not run there                               passes
 ==========  ==========================================  ===========
 
-The eight runs of the partition testbench pass in both simulators. The
-stimulus is the same in both simulators cycle by cycle, since the input
-drivers stopped using intra-assignment delays. The records case fails at
-both levels in both simulators (section 8).
+The nine runs of the partition testbench pass in both simulators, in the
+sign-off bench check (run folder ``build/tb_records/signoff_part``) and with
+the record check (run folders ``build/tb/partition/verilator`` and
+``build/tb/partition/four-state``). The stimulus is the same in both
+simulators cycle by cycle, since the input drivers stopped using
+intra-assignment delays.
 
 6.2 Coverage
 ------------
@@ -599,14 +651,18 @@ corinna_prd    8       zone table entry 58 of occasion 0 taken as written   zone
 corinna_prd    14      cover phase bit 4 stuck at 1 in ``u_corr_se``        burst
 corinna_prd    100     a closing buffer taken for free in the third cycle   burst
                        of its close, in ``u_corr_nw``
-prd_corr       102     the record of a start kept behind two waiting        burst
+prd_corr       102     the record of a start kept behind two waiting        none since the start rule, to be
+                                                                            re-run (section 8)
 prd_corr       105     the bank's write address taken in every cycle        config (both runs)
 prd_corr       110     queue word 29 written in every cycle with the        config, full
                        write pointer at 27
 =============  ======  ===================================================  ==================================
 
 Sign-off replaced or set aside the mutants that it proved or ruled
-harmless, and the survivors left are argued in section 8.
+harmless, and the survivors left are argued in section 8. The figures above
+predate the start rule and the burst case without idles, so the mutant
+check must be run again at both levels. Mutants 14 and 100 at the top were
+caught by the burst case before its idles were removed.
 
 7 Readings of the specification
 ===============================
@@ -636,6 +692,16 @@ below.
 8 Not covered and known misses
 ==============================
 
+A run of one-beat symbols, which the interface allows (interface, section
+3), once lost symbol records at both levels, because the ingest keeps the
+records of two waiting starts and the spine sent starts faster than the
+partitions' ready could return. The spine now sends a beat with
+``smp_first`` into the partitions only six cycles or more after the
+previous one, so at most one start is in flight and no start finds two
+records waiting (specification, section 3.2). The case ``records``, which
+showed the loss, is a sign-off run at both levels and passes, and no known
+miss is listed (``make -f tools/sim.mk bench-misses``).
+
 The points below are not checked, or fall short.
 
 * The metric stream of ``u_corr_sw``, ``u_corr_ne`` and ``u_corr_se``. Only
@@ -663,20 +729,6 @@ The points below are not checked, or fall short.
   and 140), a PUCCH pass with fewer than four lanes and a second metric
   word in a PRACH pass (``prd_corr_metric`` lines 137 and 246), and
   occasion 1 (``prd_corr_sched`` line 390).
-* A run of one-beat symbols, which the interface allows (interface,
-  section 3), can give a later symbol the record of another. The ingest
-  keeps the records of two waiting starts and drops the record of a third,
-  meaning to take that symbol as disabled. The starts take the records in
-  order, though, so each start behind a dropped record takes the next
-  symbol's record and the last one finds none. A symbol with groups that
-  arrives before such a run has drained is then correlated with a one-beat
-  symbol's record or taken as disabled. The case ``records`` shows it, run
-  with ``+test=burst +case=records +cases=bench_cases`` at the top and with
-  ``+case=records +cases=bench_cases`` in the partition testbench. Symbol 3
-  finds no record, so its PUCCH resource gives no report, and both runs
-  fail in both simulators. They are not sign-off runs, because the RTL is
-  frozen, and the burst case lets the link idle after each run of one-beat
-  symbols instead.
 * Mutants that survive at the top, each of which no input within the
   specification can tell from the RTL, are listed below.
 
@@ -727,6 +779,15 @@ The points below are not checked, or fall short.
     from stage 4 to stage 8, and every lane register that reaches the hold
     registers is loaded at the pass start or the segment start before it is
     used.
+  - Mutant 102 holds ``record_taken`` at 1 in ``record_kept``
+    (``prd_corr_ingest`` line 171), which keeps the record of a start that
+    finds two starts waiting. Under the start rule no start finds two
+    waiting, because the ready that the driver waits for is low while two
+    wait, so the mutant is equal to the RTL for every input that keeps the
+    rule. A copy of the ingest with this change passed the burst and records
+    runs. With ``+break_start_rule`` the burst run received 74 of its 111
+    metric words (run folder ``build/tb_records/mutant102``). The mutant
+    check has not been run again since the rule.
   - Mutant 104 writes queue word 1 from a push of one word on, at one
     position (``prd_corr_metric`` line 504). Only a header is pushed alone,
     and a pass launches only with credits for its header and its metrics,
