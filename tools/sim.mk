@@ -15,7 +15,7 @@ SIM_BENCH  = tb/corinna_tb_pkg.sv tb/corinna_tb.sv
 # ----------------------------------------------------------------------------
 
 # The same runs, with the same plusargs, as the bench entry of design.json.
-SIM_RUNS = workload prach pucch config stall resets pusch apb zones burst
+SIM_RUNS = workload prach pucch config stall resets pusch apb zones burst records
 
 sim_args = +test=$(or $(SIM_TEST_$(1)),$(1)) $(SIM_ARGS_$(1)) +period_ns=$(SIM_PERIOD_NS)
 SIM_ARGS_prach  = +pace=6000
@@ -25,11 +25,15 @@ SIM_ARGS_pusch  = +seed=11
 SIM_TEST_zones  = prach
 SIM_ARGS_zones  = +case=zones +cases=bench_cases +pace=6000
 SIM_ARGS_burst  = +case=burst +cases=bench_cases
+SIM_TEST_records = burst
+SIM_ARGS_records = +case=records +cases=bench_cases
 
-# Known misses, kept out of the runs above until the design answers them.
-SIM_MISSES         = records
-SIM_TEST_records   = burst
-SIM_ARGS_records   = +case=records +cases=bench_cases
+# Known misses, kept out of the runs above until the design answers them
+SIM_MISSES =
+
+# The record check reads the ingest of each partition, which the sign-off
+# bench may not do, so only these builds define it.
+SIM_CHECKS = -DRECORD_CHECK
 
 # Runs a command into a log and adds its wall time as a closing line.
 sim_timed = start=$$(date +%s.%N); $(1) > $(2) 2>&1; \
@@ -51,7 +55,7 @@ SIM_VERILATOR_FLAGS  = $(SIM_VERILATOR_COMMON) --top-module corinna_tb --Mdir $(
 
 $(SIM_VERILATOR_BIN): $(SIM_BENCH) $(SIM_MODELS) rtl/prd_corr.f rtl/corinna_prd.f $(SIM_RTL)
 	@mkdir -p $(SIM_VERILATOR_DIR)
-	verilator $(SIM_VERILATOR_FLAGS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	verilator $(SIM_VERILATOR_FLAGS) $(SIM_CHECKS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
 	    > $(SIM_VERILATOR_DIR)/build.log 2>&1 || (tail -20 $(SIM_VERILATOR_DIR)/build.log; exit 1)
 
 $(SIM_VERILATOR_DIR)/%.log: $(SIM_VERILATOR_BIN) sim-force
@@ -67,7 +71,7 @@ SIM_POPPY     = poppy sim --timescale 1ns/1ps --threads 1 --build-threads $(SIM_
 
 $(SIM_POPPY_DIR)/%.log: sim-force
 	@mkdir -p $(SIM_POPPY_DIR)
-	-@$(call sim_timed,$(SIM_POPPY) --top corinna_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(call sim_args,$*),$@)
+	-@$(call sim_timed,$(SIM_POPPY) --top corinna_tb $(SIM_CHECKS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(call sim_args,$*),$@)
 
 $(SIM_POPPY_DIR)/reset_x.log: sim-force
 	@mkdir -p $(SIM_POPPY_DIR)
@@ -78,7 +82,7 @@ $(SIM_POPPY_DIR)/reset_x.log: sim-force
 # ----------------------------------------------------------------------------
 
 # The same runs, with the same plusargs, as the bench entry of designs/prd_corr.json.
-SIM_PART_RUNS          = workload workload_stall pucch config prach zones config_words burst
+SIM_PART_RUNS          = workload workload_stall pucch config prach zones config_words burst records
 SIM_PART_ARGS_workload = +case=workload
 SIM_PART_ARGS_workload_stall = +case=workload +stall=30 +hold=400 +seed=3
 SIM_PART_ARGS_pucch    = +case=pucch +stall=30 +hold=400 +seed=5
@@ -96,7 +100,7 @@ SIM_PART_BIN   = $(SIM_PART_DIR)/verilator/obj/Vprd_corr_tb
 
 $(SIM_PART_BIN): $(SIM_PART_BENCH) $(SIM_MODELS) rtl/prd_corr.f $(SIM_PART_RTL)
 	@mkdir -p $(SIM_PART_DIR)/verilator
-	verilator $(SIM_VERILATOR_COMMON) --top-module prd_corr_tb --Mdir $(SIM_PART_DIR)/verilator/obj \
+	verilator $(SIM_VERILATOR_COMMON) $(SIM_CHECKS) --top-module prd_corr_tb --Mdir $(SIM_PART_DIR)/verilator/obj \
 	    $(SIM_PART_RTL) $(SIM_MODELS) $(SIM_PART_BENCH) \
 	    > $(SIM_PART_DIR)/verilator/build.log 2>&1 || (tail -20 $(SIM_PART_DIR)/verilator/build.log; exit 1)
 
@@ -105,8 +109,42 @@ $(SIM_PART_DIR)/verilator/%.log: $(SIM_PART_BIN) sim-force
 
 $(SIM_PART_DIR)/four-state/%.log: sim-force
 	@mkdir -p $(SIM_PART_DIR)/four-state
-	-@$(call sim_timed,$(SIM_POPPY) --top prd_corr_tb $(SIM_PART_RTL) $(SIM_MODELS) $(SIM_PART_BENCH) \
+	-@$(call sim_timed,$(SIM_POPPY) --top prd_corr_tb $(SIM_CHECKS) $(SIM_PART_RTL) $(SIM_MODELS) $(SIM_PART_BENCH) \
 	    $(SIM_PART_ARGS_$*) +period_ns=$(SIM_PERIOD_NS),$@)
+
+# ----------------------------------------------------------------------------
+# Bad inputs for the start rule and the record check
+# ----------------------------------------------------------------------------
+
+# The partition bench without its start rule, and the top built with a copy
+# of the ingress whose start gap is 0, as the spine was before the fix.
+SIM_FAULT_DIR = $(SIM_BUILD)/faults
+SIM_FAULT_RTL = $(patsubst rtl/corinna_prd/corinna_prd_ingress.sv,$(SIM_FAULT_DIR)/corinna_prd_ingress.sv,$(SIM_RTL))
+SIM_FAULT_BIN = $(SIM_FAULT_DIR)/verilator/Vcorinna_tb
+
+$(SIM_FAULT_DIR)/corinna_prd_ingress.sv: rtl/corinna_prd/corinna_prd_ingress.sv
+	@mkdir -p $(@D)
+	sed 's/localparam int START_GAP = 6;/localparam int START_GAP = 0;/' $< > $@
+	@grep -q 'localparam int START_GAP = 0;' $@ || { echo "no start gap of 6 in $<"; rm -f $@; exit 1; }
+
+$(SIM_FAULT_BIN): $(SIM_FAULT_DIR)/corinna_prd_ingress.sv $(SIM_BENCH) $(SIM_MODELS) $(SIM_RTL)
+	verilator $(SIM_VERILATOR_COMMON) $(SIM_CHECKS) --top-module corinna_tb --Mdir $(@D) \
+	    $(SIM_FAULT_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	    > $(SIM_FAULT_DIR)/build.log 2>&1 || (tail -20 $(SIM_FAULT_DIR)/build.log; exit 1)
+
+$(SIM_FAULT_DIR)/records_no_gap.log: $(SIM_FAULT_BIN) sim-force
+	-@$(call sim_timed,$(SIM_FAULT_BIN) +verilator+seed+1 $(call sim_args,records),$@)
+
+$(SIM_FAULT_DIR)/records_no_start_rule.log: $(SIM_PART_BIN) sim-force
+	@mkdir -p $(@D)
+	-@$(call sim_timed,$(SIM_PART_BIN) +verilator+seed+1 $(SIM_PART_ARGS_records) +break_start_rule \
+	    +period_ns=$(SIM_PERIOD_NS),$@)
+
+# A bad input passes only when its run fails and prints the check's message.
+sim_fault_verdict = if grep -q '^ERROR.*$(2)' $(1) && grep -q '^BENCH FAIL' $(1) && ! grep -q '^BENCH PASS' $(1); then \
+                        echo "PASS  $(1) fails as it must: $$(grep -m1 '^ERROR.*$(2)' $(1))"; \
+                    else grep -m20 -e '^ERROR' -e '^BENCH' -e '%Error' $(1) || tail -20 $(1); \
+                         echo "FAIL  $(1): no failure of the $(2)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Scan shift on the stitched netlists, four states
@@ -176,7 +214,7 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-misses bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+.PHONY: bench bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
         scan-en-late scan-en-late-prd_corr scan-en-late-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
@@ -193,7 +231,11 @@ bench-partition-four-state: $(foreach run,$(SIM_PART_RUNS),$(SIM_PART_DIR)/four-
 
 # The known misses at both levels. This target fails while a miss stands.
 bench-misses: $(foreach run,$(SIM_MISSES),$(SIM_VERILATOR_DIR)/$(run).log $(SIM_PART_DIR)/verilator/$(run).log)
-	@$(call sim_verdict,$^)
+	@$(if $(strip $(SIM_MISSES)),$(call sim_verdict,$^),echo "no known miss is listed")
+
+bench-record-faults: $(SIM_FAULT_DIR)/records_no_start_rule.log $(SIM_FAULT_DIR)/records_no_gap.log
+	@$(call sim_fault_verdict,$(SIM_FAULT_DIR)/records_no_start_rule.log,start rule)
+	@$(call sim_fault_verdict,$(SIM_FAULT_DIR)/records_no_gap.log,record check)
 
 reset-x: $(SIM_POPPY_DIR)/reset_x.log
 	@if tail -5 $< | grep -q '^RESET X PASS'; then grep '^RESET X PASS' $<; \
