@@ -341,6 +341,9 @@ listed below.
    written and committed again without the bank, and the traffic must give
    its reports. A word sent by the refused ``BANK_HI`` would show here.
 
+The reset sweep of section 4.1 steps the resets over every cycle of these
+transfers from random start states.
+
 The run covers the specification's sections 2.2 and 3.1 (discarding until
 ``smp_first``), the interface's section 8 (accesses across resets, bank word
 in flight at ``rst_n``, events) and review cases B3, B4, R5, T6, T8 and T10.
@@ -481,6 +484,194 @@ edge and the 4th ``apb_clk`` edge on, it fails if ``smp_ready``,
 unknown when an access ends. From the fifth ``clk`` edge on it fails if
 ``pusch_out_valid`` is unknown. It reads ``ID`` and ``STATUS`` after the
 release and fails on an unknown read word.
+
+4.1 Reset sweep
+---------------
+
+The reset sweep testbench ``reset_sweep_tb`` asserts a reset in every cycle
+of each transfer between the clocks and checks after each reset what the
+specification promises (specification, sections 2.2 and 2.3, and
+interface, section 8). It drives the top's ports as ``corinna_tb`` does,
+with the same register map, input drivers, report comparison and
+configuration tracker. Its traffic is the first four symbols of the prach
+case, sent back to back, whose three reports are compared word by word
+with the model's.
+
+The design starts from a random state. The four-state simulator runs
+``corinna_prd`` in two states with every flip-flop, latch and SRAM word
+drawn from the seed, and the sign-off simulator draws every variable at the
+start of the run. Before the first clock edge the testbench reads three
+words of each of the 40 SRAM models, the committed image and the pending
+set. The run fails if fewer than 40 models are read, or if any of these
+values is unknown, all words are 0 or all are alike. The seed also sets the
+phase of ``apb_clk`` against ``clk``, the point in its cycle at which each
+reset is asserted, and the PUSCH words, so each seed meets the crossings at
+other alignments.
+
+4.1.1 Sequence
+~~~~~~~~~~~~~~
+
+The run begins with both resets from power-up at their minimum, an ``ID``
+read in the first ``apb_clk`` cycle after ``apb_rst_n`` and a symbol that is
+no slot start in the first ``clk`` cycle after ``rst_n``. No report may
+follow, and every register must read its reset value. The setup of the case
+then loads the bank and the configuration, and the traffic must give its
+reports.
+
+The testbench then measures the window of each transfer, from its start to
+the end of the status copy that it causes, as the APB side sees it in
+``STATUS``, and adds 8 ``apb_clk`` cycles. The windows are given in the
+table below. The status copy window is one ``clk`` cycle shorter at some
+phases of ``apb_clk``.
+
+==================  =======================================  ==============  ==============
+Transfer            Window starts at                         ``apb_clk``     ``clk``
+                                                             cycles          cycles
+==================  =======================================  ==============  ==============
+configuration copy  the access phase of ``COMMIT``           17              230
+bank word           the access phase of ``BANK_HI``          14              190
+status copy         the first beat of symbol 0 taken with    14              202 or 203
+                    a new pending set
+==================  =======================================  ==============  ==============
+
+Each window is swept three times, with ``rst_n`` alone asserted in each
+``clk`` cycle, ``apb_rst_n`` alone in each ``apb_clk`` cycle and both
+together in each ``clk`` cycle. Each reset is held for its minimum in both
+columns of section 1.2. A seed makes 1,300 steps (1,298 with the shorter
+status copy window), 1,252 of them with ``rst_n``. A step runs as follows.
+
+#. The transfer starts. ``COMMIT`` copies the configuration, and
+   ``BANK_HI`` writes word 17 of root 0 of occasion 0 again with its own
+   value, so that either outcome leaves the bank as it was and a word
+   written wrongly or at another address changes the reports. For the
+   status copy, ``COMMIT`` makes a new pending set and the traffic starts.
+#. The reset is asserted its offset after the start of the window and
+   released after its minimum. An access that ``apb_rst_n`` cuts is given
+   up at the first ``apb_clk`` edge of the reset, and an ``ID`` read
+   follows in the first ``apb_clk`` cycle after ``apb_rst_n``.
+#. The testbench waits until ``STATUS`` shows the ``clk`` side out of reset
+   and the copy that follows every reset has ended, and it compares
+   ``STATUS`` with the tracker.
+#. After ``apb_rst_n`` every register must read its reset value, and the
+   configuration is written and committed again without the bank.
+#. The traffic is sent again and must give its three reports. ``STATUS`` is
+   then compared with the tracker once more.
+
+4.1.2 Checks
+~~~~~~~~~~~~
+
+The checks of the sweep are listed in the table below. The monitors of
+section 1.4 on ``smp_ready``, ``rpt_valid`` and ``apb_ready`` run in every
+cycle as well.
+
+=================================================  ==================================================
+Check                                              Rule
+=================================================  ==================================================
+``STATUS`` shows the ``clk`` side out of reset     specification, section 2.2
+and the copy ended after every reset, within
+2,000 reads
+``STATUS`` equals the tracker after every reset    specification, section 3.2
+and every traffic, ``irq`` is low
+no report is taken from the 12th ``clk`` edge of   specification, section 2.2 (queued reports are
+``rst_n`` until the next traffic starts            lost)
+``COMMIT`` never ends with ``apb_slverr``, and     interface, section 8
+``BANK_HI`` only when ``rst_n`` meets it
+an access that ``apb_rst_n`` cuts is given up,     interface, section 8
+and an ``ID`` read right after it is served
+every register reads its reset value after         specification, section 2.2
+``apb_rst_n``
+the traffic gives exactly the case's reports       specification, section 2.2, and interface,
+after every step                                   section 8 (the bank keeps its other words)
+``pusch_out_*`` equals ``pusch_in_*`` of four      interface, section 4
+cycles before, also during every ``rst_n``
+every planned step is made and at least one        (the testbench itself)
+PUSCH cycle falls in ``rst_n``
+=================================================  ==================================================
+
+4.1.3 Runs
+~~~~~~~~~~
+
+``make -f tools/reset.mk reset-sweep`` builds the testbench and runs the
+seeds in the table below, four at a time. A seed passes only when its run
+exits without error, prints no error and ends on ``RESET SWEEP PASS``, so a
+crash, a time-out of 20 minutes, a missing log and an unknown last line all
+fail. The run with an unknown start runs in four states and requires no
+random state, and both it and the sign-off simulator's run take every
+fourth or tenth offset to stay within the time of one whole seed. The
+results of one run are given in the table below (run folder
+``build/reset``, on a machine shared with other jobs at a load of 12 to 15).
+
+====  ================================  ===========  ===========  ========  ========
+Seed  Simulation                        Offsets      Steps        Wall s    Result
+====  ================================  ===========  ===========  ========  ========
+1     two states, random start          each         1,300        111.5     passes
+2     two states, random start          each         1,300        130.5     passes
+3     two states, random start          each         1,298        131.9     passes
+4     two states, random start          each         1,300        120.4     passes
+6     four states, unknown start        every 4th    327          49.5      passes
+5     sign-off simulator, random start  every 10th   136          132.0     passes
+====  ================================  ===========  ===========  ========  ========
+
+The accesses that ended with ``apb_slverr`` or were cut in each seed of
+the two-state design are given in the table below. No access was refused
+or cut in the sweeps over the status copy, which has none.
+
+======================  ======  ===============  ===========
+Sweep                   Steps   ``apb_slverr``   Cut
+======================  ======  ===============  ===========
+``rst_n``, copy         231     0                0
+``apb_rst_n``, copy     18      0                1
+both, copy              231     0                14
+``rst_n``, bank         191     38               0
+``apb_rst_n``, bank     15      0                6
+both, bank              191     0                81 or 82
+======================  ======  ===============  ===========
+
+The sweep covers the rows of the interface's section 8 on ``COMMIT`` and
+``BANK_HI`` while the ``clk`` side is in reset, any access during
+``apb_rst_n``, a bank word in flight at ``rst_n`` and the status part of
+the events during either reset. It also reaches the send of the event
+handshake cut by ``apb_rst_n`` (``corinna_prd_link`` line 182), which
+section 8 lists as not reached. A monitor on that line saw six steps of
+seed 1 cut a send, with ``apb_rst_n`` one to three ``apb_clk`` cycles into a
+copy and zero to two into a status copy. The sign-off coverage figures do not count the sweep.
+
+The target took 4 minutes 23 seconds. A seed simulates about 58 million
+``clk`` cycles (43 ms), which cannot fit the sign-off bench's bar of 40 s,
+so the sweep runs as a simulator target of its own, which CI and
+``make signoff`` run. No seed has found a failure.
+
+4.1.4 Bad inputs
+~~~~~~~~~~~~~~~~
+
+``make -f tools/reset.mk reset-sweep-bad`` runs the sweep on the bad inputs
+of the table below, every 50th offset, and passes only when each run fails
+with its own first error.
+
+========================================  ============================================================
+Bad input                                 First error
+========================================  ============================================================
+``+short_rst_n``, the sweep's ``rst_n``   ``STATUS`` reads 00000001 instead of 00000011 after ``rst_n``
+held for four ``clk`` edges and no        at offset 0 of the copy, so no copy followed the reset
+``apb_clk`` edge
+``+tracker_skew``, the tracker's epoch    ``STATUS`` reads 00000011 instead of 00000031 at power-up
+inverted
+``+bank_garble``, the swept bank word     report 0 of the traffic after ``rst_n`` at offset 50 of the
+complemented                              bank word has metric 002358c2 instead of 0027ed6e
+sign-off simulator without random         the SRAM models are not random (all 120 words are 0)
+initial values
+========================================  ============================================================
+
+4.1.5 Not covered
+~~~~~~~~~~~~~~~~~
+
+Only the status part of the event copy is swept. Report drops and join
+errors, whose increments share the handshake, need a full report queue and
+are left to the stall run (section 2.4). A reset in the setup phase of the
+access that starts a transfer is not swept. The random start reaches the
+logic that each reset clears only up to the first reset, while the data
+registers that have no reset keep their random values until they are
+written.
 
 5 Scan shift simulation
 =======================
