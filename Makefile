@@ -328,6 +328,12 @@ ci:
 
 ci-function:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-signoff-$(level))
+	@$(MAKE) --no-print-directory ci-reset-sweep
+
+# The reset sweep from random start states takes minutes, so it runs as a
+# simulator target rather than in the sign-off bench.
+ci-reset-sweep: FORCE
+	$(call ci_step,reset-sweep,,$(MAKE) --no-print-directory -f tools/reset.mk RESET_BUILD=$(BUILD)/reset reset-sweep)
 
 ci-layout:
 	@$(MAKE) --no-print-directory ci-flow
@@ -423,7 +429,7 @@ SIGNOFF_OWN_CHECKS ?= clock-slew
 SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
 SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd flat-timing port-budget slvt-share \
-                $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x \
+                $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x reset-sweep \
                 $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
 
 # Runs one step into its own log and adds its verdict to the list. A step
@@ -484,6 +490,7 @@ signoff-own:
 	@$(call signoff_step,scan-shift,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) scan-shift)
 	@$(call signoff_step,scan-en-late,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) scan-en-late)
 	@$(call signoff_step,reset-x,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) reset-x)
+	@$(call signoff_step,reset-sweep,$(MAKE) --no-print-directory -f tools/reset.mk RESET_BUILD=$(BUILD)/reset reset-sweep)
 	@$(foreach level,$(LEVELS),$(call signoff_step,layout-$(level), \
 	    $(MAKE) --no-print-directory layout-$(level) && ! grep -q '^OPEN ' $$log, \
 	    grep -q '^OPEN ' $$log && ! grep -q '^FAIL ' $$log);)
