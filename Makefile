@@ -384,6 +384,7 @@ ci-equiv-final-%: $(BUILD)/%/equiv_final/job.yaml FORCE
 include flow/route.mk
 include flow/timing.mk
 include flow/slew.mk
+include flow/handoff.mk
 
 # Flat timing, port budgets and the SLVT share on the routed levels. A port
 # over its share is listed in signoff/pending.
