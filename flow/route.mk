@@ -45,7 +45,7 @@ views-prd_corr: $(ROUTED_VIEW_FILES)
 route_libs_corinna_prd = $(ROUTED_VIEWS)/prd_corr_$(1).lib
 
 # $(call route_env,level,sdc)
-route_env = $(call level_env,$(1),$(2)) \
+route_env = $(call level_env,$(1),$(2)) REPAIR_TOOL_OPTIONS="$(REPAIR_TOOL_OPTIONS_$(1))" \
             LIB_FILES_SS="$(call lib_files,SS) $(MACRO_LIBS) $(call route_libs_$(1),ss)" \
             LIB_FILES_FF="$(call lib_files,FF) $(MACRO_LIBS) $(call route_libs_$(1),ff)" \
             LIB_FILES_TT="$(call lib_files,TT) $(MACRO_LIBS) $(call route_libs_$(1),tt)"

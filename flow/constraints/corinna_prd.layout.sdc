@@ -26,9 +26,12 @@ source [file join $constraint_dir corinna_prd.crossings.sdc]
 # uncertainty left to the spine side makes up most of the difference.
 #
 # The delay takes the place of the view's setup check at the pin, and is
-# the tighter of the two wherever the partition keeps its own share. Hold
-# keeps the check. Scan inputs are left out, because scan_en is held in both
-# sign-off modes and scan_in is judged at the shift period.
+# the tighter of the two wherever the partition keeps its own share. With
+# only a -max delay the timer drops the pin's hold check as well, so layout
+# repairs no hold into these pins. The sign-off constraints check it, and
+# the worst of them had 53.5 ps in hand in run r3. Scan inputs are left out,
+# because scan_en is held in both sign-off modes and scan_in is judged at
+# the shift period.
 source [file join $constraint_dir .. budget corinna_prd_budget.tcl]
 
 foreach instance $prd_corr_instances {

@@ -224,7 +224,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
-    -max_buffer_percent $repair_hold_buffers
+    -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
 
 detailed_placement
 check_placement

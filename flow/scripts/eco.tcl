@@ -106,7 +106,7 @@ if {[llength $sides] > 0} {
 
     global_route -start_incremental
     repair_timing {*}$sides -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
-        -max_buffer_percent $repair_hold_buffers
+        -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
 
     # Unchanged cells are locked around legalizing, so only new and resized
     # cells move.

@@ -57,7 +57,7 @@ report_wns -min
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
-    -max_buffer_percent $repair_hold_buffers
+    -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
 detailed_placement
 check_placement
 global_route -end_incremental
