@@ -170,8 +170,13 @@ set cts_macro_clock_pin     clk
 set cts_port_buffer         BUFx2_ASAP7_75t_L
 set cts_keep_port_buffers    1
 set repair_setup_margin     5
-set repair_hold_margin      6
 set repair_hold_buffers     40
+
+# The hold margin is for flat timing, where the port budgets count from the
+# mean arrival of the whole design's registers. Without padding of met
+# endpoints, a 6 ps margin left the PUSCH inputs +0.3 ps in flat timing
+# (run r5), about 6 ps below the top alone.
+set repair_hold_margin      12
 
 # The wide-spaced rule stays on the root alone. On the leaves into the
 # partitions' clock pins it overfilled the gcell at the pin on M4.
