@@ -423,10 +423,13 @@ $(eval $(call layout_checks,shift,$$(SDC_SHIFT_$$*)))
 check_layout = $(PYTHON) scripts/check_layout.py $(1) --reports $(BUILD)/$(1)/reports \
                $(foreach mode,func shift,--checks $(mode)=$(BUILD)/$(1)/reports/layout_checks_$(mode).rpt)
 
-# SIGNOFF_RECORD=--record writes the whole runs' figures to runs/signoff.csv.
+# SIGNOFF_RECORD=--record writes the whole runs' figures to runs/signoff.csv,
+# and SIGNOFF_RELEASE=--release applies the release bars, under which the
+# figures must agree with that record. The two cannot be given together.
 # SIGNOFF_OWN_CHECKS names further make targets that sign-off runs as steps.
 SIGNOFF_STEPS_LOG   = $(BUILD)/signoff_steps
 SIGNOFF_RECORD     ?=
+SIGNOFF_RELEASE    ?=
 SIGNOFF_OWN_CHECKS ?= clock-slew
 SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
@@ -453,7 +456,7 @@ pending_row = grep -q '^$(1)[[:space:]]' signoff/pending
 # $(call whole_run,level)
 whole_run = [ "$$(realpath $(BUILD))" = "$$(realpath build)" ] || \
                 { echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; }; \
-            signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) $(SIGNOFF_RECORD); \
+            signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(1) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE); \
             tail -n 1 $$log | grep -q "^SIGNOFF PASS "
 run_open   = tail -n 1 $$log | grep -q "^SIGNOFF OPEN "
 
@@ -475,8 +478,10 @@ signoff:
 	 if [ $$failed -gt 0 ]; then echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; exit 1; fi; \
 	 echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed"
 
+# The floorplan checks read the placed DEFs, which the route does not need.
 signoff-build:
-	@$(call signoff_step,build,$(MAKE) --no-print-directory -j$(CI_JOBS) route)
+	@$(call signoff_step,build,$(MAKE) --no-print-directory -j$(CI_JOBS) route \
+	    $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def))
 
 signoff-runs:
 	@$(call signoff_step,signoff-prd_corr,$(call whole_run,prd_corr),$(run_open))
