@@ -8,7 +8,7 @@ corinna_prd,exceptions,10
 corinna_prd,hold_slack_ns,0.007027
 corinna_prd,max_delays_ns,0.74
 corinna_prd,period_ns,0.7407
-corinna_prd,power_mw,407.708
+corinna_prd,power_mw,423.133
 corinna_prd,setup_slack_ns,0.04721
 corinna_prd,synth_cells,32717
 corinna_prd,timed_endpoints,64424
@@ -20,7 +20,7 @@ prd_corr,excepted_endpoints,0
 prd_corr,exceptions,2
 prd_corr,hold_slack_ns,0.008101
 prd_corr,period_ns,0.7407
-prd_corr,power_mw,96.1337
+prd_corr,power_mw,96.4899
 prd_corr,setup_slack_ns,0.026262
 prd_corr,synth_cells,66870
 prd_corr,timed_endpoints,46464
