@@ -19,41 +19,41 @@ The ports of ``corinna_prd`` are listed in the table below. Budgets count
 from the mean clock arrival at the port registers. Inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and outputs carry 4 fF.
 
-==============================  =====  =====  ==========  ============  ==============================================
-Port                            Dir    Bits   Clock       Budget        Function
-==============================  =====  =====  ==========  ============  ==============================================
-``clk``                         in     1                                detector clock, 1.35 GHz
-``rst_n``                       in     1      async                     ``clk`` domain reset, active low
-``smp_valid``                   in     1      ``clk``     260 ps        sample beat valid
-``smp_ready``                   out    1      ``clk``     260 ps        beat accepted when high with ``smp_valid``
-``smp_data``                    in     160    ``clk``     260 ps        stream s at bits 20 s + 19 to 20 s
-``smp_symbol``                  in     4      ``clk``     260 ps        symbol index in the slot, 0 to 13
-``smp_occasion``                in     2      ``clk``     260 ps        group: 0, 1 PRACH occasion, 2 PUCCH, 3 drop
-``smp_first``                   in     1      ``clk``     260 ps        first beat of a symbol
-``smp_last``                    in     1      ``clk``     260 ps        last beat of a symbol
-``pusch_in_valid``              in     1      ``clk``     330 ps        front end's PUSCH valid
-``pusch_in_data``               in     512    ``clk``     330 ps        front end's PUSCH data
-``pusch_out_valid``             out    1      ``clk``     330 ps        ``pusch_in_valid`` four cycles later
-``pusch_out_data``              out    512    ``clk``     330 ps        ``pusch_in_data`` four cycles later
-``rpt_valid``                   out    1      ``clk``     370 ps        report valid
-``rpt_ready``                   in     1      ``clk``     370 ps        report accepted
-``rpt_data``                    out    64     ``clk``     370 ps        report word, section 5
-``apb_clk``                     in     1                                APB clock, 100 MHz
-``apb_rst_n``                   in     1      async                     ``apb_clk`` domain reset, active low
-``apb_sel``                     in     1      ``apb_clk`` 4 ns          PSEL
-``apb_enable``                  in     1      ``apb_clk`` 4 ns          PENABLE
-``apb_write``                   in     1      ``apb_clk`` 4 ns          PWRITE
-``apb_addr``                    in     12     ``apb_clk`` 4 ns          PADDR, byte address, bits 1 to 0 ignored
-``apb_wdata``                   in     32     ``apb_clk`` 4 ns          PWDATA
-``apb_rdata``                   out    32     ``apb_clk`` 4 ns          PRDATA
-``apb_ready``                   out    1      ``apb_clk`` 4 ns          PREADY
-``apb_slverr``                  out    1      ``apb_clk`` 4 ns          PSLVERR
-``irq``                         out    1      ``apb_clk`` 4 ns          interrupt, active high, level
-``scan_en``                     in     1                  30%           scan shift enable
-``scan_in``                     in     114                30%           chains 79 to 0 partitions, 111 to 80 ``clk``,
-                                                                        113 to 112 ``apb_clk``
-``scan_out``                    out    114                30%           chain outputs
-==============================  =====  =====  ==========  ============  ==============================================
+==============================  =====  =====  ===========  ============  ==============================================
+Port                            Dir    Bits   Clock        Budget        Function
+==============================  =====  =====  ===========  ============  ==============================================
+``clk``                         in     1                                 detector clock, 1.35 GHz
+``rst_n``                       in     1      async                      ``clk`` domain reset, active low
+``smp_valid``                   in     1      ``clk``      260 ps        sample beat valid
+``smp_ready``                   out    1      ``clk``      260 ps        beat accepted when high with ``smp_valid``
+``smp_data``                    in     160    ``clk``      260 ps        stream s at bits 20 s + 19 to 20 s
+``smp_symbol``                  in     4      ``clk``      260 ps        symbol index in the slot, 0 to 13
+``smp_occasion``                in     2      ``clk``      260 ps        group: 0, 1 PRACH occasion, 2 PUCCH, 3 drop
+``smp_first``                   in     1      ``clk``      260 ps        first beat of a symbol
+``smp_last``                    in     1      ``clk``      260 ps        last beat of a symbol
+``pusch_in_valid``              in     1      ``clk``      330 ps        front end's PUSCH valid
+``pusch_in_data``               in     512    ``clk``      330 ps        front end's PUSCH data
+``pusch_out_valid``             out    1      ``clk``      330 ps        ``pusch_in_valid`` four cycles later
+``pusch_out_data``              out    512    ``clk``      330 ps        ``pusch_in_data`` four cycles later
+``rpt_valid``                   out    1      ``clk``      370 ps        report valid
+``rpt_ready``                   in     1      ``clk``      370 ps        report accepted
+``rpt_data``                    out    64     ``clk``      370 ps        report word, section 5
+``apb_clk``                     in     1                                 APB clock, 100 MHz
+``apb_rst_n``                   in     1      async                      ``apb_clk`` domain reset, active low
+``apb_sel``                     in     1      ``apb_clk``  4 ns          PSEL
+``apb_enable``                  in     1      ``apb_clk``  4 ns          PENABLE
+``apb_write``                   in     1      ``apb_clk``  4 ns          PWRITE
+``apb_addr``                    in     12     ``apb_clk``  4 ns          PADDR, byte address, bits 1 to 0 ignored
+``apb_wdata``                   in     32     ``apb_clk``  4 ns          PWDATA
+``apb_rdata``                   out    32     ``apb_clk``  4 ns          PRDATA
+``apb_ready``                   out    1      ``apb_clk``  4 ns          PREADY
+``apb_slverr``                  out    1      ``apb_clk``  4 ns          PSLVERR
+``irq``                         out    1      ``apb_clk``  4 ns          interrupt, active high, level
+``scan_en``                     in     1                   30%           scan shift enable
+``scan_in``                     in     114                 30%           chains 79 to 0 partitions, 111 to 80 ``clk``,
+                                                                         113 to 112 ``apb_clk``
+``scan_out``                    out    114                 30%           chain outputs
+==============================  =====  =====  ===========  ============  ==============================================
 
 Partition ``u_corr_nw`` owns scan chains 19 to 0, ``u_corr_sw`` 39 to 20,
 ``u_corr_ne`` 59 to 40 and ``u_corr_se`` 79 to 60.
@@ -240,9 +240,9 @@ side is in reset
 bank word is in flight
 any access during ``apb_rst_n``                  not accepted, ``apb_ready`` low, an access whose setup
                                                  phase follows the reset is served normally
-``BANK_ADDR`` or ``BANK_LO`` write while a bank   waits until the word in flight is acknowledged
+``BANK_ADDR`` or ``BANK_LO`` write while a bank  waits until the word in flight is acknowledged
 word is in flight
-bank word in flight when ``rst_n`` is asserted    ``BANK_HI`` ends with ``apb_slverr`` and the word may be lost;
+bank word in flight when ``rst_n`` is asserted   ``BANK_HI`` ends with ``apb_slverr`` and the word may be lost;
                                                  the bank keeps every other word through ``rst_n``
 copy landing in the cycle of an activation       becomes active at the next slot start
 ``rpt_ready`` low with the queue full            the new report is dropped and counted, overflow raised
