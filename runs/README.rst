@@ -28,6 +28,11 @@ r2          ``prd_corr``   route   +22.0        0            +7.7     0         
 r2          corinna_prd    route   +42.6        0            +6.8     0         0      8,932        53,337    ``2026-12-24_signoff``
 r3          ``prd_corr``   route   +21.4        0            +6.8     0         0      10,993       76,568    ``2026-12-24_signoff``
 r3          corinna_prd    route   +54.8        0            +7.3     0         0      8,988        52,860    ``2026-12-24_signoff``
+r4          ``prd_corr``   route   +21.4        0            +6.8     0         0      10,993       76,568    ``2026-12-25_closure``
+r4          corinna_prd    route   +27.7        0            +6.5     0         0      8,817        51,680    ``2026-12-25_closure``
+r5          corinna_prd    route   +24.6        0            +6.1     0         0      8,523        47,061    ``2026-12-25_closure``
+r6          ``prd_corr``   route   +21.4        0            +6.8     0         0      10,993       76,568    ``2026-12-25_closure``
+r6          corinna_prd    route   +47.1        0            +12.0    0         0      8,896        52,620    ``2026-12-25_closure``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -47,6 +52,11 @@ it, the fix that followed and what went unchecked.
 - ``2026-12-24_signoff.rst``: routing from M2, the split M9 straps, the
   clock-tree slew limit, the partition input bounds and the whole sign-off
   runs of both levels.
+- ``2026-12-25_closure.rst``: the rebuild after the symbol-record fix, the
+  top's cell growth by cause, its hold repair settings and the release
+  sign-off of run r6.
 
-``signoff.csv`` is written by ``signoff run --record`` and holds the figures
-of the last recorded whole run of each level.
+``signoff.csv`` is written by ``signoff run --record``. It holds the
+figures of the last recorded whole run of each level (run r3), with the
+power of both levels renewed by recorded power runs on the layouts of run
+r6, the only figure that moved by more than the record's 2%.
