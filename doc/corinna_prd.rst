@@ -18,13 +18,13 @@ south edge in exactly four cycles.
 The design is built in ASAP7 at 1.35 GHz. The two levels are listed in the
 table below.
 
-=========  ===========  =======================================  ======================  ==========================================
-Level      Module       Instances                                Cells (estimate)        Macros
-=========  ===========  =======================================  ======================  ==========================================
-partition  ``prd_corr`` ``u_corr_nw``, ``u_corr_sw`` (R0),       70,000 each             5 x ``fakeram_256x64``,
-                        ``u_corr_ne``, ``u_corr_se`` (MY)                                5 x ``fakeram_256x128``
-top        corinna_prd  one                                      30,000 own              the four partitions
-=========  ===========  =======================================  ======================  ==========================================
+=========  =============  =======================================  ======================  ==========================================
+Level      Module         Instances                                Cells (estimate)        Macros
+=========  =============  =======================================  ======================  ==========================================
+partition  ``prd_corr``   ``u_corr_nw``, ``u_corr_sw`` (R0),       70,000 each             5 x ``fakeram_256x64``,
+                          ``u_corr_ne``, ``u_corr_se`` (MY)                                5 x ``fakeram_256x128``
+top        corinna_prd    one                                      30,000 own              the four partitions
+=========  =============  =======================================  ======================  ==========================================
 
 Streams 0 and 1 go to ``u_corr_nw``, 2 and 3 to ``u_corr_sw``, 4 and 5 to
 ``u_corr_ne``, 6 and 7 to ``u_corr_se``. Ports, registers and word formats
@@ -40,12 +40,12 @@ the memories, the clocking and the floorplan.
 
 The design has two clocks, which are listed in the table below.
 
-=============  ==========  ==========================  ===============  ====================================
-Clock          Port        Functional mode ``func``    Shift ``shift``  Domain
-=============  ==========  ==========================  ===============  ====================================
-``clk``        ``clk``     740.7 ps (1.35 GHz)         10 ns            detector, spine, PUSCH stations
-``apb_clk``    ``apb_clk`` 10 ns, asynchronous         10 ns            APB register file and shadow copy
-=============  ==========  ==========================  ===============  ====================================
+=============  ===========  ==========================  ===============  ====================================
+Clock          Port         Functional mode ``func``    Shift ``shift``  Domain
+=============  ===========  ==========================  ===============  ====================================
+``clk``        ``clk``      740.7 ps (1.35 GHz)         10 ns            detector, spine, PUSCH stations
+``apb_clk``    ``apb_clk``  10 ns, asynchronous         10 ns            APB register file and shadow copy
+=============  ===========  ==========================  ===============  ====================================
 
 Both modes are timed at SS (0.63 V, 100 C) and FF with 25 ps setup and 8 ps
 hold uncertainty and 5% on-chip variation. Scan is full scan with chains of
@@ -287,7 +287,7 @@ current one, because each stream has two symbol buffers.
 
 Each stream has a combiner beside its previous-symbol store. For every sum C
 of a segment (PRACH) or hypothesis (PUCCH) it reads the value P that the
-same entry stored in the previous symbol and forms
+same entry stored in the previous symbol and forms::
 
     e = |C|^2,   x = C x conj(P)
 
@@ -497,6 +497,15 @@ run r3 takes 10,522 um2 of them (61.0%), which leaves about 345 um2 in hand.
 The west pair is placed in R0 and the east pair mirrored about the spine
 (MY). The sizes follow from the table below.
 
+One change has been made to the RTL since the freeze. The bench case
+``records`` failed at both levels, because a run of one-beat symbols could
+bring a third symbol start into a partition while the ingest held two
+records. The spine's ingress now holds each symbol start until the
+partitions' ready that follows the previous one has returned (section 3.2).
+The partition's logic is unchanged. Both levels were rebuilt from the
+changed RTL in runs r4 to r6, the routed netlists of run r6 are proved
+equal to the RTL at both levels, and the outline is unchanged.
+
 ==============================  ==========================================
 Dimension                       Derivation
 ==============================  ==========================================
@@ -665,19 +674,24 @@ judged again with the real ones.
 ~~~~~~~~~~~~~
 
 The drops of the former grids, of the grids of run g1 and of the present
-grids (run r3 of the run table) are given in the table below, each at the
-worst instance of its net. Run g1's top had M9 pairs of 4.8 um, which break
-the 2 um maximum width of M9, and run r2 split them into 2 um pairs at
-25 um.
+grids (runs r3 and r6 of the run table) are given in the table below, each
+at the worst instance of its net. Run g1's top had M9 pairs of 4.8 um,
+which break the 2 um maximum width of M9, and run r2 split them into 2 um
+pairs at 25 um. Run r6 loads each partition at 100 mW, above the 96.5 mW
+of the partition's own run, where run r3 took 96.1 mW.
 
-=========  ====  ============================  ===============================  ===============================
-Level      Net   Former grid                   Run g1                           Run r3
-=========  ====  ============================  ===============================  ===============================
-partition  VDD   0.94% (6.60 mV, clock root)   0.37% (2.58 mV)                  0.37% (2.59 mV)
-partition  VSS   0.88% (6.14 mV, clock root)   0.40% (2.81 mV)                  0.40% (2.83 mV)
-top        VDD   15.67% (110 mV, u_corr_sw)    1.56% (10.9 mV, u_corr_se)       1.93% (13.5 mV, u_corr_se)
-top        VSS   12.26% (85.8 mV, u_corr_se)   1.75% (12.3 mV, north edge rail) 2.05% (14.4 mV, u_corr_sw)
-=========  ====  ============================  ===============================  ===============================
+=========  ====  ====================  ====================  ====================  ====================
+Level      Net   Former grid           Run g1                Run r3                Run r6
+=========  ====  ====================  ====================  ====================  ====================
+partition  VDD   0.94% (6.60 mV)       0.37% (2.58 mV)       0.37% (2.59 mV)       0.37% (2.59 mV)
+partition  VSS   0.88% (6.14 mV)       0.40% (2.81 mV)       0.40% (2.83 mV)       0.40% (2.83 mV)
+top        VDD   15.67% (110 mV)       1.56% (10.9 mV)       1.93% (13.5 mV)       2.01% (14.1 mV)
+top        VSS   12.26% (85.8 mV)      1.75% (12.3 mV)       2.05% (14.4 mV)       2.14% (15.0 mV)
+=========  ====  ====================  ====================  ====================  ====================
+
+The worst instance of the former partition grid was the clock root. At the
+top it lies in a partition for every grid but g1's VSS, whose worst point
+was the north edge rail.
 
 The top's former figures are those of the former grid fed at bumps on its
 own M9 straps, with 95.8 mW in each partition. Current density is not

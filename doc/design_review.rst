@@ -118,3 +118,33 @@ written while a word is in flight, an access across the end of
 ``apb_rst_n``, PUCCH resources past the slot end, ``smp_occasion`` 3 inside
 a group, a batch dropped for a join error) were settled in the specification
 and the interface's collision table.
+
+4 Review of the first full pass
+===============================
+
+The design that run r3 signed off was reviewed against the specification
+and the run records. The findings, each with its fix or the reason it
+stands, are given in the table below. Run r6 is the closure run of the run
+table, rebuilt from a clean checkout by ``make signoff``.
+
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+F1    A run of one-beat symbols lost symbol       high      The spine sends a symbol start only after the   bench ``records`` and ``burst`` at  passed at both levels in
+      records, and the case that showed it was              partitions' ready that follows the previous     both levels, record check of both   both simulators (run r6)
+      kept out of the sign-off bench                        one, so no partition holds more than two        testbenches
+                                                            waiting starts (specification, section 3.2)
+F2    The top stated 96.1 mW for each             medium    The top states 100 mW, and ``make signoff``     ``make signoff`` step               passed, 100 mW against the
+      partition, below the 96.5 mW that the                 fails where the partition's latest whole run    ``partition-power``, its test of a  partition's own figure
+      partition's run measured                              measured more                                   low figure                          (run r6)
+F3    The top grew from 37,038 placed cells to    medium    Hold repair padded met endpoints; the top's     ``make growth`` on runs r3 and r6   r6 in the run record
+      52,860 routed, 20,145 of them buffers                 repair is now kept to endpoints below its
+                                                            margin, which is 12 ps for flat timing. The
+                                                            rest is broken down with its reasons in the
+                                                            run record
+F4    The resets run swept every second or        medium    The reset sweep asserts each reset in every     ``make -f tools/reset.mk            passed, 4 seeds of 1,300
+      third cycle and started from power-up                 cycle of each transfer, alone and together, at  reset-sweep``, its bad inputs       steps, one four-state and
+                                                            its minimum, from random start states                                               one sign-off simulator run
+F5    CI ran the function checks before the       low       The function checks run as one chain beside     CI of this revision                 see the README
+      flow, one after the other                             the flow and its layout checks
+====  ==========================================  ========  ==============================================  ==================================  ==========================

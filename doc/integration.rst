@@ -5,14 +5,34 @@ CORINNA-PRD integration notes
 1 Placement in the chip
 =======================
 
-CORINNA-PRD is a 436 um by 379.2 um block with its sample link and the PUSCH
-input on the north edge, the PUSCH output, the report link and scan on the
-south edge, and APB with the interrupt on the east edge. The north edge abuts
-the FFT block. The north and south signal pins lie within the 60 um spine at
-the middle of the edge, on M3, M5 and M7. The APB pins lie on M4 and M6 at the
-mouth of the east channel, 183.6 um to 195.6 um from the south edge. Signals route
-up to M7 inside the block. M8 and M9 carry the block's supply grid and must be
-left to it over the whole outline.
+CORINNA-PRD is a 436 um by 379.2 um block (165,331 um2). The sample link and
+the PUSCH input are on the north edge, the PUSCH output, the report link and
+scan on the south edge, and APB with the interrupt on the east edge. The
+north edge abuts the FFT block. The pins are placed as given in the table
+below. Positions are along the edge from the block's south-west corner, and
+the spine runs from x = 188 um to x = 248 um.
+
+==============  ==============================================  ========  ====================
+Edge            Pins                                            Layers    Position (um)
+==============  ==============================================  ========  ====================
+north           ``pusch_in_valid``, ``pusch_in_data[255:0]``    M5, M7    x 188.6 to 207.4
+north           ``rst_n``, ``smp_*`` control                    M3, M5    x 208.6 to 217.4
+north           ``smp_data``                                    M3, M5    x 218.6 to 227.4
+north           ``clk``                                         M7        x 218.0
+north           ``pusch_in_data[511:256]``                      M5, M7    x 228.6 to 247.4
+south           ``pusch_out_valid``, ``pusch_out_data[255:0]``  M5, M7    x 188.6 to 207.4
+south           ``rpt_*``                                       M3, M5    x 208.6 to 213.0
+south           ``scan_en``, ``scan_in``, ``scan_out``          M3, M5    x 213.6 to 227.4
+south           ``pusch_out_data[511:256]``                     M5, M7    x 228.6 to 247.4
+east            ``apb_*``, ``irq``                              M4, M6    y 183.6 to 195.6
+==============  ==============================================  ========  ====================
+
+``make handoff`` writes the pin file of the block by edge and the pin order
+of the partition from the routed databases (section 9). Signals route on M2
+to M7 inside the block. The four partitions block M1 to M6 over their whole
+outlines, and the block's own wires cross them on M7 only. The block's M7
+straps cross the partitions to reach their M6 supply pins. M8 and M9 carry
+the supply grid and must be left to it over the whole outline.
 
 2 Neighbours
 ============
@@ -31,10 +51,13 @@ equalizer                   takes ``pusch_out_*`` every cycle, no ready, within 
 control processor           takes ``rpt_*`` with ``rpt_ready``, 370 ps of the cycle on each side,
                             drains at least 16 reports in a symbol under full load
 APB master                  100 MHz ``apb_clk``, any phase to ``clk``, waits on ``apb_ready``
-clock and reset             ``clk`` at the north pin on the spine's centre line, ``rst_n`` at least
-                            64 ``clk`` and 6 ``apb_clk`` cycles, ``apb_rst_n`` at least 16 ``clk``
-                            and 6 ``apb_clk`` cycles
+clock and reset             ``clk`` at the north pin on the spine's centre line, resets as in
+                            section 5
 ==========================  ========================================================================
+
+``smp_ready`` falls when both symbol buffers are busy and also when symbols
+start more often than once in seven cycles, which only a run of very short
+symbols does.
 
 3 Software sequence
 ===================
@@ -48,33 +71,147 @@ that change every slot are written and committed once a slot, before the
 slot starts. A bank word that the active configuration reads must not be
 rewritten until a configuration that no longer reads it is active.
 
-4 Clock
-=======
+4 Clocks
+========
 
-The clock enters at the north pin on the spine's centre line and runs to the
+``clk`` enters at the north pin on the spine's centre line and runs to the
 die centre, then to the four partition clock pins at the middles of the
-spine-facing edges. The block's insertion delay is given with its timing
-views. ``apb_clk`` enters at the east edge and is asynchronous to ``clk``.
-Scan shift runs both clocks at 10 ns with ``scan_en`` high. The layout gives
-paths from ``scan_en`` two ``clk`` cycles, so ``scan_en`` must be stable for
-two clock cycles before the first shift edge and before the capture edge.
+spine-facing edges. ``apb_clk`` enters at the east edge and is asynchronous
+to ``clk``. Both trees are propagated in the timing views. The insertion
+delays and skews of run r6, with extracted wires, are given in the table
+below. The partition's own figures count from its clock pin.
 
-5 Power
+==================================  ==========  ==========
+Figure                              SS          FF
+==================================  ==========  ==========
+``clk``, mean insertion delay       461.7 ps    273.3 ps
+``clk``, skew                       33.4 ps     19.7 ps
+``clk`` at the partition pins       227.0 to    136.8 to
+                                    233.6 ps    141.8 ps
+partition ``clk``, mean delay       224.4 ps    131.7 ps
+partition ``clk``, skew             26.6 ps     17.4 ps
+``apb_clk``, mean insertion delay   308.3 ps    180.6 ps
+``apb_clk``, skew                   18.1 ps     11.9 ps
+==================================  ==========  ==========
+
+The clock-tree slew is at most 80 ps at every clock-tree pin (set by the
+constraints), and run r6 reached 61.1 ps in the partition and 54.9 ps in the
+top at SS. Scan shift runs both clocks at 10 ns.
+
+5 Resets
+========
+
+``rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins and
+synchronized inside. Their minimum lengths are given in the table below.
+
+==============  ====================  ========================
+Reset           Minimum in ``clk``    Minimum in ``apb_clk``
+==============  ====================  ========================
+``rst_n``       64 cycles             6 cycles
+``apb_rst_n``   16 cycles             6 cycles
+==============  ====================  ========================
+
+Either reset may be asserted and released at any time and in any order.
+The PUSCH bus keeps passing data during ``rst_n``. An APB access that needs
+the ``clk`` side during ``rst_n`` ends at once with ``apb_slverr``. The
+raw reset inputs are timed with a one-period bound and no hold check.
+
+6 Scan
+======
+
+Scan is full scan with 114 chains. Chains 79 to 0 lie in the partitions
+(20 each, 555 flops at most), chains 111 to 80 are the top's ``clk`` chains
+and 113 and 112 its ``apb_clk`` chains (575 flops at most). ``scan_en``
+selects shift for every chain and the test enable of every clock gate. The
+layout gives paths from ``scan_en`` two ``clk`` cycles, so ``scan_en`` must
+be stable for two cycles of its clock before the first shift edge and
+before the capture edge. ``scan_in`` and ``scan_out`` take 30% of the shift
+period outside the block.
+
+7 Power
 =======
+
+The power of each level from run r6 is given in the table below. It is the
+sign-off estimate at TT from the sign-off bench's activity, without glitch
+power. The top carries each partition at the 100 mW that its configuration
+states, which is above the partition's own figure.
+
+===================  ============  ====================  ======================
+Level                Power         Static drop           Allowance
+===================  ============  ====================  ======================
+``prd_corr``         96.5 mW     0.40%             0.75%
+top with partitions  423.1 mW      2.14%              2.25%
+===================  ============  ====================  ======================
 
 The supply grid is built on M7, M8 and M9 and is fed at bumps on the M9
 straps at a 50 um pitch for each rail. The M9 supply pins are 2 um straps in
 pairs at a 25 um pitch, VSS at x = 15 um and VDD at x = 18 um plus multiples
-of 25 um, and the bumps are modelled at VDD x = 43 um and VSS x = 40 um plus
-multiples of 50 um. The chip's bump array must match these positions, or the
-static drop must be rerun with the real bump positions. The partitions are fed over their M6 pins from the top grid.
-The static IR drop allowance of 3% is shared as 0.75% in each partition and
-2.25% in the top.
+of 25 um. The analysis feeds VDD at x = 43 um + 50 i and y = 14.6 um + 50 j
+(64 points) and VSS at x = 40 um + 50 i and y = 39.6 um + 50 j (56 points),
+one point a bump. The chip's bump array must match these positions, or the
+static drop must be rerun with the real bump positions. The partitions are
+fed over their M6 pins from the top grid.
 
-6 Views
+8 Budgets
+=========
+
+Every port's outside share counts from the mean clock arrival at the port
+registers. The shares of the top are 260 ps for the sample link, 330 ps for
+the PUSCH bus, 370 ps for the report link and 4 ns for APB in ``func``, and
+30% of each clock's period in ``shift``. Inside the block each partition
+port group is split between the partition and the spine, one split for all
+four instances and both orientations. The spine takes 60% of the ``clk``
+period on most groups and the partition the rest, the spine takes 40% of
+``met_ready``, which steers the partition's output stage, and 50% of
+``scan_en``. The budget file of the hand-off lists every group with
+its direction, width, both shares in ps and in percent, and its worst flat
+slack of run r6. In flat timing of run r6 all 33 port groups keep their
+budgets.
+
+9 Views
 =======
 
-The hand-off consists of the GDS, the LEF abstract, Liberty at the slow,
-typical and fast corners, the netlist, SPEF and the SDC of each mode, with the
-partition's LEF, Liberty, pin order and budget files. The README says which of
-them the current flow builds.
+``make handoff`` builds every hand-off view into ``build/handoff`` from the
+final routed databases, and reads each one back with the open tools. The
+views are listed in the table below.
+
+===============================  ==================================================
+View                             Contents
+===============================  ==================================================
+GDS                              the partition, and the top merged with its four
+                                 partitions (the SRAMs are empty cells)
+LEF                              abstracts of both levels
+Liberty                          SS, TT and FF of both levels
+netlists                         both levels, with and without supply pins
+SPEF                             both levels at the sign-off extraction corner
+SDC                              both levels in ``func`` and ``shift``, for each
+                                 corner, every value resolved into numbers and
+                                 every exception with its reason
+pins                             the partition's pin order in R0 and MY, the top's
+                                 pins by edge
+budget                           partition port groups with shares and flat slack
+timing                           flat timing reports by group at SS and FF
+``MANIFEST.tsv``                 every view with its level, corner or mode, size,
+                                 SHA-256, commit and run
+===============================  ==================================================
+
+ASAP7 has a single RC set, so one SPEF of each level serves SS, TT and FF.
+
+10 Known limits
+===============
+
+The following are known limits of the hand-off.
+
+* The DRC deck runs on a sample of windows that the sign-off command draws
+  (of 361 windows in the partition and 1,672 at the top), not on the whole
+  layout.
+* ASAP7 has no LVS deck. The sign-off check traces the GDS metal and vias to
+  the cells' pins and extracts no device, and it does not look inside the
+  partitions at the top.
+* The SRAM macros are the kit's abstract memories, with no layout inside.
+* Power and IR drop are estimates. The bumps are modelled one feed point
+  each, and the chip's bump array is not known yet.
+* The top's Liberty leaves out the ``scan_en`` exceptions that are given
+  with ``-through`` or ``-to``, so it may be pessimistic on ``scan_en``.
+* The hand-off SDC carries each output's common-path credit from the worst
+  path through it.

@@ -805,13 +805,13 @@ intra-assignment delays.
 ------------
 
 Coverage is measured by sign-off over all runs of a level's bench. The
-figures are given in the table below.
+figures of the release run of run r6 are given in the table below.
 
 =============  ========================  =====================  ==========================
-Level          Lines                     Branches               Run folder
+Level          Lines                     Branches               Run
 =============  ========================  =====================  ==========================
-corinna_prd    99.46% (1,836 of 1,846)   98.19% (760 of 774)    ``build/mutfix/top``
-prd_corr       99.80% (988 of 990)       98.53% (401 of 407)    ``build/mutfix/part``
+corinna_prd    99.46% (1,843 of 1,853)   98.20% (764 of 778)    r6, release
+prd_corr       99.80% (988 of 990)       98.53% (401 of 407)    r6, release
 =============  ========================  =====================  ==========================
 
 No code is excluded. The points not reached are listed in section 8.
@@ -819,13 +819,14 @@ No code is excluded. The points not reached are listed in section 8.
 6.3 Mutants
 -----------
 
-The mutant figures of sign-off are given in the table below.
+The mutant figures of sign-off in the release run of run r6 are given in
+the table below.
 
 =============  =====================  =====================  ===============================
-Level          All (bar 85%)          Control (bar 70%)      Run folder
+Level          All (bar 85%)          Control (bar 70%)      Survivors
 =============  =====================  =====================  ===============================
-corinna_prd    29 of 30 (96.7%)       15 of 20 (75%)         ``build/mutfix/top``
-prd_corr       28 of 30 (93.3%)       19 of 20 (95%)         ``build/mutfix/part``
+corinna_prd    29 of 30 (96.7%)       15 of 20 (75%)         4, 90, 92, 94, 100, 108
+prd_corr       28 of 30 (93.3%)       18 of 20 (90%)         8, 12, 102, 104
 =============  =====================  =====================  ===============================
 
 Before the tests of this plan's revision the figures of run r2 were 27 of
@@ -850,10 +851,9 @@ prd_corr       110     queue word 29 written in every cycle with the        conf
 =============  ======  ===================================================  ==================================
 
 Sign-off replaced or set aside the mutants that it proved or ruled
-harmless, and the survivors left are argued in section 8. The figures above
-predate the start rule and the burst case without idles, so the mutant
-check must be run again at both levels. Mutants 14 and 100 at the top were
-caught by the burst case before its idles were removed.
+harmless, and the survivors left are argued in section 8. Mutant 14 at the
+top is still caught by the burst case without its idles. Mutant 100 at the
+top survives since then (section 8).
 
 7 Readings of the specification
 ===============================
@@ -954,7 +954,15 @@ The points below are not checked, or fall short.
     earlier value never shows. Only an activation exactly eight cycles after
     the previous one, on its last step, gives another zone start, and then
     for the epoch in between, whose symbols hold at most eight beats and so
-    no PRACH batch that would read it.
+    no PRACH batch that would read it. Sign-off proved it equivalent in the
+    release run of run r6.
+
+* Mutant 100 at the top takes a buffer whose close is in its third cycle
+  as free when the other buffer is being filled (``prd_corr_ingest`` line
+  275). The burst case caught it while it let the link idle after each run
+  of one-beat symbols. Since the spine spaces symbol starts six cycles
+  apart, no run of the top's bench brings a start to a partition's FIFO
+  head in that cycle, and no test at the top catches it yet.
 
 * Mutants that survive at the partition, each of which no input can tell
   from the RTL, are listed below.
@@ -977,8 +985,8 @@ The points below are not checked, or fall short.
     wait, so the mutant is equal to the RTL for every input that keeps the
     rule. A copy of the ingest with this change passed the burst and records
     runs. With ``+break_start_rule`` the burst run received 74 of its 111
-    metric words (run folder ``build/tb_records/mutant102``). The mutant
-    check has not been run again since the rule.
+    metric words (run folder ``build/tb_records/mutant102``). The release
+    run of run r6 drew it again, and it survived as this argument expects.
   - Mutant 104 writes queue word 1 from a push of one word on, at one
     position (``prd_corr_metric`` line 504). Only a header is pushed alone,
     and a pass launches only with credits for its header and its metrics,
