@@ -77,7 +77,8 @@
       "+test=apb",
       "+test=prach +case=zones +cases=bench_cases +pace=6000",
       "+test=burst +case=burst +cases=bench_cases",
-      "+test=burst +case=records +cases=bench_cases"
+      "+test=burst +case=records +cases=bench_cases",
+      "+test=burst +case=closing +cases=bench_cases"
     ]
   },
   "spec": "doc/corinna_prd.rst",

@@ -142,6 +142,21 @@ symbols 3 and 4. Each symbol must be correlated with the record latched at
 its own first beat. A symbol judged with a one-beat symbol's record, or
 with none, loses the report of its resource.
 
+The case ``closing`` brings a symbol start to the head of a partition's
+FIFO in the third cycle of the close of the buffer that it is to fill. A
+one-beat symbol between symbols 0 and 1 takes the free buffer, so symbol 1
+waits for the buffer of symbol 0 while the FIFO fills behind it. Symbol 1
+carries only the PUCCH group of PRB slot 0, 12 beats, and ends the format 0
+resource of symbols 0 and 1. A one-beat symbol and symbol 3 follow it at
+once. The one-beat symbol takes the other buffer in the cycle after symbol
+1 ends, and the first beat of symbol 3 reaches the FIFO head two cycles
+later, when the close of symbol 1 is in its third pipeline cycle and its
+buffer is not yet marked full. A start taken in that cycle overwrites the
+configuration of that buffer with its own record, and the report of symbol
+1 is lost. Symbol 1 must be short,
+because the FIFO drains to a beat or two within a long symbol, and symbol 3
+is held six cycles behind the one-beat symbol by the spine's start gap.
+
 1.4 Checks in every run
 -----------------------
 
@@ -212,10 +227,14 @@ burst       ``+test=burst +case=burst``                     burst       0.07    
             ``+cases=bench_cases``
 records     ``+test=burst +case=records``                   records     0.10      symbol records behind a run of one-beat
             ``+cases=bench_cases``                                                symbols
+closing     ``+test=burst +case=closing``                   closing     0.05      a start in the third cycle of a close
+            ``+cases=bench_cases``
 ==========  ==============================================  ==========  ========  ===========================================
 
 The runs took 27.1 s together, against the bar of 40 s, and the same runs
-from ``make -f tools/sim.mk bench`` took 28.1 s. ``+case=NAME``
+from ``make -f tools/sim.mk bench`` took 28.1 s. The time of the closing
+run comes from the run folder ``build/mut100/signoff_bench``, in which the
+twelve runs took 21.1 s together. ``+case=NAME``
 runs a test on another case, ``+cases=FOLDER`` takes the case from
 ``tests/FOLDER``, and ``+seed=N`` seeds the PUSCH data. ``+pace=N`` sets
 the cycles between the first offers of two symbols in a paced run, from 700
@@ -403,6 +422,14 @@ resource behind the run of one-beat symbols must give its report, so the
 run fails if either of its symbols is judged with another symbol's record.
 It covers the start rule of specification section 3.2 at the link,
 together with the record check of section 1.4.
+
+2.10 closing
+------------
+
+The run sends the closing case back to back with the burst test. The
+report of the resource that symbol 1 ends must arrive, so the run fails if
+the ingest takes a buffer as free while its close is still in the
+pipeline.
 
 3 Partition testbench
 =====================
@@ -775,7 +802,11 @@ sign-off simulator's results come from the sign-off bench check (run folder
 ``build/tb_records/signoff_top``), the four-state results from the same runs
 in the four-state simulator with the record check (run folder
 ``build/tb/four-state``). The runs of ``make -f tools/sim.mk bench``, with
-the record check, pass as well (run folder ``build/tb/verilator``).
+the record check, pass as well (run folder ``build/tb/verilator``). The
+closing run's results come from the run folders
+``build/mut100/signoff_bench`` and ``build/mut100/tb/four-state``, and
+the twelve runs of ``make -f tools/sim.mk bench`` pass in
+``build/mut100/tb/verilator``.
 
 ==========  ==========================================  ===========
 Run         Sign-off simulator                          Four-state
@@ -791,6 +822,7 @@ apb         passes                                      passes
 zones       passes                                      passes
 burst       passes                                      passes
 records     passes                                      passes
+closing     passes                                      passes
 reset_x     not run there                               passes
 ==========  ==========================================  ===========
 
@@ -841,10 +873,10 @@ Level          Number  Mutant                                               Caug
 corinna_prd    8       zone table entry 58 of occasion 0 taken as written   zones
                        in every cycle but its own write
 corinna_prd    14      cover phase bit 4 stuck at 1 in ``u_corr_se``        burst
-corinna_prd    100     a closing buffer taken for free in the third cycle   burst
+corinna_prd    100     a closing buffer taken for free in the third cycle   closing
                        of its close, in ``u_corr_nw``
-prd_corr       102     the record of a start kept behind two waiting        none since the start rule, to be
-                                                                            re-run (section 8)
+prd_corr       102     the record of a start kept behind two waiting        none since the start rule, argued
+                                                                            in section 8
 prd_corr       105     the bank's write address taken in every cycle        config (both runs)
 prd_corr       110     queue word 29 written in every cycle with the        config, full
                        write pointer at 27
@@ -853,7 +885,15 @@ prd_corr       110     queue word 29 written in every cycle with the        conf
 Sign-off replaced or set aside the mutants that it proved or ruled
 harmless, and the survivors left are argued in section 8. Mutant 14 at the
 top is still caught by the burst case without its idles. Mutant 100 at the
-top survives since then (section 8).
+top survived the burst case once its idles were removed, and the closing
+run catches it. Built with a copy of the ingest in which the third term of
+``fill_closing`` reads ``s3_buffer != fill``, the top fails the closing run
+on report 0, a format 0 report of PRB slot 1 at symbol 4 where the report
+of PRB slot 0 at symbol 1 is expected, and it receives 1 of 2 reports. With
+the copy in all four partitions the mismatch comes at cycle 2,179. With it
+in ``u_corr_nw`` alone it comes at cycle 2,235, and ``STATUS`` shows a join
+error at the end (run folder ``build/mut100``). The same run passes on the
+RTL. The mutant check has not been run again with the closing run.
 
 7 Readings of the specification
 ===============================
@@ -956,13 +996,6 @@ The points below are not checked, or fall short.
     for the epoch in between, whose symbols hold at most eight beats and so
     no PRACH batch that would read it. Sign-off proved it equivalent in the
     release run of run r6.
-
-* Mutant 100 at the top takes a buffer whose close is in its third cycle
-  as free when the other buffer is being filled (``prd_corr_ingest`` line
-  275). The burst case caught it while it let the link idle after each run
-  of one-beat symbols. Since the spine spaces symbol starts six cycles
-  apart, no run of the top's bench brings a start to a partition's FIFO
-  head in that cycle, and no test at the top catches it yet.
 
 * Mutants that survive at the partition, each of which no input can tell
   from the RTL, are listed below.
