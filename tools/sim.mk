@@ -15,7 +15,7 @@ SIM_BENCH  = tb/corinna_tb_pkg.sv tb/corinna_tb.sv
 # ----------------------------------------------------------------------------
 
 # The same runs, with the same plusargs, as the bench entry of design.json.
-SIM_RUNS = workload prach pucch config stall resets pusch apb zones burst records
+SIM_RUNS = workload prach pucch config stall resets pusch apb zones burst records closing
 
 sim_args = +test=$(or $(SIM_TEST_$(1)),$(1)) $(SIM_ARGS_$(1)) +period_ns=$(SIM_PERIOD_NS)
 SIM_ARGS_prach  = +pace=6000
@@ -27,6 +27,8 @@ SIM_ARGS_zones  = +case=zones +cases=bench_cases +pace=6000
 SIM_ARGS_burst  = +case=burst +cases=bench_cases
 SIM_TEST_records = burst
 SIM_ARGS_records = +case=records +cases=bench_cases
+SIM_TEST_closing = burst
+SIM_ARGS_closing = +case=closing +cases=bench_cases
 
 # Known misses, kept out of the runs above until the design answers them
 SIM_MISSES =
