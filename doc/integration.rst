@@ -139,8 +139,8 @@ states, which is above the partition's own figure.
 ===================  ============  ====================  ======================
 Level                Power         Static drop           Allowance
 ===================  ============  ====================  ======================
-``prd_corr``         96.5 mW     0.40%             0.75%
-top with partitions  423.1 mW      2.14%              2.25%
+``prd_corr``         96.5 mW       0.40%                 0.75%
+top with partitions  423.1 mW      2.14%                 2.25%
 ===================  ============  ====================  ======================
 
 The supply grid is built on M7, M8 and M9 and is fed at bumps on the M9

@@ -857,7 +857,7 @@ the table below.
 =============  =====================  =====================  ===============================
 Level          All (bar 85%)          Control (bar 70%)      Survivors
 =============  =====================  =====================  ===============================
-corinna_prd    29 of 30 (96.7%)       15 of 20 (75%)         4, 90, 92, 94, 100, 108
+corinna_prd    29 of 30 (96.7%)       16 of 20 (80%)         4, 90, 92, 94, 108
 prd_corr       28 of 30 (93.3%)       18 of 20 (90%)         8, 12, 102, 104
 =============  =====================  =====================  ===============================
 
@@ -893,7 +893,8 @@ of PRB slot 0 at symbol 1 is expected, and it receives 1 of 2 reports. With
 the copy in all four partitions the mismatch comes at cycle 2,179. With it
 in ``u_corr_nw`` alone it comes at cycle 2,235, and ``STATUS`` shows a join
 error at the end (run folder ``build/mut100``). The same run passes on the
-RTL. The mutant check has not been run again with the closing run.
+RTL, and the release run at commit 0c24cd7 counts mutant 100 as caught by
+it.
 
 7 Readings of the specification
 ===============================

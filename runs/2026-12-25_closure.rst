@@ -5,8 +5,8 @@ Run record: closure after the symbol-record fix
 Runs r4 to r6 rebuild both levels after the one RTL change since the
 freeze, and the release sign-off of run r6 judges them. Run r6 was first
 built in a scratch folder and then rebuilt from a clean checkout on an
-empty build folder by ``make signoff`` at commit 530be70, which gave the
-same layouts and figures.
+empty build folder by ``make signoff`` at commits 530be70 and 0c24cd7, which
+gave the same layouts and figures.
 
 1 Cause and fix
 ===============
@@ -150,15 +150,37 @@ flat setup, SS                +21.4 ps  the partition's combiner path above     
 ==================
 
 ``make signoff SIGNOFF_CORES=8 SIGNOFF_RELEASE=--release`` ran at commit
-530be70 from a clean checkout on an empty build folder. All 16 steps passed,
-and both whole runs ended SIGNOFF PASS under the release bars, as the lines
-below show.
+530be70 and again at commit 0c24cd7, which adds the top's closing run, each
+from a clean checkout on an empty build folder. All 16 steps passed both
+times, and both whole runs ended SIGNOFF PASS under the release bars, as
+the lines of the run at 0c24cd7 below show.
 
 ::
 
     SIGNOFF PASS prd_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS corinna_prd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     PASS  partition-power: top states 100.00 mW, partition run measured 96.49 mW
+
+The steps of ``make signoff`` at 0c24cd7 ended as below.
+
+::
+
+    PASS  build                      156 s
+    PASS  signoff-prd_corr           944 s
+    PASS  partition-power              0 s
+    PASS  signoff-corinna_prd       2191 s
+    PASS  flat-timing                 10 s
+    PASS  port-budget                 11 s
+    PASS  slvt-share                   9 s
+    PASS  floorplan-prd_corr           4 s
+    PASS  floorplan-corinna_prd        3 s
+    PASS  scan-shift                   5 s
+    PASS  scan-en-late                 4 s
+    PASS  reset-x                      0 s
+    PASS  reset-sweep                192 s
+    PASS  layout-prd_corr             21 s
+    PASS  layout-corinna_prd          22 s
+    PASS  clock-slew                  34 s
 
 The figures of the whole runs are given in the table below.
 
@@ -170,16 +192,15 @@ hold slack (sign-off)          +8.1 ps               +11.0 ps
 static drop                    0.40%                 2.14%
 power                          96.5 mW               423.1 mW
 coverage, lines / branches     99.80% / 98.53%       99.46% / 98.20%
-mutants, all / control         28 of 30 / 18 of 20   29 of 30 / 15 of 20
+mutants, all / control         28 of 30 / 18 of 20   29 of 30 / 16 of 20
 DRC windows drawn              73 of 361             335 of 1,672
 =============================  ====================  ====================
 
 The surviving mutants are 8, 12, 102 and 104 at the partition and 4, 90,
-92, 94, 100 and 108 at the top. Mutant 100 at the top (a closing buffer
-taken for free in the third cycle of its close) was caught by the burst
-case while it let the link idle after each run of one-beat symbols, and
-survives since the back-to-back run, because the spine's start gap keeps
-the starts apart. The routed netlists of both levels were proved equal to
+92, 94 and 108 at the top. Mutant 100 at the top (a buffer taken as free
+in the third cycle of its close) survived the run at 530be70, because the
+back-to-back burst run and the spine's start gap keep starts out of that
+cycle. The closing run added at 0c24cd7 catches it. The routed netlists of both levels were proved equal to
 the RTL (``make equiv-final-prd_corr equiv-final-corinna_prd``), and
 ``make handoff`` built and read back every hand-off view
 (``2026-12-25_handoff.rst``).

@@ -3,12 +3,13 @@ Run record: hand-off views of run r6
 ==========================================
 
 The excerpts below come from ``make handoff`` on the layouts of run r6
-at commit 530be70, cut by ``make handoff-excerpt``. The full views and
-reports are written to ``build/handoff``.
+at commit 0c24cd7, cut by ``make handoff-excerpt``. The full views and
+reports are written to ``build/handoff``. The same target at commit
+530be70 gave the same figures.
 
 summary::
 
-    110 files, 518.9 MB, run r6, commit 530be706a35c
+    110 files, 518.9 MB, run r6, commit 0c24cd7d81d9
     read-back: 73 of 73 checks passed
     port budgets: 33 port groups, 0 flagged
     flat func_ff: setup +195.2 ps, hold +6.8 ps
