@@ -444,8 +444,10 @@ module reset_sweep_tb;
     // APB master
     // ========================================================================
 
-    realtime apb_free_at     = -1.0;
-    bit      apb_in_access   = 1'b0;
+    realtime apb_free_at      = -1.0;
+    bit      apb_in_setup     = 1'b0;
+    bit      apb_in_access    = 1'b0;
+    int      setup_apb_cycle  = 0;
     int      access_apb_cycle = 0;
 
     task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -453,6 +455,7 @@ module reset_sweep_tb;
                               output int waits);
         if (!at_once && $realtime != apb_free_at) @(posedge apb_clk);
         land_apb(1'b1, 1'b0, write, addr, wdata);
+        setup_apb_cycle = apb_cycle;
         @(posedge apb_clk);
         land_apb(1'b1, 1'b1, write, addr, wdata);
         access_apb_cycle = apb_cycle;
@@ -473,7 +476,9 @@ module reset_sweep_tb;
         land_apb(1'b0, 1'b0, 1'b0, apb_staged[43:32], apb_staged[31:0]);
     endtask
 
-    // An access that apb_rst_n cuts is given up at the first edge of the reset.
+    // An access that apb_rst_n cuts is given up at the first edge of the
+    // reset, also where that edge ends the setup phase. The access phase is
+    // then never driven.
     task automatic write_until_reset(input logic [11:0] addr, input logic [31:0] data,
                                      output logic slverr, output bit cut);
         int waits;
@@ -481,7 +486,16 @@ module reset_sweep_tb;
         slverr = 1'b0;
         if ($realtime != apb_free_at) @(posedge apb_clk);
         land_apb(1'b1, 1'b0, 1'b1, addr, data);
+        setup_apb_cycle = apb_cycle;
+        apb_in_setup = 1'b1;
         @(posedge apb_clk);
+        apb_in_setup = 1'b0;
+        if (apb_rst_n !== 1'b1) begin
+            cut = 1'b1;
+            apb_free_at = $realtime;
+            land_apb(1'b0, 1'b0, 1'b0, addr, data);
+            return;
+        end
         land_apb(1'b1, 1'b1, 1'b1, addr, data);
         access_apb_cycle = apb_cycle;
         apb_in_access = 1'b1;
@@ -537,6 +551,17 @@ module reset_sweep_tb;
         if (data !== ID_VALUE || slverr !== 1'b0)
             error($sformatf("%s: ID read in the first cycle after apb_rst_n gave %08h, apb_slverr %b",
                             what, data, slverr));
+    endtask
+
+    task automatic poll_register(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+        logic [31:0] data;
+        for (int poll = 0; ; poll++) begin
+            reg_read(addr, data);
+            if ((data & mask) === value) break;
+            if (poll >= POLL_LIMIT)
+                fail($sformatf("%s: 0x%03h still %08h after %0d reads", what, addr, data, poll));
+        end
     endtask
 
     task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input string what);
@@ -613,15 +638,30 @@ module reset_sweep_tb;
         return trk_pending && (trk_since < 0 || trk_since + 1 >= ACTIVATION_GAP);
     endfunction
 
+    // The events that the APB side holds: IRQ_STATUS, and the sticky flags
+    // of STATUS, which only apb_rst_n clears
+    logic [1:0] trk_irq_status    = 2'b00;
+    bit         trk_seen_join     = 1'b0;
+    bit         trk_seen_overflow = 1'b0;
+
+    function automatic void track_events(input int drops, input int joins);
+        trk_irq_status    = trk_irq_status | {joins > 0, drops > 0};
+        trk_seen_overflow = trk_seen_overflow | (drops > 0);
+        trk_seen_join     = trk_seen_join | (joins > 0);
+    endfunction
+
     task automatic check_status(input string what);
         logic [31:0] data;
         logic [31:0] expected;
-        expected = (32'h1 << STATUS_CLK_UP) | (32'(trk_pending) << STATUS_PENDING) |
+        logic        irq_expected;
+        expected = (32'h1 << STATUS_CLK_UP) | (32'(trk_seen_join) << STATUS_JOIN) |
+                   (32'(trk_seen_overflow) << STATUS_OVERFLOW) | (32'(trk_pending) << STATUS_PENDING) |
                    (32'(trk_epoch ^ tracker_skew) << STATUS_EPOCH);
+        irq_expected = |(trk_irq_status & mirror_irq_enable());
         reg_read(REG_STATUS, data);
         if (data !== expected)
             error($sformatf("%s: STATUS reads %08h, expected %08h", what, data, expected));
-        if (irq !== 1'b0) error($sformatf("%s: irq is %b", what, irq));
+        if (irq !== irq_expected) error($sformatf("%s: irq is %b, expected %b", what, irq, irq_expected));
     endtask
 
     // ========================================================================
@@ -632,6 +672,13 @@ module reset_sweep_tb;
 
     function automatic void mirror_reset();
         for (int i = 0; i < 64; i++) shadow[i] = 32'h0;
+        trk_irq_status    = 2'b00;
+        trk_seen_join     = 1'b0;
+        trk_seen_overflow = 1'b0;
+    endfunction
+
+    function automatic logic [1:0] mirror_irq_enable();
+        return shadow[REG_IRQ_ENABLE[7:2]][1:0];
     endfunction
 
     function automatic void mirror_write(input logic [11:0] addr, input logic [31:0] data);
@@ -706,9 +753,12 @@ module reset_sweep_tb;
         end
     endtask
 
-    task automatic check_reset_values(input string what);
+    // The event registers are left out after a reset that an event step
+    // meets, because increments held on the clk side may land after it.
+    task automatic check_reset_values(input string what, input bit events_after);
         for (int a = 12'h000; a < 12'h100; a += 4)
-            if (is_listed(12'(a)) && a != REG_STATUS)
+            if (is_listed(12'(a)) && a != REG_STATUS &&
+                !(events_after && (a == REG_IRQ_STATUS || a == REG_DROPPED)))
                 reg_expect(12'(a), (a == REG_ID) ? ID_VALUE : 32'h0, {what, ", reset value"});
     endtask
 
@@ -773,6 +823,126 @@ module reset_sweep_tb;
     endtask
 
     // ========================================================================
+    // Event increments
+    // ========================================================================
+
+    // Each event handshake that the APB side acts on is counted at the edge
+    // where it acts. The kept counts start again at the release of
+    // apb_rst_n, because the reset clears whatever was taken before it.
+    int taken_drops = 0;
+    int taken_joins = 0;
+    int kept_drops  = 0;
+    int kept_joins  = 0;
+
+    always @(posedge apb_clk) begin
+        if (dut.u_apb.event_taken === 1'b1 && dut.apb_rst === 1'b0) begin
+            taken_drops += int'(dut.u_apb.event_kept[15:0]);
+            taken_joins += int'(dut.u_apb.event_kept[16]);
+            kept_drops  += int'(dut.u_apb.event_kept[15:0]);
+            kept_joins  += int'(dut.u_apb.event_kept[16]);
+        end
+    end
+
+    function automatic void clear_event_counts();
+        taken_drops = 0;
+        taken_joins = 0;
+        kept_drops  = 0;
+        kept_joins  = 0;
+    endfunction
+
+    // The report queue's drop and the join's error are forced high for one
+    // clk cycle an increment, because the ports can neither fill the queue
+    // nor make the partitions disagree within a step. Each is forced low
+    // before it is released, so that no forced 1 stays behind in a
+    // register until its next assignment.
+    bit event_sampled = 1'b0;
+    int event_cycle   = 0;
+
+    task automatic inject_events(input int drops, input int joins);
+        int edges;
+        edges = (drops > joins) ? drops : joins;
+        if (edges < 1) edges = 1;
+        @(posedge clk);
+        #(DRIVE_SKEW_NS);
+        if (drops > 0) force dut.report_drop = 1'b1;
+        if (joins > 0) force dut.join_error = 1'b1;
+        for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+            @(posedge clk);
+            if (edge_index == 1) begin
+                event_sampled = 1'b1;
+                event_cycle   = cycle;
+            end
+            #(DRIVE_SKEW_NS);
+            if (edge_index == drops) begin
+                force dut.report_drop = 1'b0;
+                release dut.report_drop;
+            end
+            if (edge_index == joins) begin
+                force dut.join_error = 1'b0;
+                release dut.join_error;
+            end
+        end
+    endtask
+
+    // Both sides of the event handshake low for four apb_clk edges
+    task automatic wait_events_idle(input string what);
+        int quiet;
+        quiet = 0;
+        for (int edges = 0; quiet < 4; edges++) begin
+            @(posedge apb_clk);
+            quiet = (dut.event_req === 1'b0 && dut.event_ack === 1'b0) ? quiet + 1 : 0;
+            if (edges >= POLL_LIMIT) fail($sformatf("%s: the event handshake is still busy after %0d apb_clk cycles",
+                                                    what, edges));
+        end
+    endtask
+
+    // Bad inputs: +drop_extra injects one drop more than the checks count,
+    // +drop_short one fewer and +join_missing no join error. After the reset
+    // +dropped_clear writes DROPPED, +irq_clear clears IRQ_STATUS and
+    // +irq_mask clears IRQ_ENABLE, none of them known to the checks.
+    bit drop_extra    = 1'b0;
+    bit drop_short    = 1'b0;
+    bit join_missing  = 1'b0;
+    bit dropped_clear = 1'b0;
+    bit irq_clear     = 1'b0;
+    bit irq_mask      = 1'b0;
+
+    task automatic clear_events();
+        if (mirror_irq_enable() != 2'b11) begin
+            reg_write(REG_IRQ_ENABLE, 32'h3);
+            mirror_write(REG_IRQ_ENABLE, 32'h3);
+        end
+        reg_write(REG_IRQ_STATUS, 32'h3);
+        reg_write(REG_DROPPED, 32'h0);
+        trk_irq_status = 2'b00;
+        wait_events_idle(step_name);
+        clear_event_counts();
+    endtask
+
+    // Without rst_n every increment must be taken exactly once. rst_n may
+    // lose those not yet taken, and nothing may be taken twice.
+    task automatic check_events(input string what, input int drops, input int joins, input bit clk_side);
+        logic [31:0] data;
+        reg_read(REG_DROPPED, data);
+        if (data !== 32'(kept_drops))
+            error($sformatf("%s: DROPPED reads %08h, expected %08h", what, data, 32'(kept_drops)));
+        track_events(kept_drops, kept_joins);
+        reg_read(REG_IRQ_STATUS, data);
+        if (data !== {30'd0, trk_irq_status})
+            error($sformatf("%s: IRQ_STATUS reads %08h, expected %08h", what, data, {30'd0, trk_irq_status}));
+        if (taken_drops > drops)
+            error($sformatf("%s: %0d drops taken, more than the %0d injected", what, taken_drops, drops));
+        else if (!clk_side && taken_drops != drops)
+            error($sformatf("%s: %0d drops taken of %0d injected, with no rst_n to lose any", what, taken_drops,
+                            drops));
+        if (taken_joins > joins)
+            error($sformatf("%s: %0d join errors taken, more than the %0d injected", what, taken_joins, joins));
+        else if (!clk_side && taken_joins != joins)
+            error($sformatf("%s: %0d join errors taken of %0d injected, with no rst_n to lose any", what,
+                            taken_joins, joins));
+    endtask
+
+    // ========================================================================
     // Resets
     // ========================================================================
 
@@ -801,6 +971,8 @@ module reset_sweep_tb;
         apb_rst_n = 1'b0;
         hold_edges(APB_RST_MIN_CLK, APB_RST_MIN_APB);
         apb_rst_n = 1'b1;
+        kept_drops = 0;
+        kept_joins = 0;
     endtask
 
     // ========================================================================
@@ -810,6 +982,8 @@ module reset_sweep_tb;
     localparam int COPY  = 0;
     localparam int BANK  = 1;
     localparam int EVENT = 2;
+    localparam int DROP  = 3;
+    localparam int JOIN  = 4;
 
     localparam int CLK_SIDE  = 1;
     localparam int APB_SIDE  = 2;
@@ -818,15 +992,21 @@ module reset_sweep_tb;
     // The window of each transfer is stretched by this many apb_clk cycles.
     localparam int MARGIN_APB = 8;
 
-    int span_apb   [0:2];
-    int span_clk   [0:2];
+    // Drops injected in consecutive clk cycles, so that one goes out in a
+    // send of its own and two wait behind it
+    localparam int DROP_BURST = 3;
+
+    int span_apb   [0:4];
+    int span_clk   [0:4];
     int sweep_stride = 1;
 
     function automatic string transfer_name(input int transfer);
         case (transfer)
             COPY:    return "copy";
             BANK:    return "bank word";
-            default: return "status copy";
+            EVENT:   return "status copy";
+            DROP:    return "drop increment";
+            default: return "join error increment";
         endcase
     endfunction
 
@@ -843,16 +1023,38 @@ module reset_sweep_tb;
         return "clk";
     endfunction
 
-    // Counts of the outcomes of the cut accesses
-    int refused [0:2][1:3];
-    int cut     [0:2][1:3];
+    function automatic int planned_steps(input int transfer);
+        return 2 * (span_clk[transfer] / sweep_stride + 1) + span_apb[transfer] / sweep_stride + 1;
+    endfunction
+
+    // Counts of the outcomes of the steps
+    int refused  [0:4][1:3];
+    int cut      [0:4][1:3];
+    int in_setup [0:4][1:3];
+    int lost     [0:4][1:3];
+
+    // Bad input: +setup_garble commits CTRL = 0 in the copy steps at offset
+    // 0, whose reset always falls in the setup phase of COMMIT.
+    bit setup_garble = 1'b0;
+
+    task automatic wait_offset(input bit clk_side, input int offset);
+        if (clk_side) begin
+            repeat (offset) @(posedge clk);
+            #(clk_period_ns * clk_reset_point);
+        end else begin
+            repeat (offset) @(posedge apb_clk);
+            #(APB_PERIOD_NS * apb_reset_point);
+        end
+    endtask
 
     // A step starts the transfer and asserts a reset `offset` cycles after
-    // the access phase, or after the take of the first beat that activates.
-    // The checks and a traffic that must give the case's reports follow.
+    // the setup phase of its access starts, or after the take of the first
+    // beat that activates. The checks and a traffic that must give the
+    // case's reports follow.
     task automatic sweep_step(input int transfer, input int resets, input int offset);
         bit          clk_side;
         bit          apb_side;
+        bit          garbled;
         logic        slverr;
         bit          was_cut;
         logic [11:0] addr;
@@ -864,9 +1066,11 @@ module reset_sweep_tb;
                               transfer_name(transfer));
         slverr  = 1'b0;
         was_cut = 1'b0;
+        garbled = setup_garble && transfer == COPY && offset == 0;
 
         case (transfer)
             COPY: begin
+                if (garbled) reg_write(REG_CTRL, 32'h0);
                 addr = REG_COMMIT;
                 data = 32'h1;
             end
@@ -892,13 +1096,11 @@ module reset_sweep_tb;
             end
             begin
                 if (transfer == EVENT) wait (slot_beat_seen);
-                else wait (apb_in_access);
-                if (clk_side) begin
-                    repeat (offset) @(posedge clk);
-                    #(clk_period_ns * clk_reset_point);
-                end else begin
-                    repeat (offset) @(posedge apb_clk);
-                    #(APB_PERIOD_NS * apb_reset_point);
+                else wait (apb_in_setup);
+                wait_offset(clk_side, offset);
+                if (transfer != EVENT && apb_in_setup) begin
+                    step_name = {step_name, ", in its setup phase"};
+                    in_setup[transfer][resets]++;
                 end
                 fork
                     if (clk_side) pulse_rst_n();
@@ -923,37 +1125,110 @@ module reset_sweep_tb;
         wait_settled(step_name);
         check_status(step_name);
         if (apb_side) begin
-            check_reset_values(step_name);
+            check_reset_values(step_name, 1'b0);
             run_setup(1'b0);
         end
         check_traffic({step_name, ", traffic"});
         check_status({step_name, ", after the traffic"});
+        if (garbled && !apb_side) begin
+            reg_write(REG_CTRL, shadow[REG_CTRL[7:2]]);
+            commit();
+        end
         steps_done++;
         if (verbose) $display("step %0d done at cycle %0d: %s", steps_done, cycle, step_name);
     endtask
 
+    // An event step clears the event registers, injects the increments and
+    // asserts a reset `offset` cycles after the edge that takes the first.
+    // No traffic follows, because the increments leave the detector alone.
+    task automatic event_step(input int transfer, input int resets, input int offset);
+        bit clk_side;
+        bit apb_side;
+        int drops;
+        int joins;
+        int drops_sent;
+
+        clk_side  = resets != APB_SIDE;
+        apb_side  = resets != CLK_SIDE;
+        step_name = $sformatf("%s %0d %s cycles into a %s", resets_name(resets), offset, unit_name(resets),
+                              transfer_name(transfer));
+        drops = (transfer == DROP) ? DROP_BURST : 0;
+        joins = (transfer == JOIN) ? 1 : 0;
+        drops_sent = drops;
+        if (transfer == DROP && drop_extra) drops_sent++;
+        if (transfer == DROP && drop_short) drops_sent--;
+
+        clear_events();
+        event_sampled = 1'b0;
+        fork
+            inject_events(drops_sent, join_missing ? 0 : joins);
+            begin
+                wait (event_sampled);
+                wait_offset(clk_side, offset);
+                fork
+                    if (clk_side) pulse_rst_n();
+                    if (apb_side) pulse_apb_rst_n();
+                join
+                if (clk_side) begin
+                    track_clk_reset();
+                    check_limit = got_count - check_got_base;
+                end
+                if (apb_side) read_id_at_once(step_name);
+            end
+        join
+
+        if (apb_side) mirror_reset();
+        wait_settled(step_name);
+        wait_events_idle(step_name);
+        if (dropped_clear) reg_write(REG_DROPPED, 32'h0);
+        if (irq_clear) reg_write(REG_IRQ_STATUS, 32'h3);
+        if (irq_mask) reg_write(REG_IRQ_ENABLE, 32'h0);
+        if (taken_drops < drops || taken_joins < joins) lost[transfer][resets]++;
+        check_events(step_name, drops, joins, clk_side);
+        check_status(step_name);
+        if (apb_side) begin
+            check_reset_values(step_name, 1'b1);
+            run_setup(1'b0);
+        end
+        steps_done++;
+        if (verbose)
+            $display("step %0d done at cycle %0d: %s, %0d drops and %0d join errors taken, %0d and %0d kept",
+                     steps_done, cycle, step_name, taken_drops, taken_joins, kept_drops, kept_joins);
+    endtask
+
     task automatic sweep(input int transfer, input int resets);
-        int span;
-        int first_cycle;
-        int first_error_count;
+        int    span;
+        int    first_cycle;
+        int    first_error_count;
+        string outcome;
         span = (resets == APB_SIDE) ? span_apb[transfer] : span_clk[transfer];
         first_cycle = cycle;
         first_error_count = error_count;
-        refused[transfer][resets] = 0;
-        cut[transfer][resets] = 0;
-        for (int offset = 0; offset <= span; offset += sweep_stride) sweep_step(transfer, resets, offset);
-        $display("sweep: %s over a %s, offsets 0 to %0d %s cycles, %0d refused, %0d cut, %0d clk cycles, %0d errors",
-                 resets_name(resets), transfer_name(transfer), span, unit_name(resets),
-                 refused[transfer][resets], cut[transfer][resets], cycle - first_cycle,
-                 error_count - first_error_count);
+        refused[transfer][resets]  = 0;
+        cut[transfer][resets]      = 0;
+        in_setup[transfer][resets] = 0;
+        lost[transfer][resets]     = 0;
+        for (int offset = 0; offset <= span; offset += sweep_stride) begin
+            if (transfer >= DROP) event_step(transfer, resets, offset);
+            else sweep_step(transfer, resets, offset);
+        end
+        if (transfer >= DROP)
+            outcome = $sformatf("%0d lost", lost[transfer][resets]);
+        else
+            outcome = $sformatf("%0d in the setup phase, %0d refused, %0d cut", in_setup[transfer][resets],
+                                refused[transfer][resets], cut[transfer][resets]);
+        $display("sweep: %s over a %s, offsets 0 to %0d %s cycles, %s, %0d clk cycles, %0d errors",
+                 resets_name(resets), transfer_name(transfer), span, unit_name(resets), outcome,
+                 cycle - first_cycle, error_count - first_error_count);
     endtask
 
     // ========================================================================
     // Windows
     // ========================================================================
 
-    // Each window runs from the start of its transfer to the end of the
-    // status copy that it causes, as the APB side sees it, plus the margin.
+    // Each window runs from the start of its transfer, the setup phase of
+    // its access where it has one, to the end of the status copy that it
+    // causes, as the APB side sees it, plus the margin.
     task automatic measure_windows();
         int          start_apb;
         int          start_clk;
@@ -962,7 +1237,7 @@ module reset_sweep_tb;
 
         // copy, up to the pending set shown in STATUS
         reg_write(REG_COMMIT, 32'h1);
-        start_apb = access_apb_cycle;
+        start_apb = setup_apb_cycle;
         poll_status((32'h1 << STATUS_COPYING) | (32'h1 << STATUS_PENDING), 32'h1 << STATUS_PENDING, "copy window");
         track_copy();
         span_apb[COPY] = apb_cycle - start_apb + MARGIN_APB;
@@ -971,7 +1246,7 @@ module reset_sweep_tb;
         reg_write(REG_BANK_ADDR, swept_word);
         reg_write(REG_BANK_LO, bank_value[swept_word][31:0]);
         reg_write(REG_BANK_HI, bank_value[swept_word][63:32]);
-        span_apb[BANK] = apb_cycle - access_apb_cycle + MARGIN_APB;
+        span_apb[BANK] = apb_cycle - setup_apb_cycle + MARGIN_APB;
         mirror_write(REG_BANK_ADDR, swept_word);
         mirror_write(REG_BANK_LO, bank_value[swept_word][31:0]);
         mirror_write(REG_BANK_HI, bank_value[swept_word][63:32]);
@@ -1002,6 +1277,43 @@ module reset_sweep_tb;
                      span_apb[t], span_clk[t]);
     endtask
 
+    // An event window runs from the edge that takes the first increment to
+    // the last one shown in DROPPED or IRQ_STATUS, plus the margin. With no
+    // reset in it, every increment must be taken exactly once.
+    task automatic measure_event_window(input int transfer);
+        int start_apb;
+        int start_clk;
+        int end_apb;
+        int end_clk;
+        int drops;
+        int joins;
+
+        step_name = {transfer_name(transfer), " window"};
+        drops = (transfer == DROP) ? DROP_BURST : 0;
+        joins = (transfer == JOIN) ? 1 : 0;
+        clear_events();
+        event_sampled = 1'b0;
+        fork
+            inject_events(drops, joins);
+            begin
+                wait (event_sampled);
+                start_clk = event_cycle;
+                start_apb = apb_cycle;
+                if (transfer == DROP) poll_register(REG_DROPPED, 32'hFFFF, 32'(DROP_BURST), step_name);
+                else poll_register(REG_IRQ_STATUS, 32'h2, 32'h2, step_name);
+                end_apb = apb_cycle;
+                end_clk = cycle;
+            end
+        join
+        wait_events_idle(step_name);
+        check_events(step_name, drops, joins, 1'b0);
+        check_status(step_name);
+        span_apb[transfer] = end_apb - start_apb + MARGIN_APB;
+        span_clk[transfer] = end_clk - start_clk + int'($ceil(MARGIN_APB * APB_PERIOD_NS / clk_period_ns));
+        $display("window: %s, %0d apb_clk cycles, %0d clk cycles, margin included", transfer_name(transfer),
+                 span_apb[transfer], span_clk[transfer]);
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1015,8 +1327,15 @@ module reset_sweep_tb;
         void'($value$plusargs("stride=%d", sweep_stride));
         verbose      = $test$plusargs("verbose");
         x_start      = $test$plusargs("x_start");
-        tracker_skew = $test$plusargs("tracker_skew");
-        bank_garble  = $test$plusargs("bank_garble");
+        tracker_skew  = $test$plusargs("tracker_skew");
+        bank_garble   = $test$plusargs("bank_garble");
+        setup_garble  = $test$plusargs("setup_garble");
+        drop_extra    = $test$plusargs("drop_extra");
+        drop_short    = $test$plusargs("drop_short");
+        join_missing  = $test$plusargs("join_missing");
+        dropped_clear = $test$plusargs("dropped_clear");
+        irq_clear     = $test$plusargs("irq_clear");
+        irq_mask      = $test$plusargs("irq_mask");
         if ($test$plusargs("short_rst_n")) begin
             rst_min_clk = 4;
             rst_min_apb = 0;
@@ -1063,7 +1382,7 @@ module reset_sweep_tb;
         track_clk_reset();
         wait_settled(step_name);
         check_status(step_name);
-        check_reset_values(step_name);
+        check_reset_values(step_name, 1'b0);
         drain_reports("symbol sent with no configuration");
 
         run_setup(1'b1);
@@ -1073,8 +1392,7 @@ module reset_sweep_tb;
         check_status("after the windows");
 
         steps = 0;
-        for (int t = COPY; t <= EVENT; t++)
-            steps += 2 * (span_clk[t] / sweep_stride + 1) + span_apb[t] / sweep_stride + 1;
+        for (int t = COPY; t <= EVENT; t++) steps += planned_steps(t);
         watchdog_at = $realtime + steps * 80000.0 + 1.0e6;
 
         for (int t = COPY; t <= EVENT; t++) begin
@@ -1083,10 +1401,25 @@ module reset_sweep_tb;
             sweep(t, BOTH);
         end
 
-        step_name = "end";
-        check_status("at the end");
+        step_name = "after the transfer sweeps";
         reg_expect(REG_IRQ_STATUS, 32'h0, "no event raised");
         reg_expect(REG_DROPPED, 32'h0, "no report dropped");
+
+        // Event increments, with one traffic after each kind
+        for (int t = DROP; t <= JOIN; t++) begin
+            measure_event_window(t);
+            steps += planned_steps(t);
+            watchdog_at = $realtime + (steps - steps_done) * 80000.0 + 1.0e6;
+            sweep(t, CLK_SIDE);
+            sweep(t, APB_SIDE);
+            sweep(t, BOTH);
+            step_name = {"after the ", transfer_name(t), " sweeps"};
+            check_traffic({step_name, ", traffic"});
+            check_status({step_name, ", after the traffic"});
+        end
+
+        step_name = "end";
+        check_status("at the end");
         if (steps_done != steps) error($sformatf("%0d steps swept, %0d planned", steps_done, steps));
         $display("pusch: %0d cycles checked, %0d of them during rst_n", pusch_checked, pusch_in_reset);
         if (pusch_in_reset == 0) error("no PUSCH cycle was checked during rst_n");
