@@ -29,10 +29,9 @@ ROUTE_TOOL_ENV  = CTS_TOOL_OPTIONS="-max_skew 20"
 
 # laypnr's timing repair pads endpoints that already meet the hold margin
 # unless -hold_missed_only is given, which at the top gave about 5,000 hold
-# buffers that no check asked for (run r3). The partition keeps the repair
-# it was signed off with.
+# buffers that no check asked for (run r3).
 REPAIR_TOOL_OPTIONS_corinna_prd = -hold_missed_only
-REPAIR_TOOL_OPTIONS_prd_corr    =
+REPAIR_TOOL_OPTIONS_prd_corr    = -hold_missed_only
 
 # A routing stage that does not converge is stopped well before the flow's
 # own bound.
