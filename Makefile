@@ -68,7 +68,7 @@ POST_GLOBAL_PLACE_TCL  ?= flow/scripts/scan_stitch.tcl
 
 # Only the timed stages read the constraints.
 TIMED_STAGES            = global_place detail_place
-INPUTS_global_place     = $(POST_GLOBAL_PLACE_TCL)
+INPUTS_global_place     = $(POST_GLOBAL_PLACE_TCL) flow/scripts/scan_rules.tcl
 
 # $(call level_env,level,sdc)
 level_env = DESIGN=$(1) SETTINGS=flow/settings/$(1).tcl SDC_FILE=$(2) \

@@ -15,7 +15,8 @@ include tools/route.mk
 # these, with the clock latency that its own tree gives.
 ROUTED_VIEWS       = $(BUILD)/prd_corr/views
 ROUTED_VIEW_FILES  = $(ROUTED_VIEWS)/prd_corr.lef \
-                     $(foreach corner,ss ff tt,$(ROUTED_VIEWS)/prd_corr_$(corner).lib)
+                     $(foreach corner,ss ff tt,$(ROUTED_VIEWS)/prd_corr_$(corner).lib) \
+                     $(foreach corner,ss ff tt,$(ROUTED_VIEWS)/prd_corr_$(corner).clock)
 
 $(BUILD)/prd_corr/stamps/views_%.stamp: $(BUILD)/prd_corr/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/prd_corr/final.odb flow/scripts/abstract.tcl \
@@ -28,7 +29,9 @@ $(ROUTED_VIEWS)/prd_corr.lef: $(BUILD)/prd_corr/stamps/views_lef.stamp
 	    VIEW=lef OUTPUT_FILE=$@, \
 	    flow/scripts/abstract.tcl,$(BUILD)/prd_corr/logs/views_lef.log))
 
-$(ROUTED_VIEWS)/prd_corr_%.lib: $(BUILD)/prd_corr/stamps/views_%.stamp
+# Each corner's view comes with the partition's register count and mean
+# clock latency, which the top's layout constraints read.
+$(ROUTED_VIEWS)/prd_corr_%.lib $(ROUTED_VIEWS)/prd_corr_%.clock: $(BUILD)/prd_corr/stamps/views_%.stamp
 	$(call timed,prd_corr,views_$*,mkdir -p $(ROUTED_VIEWS) && $(call run_layout, \
 	    $(call level_env,prd_corr,$(SDC_LAYOUT_prd_corr)) INPUT_DB=$(BUILD)/prd_corr/final.odb \
 	    VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) OUTPUT_FILE=$@, \
@@ -46,11 +49,13 @@ route_libs_corinna_prd = $(ROUTED_VIEWS)/prd_corr_$(1).lib
 
 # $(call route_env,level,sdc)
 route_env = $(call level_env,$(1),$(2)) REPAIR_TOOL_OPTIONS="$(REPAIR_TOOL_OPTIONS_$(1))" \
+            PARTITION_VIEWS=$(ROUTED_VIEWS) \
             LIB_FILES_SS="$(call lib_files,SS) $(MACRO_LIBS) $(call route_libs_$(1),ss)" \
             LIB_FILES_FF="$(call lib_files,FF) $(MACRO_LIBS) $(call route_libs_$(1),ff)" \
             LIB_FILES_TT="$(call lib_files,TT) $(MACRO_LIBS) $(call route_libs_$(1),tt)"
 
 ROUTE_INPUTS_corinna_prd = $(ROUTED_VIEWS)/prd_corr_ss.lib $(ROUTED_VIEWS)/prd_corr_ff.lib \
+                           $(ROUTED_VIEWS)/prd_corr_ss.clock $(ROUTED_VIEWS)/prd_corr_ff.clock \
                            $(ROUTED_VIEWS)/prd_corr.lef
 
 # ----------------------------------------------------------------------------
@@ -61,7 +66,7 @@ ROUTE_INPUTS_corinna_prd = $(ROUTED_VIEWS)/prd_corr_ss.lib $(ROUTED_VIEWS)/prd_c
 define route_stage
 $(BUILD)/%/stamps/$(1).stamp: $(BUILD)/%/$(2) FORCE
 	$$(call stamp,$(BUILD)/$$*/$(2) flow/scripts/$(1).tcl flow/scripts/corners.tcl \
-	    $$(SDC_INPUTS_$$*) $$(ROUTE_INPUTS_$$*) tools/route.mk,$(4), \
+	    $$(SDC_INPUTS_$$*) $$(ROUTE_INPUTS_$$*) $$(INPUTS_$(1)) tools/route.mk,$(4), \
 	    --var "tool=$$(LAYOUT_VERSION)" --var "libs=$$(call lib_files,SS) $$(call lib_files,FF)")
 
 $(BUILD)/%/$(3): $(BUILD)/%/stamps/$(1).stamp
@@ -69,6 +74,9 @@ $(BUILD)/%/$(3): $(BUILD)/%/stamps/$(1).stamp
 	    $$(call route_env,$$*,$$(SDC_LAYOUT_$$*)) INPUT_DB=$(BUILD)/$$*/$(2) OUTPUT_DB=$$@, \
 	    flow/scripts/$(1).tcl,$(BUILD)/$$*/logs/$(1).log))
 endef
+
+# The tree stage orders the scan chains again along the tree it built.
+INPUTS_cts = flow/scripts/scan_restitch.tcl flow/scripts/scan_rules.tcl
 
 $(eval $(call route_stage,cts,place.odb,cts.odb,Clock tree))
 $(eval $(call route_stage,global_route,cts.odb,stages/5_1_global_route.odb,Routing))

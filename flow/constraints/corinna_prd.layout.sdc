@@ -46,3 +46,102 @@ foreach instance $prd_corr_instances {
         set_output_delay {*}$clk_outside -max [expr {$partition_share * $clk_period}] $pins
     }
 }
+
+# ----------------------------------------------------------------------------
+# Flat reference of the clk ports
+# ----------------------------------------------------------------------------
+
+# Flat timing counts the top's clk ports from the mean arrival over the
+# registers of the spine and of all four partitions, which the partitions'
+# earlier registers pull ahead of the spine's own mean (by 22 ps at SS and
+# 7 ps at FF in run r6). Layout therefore adds a hold check on every clk
+# input and a setup check on every clk output, counted from the spine
+# register whose gap to that flat mean is most nearly the same at both
+# corners and moved by the larger gap. Hold repair then gives these ports
+# what flat timing needs, and every other path the repair margin alone.
+# The partition's register count and mean latency come with each corner's
+# timing view. The arrivals need the wires, so each stage applies the
+# delays once, after its parasitics are in.
+proc clk_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+# The constraints are read inside a procedure, so what the delays need is
+# kept in a global of its own.
+set ::flat_reference_ports [dict create instances $prd_corr_instances \
+    inputs [concat [get_ports -filter "direction == input" {smp_* pusch_in_* rpt_*}] \
+                   [get_ports [concat scan_en $clk_scan_in]]] \
+    outputs [list [get_ports -filter "direction == output" smp_*] $sample_budget \
+                  [get_ports -filter "direction == output" pusch_out_*] $pusch_budget \
+                  [get_ports -filter "direction == output" rpt_*] $report_budget \
+                  [get_ports $clk_scan_out] $scan_clk_budget]]
+
+proc flat_reference_delays {} {
+    set ports $::flat_reference_ports
+    set corners [lmap scene [sta::scenes] {$scene name}]
+
+    set spine_registers {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
+        set times [lmap corner $corners {clk_arrival $pin $corner}]
+        if {"" ni $times} {
+            lappend spine_registers [list $pin {*}$times]
+        }
+    }
+    if {![llength $spine_registers]} {
+        error "clk reaches no spine register, so the flat mean cannot be formed"
+    }
+
+    set means {}
+    foreach corner $corners index [lsearch -all $corners *] {
+        set view [file join $::env(PARTITION_VIEWS) prd_corr_$corner.clock]
+        set channel [open $view r]
+        set figures [dict create {*}[read $channel]]
+        close $channel
+        foreach key {registers latency} {
+            if {![dict exists $figures $key]} {
+                error "$view gives no $key"
+            }
+        }
+        set total 0.0
+        foreach entry $spine_registers {
+            set total [expr {$total + [lindex $entry $index+1]}]
+        }
+        foreach instance [dict get $ports instances] {
+            set time [clk_arrival [get_pins $instance/clk] $corner]
+            if {$time eq ""} {
+                error "clk does not reach $instance/clk at $corner"
+            }
+            set total [expr {$total + [dict get $figures registers] * ($time + [dict get $figures latency])}]
+        }
+        set count [expr {[llength $spine_registers] + [llength [dict get $ports instances]] * [dict get $figures registers]}]
+        lappend means [expr {$total / $count}]
+    }
+
+    set reference ""
+    foreach entry $spine_registers {
+        set gaps [lmap time [lrange $entry 1 end] mean $means {expr {$time - $mean}}]
+        set spread [expr {[tcl::mathfunc::max {*}$gaps] - [tcl::mathfunc::min {*}$gaps]}]
+        set largest [tcl::mathfunc::max {*}$gaps]
+        if {$reference eq "" || $spread < $best_spread ||
+            ($spread == $best_spread && abs($largest) < abs($gap))} {
+            set reference [lindex $entry 0]
+            set best_spread $spread
+            set gap $largest
+        }
+    }
+    puts [format "flat reference: %s, flat means %s ps, gap %.1f ps, spread %.1f ps" \
+        [get_full_name $reference] [join [lmap mean $means {format %.1f $mean}] /] $gap $best_spread]
+    set outside [list -clock clk -reference_pin $reference]
+
+    set_input_delay {*}$outside -min [expr {-$gap}] -add_delay [dict get $ports inputs]
+    foreach {outputs budget} [dict get $ports outputs] {
+        set_output_delay {*}$outside -max [expr {$budget + $gap}] -add_delay $outputs
+    }
+}

@@ -50,4 +50,27 @@ if {$view eq "lef"} {
     }
     write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) \
         $::env(OUTPUT_FILE)
+
+    # Registers and mean clk latency
+    # The top's layout constraints rebuild the flat mean clock arrival from
+    # these, so that its port paths are timed as flat timing times them.
+    if {$tree_built} {
+        set times {}
+        foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+            if {[get_property [$pin instance] is_macro]} {
+                continue
+            }
+            with_output_to_variable text [list report_arrival -digits 3 $pin]
+            if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                lappend times [expr {($early + $late) / 2}]
+            }
+        }
+        if {![llength $times]} {
+            error "clk reaches no register of $::env(DESIGN)"
+        }
+        set channel [open [file rootname $::env(OUTPUT_FILE)].clock w]
+        puts $channel [format "%-12s %d" registers [llength $times]]
+        puts $channel [format "%-12s %.3f" latency [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        close $channel
+    }
 }

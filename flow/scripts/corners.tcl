@@ -21,3 +21,30 @@ proc extract_for_timing {spef} {
     write_spef $spef
     read_spef $spef
 }
+
+# Setup repair runs ahead of hold repair, and only hold repair may take the
+# kit's hold cells, which the placement and setup steps leave alone.
+proc repair_setup_and_hold {sides} {
+    global repair_setup_margin repair_hold_margin repair_hold_buffers hold_cells
+    if {"-setup" in $sides} {
+        repair_timing -setup -setup_margin $repair_setup_margin
+    }
+    if {"-hold" in $sides} {
+        if {[llength $hold_cells]} {
+            unset_dont_use $hold_cells
+        }
+        repair_timing -hold -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
+            -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
+        if {[llength $hold_cells]} {
+            set_dont_use $hold_cells
+        }
+    }
+}
+
+# Delays that count from the tree's arrivals with their wires are applied
+# once a stage has its parasitics, where the constraints define them.
+proc apply_wire_delays {} {
+    if {[info commands flat_reference_delays] ne ""} {
+        flat_reference_delays
+    }
+}

@@ -196,6 +196,12 @@ foreach entry $hung_pins {
     incr index
 }
 
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -221,10 +227,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+apply_wire_delays
 
 repair_design
-repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
-    -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
+repair_setup_and_hold {-setup -hold}
 
 detailed_placement
 check_placement

@@ -73,6 +73,7 @@ proc cell_places {block} {
 }
 
 extract_for_timing [file rootname $::env(OUTPUT_DB)]_before.spef
+apply_wire_delays
 set missed [misses]
 set markers [count_markers $reports/detail_route_drc.rpt]
 
@@ -105,8 +106,7 @@ if {[llength $sides] > 0} {
     set places_before [cell_places $block]
 
     global_route -start_incremental
-    repair_timing {*}$sides -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
-        -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
+    repair_setup_and_hold $sides
 
     # Unchanged cells are locked around legalizing, so only new and resized
     # cells move.

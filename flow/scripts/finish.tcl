@@ -39,7 +39,7 @@ set block [ord::get_db_block]
 set scan_output_port scan_out
 
 # The output ports and the scan or block pins that a net reaches through
-# buffers and inverters. Repair may feed a scan input from a twice-inverted
+# buffers, hold cells and inverters. Repair may feed a scan input from a twice-inverted
 # copy of the flop's output, so only an odd count of inverters is a fault.
 proc reached {net} {
     set found {}
@@ -63,7 +63,7 @@ proc reached {net} {
             set inst   [$iterm getInst]
             set master [$inst getMaster]
             set pin    [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|INV)} [$master getName] -> kind]} {
+            if {[regexp {^(BUF|INV|HB)} [$master getName] -> kind]} {
                 set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} {
                     lappend nets [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]

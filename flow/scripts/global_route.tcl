@@ -50,14 +50,14 @@ set first [route_and_report $reports global_route {}]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+apply_wire_delays
 report_wns
 report_tns
 report_wns -min
 
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
-    -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
+repair_setup_and_hold {-setup -hold}
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -9,10 +9,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Full scan allows at most 600 flops a chain (specification, section 2.1).
-set chain_limit          600
-set port_buffer_cell     BUFx2_ASAP7_75t_L
-set first_stage_pattern  {[./]first_stage(\$|_reg|\[|$)}
+source [file join [file dirname [info script]] scan_rules.tcl]
 set bin_width_um         4.0
 
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]

@@ -169,14 +169,20 @@ set cts_hung_macros         {}
 set cts_macro_clock_pin     clk
 set cts_port_buffer         BUFx2_ASAP7_75t_L
 set cts_keep_port_buffers    1
-set repair_setup_margin     5
 set repair_hold_buffers     40
 
-# The hold margin is for flat timing, where the port budgets count from the
-# mean arrival of the whole design's registers. Without padding of met
-# endpoints, a 6 ps margin left the PUSCH inputs +0.3 ps in flat timing
-# (run r5), about 6 ps below the top alone.
-set repair_hold_margin      12
+# Setup repair aims past the top's own paths at release 1.0, and hold
+# repair spends no setup slack below it. A hold cell on rpt_ready at the
+# port took 21 ps from every report-queue path at a 5 ps margin.
+set repair_setup_margin     45
+
+# The hold margin covers the gap between the flow's and sign-off's hold
+# (specification, section 7.6). The clk ports get what flat timing needs
+# from the layout constraints, which time them from the flat mean arrival.
+set repair_hold_margin      3
+
+# Hold repair alone may use the kit's hold cells (section 7.6).
+set hold_cells              {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # The wide-spaced rule stays on the root alone. On the leaves into the
 # partitions' clock pins it overfilled the gcell at the pin on M4.

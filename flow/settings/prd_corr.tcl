@@ -154,9 +154,10 @@ set place_setup_margin  10
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree runs on M5 wires and strong LVT buffers. Repair keeps a hold
-# margin (ps) for the flat timing of the top, and its hold buffers may add
-# up to 40% of the cells, twice what repair allows by default.
+# The tree runs on M5 wires and strong LVT buffers. The hold margin (ps)
+# covers the gap between the flow's and sign-off's hold (specification,
+# section 7.6), and hold buffers may add up to 40% of the cells, twice what
+# repair allows by default. Hold repair alone may use the kit's hold cells.
 set cts_wire_layer          M5
 set cts_buffers             {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set cts_root_buffer         BUFx16f_ASAP7_75t_L
@@ -167,8 +168,9 @@ set cts_hung_macros         {fakeram_256x64 fakeram_256x128}
 set cts_macro_clock_pin     clk
 set cts_port_buffer         BUFx2_ASAP7_75t_L
 set repair_setup_margin     5
-set repair_hold_margin      6
+set repair_hold_margin      3
 set repair_hold_buffers     40
+set hold_cells              {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Routing
