@@ -1,21 +1,34 @@
 # ============================================================================
-# growth.mk    cells of the routed top by cause and net group
+# growth.mk    cells of a routed level by cause and net group
 # ============================================================================
 
 include tools/growth.mk
 
-.PHONY: growth
+.PHONY: growth $(addprefix growth-,$(LEVELS))
 
 # The stage databases are named by absolute paths, because a relative one
 # under build/ matches the layout rules, and make would remake the route.
 GROWTH_LEVEL      ?= corinna_prd
 GROWTH_SOURCE     ?= $(abspath $(BUILD))/$(GROWTH_LEVEL)
 GROWTH_PARTITION  ?= $(abspath $(BUILD))/prd_corr
-GROWTH_BUILD      ?= $(BUILD)/growth
+GROWTH_BUILD      ?= $(BUILD)/$(GROWTH_FOLDER_$(GROWTH_LEVEL))
 GROWTH_DATA        = $(GROWTH_BUILD)/data
 GROWTH_THREADS    ?= 4
-GROWTH_SDC        ?= flow/constraints/$(GROWTH_LEVEL).layout.sdc
 GROWTH_HELPER      = /opt/signoff/sdc.tcl
+
+# An older run is read with the constraints and settings it was built with,
+# which may be a copy of those of its commit. Each run needs a GROWTH_BUILD
+# of its own, because make judges the tables by date and not by source.
+GROWTH_SDC        ?= flow/constraints/$(GROWTH_LEVEL).layout.sdc
+GROWTH_SDC_INPUTS ?= $(SDC_INPUTS_$(GROWTH_LEVEL))
+GROWTH_SETTINGS   ?= flow/settings/$(GROWTH_LEVEL).tcl
+
+GROWTH_FOLDER_corinna_prd  = growth
+GROWTH_FOLDER_prd_corr     = growth_prd_corr
+
+ifeq ($(filter $(GROWTH_LEVEL),$(LEVELS)),)
+$(error GROWTH_LEVEL is $(GROWTH_LEVEL), which is none of $(LEVELS))
+endif
 
 # Stages in flow order, the traced one last.
 GROWTH_STAGES      = place cts 5_1_global_route 5_2_detail_route 5_3_eco final
@@ -38,8 +51,10 @@ growth_odb_5_3_eco           = $(GROWTH_SOURCE)/stages/5_3_eco.odb
 growth_def = $(or $(growth_def_$(1)),$(GROWTH_BUILD)/defs/$(1).def)
 
 # The placed top was built on the partition's abstract, the later stages on
-# its routed views.
-growth_partition_lef = $(if $(filter place,$(1)),$(GROWTH_PARTITION)/abstract/prd_corr.lef,$(GROWTH_PARTITION)/views/prd_corr.lef)
+# its routed views. The partition's only blocks are the SRAMs.
+growth_block_lefs_corinna_prd = $(if $(filter place,$(1)),$(GROWTH_PARTITION)/abstract/prd_corr.lef,$(GROWTH_PARTITION)/views/prd_corr.lef)
+growth_block_libs_corinna_prd = $(GROWTH_PARTITION)/views/prd_corr_$(1).lib
+GROWTH_MACROS  = $(basename $(notdir $(MACRO_LEFS)))
 
 # $(call growth_copy,stage)
 define growth_copy
@@ -58,7 +73,8 @@ $(foreach stage,$(GROWTH_STAGES),$(if $(growth_odb_$(stage)),$(eval $(call growt
 
 growth_env = GROWTH_DIR=$(GROWTH_DATA) GROWTH_STAGE=$(1) GROWTH_DEF=$(call growth_def,$(1)) \
              GROWTH_THREADS=$(GROWTH_THREADS) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-             MACRO_LEFS="$(MACRO_LEFS) $(call growth_partition_lef,$(1))"
+             MACRO_LEFS="$(MACRO_LEFS) $(call growth_block_lefs_$(GROWTH_LEVEL),$(1))" \
+             GROWTH_MACROS="$(GROWTH_MACROS)" PARTITION_VIEWS=$(GROWTH_PARTITION)/views
 
 # $(call growth_cells,stage)
 define growth_cells
@@ -73,9 +89,9 @@ $(foreach stage,$(filter-out $(GROWTH_TRACED),$(GROWTH_STAGES)),$(eval $(call gr
 # The traced stage is timed on its extracted wires with the layout
 # constraints, which the repairs worked to.
 growth_libs = $(call lib_files,$(1)) $(MACRO_LIBS) \
-              $(GROWTH_PARTITION)/views/prd_corr_$(shell echo $(1) | tr A-Z a-z).lib
+              $(call growth_block_libs_$(GROWTH_LEVEL),$(shell echo $(1) | tr A-Z a-z))
 GROWTH_TRACE_INPUTS = $(call growth_def,$(GROWTH_TRACED)) $(GROWTH_SOURCE)/final_func.spef \
-                      $(SDC_INPUTS_$(GROWTH_LEVEL)) $(GROWTH_HELPER) flow/scripts/growth.tcl
+                      $(GROWTH_SDC) $(GROWTH_SDC_INPUTS) $(GROWTH_HELPER) flow/scripts/growth.tcl
 
 $(GROWTH_DATA)/$(GROWTH_TRACED).cells.tsv: $(GROWTH_TRACE_INPUTS)
 	@mkdir -p $(GROWTH_DATA) $(GROWTH_BUILD)/logs
@@ -99,9 +115,10 @@ GROWTH_LOG_FILES   = place=detail_place.log cts=cts.log 5_1_global_route=global_
                      5_3_eco=eco.log
 
 $(GROWTH_BUILD)/growth.rst: $(foreach stage,$(GROWTH_STAGES),$(GROWTH_DATA)/$(stage).cells.tsv) \
-                            scripts/growth_report.py flow/settings/$(GROWTH_LEVEL).tcl
+                            scripts/growth_report.py $(GROWTH_SETTINGS)
 	@$(PYTHON) scripts/growth_report.py --data $(GROWTH_DATA) --stages $(GROWTH_STAGES) \
-	    --settings flow/settings/$(GROWTH_LEVEL).tcl --design $(GROWTH_LEVEL) \
+	    --settings $(GROWTH_SETTINGS) --design $(GROWTH_LEVEL) \
+	    --hold-pattern '$(GROWTH_HOLD_PATTERN)' \
 	    $(foreach origin,$(GROWTH_ORIGINS),--origin '$(origin)') \
 	    $(foreach log,$(GROWTH_LOG_FILES),--log $(firstword $(subst =, ,$(log)))=$(GROWTH_SOURCE)/logs/$(lastword $(subst =, ,$(log)))) \
 	    $(GROWTH_STEPS) \
@@ -109,3 +126,6 @@ $(GROWTH_BUILD)/growth.rst: $(foreach stage,$(GROWTH_STAGES),$(GROWTH_DATA)/$(st
 
 growth: $(GROWTH_BUILD)/growth.rst
 	@cat $<
+
+$(addprefix growth-,$(LEVELS)): growth-%:
+	@$(MAKE) --no-print-directory growth GROWTH_LEVEL=$*

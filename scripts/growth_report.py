@@ -5,7 +5,8 @@
 """Turn the tables of flow/scripts/growth.tcl into reStructuredText tables.
 
 Exit status: 0 when the report is written, 2 when an input is missing or
-cannot be read, or a cell that a stage added matches no origin.
+cannot be read, a cell that a stage added matches no origin, or a hold
+buffer has no traced load.
 """
 
 import argparse
@@ -36,14 +37,19 @@ COLUMNS = {
 SKIPPED_CLASSES = ("fill", "tap", "block")
 CLASS_CAUSES = {"tie": "tie cells", "antenna": "antenna diodes"}
 
-GROUPS = ["PUSCH bus", "sample fan-out", "configuration", "metric returns", "bank words",
-          "scan", "clock", "other"]
+TOP_GROUPS = ["PUSCH bus", "sample fan-out", "configuration", "metric returns", "bank words",
+              "scan", "clock", "other"]
+PARTITION_GROUPS = ["sample inputs", "bank inputs", "configuration", "metric outputs",
+                    "SRAM inputs", "scan", "clock", "other"]
 
 CORNERS = ("ss", "ff")
 
 SCAN_PINS = {"flop:SI", "flop:SE", "clock_gate:SE", "part:scan_in", "part:scan_en",
              "port_out:scan_out"}
-CLOCK_PINS = {"flop:CLK", "clock_gate:CLK", "part:clk"}
+CLOCK_PINS = {"flop:CLK", "clock_gate:CLK", "part:clk", "sram:clk"}
+
+# Ports of the partition that are named as a group.
+PORT_GROUPS = ("smp_", "bank_", "cfg_", "met_")
 
 
 class ReportError(Exception):
@@ -170,8 +176,8 @@ def reach_kinds(text, where):
     return kinds
 
 
-def group_of(cause, root, kinds):
-    """The net group of a repeater from its root and the pins it reaches."""
+def top_group(cause, root, kinds):
+    """The net group of a repeater of the top from its root and the pins it reaches."""
     root_kind, root_pin, root_owner = split_kind(root) if root != "none:" else ("none", "", "")
     reached = [split_kind(kind) for kind in kinds]
     pins = {f"{kind}:{pin}" for kind, pin, _ in reached}
@@ -205,6 +211,32 @@ def group_of(cause, root, kinds):
     return "other"
 
 
+def partition_group(cause, root, kinds):
+    """The net group of a repeater of the partition from its root and the
+    pins it reaches."""
+    root_kind, root_pin, _ = split_kind(root) if root != "none:" else ("none", "", "")
+    reached = [split_kind(kind) for kind in kinds]
+    pins = {f"{kind}:{pin}" for kind, pin, _ in reached}
+
+    if cause == "clock tree" or pins & CLOCK_PINS or root_kind == "clock_gate" and root_pin == "GCLK" \
+            or root_kind == "port_in" and root_pin == "clk":
+        return "clock"
+    if pins and pins <= SCAN_PINS or root_kind == "port_in" and root_pin.startswith("scan_"):
+        return "scan"
+    if root_kind == "port_in" and root_pin.startswith("smp_"):
+        return "sample inputs"
+    if root_kind == "port_in" and root_pin.startswith("bank_"):
+        return "bank inputs"
+    if root_kind == "port_in" and root_pin.startswith("cfg_"):
+        return "configuration"
+    if root_kind == "port_in" and root_pin == "met_ready" \
+            or any(kind == "port_out" and pin.startswith("met_") for kind, pin, _ in reached):
+        return "metric outputs"
+    if any(kind == "sram" for kind, _, _ in reached):
+        return "SRAM inputs"
+    return "other"
+
+
 # ----------------------------------------------------------------------------
 # Hold path classes
 # ----------------------------------------------------------------------------
@@ -214,12 +246,45 @@ def is_port(name):
 
 
 def owner_of(name):
-    found = re.match(r"(u_[A-Za-z0-9_]+)[./]", name)
+    """The first instance in a name past any generate scopes, as growth.tcl
+    gives it."""
+    found = re.match(r"(?:g_[A-Za-z0-9_]+\[[0-9]+\]\.)*(u_[A-Za-z0-9_]+)[./]", name)
     return found.group(1) if found else "-"
 
 
-def path_class(row):
-    """A name for the kind of path that a hold endpoint ends."""
+def port_group(port):
+    """The group of an input port of the partition, as smp_* for smp_data[3]."""
+    base = port.split("[")[0]
+    for prefix in PORT_GROUPS:
+        if base.startswith(prefix):
+            return f"{prefix}*"
+    return base
+
+
+def partition_class(row):
+    """A name for the kind of path that a hold endpoint of the partition ends."""
+    kind, pin, owner = split_kind(row["kind"])
+    start = row["startpoint"]
+    start_port = is_port(start)
+    clocks = "" if row["launch"] == row["capture"] else f" ({row['launch']} to {row['capture']})"
+    if f"{kind}:{pin}" in SCAN_PINS:
+        if start_port:
+            return f"{port_group(start)} to the chain heads{clocks}"
+        return f"scan shift, register to register{clocks}"
+    if kind == "sram":
+        source = port_group(start) if start_port else "register"
+        return f"{source} to {owner} inputs{clocks}"
+    if start_port:
+        return f"{port_group(start)} to registers{clocks}"
+    if kind == "port_out":
+        return f"register to {port_group(pin)} outputs{clocks}"
+    if kind in ("flop", "clock_gate") and owner != "-":
+        return f"register to register, {owner}{clocks}"
+    return f"other{clocks}"
+
+
+def top_class(row):
+    """A name for the kind of path that a hold endpoint of the top ends."""
     kind, pin, owner = split_kind(row["kind"])
     start = row["startpoint"]
     start_port = is_port(start)
@@ -241,6 +306,25 @@ def path_class(row):
     if kind == "port_out":
         return f"register to {pin} port ({clocks})"
     return f"register to register, {owner_of(start)} to {owner} ({clocks})"
+
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+class Level:
+    def __init__(self, groups, group_of, path_class, owner, blocks):
+        self.groups = groups
+        self.group_of = group_of
+        self.path_class = path_class
+        self.owner = owner
+        self.blocks = blocks
+
+
+LEVELS = {
+    "corinna_prd": Level(TOP_GROUPS, top_group, top_class, "spine", "partitions"),
+    "prd_corr": Level(PARTITION_GROUPS, partition_group, partition_class, "partition", "SRAMs"),
+}
 
 
 # ----------------------------------------------------------------------------
@@ -336,7 +420,7 @@ def hold_delay_worst(row, where):
     return min(timed)[1]
 
 
-def hold_analysis(endpoints, loads, margin):
+def hold_analysis(endpoints, loads, margin, path_class, hold_buffers):
     """Hold endpoints with their class and the slack that they would have
     without their hold buffers, and each hold buffer's class and need."""
     by_load = {}
@@ -351,16 +435,22 @@ def hold_analysis(endpoints, loads, margin):
         by_load[row["load"]] = row
     buffers = {}
     for entry in loads:
+        if entry["load"] == "-":
+            raise ReportError(f"hold buffer {entry['buffer']} has no load that could be traced")
         row = by_load.get(entry["load"])
         if row is None:
             raise ReportError(f"hold buffer {entry['buffer']} drives {entry['load']}, which has no endpoint row")
         buffers.setdefault(entry["buffer"], []).append(row)
+    untraced = sorted(set(hold_buffers) - set(buffers))
+    if untraced:
+        raise ReportError(f"{len(untraced)} hold buffers have no row in the load table, first {untraced[0]}")
     need = {}
     for buffer, rows in buffers.items():
         classes = {row["class"] for row in rows}
-        timed = [row["without"] for row in rows if row["without"] is not None]
-        verdict = verdict_of(min(timed) if timed else None, margin)
-        need[buffer] = (classes.pop() if len(classes) == 1 else "several classes", verdict)
+        timed = [row for row in rows if row["without"] is not None]
+        worst = min(timed, key=lambda row: row["without"]) if timed else rows[0]
+        verdict = verdict_of(worst["without"], margin)
+        need[buffer] = (classes.pop() if len(classes) == 1 else "several classes", verdict, worst["class"])
     return need
 
 
@@ -371,7 +461,7 @@ def verdict_of(without, margin):
         return "needed"
     if without < margin:
         return "margin"
-    return "in hand"
+    return "padding"
 
 
 def utilization(areas):
@@ -393,6 +483,9 @@ def write_report(args):
     margin = read_margin(args.settings)
     data = args.data
     traced = stages[-1]
+    if args.design not in LEVELS:
+        raise ReportError(f"design {args.design} is none of {', '.join(LEVELS)}")
+    level = LEVELS[args.design]
 
     counted, added, removed, resized = stage_growth(data, stages, origins)
     repeaters = read_table(data / f"{traced}.repeaters.tsv", "repeaters")
@@ -409,12 +502,15 @@ def write_report(args):
     out.append(f"Cell growth of {args.design}")
     out.append("=" * 40)
     out.append("")
+    out.append("Written by ``make growth`` (``scripts/growth_report.py``) from the level's "
+               "stage databases and its routed parasitics.")
+    out.append("")
 
     # Stages
     out.append(section("Cells by stage", 1))
-    out.append("The cells of each saved stage are given in the table below, without taps, "
-               "fill and partitions. A cell counts as added where its name is new in the "
-               "stage and as resized where its master changed.\n")
+    out.append(f"The cells of each saved stage are given in the table below, without taps, "
+               f"fill and {level.blocks}. A cell counts as added where its name is new in the "
+               f"stage and as resized where its master changed.\n")
     rows = []
     for index, stage in enumerate(stages):
         cells = counted[index]
@@ -468,21 +564,22 @@ def write_report(args):
         elif cause is None:
             raise ReportError(f"repeater {name} matches no origin")
         kinds = reach_kinds(row["reach"], f"repeater {name}")
-        group = group_of(cause, row["root"], kinds)
+        group = level.group_of(cause, row["root"], kinds)
         rows_by_name[name] = (cause, group)
         table[cause][group] += 1
         area[cause] += number(row["area_um2"], f"repeater {name}")
-    header = ["Cause"] + GROUPS + ["Total", "Area (um2)"]
+    header = ["Cause"] + level.groups + ["Total", "Area (um2)"]
     rows = []
     for cause in sorted(table, key=lambda cause: (cause.startswith("in the "), -sum(table[cause].values()))):
         counts = table[cause]
-        rows.append([cause] + [count_text(counts[group]) for group in GROUPS]
+        rows.append([cause] + [count_text(counts[group]) for group in level.groups]
                     + [count_text(sum(counts.values())), f"{area[cause]:,.1f}"])
     out.append(rst_table(header, rows))
     out.append("")
 
     # Hold
-    need = hold_analysis(endpoints, loads, margin)
+    hold_buffers = [row["name"] for row in repeaters if fnmatch.fnmatchcase(row["name"], args.hold_pattern)]
+    need = hold_analysis(endpoints, loads, margin, level.path_class, hold_buffers)
     for buffer in need:
         if buffer not in rows_by_name:
             raise ReportError(f"hold buffer {buffer} is not in the repeater table")
@@ -491,19 +588,19 @@ def write_report(args):
                f"slack without the buffers is its slack less the delay of the hold buffers on "
                f"its worst path. A buffer is needed where an endpoint that it serves would "
                f"miss without it, serves the margin of {margin:g} ps where the worst would "
-               f"land between 0 and the margin, and is in hand where even that margin is met. "
+               f"land between 0 and the margin, and is padding where even that margin is met. "
                f"Slacks are those of the worst corner, on the traced stage's parasitics.\n")
     classes = defaultdict(list)
     for row in endpoints:
         classes[row["class"]].append(row)
     buffer_verdicts = defaultdict(Counter)
-    for buffer, (path, verdict) in need.items():
+    for buffer, (path, verdict, _) in need.items():
         buffer_verdicts[path][verdict] += 1
-    header = ["Path", "Endpoints", "Hold buffers", "Needed", "Margin", "In hand",
+    header = ["Path", "Endpoints", "Hold buffers", "Needed", "Margin", "Padding",
               "Slack (ps)", "Without (ps)"]
     rows = []
     ordered = sorted(set(classes) | set(buffer_verdicts),
-                     key=lambda path: -sum(buffer_verdicts[path].values()))
+                     key=lambda path: (-sum(buffer_verdicts[path].values()), -len(classes.get(path, [])), path))
     for path in ordered:
         members = classes.get(path, [])
         timed = [row for row in members if row["without"] is not None]
@@ -512,16 +609,30 @@ def write_report(args):
         without = min(row["without"] for row in timed) if timed else None
         rows.append([path, count_text(len(members)), count_text(sum(verdicts.values())),
                      count_text(verdicts["needed"]), count_text(verdicts["margin"]),
-                     count_text(verdicts["in hand"]),
+                     count_text(verdicts["padding"]),
                      "-" if slack is None else f"{slack:.1f}", "-" if without is None else f"{without:.1f}"])
-    total = Counter(verdict for _, verdict in need.values())
+    total = Counter(verdict for _, verdict, _ in need.values())
     rows.append(["total", count_text(len(endpoints)), count_text(len(need)), count_text(total["needed"]),
-                 count_text(total["margin"]), count_text(total["in hand"]), "", ""])
+                 count_text(total["margin"]), count_text(total["padding"]), "", ""])
     out.append(rst_table(header, rows))
     out.append("")
     out.append("The column Slack gives the median slack of the class now, the column Without "
                "the worst slack that an endpoint of the class would have without its hold "
                "buffers.\n")
+
+    shared = defaultdict(Counter)
+    for path, verdict, worst in need.values():
+        if path == "several classes":
+            shared[worst][verdict] += 1
+    if shared:
+        out.append("A buffer that serves endpoints of several classes is given in the table "
+                   "below by the class of the endpoint that would have the least slack "
+                   "without it.\n")
+        rows = [[path, count_text(sum(shared[path].values()))]
+                + [count_text(shared[path][verdict]) for verdict in ("needed", "margin", "padding")]
+                for path in sorted(shared, key=lambda path: (-sum(shared[path].values()), path))]
+        out.append(rst_table(["Worst endpoint's path", "Hold buffers", "Needed", "Margin", "Padding"], rows))
+        out.append("")
 
     out.append("The endpoint of each class with the most hold-buffer delay is given in the "
                "table below.\n")
@@ -539,6 +650,24 @@ def write_report(args):
     out.append(f"The full path of the endpoint with the most hold-buffer delay of each kind of "
                f"endpoint is given in {traced}.hold_paths.rpt beside the tables.\n")
 
+    out.append("The hold buffers are given in the table below by the stage whose database "
+               "first holds them.\n")
+    verdicts = ["needed", "margin", "padding"]
+    if total["no hold check"]:
+        verdicts.append("no hold check")
+    by_stage = defaultdict(Counter)
+    for buffer, (_, verdict, _) in need.items():
+        stage = next(stage for stage, cells in zip(stages, counted) if buffer in cells)
+        by_stage[stage][verdict] += 1
+    rows = []
+    for stage in stages:
+        if by_stage[stage]:
+            rows.append([stage, count_text(sum(by_stage[stage].values()))]
+                        + [count_text(by_stage[stage][verdict]) for verdict in verdicts])
+    rows.append(["total", count_text(len(need))] + [count_text(total[verdict]) for verdict in verdicts])
+    out.append(rst_table(["Stage", "Hold buffers"] + [verdict.capitalize() for verdict in verdicts], rows))
+    out.append("")
+
     # Utilization
     core = areas["core"][0]
     blocks = areas["core_on_blocks"][0]
@@ -546,24 +675,26 @@ def write_report(args):
     standard = sum(value for item, (value, _) in areas.items()
                    if item.startswith("cells_") and item not in ("cells_block", "cells_fill"))
     without_taps = standard - areas.get("cells_tap", (0.0, 0))[0]
-    out.append(section("Spine utilization", 5))
-    out.append("The spine's utilization is its standard-cell area over the area that is left "
-               "to it, which is given in the table below. Taps count as cells and fill does "
-               "not. The rows are the placeable area, because they stop at the partitions' "
-               "halos and at the core's edges.\n")
+    out.append(section(f"{level.owner.capitalize()} utilization", 5))
+    out.append(f"The {level.owner}'s utilization is its standard-cell area over the area that is "
+               f"left to it, which is given in the table below. Taps count as cells and fill "
+               f"does not. The rows are the placeable area, because they stop at the "
+               f"{level.blocks}' halos and at the core's edges.\n")
     rows = [
         ["core area", f"{core:,.1f}", ""],
-        ["partitions within the core", f"{blocks:,.1f}", str(areas["core_on_blocks"][1])],
-        ["core outside the partitions", f"{core - blocks:,.1f}", ""],
-        ["rows (placeable area of the spine)", f"{row_area:,.1f}", str(areas["rows"][1])],
+        [f"{level.blocks} within the core", f"{blocks:,.1f}", str(areas["core_on_blocks"][1])],
+        [f"core outside the {level.blocks}", f"{core - blocks:,.1f}", ""],
+        [f"rows (placeable area of the {level.owner})", f"{row_area:,.1f}", str(areas["rows"][1])],
         ["rows under hard placement blockages", f"{areas['rows_blocked'][0]:,.1f}",
          str(areas["rows_blocked"][1])],
-        ["rows under partitions", f"{areas['rows_on_blocks'][0]:,.1f}", ""],
+        [f"rows under {level.blocks}", f"{areas['rows_on_blocks'][0]:,.1f}", ""],
         ["standard cells without fill", f"{standard:,.1f}", ""],
         ["standard cells without fill and taps", f"{without_taps:,.1f}", ""],
         ["utilization over the rows", f"{100 * standard / row_area:.1f}%", ""],
-        ["utilization over the core outside the partitions", f"{100 * standard / (core - blocks):.1f}%", ""],
-        ["cells and partitions over the core", f"{100 * (without_taps + areas['cells_block'][0]) / core:.1f}%", ""],
+        [f"utilization over the core outside the {level.blocks}",
+         f"{100 * standard / (core - blocks):.1f}%", ""],
+        [f"cells and {level.blocks} over the core",
+         f"{100 * (without_taps + areas['cells_block'][0]) / core:.1f}%", ""],
     ]
     out.append(rst_table(["Item", "Area (um2) or share", "Count"], rows, ["<", ">", ">"]))
     out.append("")
@@ -592,7 +723,8 @@ def main(argv=None):
     parser.add_argument("--log", action="append", default=[], help="STAGE=PATH of a stage's log")
     parser.add_argument("--log-step", action="append", default=[],
                         help="LABEL=REGEX of a log line that counts a step, the count in its group")
-    parser.add_argument("--design", default="corinna_prd")
+    parser.add_argument("--hold-pattern", required=True, help="name pattern of the hold buffers")
+    parser.add_argument("--design", default="corinna_prd", help="level, which sets the groups")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args(argv)
     if len(args.stages) < 2:
@@ -604,7 +736,7 @@ def main(argv=None):
         print(f"growth_report: {error}", file=sys.stderr)
         return 2
     print(f"wrote {args.output}: {sum(total.values())} hold buffers, {total['needed']} needed, "
-          f"{total['margin']} for the margin, {total['in hand']} in hand")
+          f"{total['margin']} for the margin, {total['padding']} padding")
     return 0
 
 

@@ -2,8 +2,9 @@
 # test_growth_report.py    growth report on written stage tables
 # ============================================================================
 """The growth report counts added cells by cause, groups repeaters by net
-and judges hold buffers against the margin. It refuses a missing table, an
-unreadable line, a cell of no known origin, an unknown hold load and a
+and judges hold buffers against the margin, at the top and at the
+partition. It refuses a missing table, an unreadable line, a cell of no
+known origin, an unknown or untraced hold load, an unknown level and a
 missing log."""
 
 import subprocess
@@ -94,7 +95,7 @@ class GrowthCase(unittest.TestCase):
     def run_report(self, extra=()):
         command = [sys.executable, str(REPORT), "--data", str(self.data), "--stages", "place", "final",
                    "--settings", str(self.settings), "--output", str(self.output),
-                   "--log", f"cts={self.log}",
+                   "--hold-pattern", "hold*", "--log", f"cts={self.log}",
                    "--log-step", r"hold_buffers_inserted=^hold step: ([0-9]+) buffers",
                    "--log-step", r"clock_tree_buffers_created=^tree step: ([0-9]+) buffers"]
         for origin in ORIGINS:
@@ -116,7 +117,8 @@ class TestReport(GrowthCase):
         self.assertIn("utilization over the rows", text)
         self.assertRegex(text, r"utilization over the rows\s+27\.5%")
         self.assertRegex(text, r"hold buffers inserted\s+1")
-        self.assertIn("1 hold buffers, 0 needed, 1 for the margin, 0 in hand", result.stdout)
+        self.assertIn("1 hold buffers, 0 needed, 1 for the margin, 0 padding", result.stdout)
+        self.assertRegex(text, r"final\s+1\s+0\s+1\s+0")
 
     def test_a_miss_without_the_buffer_is_needed(self):
         self.endpoint["ss_hold_delay_ps"] = "25.00"
@@ -152,6 +154,24 @@ class TestReport(GrowthCase):
         self.assertEqual(result.returncode, 2)
         self.assertIn("match no origin", result.stderr)
 
+    def test_untraced_hold_load_fails(self):
+        write_table(self.data / "final.hold_loads.tsv", "hold_loads", [("hold1", "-")])
+        result = self.run_report()
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("hold buffer hold1 has no load that could be traced", result.stderr)
+
+    def test_hold_buffer_missing_from_loads_fails(self):
+        (self.data / "final.hold_loads.tsv").write_text("\t".join(growth_report.COLUMNS["hold_loads"]) + "\n")
+        write_table(self.data / "final.hold_endpoints.tsv", "hold_endpoints", [])
+        result = self.run_report()
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("1 hold buffers have no row in the load table, first hold1", result.stderr)
+
+    def test_unknown_level_fails(self):
+        result = self.run_report(["--design", "prd_spine"])
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("none of", result.stderr)
+
     def test_hold_load_without_endpoint_fails(self):
         write_table(self.data / "final.hold_loads.tsv", "hold_loads", [("hold1", "u_peak.c$_DFF_P_/SI")])
         result = self.run_report()
@@ -184,10 +204,165 @@ class TestReport(GrowthCase):
         self.assertIn("repair_hold_margin", result.stderr)
 
 
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+COMBINER = "g_combine[0].u_combiner.assembly[20]$_DFFE_PP_"
+SRAM = "g_combine[0].u_previous_low.u_macro"
+PARTITION_PLACE = [
+    (COMBINER, "SDFHx1_ASAP7_75t_L", "flop", "0.2900"),
+    ("cfg_enable_q$_DFF_P_", "SDFHx1_ASAP7_75t_L", "flop", "0.2900"),
+    ("u_metric.total[3]$_DFFE_PP_", "SDFHx1_ASAP7_75t_L", "flop", "0.2900"),
+    ("_100_", "AO21x1_ASAP7_75t_L", "logic", "0.0800"),
+    ("TAP_1", "TAPCELL_ASAP7_75t_L", "tap", "0.0300"),
+    (SRAM, "fakeram_256x128", "block", "1052.4500"),
+]
+PARTITION_FINAL = PARTITION_PLACE + [
+    ("hold1", "BUFx2_ASAP7_75t_L", "buffer", "0.0729"),
+    ("hold2", "BUFx2_ASAP7_75t_L", "buffer", "0.0729"),
+    ("hold3", "BUFx2_ASAP7_75t_L", "buffer", "0.0729"),
+    ("clkbuf_0_clk", "BUFx16f_ASAP7_75t_L", "buffer", "0.3208"),
+]
+PARTITION_REPEATERS = [
+    ("hold1", "flop:QN:u_combiner", f"{COMBINER}/QN",
+     "sram:wd_in:fakeram_256x128=1,logic:B1:-=1", f"{SRAM}/wd_in[20],_100_/B1"),
+    ("hold2", "port_in:cfg_enable:-", "cfg_enable", "flop:D:-=1", "cfg_enable_q$_DFF_P_/D"),
+    ("hold3", "flop:QN:u_metric", "u_metric.total[3]$_DFFE_PP_/QN", "flop:SI:u_combiner=1", f"{COMBINER}/SI"),
+    ("clkbuf_0_clk", "port_in:clk:-", "clk", "flop:CLK:u_combiner=2,sram:clk:fakeram_256x128=1",
+     f"{COMBINER}/CLK,{SRAM}/clk"),
+]
+PARTITION_LOADS = [("hold1", f"{SRAM}/wd_in[20]"), ("hold1", "_100_/B1"),
+                   ("hold2", "cfg_enable_q$_DFF_P_/D"), ("hold3", f"{COMBINER}/SI")]
+# endpoint, kind, load, startpoint, ss slack, ss hold delay, ff slack, ff hold delay
+PARTITION_ENDPOINTS = [
+    (f"{SRAM}/wd_in[20]", "sram:wd_in:fakeram_256x128", f"{SRAM}/wd_in[20]", f"{COMBINER}/QN",
+     "90.00", "74.00", "21.00", "39.00"),
+    (f"{COMBINER}/D", "flop:D:u_combiner", "_100_/B1", f"{COMBINER}/QN", "110.00", "52.00", "88.00", "30.00"),
+    ("cfg_enable_q$_DFF_P_/D", "flop:D:-", "cfg_enable_q$_DFF_P_/D", "cfg_enable",
+     "40.00", "20.00", "20.00", "16.00"),
+    (f"{COMBINER}/SI", "flop:SI:u_combiner", f"{COMBINER}/SI", "u_metric.total[3]$_DFFE_PP_/QN",
+     "45.00", "15.00", "30.00", "10.00"),
+]
+PARTITION_AREAS = [("die", "34517.0", "1"), ("core", "34502.1", "1"), ("rows", "22881.3", "2468"),
+                   ("rows_blocked", "0.0", "10"), ("rows_on_blocks", "0.0", "1"),
+                   ("core_on_blocks", "1052.4", "1"), ("cells_block", "1052.4", "1"),
+                   ("cells_flop", "0.9", "3"), ("cells_buffer", "0.6", "4"), ("cells_tap", "0.03", "1")]
+
+
+class TestPartitionReport(GrowthCase):
+
+    def setUp(self):
+        super().setUp()
+        cell_row = lambda cell: (*cell, "1.000", "2.000")
+        write_table(self.data / "place.cells.tsv", "cells", [cell_row(cell) for cell in PARTITION_PLACE])
+        write_table(self.data / "final.cells.tsv", "cells", [cell_row(cell) for cell in PARTITION_FINAL])
+        write_table(self.data / "final.repeaters.tsv", "repeaters",
+                    [(name, "BUFx2_ASAP7_75t_L", "0.0729", root, pin, "0", reach, example, "net1")
+                     for name, root, pin, reach, example in PARTITION_REPEATERS])
+        write_table(self.data / "final.hold_loads.tsv", "hold_loads", PARTITION_LOADS)
+        rows = []
+        for endpoint, kind, load, start, ss_slack, ss_delay, ff_slack, ff_delay in PARTITION_ENDPOINTS:
+            rows.append([endpoint, kind, "1", load, start, "clk", "clk", min(ss_slack, ff_slack, key=float),
+                         ss_slack, ss_delay, ff_slack, ff_delay, "1", "140.00", "130.00", "50.00"])
+        write_table(self.data / "final.hold_endpoints.tsv", "hold_endpoints", rows)
+        write_table(self.data / "final.areas.tsv", "areas", PARTITION_AREAS)
+
+    def test_partition_tables(self):
+        result = self.run_report(["--design", "prd_corr"])
+        self.assertEqual(result.returncode, 0, result.stderr)
+        text = self.output.read_text()
+        self.assertIn("3 hold buffers, 1 needed, 1 for the margin, 1 padding", result.stdout)
+        self.assertRegex(text, r"several classes\s+0\s+1\s+1\s+0\s+0\s+-\s+-")
+        self.assertRegex(text, r"register to fakeram_256x128 inputs\s+1\s+0\s+0\s+0\s+0\s+21\.0\s+-18\.0")
+        self.assertRegex(text, r"register to register, u_combiner\s+1\s+0\s+0\s+0\s+0\s+88\.0\s+58\.0")
+        self.assertRegex(text, r"cfg_\* to registers\s+1\s+1\s+0\s+1\s+0\s+20\.0\s+4\.0")
+        self.assertRegex(text, r"scan shift, register to register\s+1\s+1\s+0\s+0\s+1\s+30\.0\s+20\.0")
+        self.assertRegex(text, r"total\s+4\s+3\s+1\s+1\s+1")
+        self.assertRegex(text, r"\nregister to fakeram_256x128 inputs\s+1\s+1\s+0\s+0\n")
+        self.assertRegex(text, r"hold repair\s+0\s+0\s+1\s+0\s+1\s+1\s+0\s+0\s+3")
+        self.assertRegex(text, r"clock tree(\s+0){6}\s+1\s+0\s+1")
+        self.assertRegex(text, r"\nfinal\s+3\s+1\s+1\s+1\n")
+        self.assertIn("5 Partition utilization", text)
+        self.assertRegex(text, r"SRAMs within the core\s+1,052\.4\s+1")
+
+    def test_partition_untraced_hold_load_fails(self):
+        write_table(self.data / "final.hold_loads.tsv", "hold_loads", PARTITION_LOADS[:2] + [("hold2", "-")]
+                    + PARTITION_LOADS[3:])
+        result = self.run_report(["--design", "prd_corr"])
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("hold buffer hold2 has no load that could be traced", result.stderr)
+
+    def test_partition_hold_buffer_dropped_from_loads_fails(self):
+        write_table(self.data / "final.hold_loads.tsv", "hold_loads", PARTITION_LOADS[:3])
+        result = self.run_report(["--design", "prd_corr"])
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("first hold3", result.stderr)
+
+
+class TestPartitionGroups(unittest.TestCase):
+
+    def group(self, cause, root, reach):
+        return growth_report.partition_group(cause, root, growth_report.reach_kinds(reach, "test"))
+
+    def test_groups(self):
+        cases = [
+            ("clock tree", "port_in:clk:-", "flop:CLK:u_ingest=3", "clock"),
+            ("clock tree", "flop:QN:u_ingest", "sram:clk:fakeram_256x64=1", "clock"),
+            ("hold repair", "flop:QN:u_metric", "flop:SI:u_lane0=1", "scan"),
+            ("hold repair", "port_in:scan_in:-", "flop:SI:u_metric=1", "scan"),
+            ("hold repair", "port_in:smp_data:-", "flop:D:-=1", "sample inputs"),
+            ("hold repair", "port_in:bank_wdata:-", "flop:D:-=1", "bank inputs"),
+            ("hold repair", "port_in:cfg_pucch_cover:-", "flop:D:-=1", "configuration"),
+            ("port buffers", "flop:QN:u_metric", "port_out:met_data:-=1", "metric outputs"),
+            ("hold repair", "port_in:met_ready:-", "flop:D:u_metric=1", "metric outputs"),
+            ("hold repair", "flop:QN:u_combiner", "sram:wd_in:fakeram_256x128=1,logic:B1:-=1", "SRAM inputs"),
+            ("setup repair", "logic:Y:-", "flop:D:u_ingest=2", "other"),
+        ]
+        for cause, root, reach, expected in cases:
+            with self.subTest(root=root, reach=reach):
+                self.assertEqual(self.group(cause, root, reach), expected)
+
+
+class TestPartitionClasses(unittest.TestCase):
+
+    def test_classes(self):
+        row = dict(ENDPOINT, kind="flop:SI:u_lane1", startpoint="u_metric.met_data[18]$_DFFE_PP_/QN")
+        cases = [
+            ({}, "scan shift, register to register"),
+            ({"startpoint": "scan_in[11]"}, "scan_in to the chain heads"),
+            ({"kind": "sram:wd_in:fakeram_256x64", "startpoint": "u_ingest.ram_wdata[244]$_DFFE_PP_/QN"},
+             "register to fakeram_256x64 inputs"),
+            ({"kind": "sram:addr_in:fakeram_256x128",
+              "startpoint": "g_combine[0].u_combiner.ram_addr[4]$_DFFE_PP_/QN"},
+             "register to fakeram_256x128 inputs"),
+            ({"kind": "flop:D:-", "startpoint": "cfg_pucch_cover[7]"}, "cfg_* to registers"),
+            ({"kind": "flop:D:-", "startpoint": "smp_data[39]"}, "smp_* to registers"),
+            ({"kind": "flop:D:-", "startpoint": "bank_wdata[3]"}, "bank_* to registers"),
+            ({"kind": "flop:D:-", "startpoint": "rst_n"}, "rst_n to registers"),
+            ({"kind": "port_out:met_data:-", "startpoint": "u_metric.met_data[3]$_DFFE_PP_/QN"},
+             "register to met_* outputs"),
+            ({"kind": "flop:D:u_combiner", "startpoint": "g_combine[1].u_combiner.assembly[53]$_DFFE_PP_/QN"},
+             "register to register, u_combiner"),
+            ({"kind": "flop:D:u_lane0", "startpoint": "u_fanout.lane_data[3]$_DFF_P_/QN"},
+             "register to register, u_lane0"),
+            ({"kind": "flop:D:-", "startpoint": "u_ingest.cfg_seen$_DFF_P_/QN"}, "other"),
+        ]
+        for change, expected in cases:
+            with self.subTest(change=change):
+                self.assertEqual(growth_report.partition_class(dict(row, **change)), expected)
+
+    def test_owner_skips_generate_scopes(self):
+        self.assertEqual(growth_report.owner_of("g_stream[0].g_buffer[1].u_symbol_buffer.u_macro/wd_in[3]"),
+                         "u_symbol_buffer")
+        self.assertEqual(growth_report.owner_of("u_config.g_snapshot[0].kept[10]$_DFF_P_/QN"), "u_config")
+        self.assertEqual(growth_report.owner_of("cfg_enable_q$_DFF_P_/QN"), "-")
+
+
 class TestGroups(unittest.TestCase):
 
     def group(self, cause, root, reach):
-        return growth_report.group_of(cause, root, growth_report.reach_kinds(reach, "test"))
+        return growth_report.top_group(cause, root, growth_report.reach_kinds(reach, "test"))
 
     def test_groups(self):
         cases = [
@@ -216,13 +391,13 @@ class TestPathClasses(unittest.TestCase):
 
     def test_classes(self):
         row = dict(ENDPOINT)
-        self.assertEqual(growth_report.path_class(row), "scan shift, register to register (clk to clk)")
+        self.assertEqual(growth_report.top_class(row), "scan shift, register to register (clk to clk)")
         row.update(kind="flop:D:u_pusch", startpoint="pusch_in_data[3]")
-        self.assertEqual(growth_report.path_class(row), "pusch_in_data port to u_pusch (clk to clk)")
+        self.assertEqual(growth_report.top_class(row), "pusch_in_data port to u_pusch (clk to clk)")
         row.update(startpoint="u_pusch.north_data[3]$_DFF_P_/QN")
-        self.assertEqual(growth_report.path_class(row), "PUSCH station to station (clk to clk)")
+        self.assertEqual(growth_report.top_class(row), "PUSCH station to station (clk to clk)")
         row.update(kind="flop:D:u_join", startpoint="u_corr_nw/met_data[3]")
-        self.assertEqual(growth_report.path_class(row), "partition to spine (clk to clk)")
+        self.assertEqual(growth_report.top_class(row), "partition to spine (clk to clk)")
 
 
 if __name__ == "__main__":

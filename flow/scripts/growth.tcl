@@ -206,21 +206,34 @@ proc base_name {name} {
     return $name
 }
 
-# The first level of hierarchy in a cell's name, or "-" for a flat name.
+# The first instance in a cell's name past any generate scopes, or "-" for
+# a cell of the level itself.
 proc owner {inst} {
-    if {[regexp {^(u_[A-Za-z0-9_]+)[./]} [$inst getName] -> top]} {
+    if {[regexp {^(?:g_[A-Za-z0-9_]+\\?\[[0-9]+\\?\]\.)*(u_[A-Za-z0-9_]+)[./]} [$inst getName] -> top]} {
         return $top
     }
     return -
 }
 
-# kind:pin:owner of a cell pin or a port, where a partition pin is owned
-# by its instance and a port by none.
+# Masters of the SRAM macros, whose pins are told apart from those of a
+# partition.
+set sram_masters {}
+if {[info exists ::env(GROWTH_MACROS)]} {
+    set sram_masters $::env(GROWTH_MACROS)
+}
+
+# kind:pin:owner of a cell pin or a port. A partition pin is owned by its
+# instance, an SRAM pin by its master and a port by none.
 proc iterm_kind {iterm} {
+    global sram_masters
     set inst [$iterm getInst]
     set pin  [[$iterm getMTerm] getName]
     set class [inst_class $inst]
     if {$class eq "block"} {
+        set master [[$inst getMaster] getName]
+        if {$master in $sram_masters} {
+            return "sram:[base_name $pin]:$master"
+        }
         return "part:[base_name $pin]:[$inst getName]"
     }
     return "$class:$pin:[owner $inst]"
@@ -341,7 +354,8 @@ proc add_reach {var kind count example} {
 }
 
 # Every pin ahead of a net that is not a repeater's input, for the hold
-# buffers, whose loads are few.
+# buffers, whose loads are few. A repeater that drives nothing ends the
+# trace with the load "-".
 proc loads_ahead {net} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -355,10 +369,12 @@ proc loads_ahead {net} {
         }
         set inst [$iterm getInst]
         set downstream [output_net $inst]
-        if {[is_repeater $inst] && $downstream ne "NULL"} {
-            lappend found {*}[loads_ahead $downstream]
-        } elseif {![is_repeater $inst]} {
+        if {![is_repeater $inst]} {
             lappend found [list pin "[$inst getName]/[[$iterm getMTerm] getName]" [iterm_kind $iterm]]
+        } elseif {$downstream ne "NULL"} {
+            lappend found {*}[loads_ahead $downstream]
+        } else {
+            lappend found [list none - -]
         }
     }
     return $found
@@ -400,10 +416,18 @@ foreach inst [$block getInsts] {
         [area_um2 [$master getWidth] [$master getHeight]] $root_kind [plain $root_pin] [llength $passed] \
         [join $kinds ,] [plain [join $examples ,]] [expr {$downstream eq "NULL" ? "-" : [plain [$downstream getName]]}]]
 
-    if {[string match $hold_pattern [$inst getName]] && $downstream ne "NULL"} {
-        foreach load [loads_ahead $downstream] {
+    # A hold buffer whose load is not found is listed with the load "-",
+    # which the report refuses.
+    if {[string match $hold_pattern [$inst getName]]} {
+        set loads [expr {$downstream eq "NULL" ? {} : [loads_ahead $downstream]}]
+        if {![llength $loads]} {
+            set loads [list [list none - -]]
+        }
+        foreach load $loads {
             lassign $load type name kind
-            dict set endpoints $name [list $type $kind]
+            if {$type ne "none"} {
+                dict set endpoints $name [list $type $kind]
+            }
             puts $hold_channel "[plain [$inst getName]]\t[plain $name]"
         }
     }
@@ -469,6 +493,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if {![info exists ::env(SPEF_FILE)] || $::env(SPEF_FILE) eq ""} {
     estimate_parasitics -placement
+}
+
+# The delays that the layout stages add once their wires are in, such as
+# the top's flat reference of its clk ports.
+if {[info commands flat_reference_delays] ne ""} {
+    flat_reference_delays
 }
 
 proc clock_name {clock} {
