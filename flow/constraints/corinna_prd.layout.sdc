@@ -53,7 +53,7 @@ foreach instance $prd_corr_instances {
 
 # Flat timing counts the top's clk ports from the mean arrival over the
 # registers of the spine and of all four partitions, which the partitions'
-# earlier registers pull ahead of the spine's own mean (by 22 ps at SS and
+# earlier registers pull ahead of the spine's own mean (by 19 ps at SS and
 # 7 ps at FF in run r6). Layout therefore adds a hold check on every clk
 # input and a setup check on every clk output, counted from the spine
 # register whose gap to that flat mean is most nearly the same at both
@@ -82,7 +82,10 @@ set ::flat_reference_ports [dict create instances $prd_corr_instances \
 
 proc flat_reference_delays {} {
     set ports $::flat_reference_ports
-    set corners [lmap scene [sta::scenes] {$scene name}]
+    # The layout tool lists its scenes as objects, the view tool as names.
+    set corners [lmap scene [sta::scenes] {
+        expr {[catch {$scene name} name] ? $scene : $name}
+    }]
 
     set spine_registers {}
     foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {

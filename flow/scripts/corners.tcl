@@ -30,10 +30,14 @@ proc repair_setup_and_hold {sides} {
         repair_timing -setup -setup_margin $repair_setup_margin
     }
     if {"-hold" in $sides} {
+        set setup_kept $repair_setup_margin
+        if {[info exists ::repair_hold_setup_margin]} {
+            set setup_kept $::repair_hold_setup_margin
+        }
         if {[llength $hold_cells]} {
             unset_dont_use $hold_cells
         }
-        repair_timing -hold -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin \
+        repair_timing -hold -setup_margin $setup_kept -hold_margin $repair_hold_margin \
             -max_buffer_percent $repair_hold_buffers {*}$::env(REPAIR_TOOL_OPTIONS)
         if {[llength $hold_cells]} {
             set_dont_use $hold_cells

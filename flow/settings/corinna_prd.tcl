@@ -172,9 +172,11 @@ set cts_keep_port_buffers    1
 set repair_hold_buffers     40
 
 # Setup repair aims past the top's own paths at release 1.0, and hold
-# repair spends no setup slack below it. A hold cell on rpt_ready at the
-# port took 21 ps from every report-queue path at a 5 ps margin.
+# repair spends no setup slack below a higher figure, because the port
+# budgets count from a reference register that sign-off picks in its own
+# session (specification, section 7.6).
 set repair_setup_margin     45
+set repair_hold_setup_margin 60
 
 # The hold margin covers the gap between the flow's and sign-off's hold
 # (specification, section 7.6). The clk ports get what flat timing needs
