@@ -1,27 +1,27 @@
 name,figure,value
-corinna_prd,bench_symbol_cycles,10205
-corinna_prd,cell_area_um2,8988.28
+corinna_prd,bench_symbol_cycles,10206
+corinna_prd,cell_area_um2,8033.27
 corinna_prd,core_area_um2,165236
 corinna_prd,die_area_um2,165331
 corinna_prd,excepted_endpoints,2200
 corinna_prd,exceptions,10
-corinna_prd,hold_slack_ns,0.007027
+corinna_prd,hold_slack_ns,0.00256
 corinna_prd,max_delays_ns,0.74
 corinna_prd,period_ns,0.7407
-corinna_prd,power_mw,423.133
-corinna_prd,setup_slack_ns,0.04721
-corinna_prd,synth_cells,32717
-corinna_prd,timed_endpoints,64424
-corinna_prd,wire_length_um,660630
-prd_corr,cell_area_um2,10993.3
+corinna_prd,power_mw,422.363
+corinna_prd,setup_slack_ns,0.059284
+corinna_prd,synth_cells,32847
+corinna_prd,timed_endpoints,64436
+corinna_prd,wire_length_um,661675
+prd_corr,cell_area_um2,10635.1
 prd_corr,core_area_um2,34502.1
 prd_corr,die_area_um2,34516.8
 prd_corr,excepted_endpoints,0
 prd_corr,exceptions,2
-prd_corr,hold_slack_ns,0.008101
+prd_corr,hold_slack_ns,0.00349
 prd_corr,period_ns,0.7407
-prd_corr,power_mw,96.4899
-prd_corr,setup_slack_ns,0.026262
+prd_corr,power_mw,96.3093
+prd_corr,setup_slack_ns,0.02419
 prd_corr,synth_cells,66870
 prd_corr,timed_endpoints,46464
-prd_corr,wire_length_um,437036
+prd_corr,wire_length_um,437754
