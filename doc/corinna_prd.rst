@@ -759,6 +759,79 @@ Scope                  Cells       SLVT        Share
 whole design           359,132     63,702      17.7%
 =====================  ==========  ==========  ===========
 
+7.6 Sign-off margins
+--------------------
+
+Sign-off times setup at SS and hold at FF and SS with the uncertainties of
+section 2.1, on its own extraction of the routed layout. The flow repairs
+against margins on top of those checks, which are given in the table below
+and derived after it.
+
+=============================  ==========  ==========  ==============================================
+Margin                         Partition   Top         Paths it applies to
+=============================  ==========  ==========  ==============================================
+hold repair margin             3 ps        3 ps        every endpoint, at every repair stage and ECO
+flat reference of clk ports    none        flat mean   hold into ``clk`` inputs, setup into ``clk``
+                                                       outputs
+setup repair margin            5 ps        45 ps       every endpoint
+setup kept by hold repair      5 ps        60 ps       the setup slack below which hold repair
+                                                       adds no delay to a path
+=============================  ==========  ==========  ==============================================
+
+The register-to-register paths inside either level time the same flat as
+alone, because flat timing reads the same netlists, parasitics and clock
+trees (in run r6 the partition's worst hold path, ``x2_product[166]`` to
+``out_energy[46]`` in the combiner, had +6.8 ps in both). What remains
+between the flow's last repair and sign-off is the difference between the
+flow's extraction and sign-off's own. At the worst endpoint of run r6,
+sign-off read the top's hold 1.0 ps below the flow (+11.0 ps against
++12.0 ps) and the partition's 1.3 ps above it (+8.1 ps against +6.8 ps).
+The hold margin is three times the larger gap, 3 ps, and the ECO on the
+routed database repairs every endpoint below it.
+
+The top's port budgets count from the mean clock arrival at the spine's
+registers, while flat timing counts them from the mean over the spine's
+and all four partitions' registers. The partitions' registers are clocked
+earlier, so in run r6 the flat mean lay 19 ps ahead of the spine's at SS
+and 7 ps ahead at FF, which left the PUSCH inputs +0.3 ps of flat hold
+when the top was repaired to 6 ps alone (run r5). The top's layout
+constraints therefore form the flat mean from the spine's arrivals and
+from each partition's register count and mean latency, which its timing
+views carry, and add a hold check on every ``clk`` input and a setup check
+on every ``clk`` output counted from the spine register whose gap to that
+mean is most nearly the same at SS and FF. The check is moved by the larger
+gap, so it is never later than the flat mean at either corner, and is
+pessimistic by at most the difference of the two gaps. Only these port
+paths get more hold than the 3 ps margin. The partition's own ports need
+no such check, because flat timing launches their inputs from the spine's
+later registers and times their outputs to the spine's registers as the
+top does.
+
+Setup repair aims 5 ps past zero at the partition, and its hold repair
+keeps the same 5 ps. Release 1.0 signed the top off at +54.2 ps, which a
+release may undercut by at most 5 ps, so the top must keep +49.2 ps at
+sign-off. Its setup repair aims at 45 ps, because sign-off read the top
+7.1 ps above the flow in run r6. The paths that bind at the top are those
+from ``rpt_ready`` into the report queue, whose input budget counts from a
+reference register, and the register that sign-off picks in its own
+session lay 8.7 ps later at SS than the flow's in run r7a. Those paths also
+take the hold cells that the flat check of ``rpt_ready`` needs, and at a
+bound of 45 ps the hold repair placed them on the paths' shared last stage
+(+47.3 ps in the flow, +43.6 ps at sign-off). Hold repair at the top
+therefore adds no delay to a path with less than 60 ps of setup slack,
+which is 49.2 ps and the 8.7 ps of the reference rounded up. With that
+bound the same paths kept +68.3 ps in the flow, and sign-off read
++59.3 ps (run r7).
+
+Hold repair alone may use the kit's HB hold cells, which the flow otherwise
+bars for congestion with the other fractional-drive cells, so synthesis and
+setup repair cannot spread them through the logic. A hold cell has one
+input and one output over four to seven sites, and each stands in for a
+stack of two or three buffers on a short path, so the cells and pins that
+repair adds go down rather than up. Track usage after global routing stayed
+at 16.6% in the partition and 14.4% at the top (runs r6 and r7), with no
+overflow and no router violation.
+
 8 Verification
 ==============
 

@@ -148,3 +148,36 @@ F4    The resets run swept every second or        medium    The reset sweep asse
 F5    CI ran the function checks before the       low       The function checks run as one chain beside     CI of this revision                 see the README
       flow, one after the other                             the flow and its layout checks
 ====  ==========================================  ========  ==============================================  ==================================  ==========================
+
+5 Review of release 1.0
+=======================
+
+Release 1.0 (run r6) was reviewed for area and power. The findings, each
+with its fix and the run or test that shows it, are given in the table
+below. Run r7 is the release run of release 1.1, rebuilt from a clean
+checkout by ``make signoff``.
+
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+G1    Hold repair made about 36,000 of the        medium    Chains are ordered along the clock tree after   ``make growth`` at both levels on   8,803 hold cells in the
+      design's 358,892 routed cells, mostly on              it is built; both levels repair hold to 3 ps    runs r6 and r7, whole sign-off of   design (4 x 1,875 and
+      scan shift paths and margins that did not             and only below it; the top's ``clk`` ports      run r7                              1,303), 332,703 routed
+      need them                                             are timed from the flat mean; hold repair                                           cells (run r7)
+                                                            alone may use the kit's hold cells
+                                                            (specification, section 7.6)
+G2    The reset sweep left out a reset in the     medium    The sweep starts the copy and bank word         ``make -f tools/reset.mk            passed, 4 seeds of 2,370
+      setup phase of the starting access and                windows at the setup phase of their access,     reset-sweep``, seven new bad        or 2,368 steps, one
+      the report-drop and join-error                        and sweeps each reset over forced drop and      inputs                              four-state and one
+      increments of the event copy                          join error increments (verification plan,                                           sign-off simulator run;
+                                                            section 4.1)                                                                        no design change needed
+G3    No whole run of release 1.0 was recorded    low       One whole run of each level on the layouts of   ``runs/signoff.csv``, release run   recorded, then released
+                                                            release 1.1 was recorded, and the release run   of run r7                           against it
+                                                            compared its figures with that record
+G4    CI's measured time was not in the README    low       ``.ci/run`` was timed from a clean checkout     ``.ci/run`` at commit b2fac8e       1,317 s, of which the
+                                                            with an empty HOME and build folder                                                 top's function checks
+                                                                                                                                                took 1,062 s
+G5    ``make handoff`` as the README gave it      low       The run defaults to the latest release's run,   ``make handoff`` without            builds and names run r7
+      failed at the manifest for want of                    and the variable is given wherever the          ``HANDOFF_RUN``
+      ``HANDOFF_RUN``                                       command is
+====  ==========================================  ========  ==============================================  ==================================  ==========================

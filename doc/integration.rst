@@ -121,7 +121,10 @@ raw reset inputs are timed with a one-period bound and no hold check.
 
 Scan is full scan with 114 chains. Chains 79 to 0 lie in the partitions
 (20 each, 555 flops at most), chains 111 to 80 are the top's ``clk`` chains
-and 113 and 112 its ``apb_clk`` chains (575 flops at most). ``scan_en``
+and 113 and 112 its ``apb_clk`` chains (575 flops at most). The chains are
+ordered along the clock tree after it is built, so that neighbouring flops
+share their leaf buffer, and the chain report of each level gives the
+order. ``scan_en``
 selects shift for every chain and the test enable of every clock gate. The
 layout gives paths from ``scan_en`` two ``clk`` cycles, so ``scan_en`` must
 be stable for two cycles of its clock before the first shift edge and
@@ -173,6 +176,9 @@ budgets.
 
 ``make handoff`` builds every hand-off view into ``build/handoff`` from the
 final routed databases, and reads each one back with the open tools. The
+manifest names the run that built the databases, which is the latest
+release's run unless ``HANDOFF_RUN=rN`` names another (``make handoff
+HANDOFF_RUN=r8``, say, for a build of run r8). The
 views are listed in the table below.
 
 ===============================  ==================================================

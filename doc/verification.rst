@@ -551,21 +551,28 @@ the end of the status copy that it causes, as the APB side sees it in
 table below. The status copy window is one ``clk`` cycle shorter at some
 phases of ``apb_clk``.
 
-==================  =======================================  ==============  ==============
-Transfer            Window starts at                         ``apb_clk``     ``clk``
-                                                             cycles          cycles
-==================  =======================================  ==============  ==============
-configuration copy  the access phase of ``COMMIT``           17              230
-bank word           the access phase of ``BANK_HI``          14              190
-status copy         the first beat of symbol 0 taken with    14              202 or 203
-                    a new pending set
-==================  =======================================  ==============  ==============
+=====================  =======================================  ==============  ==============
+Transfer               Window starts at                         ``apb_clk``     ``clk``
+                                                                cycles          cycles
+=====================  =======================================  ==============  ==============
+configuration copy     the setup phase of ``COMMIT``            18              244
+bank word              the setup phase of ``BANK_HI``           15              203
+status copy            the first beat of symbol 0 taken with    14              202 or 203
+                       a new pending set
+drop increment         the edge that takes the first of three   20              284
+                       drops
+join error increment   the edge that takes the join error       14              202 or 203
+=====================  =======================================  ==============  ==============
 
 Each window is swept three times, with ``rst_n`` alone asserted in each
 ``clk`` cycle, ``apb_rst_n`` alone in each ``apb_clk`` cycle and both
 together in each ``clk`` cycle. Each reset is held for its minimum in both
-columns of section 1.2. A seed makes 1,300 steps (1,298 with the shorter
-status copy window), 1,252 of them with ``rst_n``. A step runs as follows.
+columns of section 1.2. The windows of the copy and the bank word start at
+the setup phase of their access (``apb_sel`` high, ``apb_enable`` low), so
+each reset also falls in every cycle of that phase. The status copy is
+started by the ``clk`` side and has no such access. A seed makes 2,370
+steps (2,368 with the shorter windows), 2,284 of them with ``rst_n``. A
+step of the three copies runs as follows.
 
 #. The transfer starts. ``COMMIT`` copies the configuration, and
    ``BANK_HI`` writes word 17 of root 0 of occasion 0 again with its own
@@ -574,8 +581,9 @@ status copy window), 1,252 of them with ``rst_n``. A step runs as follows.
    status copy, ``COMMIT`` makes a new pending set and the traffic starts.
 #. The reset is asserted its offset after the start of the window and
    released after its minimum. An access that ``apb_rst_n`` cuts is given
-   up at the first ``apb_clk`` edge of the reset, and an ``ID`` read
-   follows in the first ``apb_clk`` cycle after ``apb_rst_n``.
+   up at the first ``apb_clk`` edge of the reset, also in its setup phase,
+   where its access phase is then never driven, and an ``ID`` read follows
+   in the first ``apb_clk`` cycle after ``apb_rst_n``.
 #. The testbench waits until ``STATUS`` shows the ``clk`` side out of reset
    and the copy that follows every reset has ended, and it compares
    ``STATUS`` with the tracker.
@@ -583,6 +591,17 @@ status copy window), 1,252 of them with ``rst_n``. A step runs as follows.
    configuration is written and committed again without the bank.
 #. The traffic is sent again and must give its three reports. ``STATUS`` is
    then compared with the tracker once more.
+
+The increments of the event copy are swept in the same way. The testbench
+forces the report queue's drop high for three consecutive ``clk`` cycles
+(one drop goes out in its own send and two wait behind it), or the join
+error for one cycle, because the ports cannot fill the queue or make the
+partitions disagree within a step. A step clears ``IRQ_STATUS`` and
+``DROPPED`` with ``IRQ_ENABLE`` set, injects the increments, asserts the
+reset and waits until the event handshake is idle. A monitor counts the
+increments that the APB side takes, from its own handshake registers. No
+traffic follows an event step, and one traffic is sent after the three
+sweeps of each kind.
 
 4.1.2 Checks
 ~~~~~~~~~~~~
@@ -613,6 +632,11 @@ after every step                                   section 8 (the bank keeps its
 cycles before, also during every ``rst_n``
 every planned step is made and at least one        (the testbench itself)
 PUSCH cycle falls in ``rst_n``
+without ``rst_n`` every increment is taken         specification, section 2.3, and interface,
+exactly once, and with it none is taken twice      section 8
+``DROPPED``, ``IRQ_STATUS``, ``STATUS`` bits 2     interface, sections 6 and 8
+and 3 and ``irq`` agree with the increments
+taken since the last ``apb_rst_n``
 =================================================  ==================================================
 
 4.1.3 Runs
@@ -626,33 +650,43 @@ fail. The run with an unknown start runs in four states and requires no
 random state, and both it and the sign-off simulator's run take every
 fourth or tenth offset to stay within the time of one whole seed. The
 results of one run are given in the table below (run folder
-``build/reset``, on a machine shared with other jobs at a load of 12 to 15).
+``build/reset_g2``, on a machine shared with other jobs at a load of 4 to 10).
 
 ====  ================================  ===========  ===========  ========  ========
 Seed  Simulation                        Offsets      Steps        Wall s    Result
 ====  ================================  ===========  ===========  ========  ========
-1     two states, random start          each         1,300        111.5     passes
-2     two states, random start          each         1,300        130.5     passes
-3     two states, random start          each         1,298        131.9     passes
-4     two states, random start          each         1,300        120.4     passes
-6     four states, unknown start        every 4th    327          49.5      passes
-5     sign-off simulator, random start  every 10th   136          132.0     passes
+1     two states, random start          each         2,370        141.4     passes
+2     two states, random start          each         2,370        125.0     passes
+3     two states, random start          each         2,368        134.6     passes
+4     two states, random start          each         2,368        111.4     passes
+6     four states, unknown start        every 4th    597          54.4      passes
+5     sign-off simulator, random start  every 10th   245          118.3     passes
 ====  ================================  ===========  ===========  ========  ========
 
-The accesses that ended with ``apb_slverr`` or were cut in each seed of
-the two-state design are given in the table below. No access was refused
-or cut in the sweeps over the status copy, which has none.
+The accesses that ended with ``apb_slverr`` or were cut, and the
+increments lost, in seed 1 are given in the table below. No access was
+refused or cut in the sweeps over the status copy, which has none. A
+``BANK_HI`` whose setup phase meets ``rst_n`` always ends with
+``apb_slverr``, which the interface allows. ``rst_n`` may lose increments
+that the APB side has not yet taken, as the specification allows, and
+``apb_rst_n`` alone lost none.
 
-======================  ======  ===============  ===========
-Sweep                   Steps   ``apb_slverr``   Cut
-======================  ======  ===============  ===========
-``rst_n``, copy         231     0                0
-``apb_rst_n``, copy     18      0                1
-both, copy              231     0                14
-``rst_n``, bank         191     38               0
-``apb_rst_n``, bank     15      0                6
-both, bank              191     0                81 or 82
-======================  ======  ===============  ===========
+======================================  ======  ===============  ===========  ============
+Sweep                                   Steps   ``apb_slverr``   Cut          Lost
+======================================  ======  ===============  ===========  ============
+``rst_n``, copy                         245     0                0
+``apb_rst_n``, copy                     19      0                2
+both, copy                              245     0                28
+``rst_n``, bank                         204     52               0
+``apb_rst_n``, bank                     16      0                7
+both, bank                              204     0                96
+``rst_n``, drop increment               285                                   116
+``apb_rst_n``, drop increment           21                                    0
+both, drop increment                    285                                   116
+``rst_n``, join error increment         204                                   35
+``apb_rst_n``, join error increment     15                                    0
+both, join error increment              204                                   34
+======================================  ======  ===============  ===========  ============
 
 The sweep covers the rows of the interface's section 8 on ``COMMIT`` and
 ``BANK_HI`` while the ``clk`` side is in reset, any access during
@@ -663,7 +697,7 @@ section 8 lists as not reached. A monitor on that line saw six steps of
 seed 1 cut a send, with ``apb_rst_n`` one to three ``apb_clk`` cycles into a
 copy and zero to two into a status copy. The sign-off coverage figures do not count the sweep.
 
-The target took 4 minutes 23 seconds. A seed simulates about 58 million
+The target took 4 minutes 26 seconds from an empty folder. A seed simulates about 58 million
 ``clk`` cycles (43 ms), which cannot fit the sign-off bench's bar of 40 s,
 so the sweep runs as a simulator target of its own, which CI and
 ``make signoff`` run. No seed has found a failure.
@@ -687,15 +721,30 @@ inverted
 complemented                              bank word has metric 002358c2 instead of 0027ed6e
 sign-off simulator without random         the SRAM models are not random (all 120 words are 0)
 initial values
+``+setup_garble``, ``CTRL`` = 0           the traffic after offset 0 of the copy, in its setup phase,
+committed at the copy's setup phase       gives 0 of its 3 reports
+``+drop_extra``, one drop more counted    4 drops taken, more than the 3 injected
+``+drop_short``, one drop fewer counted   2 of 3 drops taken with no ``rst_n``
+``+join_missing``, the join error not     0 of 1 join errors taken
+injected
+``+dropped_clear``, ``DROPPED`` cleared   ``DROPPED`` reads 0, 1 expected
+behind the checks
+``+irq_clear``, ``IRQ_STATUS`` cleared    ``IRQ_STATUS`` reads 0, 1 expected
+behind the checks
+``+irq_mask``, ``IRQ_ENABLE`` cleared     ``irq`` is 0, 1 expected
+behind the checks
 ========================================  ============================================================
 
 4.1.5 Not covered
 ~~~~~~~~~~~~~~~~~
 
-Only the status part of the event copy is swept. Report drops and join
-errors, whose increments share the handshake, need a full report queue and
-are left to the stall run (section 2.4). A reset in the setup phase of the
-access that starts a transfer is not swept. The random start reaches the
+The increments are injected by forcing the spine's drop and join error
+nets, so a real full queue and partitions that disagree are not swept. The
+delivery count reads two registers of the APB side's handshake, because
+the ports cannot show whether an increment was taken just before
+``apb_rst_n`` cleared it. ``STATUS`` bits 2 and 3 have no bad input of their
+own and sit in the comparison whose failure ``+tracker_skew`` shows. The
+random start reaches the
 logic that each reset clears only up to the first reset, while the data
 registers that have no reset keep their random values until they are
 written.
@@ -943,14 +992,14 @@ The points below are not checked, or fall short.
   landing in the cycle of an activation, which the ports cannot align.
 * A bank write and read of one word with different data, whose outcome is
   either word.
-* ``join_error``, which needs partitions that disagree. Every run checks
-  that it stays clear.
+* ``join_error`` from partitions that disagree. Every run checks that it
+  stays clear, and the reset sweep forces the net (section 4.1).
 * ``DROPPED`` and the ``clk`` side's drop count at their saturation of
   65,535 (``corinna_prd_apb`` line 426, ``corinna_prd_link`` lines 162 and
   209), which would take about 5,000 symbols of drops.
 * A send of the event handshake cut by ``apb_rst_n`` (``corinna_prd_link``
-  line 182). The runs do not align ``apb_rst_n`` with the four ``apb_clk``
-  cycles of a send.
+  line 182) in the bench runs. The reset sweep reaches it (section 4.1.3):
+  in one seed it cut 13 sends, each resent.
 * ``m0`` of 12 to 15 (``corinna_prd_pucch`` line 52), which the register
   rules exclude.
 * The partition's output stage with ``met_ready`` low

@@ -13,11 +13,15 @@ include tools/handoff.mk
 # The routed levels are read from HANDOFF_SOURCE and their flat timing run
 # from HANDOFF_TIMING. A folder other than the default must be named by an
 # absolute path, as for the flat timing, or make would remake the route
-# there. HANDOFF_RUN names the run of the run table that built the levels.
+# there. HANDOFF_RUN names the run of the run table that built the levels,
+# by default the run of the latest release, which make signoff rebuilds at
+# the release commit. Views of any other build name their run on the
+# command line (make handoff HANDOFF_RUN=rN).
+RELEASE_RUN         = r7
 HANDOFF_SOURCE     ?= $(BUILD)
 HANDOFF_TIMING     ?= $(TIMING_BUILD)
 HANDOFF_BUILD      ?= $(BUILD)/handoff
-HANDOFF_RUN        ?=
+HANDOFF_RUN        ?= $(RELEASE_RUN)
 HANDOFF_WORK        = $(HANDOFF_BUILD)/work
 
 HANDOFF_CORNERS     = ss tt ff
@@ -368,7 +372,7 @@ $(HANDOFF_CHECK_DIR)/readback.rpt: $(foreach session,$(READBACK_SESSIONS),$(READ
 # ----------------------------------------------------------------------------
 
 $(HANDOFF_BUILD)/MANIFEST.tsv: $(HANDOFF_BUILD)/readback.rpt FORCE
-	@[ -n "$(HANDOFF_RUN)" ] || { echo "name the run that built the levels: make handoff HANDOFF_RUN=rN"; exit 1; }
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "name the run that built the levels: make handoff HANDOFF_RUN=rN (see the README)"; exit 1; }
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_BUILD) --run $(HANDOFF_RUN) \
 	    $(foreach level,$(LEVELS),--level $(level)) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	    $(foreach level,$(LEVELS),--source $(level)=$(HANDOFF_SOURCE)/$(level)/final.odb)

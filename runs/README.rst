@@ -33,6 +33,12 @@ r4          corinna_prd    route   +27.7        0            +6.5     0         
 r5          corinna_prd    route   +24.6        0            +6.1     0         0      8,523        47,061    ``2026-12-25_closure``
 r6          ``prd_corr``   route   +21.4        0            +6.8     0         0      10,993       76,568    ``2026-12-25_closure``
 r6          corinna_prd    route   +47.1        0            +12.0    0         0      8,896        52,620    ``2026-12-25_closure``
+h1          ``prd_corr``   route   +18.3        0            +2.5     0         0      10,635       72,687    ``2026-12-25_recovery``
+h1          corinna_prd    route   +19.3        0            +3.5     0         0      8,110        42,522    ``2026-12-25_recovery``
+h2          corinna_prd    route   +38.5        0            +3.9     0         0      8,080        42,429    ``2026-12-25_recovery``
+r7a         corinna_prd    route   +47.3        0            +3.5     0         0      8,037        41,955    ``2026-12-25_recovery``
+r7          ``prd_corr``   route   +18.3        0            +2.5     0         0      10,635       72,687    ``2026-12-25_recovery``
+r7          corinna_prd    route   +68.3        0            +3.1     0         0      8,033        41,950    ``2026-12-25_recovery``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -55,8 +61,14 @@ it, the fix that followed and what went unchecked.
 - ``2026-12-25_closure.rst``: the rebuild after the symbol-record fix, the
   top's cell growth by cause, its hold repair settings and the release
   sign-off of run r6.
+- ``2026-12-25_recovery.rst``: the hold-repair recovery of release 1.1,
+  with the growth of both levels before and after, the trials that were
+  dropped and the release sign-off of run r7.
+- ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
+  for run r7: the growth reports of both levels, written by ``make
+  growth-prd_corr`` and ``make growth``.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the
-figures of the last recorded whole run of each level (run r3), with the
-power of both levels renewed by recorded power runs on the layouts of run
-r6, the only figure that moved by more than the record's 2%.
+figures of the whole recorded runs of both levels on the layouts of run r7,
+the partition's from the run with run r7a's top (whose partition is the
+same, DEF for DEF) and the top's from a run of its own.
