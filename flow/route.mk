@@ -30,11 +30,12 @@ $(ROUTED_VIEWS)/prd_corr.lef: $(BUILD)/prd_corr/stamps/views_lef.stamp
 	    flow/scripts/abstract.tcl,$(BUILD)/prd_corr/logs/views_lef.log))
 
 # Each corner's view comes with the partition's register count and mean
-# clock latency, which the top's layout constraints read.
+# clock latency, which the top's layout constraints read. Either file can
+# start the recipe, so it names the Liberty file itself.
 $(ROUTED_VIEWS)/prd_corr_%.lib $(ROUTED_VIEWS)/prd_corr_%.clock: $(BUILD)/prd_corr/stamps/views_%.stamp
 	$(call timed,prd_corr,views_$*,mkdir -p $(ROUTED_VIEWS) && $(call run_layout, \
 	    $(call level_env,prd_corr,$(SDC_LAYOUT_prd_corr)) INPUT_DB=$(BUILD)/prd_corr/final.odb \
-	    VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) OUTPUT_FILE=$@, \
+	    VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) OUTPUT_FILE=$(ROUTED_VIEWS)/prd_corr_$*.lib, \
 	    flow/scripts/abstract.tcl,$(BUILD)/prd_corr/logs/views_$*.log))
 
 views-prd_corr: $(ROUTED_VIEW_FILES)
