@@ -730,33 +730,33 @@ pin against the whole period, so without the bound the top kept its
 registers beside one pair of partitions and reached the far pair over
 200 um of wire.
 
-The routed layout of run r3 gave the flat results in the table below.
+The routed layout of run r7 gave the flat results in the table below.
 
 =========  ==============  ==============  ===================  ======================
 Session    Setup WNS (ps)  Hold WNS (ps)   Failing endpoints    Ports over budget
 =========  ==============  ==============  ===================  ======================
-func, SS   21.4            23.1            0                    0
-func, FF   179.5           6.8             0                    0
-shift, SS  431.0           23.1            0                    0
-shift, FF  565.0           7.3             0                    0
+func, SS   18.3            13.1            0                    0
+func, FF   192.8           3.1             0                    0
+shift, SS  352.3           13.1            0                    0
+shift, FF  536.5           3.1             0                    0
 =========  ==============  ==============  ===================  ======================
 
 Every one of the 33 partition ports keeps its budget in every session. The
-spine side of no port takes more than 48.0% of the period at SS in
-``func`` (``met_valid``). The worst setup path at SS lies inside the
+spine side of no port takes more than 46.0% of the period at SS in
+``func`` (``cfg_pucch_en``). The worst setup path at SS lies inside the
 partitions and matches the partition's own timing, and the worst hold path
-at FF lies in the partition. Two endpoints are unconstrained in every
+at FF lies in the spine (``u_pusch.upper_data`` to ``u_config.active``). Two endpoints are unconstrained in every
 session, ``apb_addr[1:0]``, which drive nothing.
 
-The SLVT shares of the routed netlists of run r3 are given in the table
+The SLVT shares of the routed netlists of run r7 are given in the table
 below.
 
 =====================  ==========  ==========  ===========
 Scope                  Cells       SLVT        Share
 =====================  ==========  ==========  ===========
-``prd_corr``           76,568      15,340      20.0%
-``corinna_prd`` own    52,860      2,342       4.4%
-whole design           359,132     63,702      17.7%
+``prd_corr``           72,687      16,944      23.3%
+``corinna_prd`` own    41,950      2,661       6.3%
+whole design           332,698     70,437      21.2%
 =====================  ==========  ==========  ===========
 
 7.6 Sign-off margins

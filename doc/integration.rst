@@ -78,24 +78,24 @@ rewritten until a configuration that no longer reads it is active.
 die centre, then to the four partition clock pins at the middles of the
 spine-facing edges. ``apb_clk`` enters at the east edge and is asynchronous
 to ``clk``. Both trees are propagated in the timing views. The insertion
-delays and skews of run r6, with extracted wires, are given in the table
+delays and skews of run r7, with extracted wires, are given in the table
 below. The partition's own figures count from its clock pin.
 
 ==================================  ==========  ==========
 Figure                              SS          FF
 ==================================  ==========  ==========
-``clk``, mean insertion delay       461.7 ps    273.3 ps
-``clk``, skew                       33.4 ps     19.7 ps
-``clk`` at the partition pins       227.0 to    136.8 to
-                                    233.6 ps    141.8 ps
-partition ``clk``, mean delay       224.4 ps    131.7 ps
-partition ``clk``, skew             26.6 ps     17.4 ps
-``apb_clk``, mean insertion delay   308.3 ps    180.6 ps
-``apb_clk``, skew                   18.1 ps     11.9 ps
+``clk``, mean insertion delay       418.2 ps    250.0 ps
+``clk``, skew                       32.3 ps     21.9 ps
+``clk`` at the partition pins       198.9 to    122.3 to
+                                    204.7 ps    127.6 ps
+partition ``clk``, mean delay       223.5 ps    131.2 ps
+partition ``clk``, skew             25.1 ps     16.8 ps
+``apb_clk``, mean insertion delay   305.1 ps    178.5 ps
+``apb_clk``, skew                   15.5 ps     9.5 ps
 ==================================  ==========  ==========
 
 The clock-tree slew is at most 80 ps at every clock-tree pin (set by the
-constraints), and run r6 reached 61.1 ps in the partition and 54.9 ps in the
+constraints), and run r7 reached 61.4 ps in the partition and 64.5 ps in the
 top at SS. Scan shift runs both clocks at 10 ns.
 
 5 Resets
@@ -134,7 +134,7 @@ period outside the block.
 7 Power
 =======
 
-The power of each level from run r6 is given in the table below. It is the
+The power of each level from run r7 is given in the table below. It is the
 sign-off estimate at TT from the sign-off bench's activity, without glitch
 power. The top carries each partition at the 100 mW that its configuration
 states, which is above the partition's own figure.
@@ -142,8 +142,8 @@ states, which is above the partition's own figure.
 ===================  ============  ====================  ======================
 Level                Power         Static drop           Allowance
 ===================  ============  ====================  ======================
-``prd_corr``         96.5 mW       0.40%                 0.75%
-top with partitions  423.1 mW      2.14%                 2.25%
+``prd_corr``         96.3 mW       0.39%                 0.75%
+top with partitions  422.4 mW      2.14%                 2.25%
 ===================  ============  ====================  ======================
 
 The supply grid is built on M7, M8 and M9 and is fed at bumps on the M9
@@ -168,7 +168,7 @@ period on most groups and the partition the rest, the spine takes 40% of
 ``met_ready``, which steers the partition's output stage, and 50% of
 ``scan_en``. The budget file of the hand-off lists every group with
 its direction, width, both shares in ps and in percent, and its worst flat
-slack of run r6. In flat timing of run r6 all 33 port groups keep their
+slack of run r7. In flat timing of run r7 all 33 port groups keep their
 budgets.
 
 9 Views
