@@ -762,7 +762,7 @@ whole design           332,698     70,437      21.2%
 7.6 Sign-off margins
 --------------------
 
-Sign-off times setup at SS and hold at FF and SS with the uncertainties of
+Sign-off times setup and hold at SS, TT and FF with the uncertainties of
 section 2.1, on its own extraction of the routed layout. The flow repairs
 against margins on top of those checks, which are given in the table below
 and derived after it.
@@ -787,7 +787,9 @@ flow's extraction and sign-off's own. At the worst endpoint of run r6,
 sign-off read the top's hold 1.0 ps below the flow (+11.0 ps against
 +12.0 ps) and the partition's 1.3 ps above it (+8.1 ps against +6.8 ps).
 The hold margin is three times the larger gap, 3 ps, and the ECO on the
-routed database repairs every endpoint below it.
+routed database repairs every endpoint below it. In run r7 sign-off read
++2.6 ps at the top against +3.1 ps in the flow, and +3.5 ps in the
+partition against +2.5 ps.
 
 The top's port budgets count from the mean clock arrival at the spine's
 registers, while flat timing counts them from the mean over the spine's
