@@ -101,12 +101,31 @@ the other. It now takes the register whose gap is most nearly the same at
 both corners (spreads of 4.0 to 6.3 ps) and moves the check by the larger
 gap.
 
-4 Before and after
+4 Release sign-off
+==================
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_RELEASE=--release`` ran at commit
+fed489c from a clean checkout on an empty build folder. Its build gave the
+recorded layouts of both levels DEF for DEF, all 16 steps passed, and both
+whole runs ended SIGNOFF PASS under the release bars and matched the
+record, as the lines below show. ``make handoff`` on the same databases
+built 110 views and read all 73 checks back (``2026-12-25_handoff_r7.rst``).
+
+::
+
+    SIGNOFF PASS prd_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corinna_prd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       14 of 14 items passed      (prd_corr)
+    PASS  record       16 of 16 items passed      (corinna_prd)
+    signoff: all 16 steps passed
+
+5 Before and after
 ==================
 
 The figures of both releases are given in the table below. Run r6 is
-release 1.0 (``make signoff`` at commit 0c24cd7), and run r7 the whole
-recorded runs on the layouts of release 1.1.
+release 1.0 (``make signoff`` at commit 0c24cd7), and run r7 release 1.1
+(``make signoff`` at commit fed489c, with the same figures as its recorded
+runs).
 
 ==============================  ====================  ====================
 Figure                          r6                    r7
@@ -137,7 +156,7 @@ in release 1.0, so its figure moves with the spine alone (23.1 mW to 22.4 mW). T
 rose because setup repair now runs on its own ahead of hold repair and
 swapped more cells, and because the cells it counts against fell by 26,000.
 
-5 Not checked
+6 Not checked
 =============
 
 * The trials h1, h2 and r7a were judged by the flow's reports, and r7a

@@ -64,6 +64,8 @@ it, the fix that followed and what went unchecked.
 - ``2026-12-25_recovery.rst``: the hold-repair recovery of release 1.1,
   with the growth of both levels before and after, the trials that were
   dropped and the release sign-off of run r7.
+- ``2026-12-25_handoff_r7.rst``: the hand-off views of run r7, as
+  ``2026-12-25_handoff.rst`` gives those of run r6.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
