@@ -174,9 +174,10 @@ G2    The reset sweep left out a reset in the     medium    The sweep starts the
 G3    No whole run of release 1.0 was recorded    low       One whole run of each level on the layouts of   ``runs/signoff.csv``, release run   recorded, then released
                                                             release 1.1 was recorded, and the release run   of run r7                           against it
                                                             compared its figures with that record
-G4    CI's measured time was not in the README    low       ``.ci/run`` was timed from a clean checkout     ``.ci/run`` at commit b2fac8e       1,317 s, of which the
-                                                            with an empty HOME and build folder                                                 top's function checks
-                                                                                                                                                took 1,062 s
+G4    CI's measured time was not in the README    low       ``.ci/run`` was timed from a clean checkout     ``.ci/run`` at commits b2fac8e      1,317 s and 1,258 s, of
+                                                            with an empty HOME and build folder             and 78cde3a                         which the top's function
+                                                                                                                                                checks took 1,062 s and
+                                                                                                                                                1,008 s
 G5    ``make handoff`` as the README gave it      low       The run defaults to the latest release's run,   ``make handoff`` without            builds and names run r7
       failed at the manifest for want of                    and the variable is given wherever the          ``HANDOFF_RUN``
       ``HANDOFF_RUN``                                       command is
