@@ -1,0 +1,199 @@
+# ============================================================================
+# eco.mk    PRACH floor ECO on the routed top of release 1.1
+# ============================================================================
+
+.PHONY: eco eco-tree eco-synth eco-netlist eco-route FORCE
+
+ECO_DIR      = $(BUILD)/eco
+ECO_TREE     = $(ECO_DIR)/tree
+ECO_BUILD    = $(abspath $(ECO_DIR)/build)
+ECO_PATCHES  = $(sort $(wildcard eco/patches/*.patch))
+
+# The release's own files that the patched copy builds from
+ECO_TREE_PARTS = Makefile design.json designs rtl tb tests model flow tools scripts
+ECO_TREE_FILES = $(shell find $(ECO_TREE_PARTS) -type f -not -path '*/__pycache__/*' | sort)
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+$(ECO_DIR)/stamps/tree.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_TREE_FILES) $(ECO_PATCHES)
+
+$(ECO_TREE)/.patched: $(ECO_DIR)/stamps/tree.stamp
+	@echo "[eco] patched copy"
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@tar cf - $(ECO_TREE_FILES) | tar xf - -C $(ECO_TREE)
+	@for patch in $(ECO_PATCHES); do \
+	     patch -p1 -d $(ECO_TREE) --no-backup-if-mismatch --forward -s < $$patch \
+	         || { echo "eco: $$patch does not apply"; exit 1; }; \
+	 done
+	@touch $@
+
+eco-tree: $(ECO_TREE)/.patched
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ----------------------------------------------------------------------------
+
+# The copy's own Makefile runs the release's synthesis script on the patched
+# RTL, into a build folder of its own.
+$(ECO_BUILD)/corinna_prd/synth.v: $(ECO_TREE)/.patched FORCE
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) $@
+
+eco-synth: $(ECO_BUILD)/corinna_prd/synth.v
+
+# ----------------------------------------------------------------------------
+# Netlist patch
+# ----------------------------------------------------------------------------
+
+# The released top's routed database is the start. Its netlist is written
+# again from it, because the stage netlists of the build folder may be older.
+ECO_START      = $(BUILD)/corinna_prd/final.odb
+ECO_TOP        = $(ECO_DIR)/levels/corinna_prd
+ECO_SETTINGS   = eco/settings.tcl
+ECO_PACKAGES   = rtl/corinna_prd/corinna_prd_pkg.sv
+ECO_LIBERTY    = $(call lib_files,SS) $(MACRO_LIBS) $(ROUTED_VIEWS)/prd_corr_ss.lib
+
+$(ECO_DIR)/stamps/start.stamp: $(ECO_START) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_START) flow/scripts/write_netlist.tcl --var "tool=$(LAYOUT_VERSION)"
+
+$(ECO_DIR)/start/final.v: $(ECO_DIR)/stamps/start.stamp
+	@mkdir -p $(@D)
+	@echo "[eco] start netlist"
+	@$(call run_layout, \
+	    SETTINGS=flow/settings/corinna_prd.tcl INPUT_DB=$(ECO_START) OUTPUT_NETLIST=$@ \
+	    EQUIV_NETLIST=$(@D)/equiv.v REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)", \
+	    flow/scripts/write_netlist.tcl,$(@D)/write_netlist.log)
+
+$(ECO_DIR)/stamps/patch.stamp: $(ECO_DIR)/start/final.v $(ECO_BUILD)/corinna_prd/synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_DIR)/start/final.v $(BUILD)/corinna_prd/synth.v \
+	    $(ECO_BUILD)/corinna_prd/synth.v eco/scripts/eco_patch.py $(ECO_LIBERTY) \
+	    $(ECO_PACKAGES) $(addprefix $(ECO_TREE)/,$(ECO_PACKAGES))
+
+# The patch stops where a start register changes its name or RTL bit.
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch.stamp
+	@echo "[eco] netlist patch"
+	@$(PYTHON) eco/scripts/eco_patch.py --start $(ECO_DIR)/start/final.v \
+	    --release $(BUILD)/corinna_prd/synth.v --patched $(ECO_BUILD)/corinna_prd/synth.v \
+	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
+	    $(foreach package,$(ECO_PACKAGES),--old-package $(package) --new-package $(ECO_TREE)/$(package)) \
+	    --output $@ --report $(ECO_DIR)/patch.rpt > $(ECO_DIR)/patch.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
+
+eco-netlist: $(ECO_DIR)/patch.tcl
+	@head -n 8 $(ECO_DIR)/patch.rpt
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+ECO_ENV = SETTINGS=$(ECO_SETTINGS) REPORTS_DIR=$(ECO_TOP)/reports $(ECO_TOOL_ENV) \
+          REPAIR_TOOL_OPTIONS="$(REPAIR_TOOL_OPTIONS_corinna_prd)" PARTITION_VIEWS=$(ROUTED_VIEWS) \
+          MACRO_LEFS="$(MACRO_LEFS) $(LEFS_corinna_prd)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+          LIB_FILES_SS="$(call lib_files,SS) $(MACRO_LIBS) $(call route_libs_corinna_prd,ss)" \
+          LIB_FILES_FF="$(call lib_files,FF) $(MACRO_LIBS) $(call route_libs_corinna_prd,ff)" \
+          LIB_FILES_TT="$(call lib_files,TT) $(MACRO_LIBS) $(call route_libs_corinna_prd,tt)"
+
+ECO_STAGE_INPUTS = $(ECO_SETTINGS) flow/settings/corinna_prd.tcl flow/scripts/scan_rules.tcl \
+                   flow/scripts/corners.tcl $(SDC_INPUTS_corinna_prd) $(ROUTE_INPUTS_corinna_prd) tools/route.mk \
+                   tools/eco_hooks.tcl
+
+# $(call eco_stage,script,input,output,extra inputs,extra environment)
+define eco_stage
+$(ECO_DIR)/stamps/$(1).stamp: $(2) $(4) FORCE
+	@$$(PYTHON) scripts/stamp.py $$@ $(2) eco/flow/$(1).tcl $(4) $$(ECO_STAGE_INPUTS) \
+	    --var "tool=$$(LAYOUT_VERSION)"
+
+$(3): $(ECO_DIR)/stamps/$(1).stamp
+	@mkdir -p $$(ECO_TOP)/logs $$(ECO_TOP)/reports $$(ECO_TOP)/stages
+	@echo "[eco] $(1)"
+	@start=$$$$(date +%s); $$(call run_route, \
+	    $$(ECO_ENV) SDC_FILE=$$(SDC_LAYOUT_corinna_prd) INPUT_DB=$(2) OUTPUT_DB=$$@ $(5), \
+	    eco/flow/$(1).tcl,$$(ECO_TOP)/logs/$(1).log); \
+	 echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $$(ECO_TOP)/logs/times.log
+endef
+
+$(eval $(call eco_stage,netlist,$(ECO_START),$(ECO_TOP)/stages/1_netlist.odb, \
+    $(ECO_DIR)/patch.tcl $(BUILD)/corinna_prd/reports/scan_chains.rpt, \
+    ECO_PATCH=$(ECO_DIR)/patch.tcl SCAN_REPORT=$(BUILD)/corinna_prd/reports/scan_chains.rpt))
+
+$(ECO_TOP)/reports/scan_chains.rpt: $(ECO_TOP)/stages/1_netlist.odb eco/scripts/eco_chains.py
+	@$(PYTHON) eco/scripts/eco_chains.py --report $(BUILD)/corinna_prd/reports/scan_chains.rpt \
+	    --insertions $(ECO_TOP)/reports/eco_insertions.txt --output $@
+
+ECO_COMMON = eco/flow/common.tcl $(ECO_TOP)/reports/eco_start_cells.txt
+ECO_CELLS  = START_CELLS=$(ECO_TOP)/reports/eco_start_cells.txt
+
+$(ECO_TOP)/reports/eco_start_cells.txt: $(ECO_TOP)/stages/1_netlist.odb
+
+$(eval $(call eco_stage,repair,$(ECO_TOP)/stages/1_netlist.odb,$(ECO_TOP)/stages/2_repair.odb, \
+    $(ECO_COMMON),$(ECO_CELLS)))
+$(eval $(call eco_stage,route,$(ECO_TOP)/stages/2_repair.odb,$(ECO_TOP)/stages/3_route.odb, \
+    $(ECO_COMMON),$(ECO_CELLS)))
+$(eval $(call eco_stage,check,$(ECO_TOP)/stages/3_route.odb,$(ECO_TOP)/stages/4_check.odb, \
+    $(ECO_COMMON),$(ECO_CELLS)))
+
+# Fill and the final checks are the release's own stages.
+ECO_FINISH_ENV = $(ECO_ENV) SDC_FILE=$(SDC_LAYOUT_corinna_prd)
+
+$(ECO_DIR)/stamps/fill.stamp: $(ECO_TOP)/stages/4_check.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/scripts/fill.tcl $(ECO_SETTINGS) flow/settings/corinna_prd.tcl \
+	    --var "tool=$(LAYOUT_VERSION)"
+
+$(ECO_TOP)/stages/5_fill.odb: $(ECO_DIR)/stamps/fill.stamp
+	@echo "[eco] fill"
+	@$(call run_route,$(ECO_FINISH_ENV) INPUT_DB=$(ECO_TOP)/stages/4_check.odb OUTPUT_DB=$@, \
+	    flow/scripts/fill.tcl,$(ECO_TOP)/logs/fill.log)
+
+$(ECO_DIR)/stamps/finish.stamp: $(ECO_TOP)/stages/5_fill.odb $(ECO_TOP)/reports/scan_chains.rpt FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(ECO_TOP)/reports/scan_chains.rpt flow/scripts/finish.tcl \
+	    $(ECO_SETTINGS) flow/settings/corinna_prd.tcl --var "tool=$(LAYOUT_VERSION)"
+
+$(ECO_TOP)/final.odb: $(ECO_DIR)/stamps/finish.stamp
+	@echo "[eco] finish"
+	@$(call run_route,$(ECO_FINISH_ENV) INPUT_DB=$(ECO_TOP)/stages/5_fill.odb OUTPUT_DB=$@, \
+	    flow/scripts/finish.tcl,$(ECO_TOP)/logs/finish.log)
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/final.odb
+	@$(call run_layout,INPUT_DB=$< OUTPUT_DEF=$@,flow/scripts/write_def.tcl,$(ECO_TOP)/logs/final_def.log)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(GDS_BLOCKS_corinna_prd) scripts/merge_gds.py
+	@echo "[eco] gds"
+	@$(call run_gds, \
+	    --def $< --top corinna_prd --output $@ --tech $(GDS_TECH) \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LEFS_corinna_prd),--lef $(lef)) \
+	    $(foreach gds,$(GDS_CELLS) $(GDS_BLOCKS_corinna_prd),--gds $(gds)) \
+	    $(foreach cell,$(GDS_EMPTY),--empty $(cell)), \
+	    $(ECO_TOP)/logs/gds.log)
+
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/scripts/image.tcl
+	@$(call run_view, \
+	    MACRO_LEFS="$(MACRO_LEFS) $(LEFS_corinna_prd)" DEF_FILE=$< IMAGE_FILE=$@, \
+	    flow/scripts/image.tcl,$(ECO_TOP)/logs/final_image.log)
+
+# The final stage reports of the release, in each mode
+$(ECO_TOP)/reports/final_metrics.rpt: $(ECO_TOP)/final.odb flow/scripts/route_report.tcl
+	@$(call run_layout,$(ECO_ENV) SDC_FILE=$(SDC_FUNC_corinna_prd) INPUT_DB=$< \
+	    STAGE=final MODE=func PARASITICS=extracted,flow/scripts/route_report.tcl,$(ECO_TOP)/logs/report_final.log)
+
+$(ECO_TOP)/reports/final_shift_metrics.rpt: $(ECO_TOP)/final.odb flow/scripts/route_report.tcl
+	@$(call run_layout,$(ECO_ENV) SDC_FILE=$(SDC_SHIFT_corinna_prd) INPUT_DB=$< \
+	    STAGE=final MODE=shift PARASITICS=extracted,flow/scripts/route_report.tcl,$(ECO_TOP)/logs/report_final_shift.log)
+
+# The partition of the ECO's levels is the release's own.
+$(ECO_DIR)/levels/prd_corr:
+	@mkdir -p $(@D)
+	@ln -sfn $(abspath $(BUILD)/prd_corr) $@
+
+ECO_RESULTS = $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(ECO_TOP)/final.png \
+              $(ECO_TOP)/reports/final_metrics.rpt $(ECO_TOP)/reports/final_shift_metrics.rpt \
+              $(ECO_DIR)/levels/prd_corr
+
+eco-route: $(ECO_TOP)/stages/4_check.odb
+	@cat $(ECO_TOP)/reports/eco_check.rpt
+
+eco: $(ECO_RESULTS)
+	@cat $(ECO_TOP)/reports/eco_netlist.rpt | head -n 10
+	@cat $(ECO_TOP)/reports/eco_check.rpt
+	@cat $(ECO_TOP)/reports/final_metrics.rpt
