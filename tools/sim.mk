@@ -203,6 +203,20 @@ $(SCAN_DIR)/%/late_apb_clk.log: $(SCAN_MODELS) $(SCAN_DIR)/%/chains.hex $$(SCAN_
 	-@$(call sim_timed,$(scan_run) +scan_en_late=apb_clk,$@)
 
 # ----------------------------------------------------------------------------
+# Bench on routed netlists, four states
+# ----------------------------------------------------------------------------
+
+# SIM_NETLISTS names the netlists of a routed design, which run with the
+# kit's cell models and without the record check, since that reads inside
+# the RTL's hierarchy.
+SIM_NETLISTS ?=
+SIM_NET_DIR   = $(SIM_BUILD)/netlist
+
+$(SIM_NET_DIR)/%.log: $(SCAN_MODELS) $(SIM_NETLISTS) sim-force
+	@mkdir -p $(SIM_NET_DIR)
+	-@$(call sim_timed,$(SCAN_POPPY) --top corinna_tb $(SCAN_MODELS) $(SIM_NETLISTS) $(SIM_BENCH) $(call sim_args,$*),$@)
+
+# ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
 
@@ -216,7 +230,7 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+.PHONY: bench bench-netlist bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
         scan-en-late scan-en-late-prd_corr scan-en-late-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
@@ -238,6 +252,10 @@ bench-misses: $(foreach run,$(SIM_MISSES),$(SIM_VERILATOR_DIR)/$(run).log $(SIM_
 bench-record-faults: $(SIM_FAULT_DIR)/records_no_start_rule.log $(SIM_FAULT_DIR)/records_no_gap.log
 	@$(call sim_fault_verdict,$(SIM_FAULT_DIR)/records_no_start_rule.log,start rule)
 	@$(call sim_fault_verdict,$(SIM_FAULT_DIR)/records_no_gap.log,record check)
+
+bench-netlist: $(foreach run,$(SIM_RUNS),$(SIM_NET_DIR)/$(run).log)
+	@test -n "$(SIM_NETLISTS)" || { echo "SIM_NETLISTS names no netlist"; exit 1; }
+	@$(call sim_verdict,$^)
 
 reset-x: $(SIM_POPPY_DIR)/reset_x.log
 	@if tail -5 $< | grep -q '^RESET X PASS'; then grep '^RESET X PASS' $<; \
