@@ -2,7 +2,7 @@
 # eco.mk    PRACH floor ECO on the routed top of release 1.1
 # ============================================================================
 
-.PHONY: eco eco-tree eco-synth eco-netlist eco-route FORCE
+.PHONY: eco eco-layout eco-tree eco-synth eco-netlist eco-route eco-except eco-except-check eco-design eco-equiv eco-register-fault FORCE
 
 ECO_DIR      = $(BUILD)/eco
 ECO_TREE     = $(ECO_DIR)/tree
@@ -55,7 +55,9 @@ ECO_SETTINGS   = eco/settings.tcl
 ECO_PACKAGES   = rtl/corinna_prd/corinna_prd_pkg.sv
 ECO_LIBERTY    = $(call lib_files,SS) $(MACRO_LIBS) $(ROUTED_VIEWS)/prd_corr_ss.lib
 
-$(ECO_DIR)/stamps/start.stamp: $(ECO_START) FORCE
+# The release's own results are inputs by content only, so that the ECO's
+# targets never rebuild the release: make eco builds it first.
+$(ECO_DIR)/stamps/start.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_START) flow/scripts/write_netlist.tcl --var "tool=$(LAYOUT_VERSION)"
 
 $(ECO_DIR)/start/final.v: $(ECO_DIR)/stamps/start.stamp
@@ -78,11 +80,24 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch.stamp
 	    --release $(BUILD)/corinna_prd/synth.v --patched $(ECO_BUILD)/corinna_prd/synth.v \
 	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
 	    $(foreach package,$(ECO_PACKAGES),--old-package $(package) --new-package $(ECO_TREE)/$(package)) \
-	    --output $@ --report $(ECO_DIR)/patch.rpt > $(ECO_DIR)/patch.log 2>&1 \
+	    --output $@ --report $(ECO_DIR)/patch.rpt --except-output $(ECO_DIR)/except.toml \
+	    > $(ECO_DIR)/patch.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
 
 eco-netlist: $(ECO_DIR)/patch.tcl
 	@head -n 8 $(ECO_DIR)/patch.rpt
+
+# The removed gates stand in the ECO's sign-off configuration as frozen
+# exceptions, from a committed copy that must match the patch.
+ECO_EXCEPT = signoff/corinna_prd_eco.except.toml
+
+eco-except: $(ECO_DIR)/patch.tcl
+	@cp $(ECO_DIR)/except.toml $(ECO_EXCEPT)
+
+eco-except-check: $(ECO_DIR)/patch.tcl
+	@cmp -s $(ECO_DIR)/except.toml $(ECO_EXCEPT) || \
+	    { echo "$(ECO_EXCEPT) differs from the patch's removed gates: make eco-except"; exit 1; }
+	@echo "$(ECO_EXCEPT) lists the $$(grep -c '^    "' $(ECO_EXCEPT)) removed gates"
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -101,7 +116,7 @@ ECO_STAGE_INPUTS = $(ECO_SETTINGS) flow/settings/corinna_prd.tcl flow/scripts/sc
 
 # $(call eco_stage,script,input,output,extra inputs,extra environment)
 define eco_stage
-$(ECO_DIR)/stamps/$(1).stamp: $(2) $(4) FORCE
+$(ECO_DIR)/stamps/$(1).stamp: $(filter $(ECO_DIR)/%,$(2) $(4)) FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ $(2) eco/flow/$(1).tcl $(4) $$(ECO_STAGE_INPUTS) \
 	    --var "tool=$$(LAYOUT_VERSION)"
 
@@ -158,7 +173,7 @@ $(ECO_TOP)/final.odb: $(ECO_DIR)/stamps/finish.stamp
 $(ECO_TOP)/final.def: $(ECO_TOP)/final.odb
 	@$(call run_layout,INPUT_DB=$< OUTPUT_DEF=$@,flow/scripts/write_def.tcl,$(ECO_TOP)/logs/final_def.log)
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(GDS_BLOCKS_corinna_prd) scripts/merge_gds.py
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def scripts/merge_gds.py
 	@echo "[eco] gds"
 	@$(call run_gds, \
 	    --def $< --top corinna_prd --output $@ --tech $(GDS_TECH) \
@@ -193,7 +208,127 @@ ECO_RESULTS = $(ECO_TOP)/final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(E
 eco-route: $(ECO_TOP)/stages/4_check.odb
 	@cat $(ECO_TOP)/reports/eco_check.rpt
 
-eco: $(ECO_RESULTS)
+eco-layout: $(ECO_RESULTS)
+
+eco:
+	@$(MAKE) --no-print-directory route
+	@$(MAKE) --no-print-directory eco-layout
 	@cat $(ECO_TOP)/reports/eco_netlist.rpt | head -n 10
 	@cat $(ECO_TOP)/reports/eco_check.rpt
 	@cat $(ECO_TOP)/reports/final_metrics.rpt
+
+# ----------------------------------------------------------------------------
+# Sign-off inputs
+# ----------------------------------------------------------------------------
+
+# The ECO's sign-off reads the RTL, testbench and model of the patched copy.
+ECO_CASES ?= $(patsubst $(ECO_TREE)/%/,%,$(dir $(wildcard $(ECO_TREE)/tests/eco_cases/*/count.hex)))
+
+$(ECO_DIR)/design.json: $(ECO_TREE)/.patched design.json eco/scripts/eco_design.py
+	@$(PYTHON) eco/scripts/eco_design.py --design design.json --tree $(ECO_TREE) --output $@
+
+eco-design: $(ECO_DIR)/design.json
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The ECO's netlist is proved against the patched RTL by the release's own
+# proof, run in the patched copy on the ECO's database, which that copy
+# must never build itself.
+ECO_EQUIV_DB = $(ECO_BUILD)/corinna_prd/final.odb
+
+eco-equiv: $(ECO_TOP)/final.odb $(ECO_BUILD)/corinna_prd/synth.v
+	@ln -sfn $(abspath $(ECO_TOP)/final.odb) $(ECO_EQUIV_DB)
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) -o $(ECO_EQUIV_DB) equiv-final-corinna_prd
+	@$(call equiv_verdict,$(ECO_BUILD)/corinna_prd/equiv_final)
+
+# ----------------------------------------------------------------------------
+# Register check on a bad patch
+# ----------------------------------------------------------------------------
+
+# With prach_min declared after prach_thr, the register check of the patch
+# must stop the ECO.
+ECO_FAULT = $(ECO_DIR)/fault
+
+eco-register-fault: $(ECO_TREE)/.patched $(ECO_DIR)/start/final.v
+	@rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
+	@cp -r $(ECO_TREE) $(ECO_FAULT)/tree
+	@patch -p1 -d $(ECO_FAULT)/tree --no-backup-if-mismatch -s < eco/faults/prach_min_after_thr.patch
+	@$(MAKE) --no-print-directory -C $(ECO_FAULT)/tree BUILD=$(abspath $(ECO_FAULT)/build) \
+	    $(abspath $(ECO_FAULT)/build)/corinna_prd/synth.v
+	@if $(PYTHON) eco/scripts/eco_patch.py --start $(ECO_DIR)/start/final.v \
+	        --release $(BUILD)/corinna_prd/synth.v --patched $(ECO_FAULT)/build/corinna_prd/synth.v \
+	        $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) \
+	        $(foreach package,$(ECO_PACKAGES),--old-package $(package) --new-package $(ECO_FAULT)/tree/$(package)) \
+	        --output $(ECO_FAULT)/patch.tcl --report $(ECO_FAULT)/patch.rpt > $(ECO_FAULT)/patch.log 2>&1; then \
+	     echo "eco: the register check passed a patch that moves prach_min"; exit 1; \
+	 fi
+	@grep -q "change their names or RTL bits" $(ECO_FAULT)/patch.log || \
+	    { echo "eco: the patch failed on the bad patch, but not in its register check"; tail -n 5 $(ECO_FAULT)/patch.log; exit 1; }
+	@grep "eco_patch:" $(ECO_FAULT)/patch.log | head -n 4
+	@echo "eco: the register check stops the bad patch"
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO top
+# ----------------------------------------------------------------------------
+
+# The release's own checks run on the ECO's levels, the released partition
+# and the ECO top, each into a folder of its own. The checks of the RTL run
+# in the patched copy.
+ECO_LEVELS  = $(abspath $(ECO_DIR)/levels)
+ECO_CHECKS  = $(ECO_DIR)/checks
+
+.PHONY: eco-timing eco-clock-slew eco-scan-shift eco-reset-x eco-reset-sweep eco-slot-floor eco-model-tests eco-checks
+
+eco-timing: $(ECO_RESULTS)
+	@$(MAKE) --no-print-directory timing TIMING_SOURCE=$(ECO_LEVELS) TIMING_BUILD=$(ECO_CHECKS)/timing
+
+eco-clock-slew: $(ECO_RESULTS)
+	@$(MAKE) --no-print-directory clock-slew SLEW_SOURCE=$(ECO_LEVELS) SLEW_BUILD=$(ECO_CHECKS)/slew
+
+eco-scan-shift: $(ECO_RESULTS) $(ECO_TOP)/reports/scan_chains.rpt
+	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(ECO_CHECKS)/tb SCAN_ROUTE=$(ECO_LEVELS) scan-shift
+
+eco-reset-x: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/sim.mk SIM_BUILD=$(abspath $(ECO_CHECKS))/tb reset-x
+
+eco-reset-sweep: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/reset.mk RESET_BUILD=$(abspath $(ECO_CHECKS))/reset reset-sweep
+
+eco-slot-floor: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tests/eco_bench/slot_floor.mk \
+	    SLOT_BUILD=$(abspath $(ECO_CHECKS))/slot_floor slot-floor
+
+eco-model-tests: $(ECO_TREE)/.patched
+	@cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py
+
+eco-checks: eco-except-check eco-register-fault eco-equiv eco-timing eco-clock-slew eco-scan-shift eco-bench eco-bench-netlist \
+            eco-reset-x eco-reset-sweep eco-slot-floor eco-model-tests
+
+# The floor runs of the patched copy's cases, with the plusargs of the
+# ECO's second bench, from the copy's root
+ECO_RUNS = edge max noise commit commit_config slot_new slot_old sweep_resets
+ECO_RUN_VARS = SIM_TEST_edge=burst SIM_ARGS_edge="+case=edge +cases=eco_cases" \
+               SIM_TEST_max=burst SIM_ARGS_max="+case=max +cases=eco_cases" \
+               SIM_TEST_noise=burst SIM_ARGS_noise="+case=noise +cases=eco_cases" \
+               SIM_TEST_commit=burst SIM_ARGS_commit="+case=commit +cases=eco_cases" \
+               SIM_TEST_commit_config=config SIM_ARGS_commit_config="+case=commit +pace=1200 +cases=eco_cases" \
+               SIM_TEST_slot_new=burst SIM_ARGS_slot_new="+case=slot_new +cases=eco_cases" \
+               SIM_TEST_slot_old=burst SIM_ARGS_slot_old="+case=slot_old +cases=eco_cases" \
+               SIM_TEST_sweep_resets=resets SIM_ARGS_sweep_resets="+case=sweep +cases=eco_cases"
+ECO_SCAN = $(abspath $(ECO_CHECKS))/tb/scan
+
+.PHONY: eco-bench eco-bench-netlist
+
+# The release's twelve runs and the floor runs on the patched RTL
+eco-bench: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/sim.mk SIM_BUILD=$(abspath $(ECO_CHECKS))/tb \
+	    SIM_RUNS="workload prach pucch config stall resets pusch apb zones burst records closing $(ECO_RUNS)" \
+	    $(ECO_RUN_VARS) bench
+
+# The floor runs on the ECO's netlist with the released partition's
+eco-bench-netlist: $(ECO_TREE)/.patched $(ECO_RESULTS)
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/sim.mk SIM_BUILD=$(abspath $(ECO_CHECKS))/tb \
+	    SCAN_ROUTE=$(ECO_LEVELS) SIM_NETLISTS="$(ECO_SCAN)/prd_corr/netlist.v $(ECO_SCAN)/corinna_prd/netlist.v" \
+	    SIM_RUNS="$(ECO_RUNS)" $(ECO_RUN_VARS) bench-netlist

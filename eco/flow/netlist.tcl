@@ -36,7 +36,7 @@ proc pin_net {inst pin} {
 }
 
 # A patch reference is {net NAME}, {port NAME} or {pin INSTANCE PIN}.
-proc resolve {reference} {
+proc resolve {reference {buffered 1}} {
     lassign $reference kind name pin
     switch $kind {
         net {
@@ -55,7 +55,19 @@ proc resolve {reference} {
             if {$bterm eq "NULL"} {
                 error "port $name is not in the database"
             }
-            return [$bterm getNet]
+            # Every input port drives its logic through a buffer of its
+            # own, which the new loads share.
+            set net [$bterm getNet]
+            if {$buffered && [$bterm getIoType] eq "INPUT"} {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+                        return [pin_net $inst Y]
+                    }
+                }
+                error "input port $name has no buffer"
+            }
+            return $net
         }
         pin {
             set net [pin_net [find_inst $name] $pin]
@@ -408,7 +420,7 @@ set leaf_added [dict create]
 set clock_joins {}
 foreach entry $new_flops {
     lassign $entry inst clock
-    set root [resolve $clock]
+    set root [resolve $clock 0]
     lassign [$inst getLocation] x y
 
     set arrivals {}
