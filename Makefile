@@ -342,6 +342,7 @@ ci-layout:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-layout-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-equiv-place-$(level) ci-equiv-final-$(level))
 	@$(MAKE) --no-print-directory ci-timing
+	@$(MAKE) --no-print-directory ci-eco
 
 ci-tests:
 	$(call ci_step,tests,,$(PYTHON) -m pytest -q tests)
@@ -398,7 +399,7 @@ ci-timing: FORCE
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-build signoff-runs signoff-own
+.PHONY: signoff signoff-build signoff-runs signoff-own signoff-eco
 
 # Layout checks of each routed level, one session for each mode's sign-off
 # constraints at SS. The checker judges them with the final stage reports.
@@ -436,7 +437,14 @@ SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
 SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd flat-timing port-budget slvt-share \
                 $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x reset-sweep \
-                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
+                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS) \
+                eco-build signoff-corinna_prd_eco $(SIGNOFF_ECO_CHECKS)
+
+# The ECO's steps follow the release's: its layout stage on the released
+# top, its whole sign-off run, and the release's own checks on its levels.
+SIGNOFF_ECO_CHECKS = eco-release-same eco-release-fault eco-except-check eco-register-fault eco-partition-power eco-equiv \
+                     eco-flat-timing eco-port-budget eco-slvt-share eco-clock-slew eco-scan-shift \
+                     eco-reset-x eco-reset-sweep eco-bench eco-bench-netlist eco-slot-floor eco-model-tests
 
 # Runs one step into its own log and adds its verdict to the list. A step
 # is OPEN where the open test holds, which still fails sign-off, because only
@@ -471,6 +479,7 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory signoff-runs
 	@$(MAKE) --no-print-directory signoff-own
+	@$(MAKE) --no-print-directory signoff-eco
 	@missing=""; for step in $(SIGNOFF_STEPS); do \
 	     grep -q "^[A-Z]* *$$step " $(SIGNOFF_STEPS_LOG)/verdicts.txt 2>/dev/null || missing="$$missing $$step"; \
 	 done; \
@@ -503,3 +512,9 @@ signoff-own:
 	    $(MAKE) --no-print-directory layout-$(level) && ! grep -q '^OPEN ' $$log, \
 	    grep -q '^OPEN ' $$log && ! grep -q '^FAIL ' $$log);)
 	@$(foreach check,$(SIGNOFF_OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check));)
+
+# The ECO's stage time is logged beside the release's stages of the top.
+signoff-eco:
+	@$(call signoff_step,eco-build,$(MAKE) --no-print-directory eco-layout eco-design)
+	@$(call signoff_step,signoff-corinna_prd_eco,$(call whole_run,corinna_prd_eco),$(run_open))
+	@$(foreach check,$(SIGNOFF_ECO_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check));)

@@ -160,9 +160,9 @@ checkout by ``make signoff``.
 ====  ==========================================  ========  ==============================================  ==================================  ==========================
 ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
 ====  ==========================================  ========  ==============================================  ==================================  ==========================
-G1    Hold repair made about 36,000 of the        medium    Chains are ordered along the clock tree after   ``make growth`` at both levels on   8,803 hold cells in the
+G1    Hold repair made about 36,000 of the        medium    Chains are ordered along the clock tree after   ``make growth`` at both levels on   8,784 hold cells in the
       design's 358,892 routed cells, mostly on              it is built; both levels repair hold to 3 ps    runs r6 and r7, whole sign-off of   design (4 x 1,875 and
-      scan shift paths and margins that did not             and only below it; the top's ``clk`` ports      run r7                              1,303), 332,703 routed
+      scan shift paths and margins that did not             and only below it; the top's ``clk`` ports      run r7                              1,284), 332,698 routed
       need them                                             are timed from the flat mean; hold repair                                           cells (run r7)
                                                             alone may use the kit's hold cells
                                                             (specification, section 7.6)
@@ -181,4 +181,44 @@ G4    CI's measured time was not in the README    low       ``.ci/run`` was time
 G5    ``make handoff`` as the README gave it      low       The run defaults to the latest release's run,   ``make handoff`` without            builds and names run r7
       failed at the manifest for want of                    and the variable is given wherever the          ``HANDOFF_RUN``
       ``HANDOFF_RUN``                                       command is
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+
+6 Review of the PRACH floor ECO plan
+====================================
+
+The plan of release 1.2 adds the PRACH floor as a functional ECO on the
+routed top of release 1.1. Its review found the faults H1 to H5, and the
+review of release 1.1 found K1. Each is given in the table below with its
+fix and the run or test that shows it. Run e1 is the ECO's layout on the
+released top of run r7.
+
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+H1    The ``apb`` run writes every unlisted       high      The patch lists 0x03C with mask 0x0000_FFFF     ``make eco-bench`` and              the twelve release runs
+      word below 0x100 and expects 0, so it                 in the testbench's register table, its only     ``eco-bench-netlist``, whole        and eight floor runs pass
+      fails once 0x03C holds a register                     change to the testbench                         sign-off of ``corinna_prd_eco``,    on the patched RTL, the
+                                                                                                            ``eco/patches/30_tb.patch``         floor runs on the ECO
+                                                                                                                                                netlist; the diff holds
+                                                                                                                                                two table lines
+H2    The router moves neighbouring wires and     high      After the ECO's route every endpoint is timed   ``eco_check.rpt`` of run e1,        62.3 / 1.9 ps after the
+      clock trunks, and nothing timed the top's             at SS and FF on extracted wires, and those      whole sign-off of                   route, 68.2 / 3.1 ps
+      worst hold path again after routing                   below the margins are repaired and routed       ``corinna_prd_eco``                 after one round (SS
+                                                            again                                                                               setup / FF hold)
+H3    The floor changes the report queue's        medium    The ECO's setup repair and the setup that its   whole sign-off of                   sign-off setup +60.9 ps
+      push on the binding ``rpt_ready`` paths,              hold repair keeps are 64 ps on the touched      ``corinna_prd_eco``, goal           (goal +54.3 ps)
+      which sign-off reads 9 ps below the flow              paths                                           ``setup_slack_ns``
+H4    With ``prach_min`` declared after           medium    ``prach_min`` leads ``config_t`` and            ``make eco-register-fault``,        the bad patch stops with
+      ``prach_thr``, about 1,360 registers                  ``snapshot_t``, and the patch script stops      ``[frozen]`` and ``equiv`` of       the fields it moves; no
+      shift their bit names                                 when a start register changes its name or a     ``corinna_prd_eco``                 start register renamed,
+                                                            structure field its bits                                                            equivalence proved
+H5    32 new ``apb_clk`` flops in the nearest     medium    The ``apb_clk`` flops are shared 16 and 16      ``eco_netlist.rpt`` of run e1,      both ``apb_clk`` chains
+      chain would give it 607 flops                         over both ``apb_clk`` chains                    ``make eco-scan-shift``             hold 591 flops; shift
+                                                                                                                                                passes through all 114
+                                                                                                                                                chains
+K1    One figure carried several values: top      low       Each figure is given once from the run that     ``make growth-corinna_prd`` and     top 1,284 and partition
+      hold cells read 1,295, 1,303 and 1,284,               made it: hold cells are those of the hold       the whole sign-off runs of run r7   1,875 hold cells, 8,784
+      routed cells of the design 332,698 and                repair left in the final layout, and the                                            in the design; 332,698
+      332,703                                               design's routed cells are the top's 41,950                                          routed cells
+                                                            and four partitions of 72,687
 ====  ==========================================  ========  ==============================================  ==================================  ==========================

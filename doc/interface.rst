@@ -138,6 +138,8 @@ Offset   Name             Type   Fields
 0x030    ``PUCCH_HOP0``   RW     4 bits a symbol for symbols 7 to 0, offset h[l] of 0 to 11
 0x034    ``PUCCH_HOP1``   RW     23 to 0, symbols 13 to 8
 0x038    ``PRACH_ROT``    RW     6 to 0 c_0 of occasion 0, 14 to 8 c_1 of occasion 1
+0x03C    ``PRACH_MIN``    RW     15 to 0 ``prach_min``, the PRACH floor in units of 2^12 (release 1.2; reads 0
+                                 in release 1.1)
 0x040    ``PUCCH_PRB``    RW     slot s at 0x040 + 0x10 s: 0 enable, 1 format 1, 5 to 2 m0, 6 two bits
                                  (QPSK or four hypotheses), 11 to 8 start symbol, 15 to 12 length (1 to 14),
                                  23 to 16 base sequence bank word

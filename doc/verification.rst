@@ -1079,3 +1079,90 @@ The points below are not checked, or fall short.
 * The figures of a release count only a level's own bench. The partition's
   figures are those of ``prd_corr_tb``, so they bind. The top's bench no
   longer counts toward the partition.
+
+7 PRACH floor of release 1.2
+============================
+
+Release 1.2 adds ``PRACH_MIN`` as an ECO on the routed top of release 1.1
+(specification, section 3.8). The testbench and the cases of release 1.1
+stay locked, and every test change lives in the patches under
+``eco/patches``, which ``make eco-tree`` applies to a copy of the tree in
+``build/eco/tree``. The patched testbench differs from release 1.1's only in
+its register table, which lists 0x03C with mask 0x0000_FFFF, because the
+``apb`` run writes every unlisted word below 0x100 and expects 0.
+
+7.1 Floor cases
+---------------
+
+The generator ``tests/eco_cases/gen_eco_cases.py`` of the patched copy writes
+the floor cases from the patched model, and each case folder says that its
+files are generated. The cases and the runs that read them are given in the
+table below. Every run also reads 0x03C back after writing it.
+
+==============  ===========================================  ===================================================================
+Run             Plusargs (with ``+cases=eco_cases``)         Case
+==============  ===========================================  ===================================================================
+edge            ``+test=burst +case=edge``                   floor 0x05A5 with two roots, peaks at 0x5A5000 - 1, 0x5A5000 and
+                                                             0x5A5001 on each root, all meeting the relative rule, and a weak
+                                                             root 1 user beside a strong root 0 user
+max             ``+test=burst +case=max``                    floor 0xFFFF, peaks at 0xFFFF000 (kept), 0xFFFEFFF (removed) and
+                                                             2^28 + 0x123456 (kept through bit 28 alone), PUCCH unchanged
+noise           ``+test=burst +case=noise``                  noise-only occasions at a very low level, whose 1 to 3 zones meet
+                                                             the relative rule, all removed by a floor of 1
+commit          ``+test=burst +case=commit``                 floor raised to 0x0100 in mid-slot and lowered to 0 in the next,
+                                                             each symbol 13 batch decided after the next slot start with the
+                                                             floor of its own epoch
+commit_config   ``+test=config +case=commit +pace=1200``     the same case under the configuration run's pacing
+slot_new        ``+test=burst +case=slot_new``               the expected reports when the new floor makes the slot
+slot_old        ``+test=burst +case=slot_old``               the expected reports when the old floor keeps the slot
+sweep_resets    ``+test=resets +case=sweep``                 the reset sweep's traffic under the ``resets`` run
+==============  ===========================================  ===================================================================
+
+With ``prach_min`` at 0 the patched model regenerates ``tests/cases`` and
+``tests/bench_cases`` byte for byte, which ``tests/test_model_floor.py``
+checks, and which fails on one changed byte.
+
+7.2 Slot-start bench
+--------------------
+
+``tests/eco_bench/slot_floor_tb.sv`` sweeps the first beat of a slot across
+the ``PRACH_MIN`` write, the ``COMMIT`` and the landing of the copy, coarsely
+and then in every cycle near the switch, and checks the reports against
+``slot_new`` or ``slot_old``, the status bits and the order of outcomes.
+Some steps put the slot's first beat inside the access phase of the write.
+The sweep runs 32 steps, switches between delays 146 and 147, and lands the
+copy in the cycle of a slot start twice (both then wait for the next slot).
+
+7.3 Reset sweep
+---------------
+
+The patched sweep commits a floor in every copy step, alternating 0x00FF and
+0x0100, which the traffic's peaks (exactly 0x100 x 2^12 and 0xFF x 2^12 - 1)
+tell apart, and reads ``PRACH_MIN`` back afterwards. After every reset,
+power-up included, its first access reads 0x03C, in the first ``apb_clk``
+cycle after the reset in every step of every seed. The bad input
+``+floor_garble`` commits a floor above the case's and must lose a report.
+
+7.4 Results
+-----------
+
+The results below are from ``make eco-checks`` on the ECO's layout.
+
+========================================  ==================================================================
+Check                                     Result
+========================================  ==================================================================
+release runs on the patched RTL           12 of 12 pass (Verilator)
+floor runs on the patched RTL             8 of 8 pass (Verilator), 9.3 s together
+floor runs on the ECO netlist             8 of 8 pass (four states, kit cell models), 9.6 to 52.1 s each
+floor runs on release 1.1's netlist       ``edge`` fails: 0x03C reads 0, and the removed peaks are reported
+slot-start bench                          passes, 32 steps
+reset sweep                               passes: 2,368, 2,368, 2,366 and 2,364 steps (seeds 1 to 4), 595
+                                          four-state and 245 Verilator steps
+four-state reset simulation               passes (971 ``clk`` and 71 ``apb_clk`` cycles)
+model tests                               pass
+========================================  ==================================================================
+
+The release's twelve runs on the ECO netlist are run by sign-off's gate
+simulation of the ECO's configuration. On release 1.1's RTL every floor run
+fails twice, on the 0x03C read-back and on the reports of the peaks that
+the floor removes, and so does the slot-start bench.

@@ -281,8 +281,20 @@ ECO_CHECKS  = $(ECO_DIR)/checks
 
 .PHONY: eco-timing eco-clock-slew eco-scan-shift eco-reset-x eco-reset-sweep eco-slot-floor eco-model-tests eco-checks
 
-eco-timing: $(ECO_RESULTS)
-	@$(MAKE) --no-print-directory timing TIMING_SOURCE=$(ECO_LEVELS) TIMING_BUILD=$(ECO_CHECKS)/timing
+ECO_TIMING = TIMING_SOURCE=$(ECO_LEVELS) TIMING_BUILD=$(ECO_CHECKS)/timing
+
+.PHONY: eco-flat-timing eco-port-budget eco-slvt-share
+
+eco-flat-timing: $(ECO_RESULTS)
+	@$(MAKE) --no-print-directory timing-flat $(ECO_TIMING)
+
+eco-port-budget: $(ECO_RESULTS)
+	@$(MAKE) --no-print-directory timing-budget $(ECO_TIMING)
+
+eco-slvt-share: $(ECO_RESULTS)
+	@$(MAKE) --no-print-directory timing-slvt $(ECO_TIMING)
+
+eco-timing: eco-flat-timing eco-port-budget eco-slvt-share
 
 eco-clock-slew: $(ECO_RESULTS)
 	@$(MAKE) --no-print-directory clock-slew SLEW_SOURCE=$(ECO_LEVELS) SLEW_BUILD=$(ECO_CHECKS)/slew
@@ -304,7 +316,7 @@ eco-model-tests: $(ECO_TREE)/.patched
 	@cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py
 
 eco-checks: eco-except-check eco-register-fault eco-equiv eco-timing eco-clock-slew eco-scan-shift eco-bench eco-bench-netlist \
-            eco-reset-x eco-reset-sweep eco-slot-floor eco-model-tests
+            eco-reset-x eco-reset-sweep eco-slot-floor eco-model-tests eco-release-same eco-release-fault
 
 # The floor runs of the patched copy's cases, with the plusargs of the
 # ECO's second bench, from the copy's root
@@ -332,3 +344,56 @@ eco-bench-netlist: $(ECO_TREE)/.patched $(ECO_RESULTS)
 	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/sim.mk SIM_BUILD=$(abspath $(ECO_CHECKS))/tb \
 	    SCAN_ROUTE=$(ECO_LEVELS) SIM_NETLISTS="$(ECO_SCAN)/prd_corr/netlist.v $(ECO_SCAN)/corinna_prd/netlist.v" \
 	    SIM_RUNS="$(ECO_RUNS)" $(ECO_RUN_VARS) bench-netlist
+
+# ----------------------------------------------------------------------------
+# Release 1.1's files
+# ----------------------------------------------------------------------------
+
+# The partition's layout and views and the ECO's start are release 1.1's,
+# by the digests that release_1.1_files.tsv records from the release run.
+# A record with one digest changed must fail.
+ECO_RECORD = eco/release_1.1_files.tsv
+
+.PHONY: eco-release-same eco-release-fault
+
+eco-release-same:
+	@$(PYTHON) eco/scripts/release_files.py --record $(ECO_RECORD) --only build \
+	    --build $(BUILD) --handoff $(ECO_DIR)/handoff
+
+eco-release-fault:
+	@mkdir -p $(ECO_CHECKS)
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "build/prd_corr/final.def" { $$2 = "0" substr($$2, 2) } { print }' \
+	    $(ECO_RECORD) > $(ECO_CHECKS)/release_fault.tsv
+	@if $(PYTHON) eco/scripts/release_files.py --record $(ECO_CHECKS)/release_fault.tsv --only build \
+	        --build $(BUILD) --handoff $(ECO_DIR)/handoff > $(ECO_CHECKS)/release_fault.log 2>&1; then \
+	     echo "eco: a changed digest passed"; exit 1; fi
+	@grep -q 'FAIL  build/prd_corr/final.def differs from the release' $(ECO_CHECKS)/release_fault.log || \
+	    { cat $(ECO_CHECKS)/release_fault.log; exit 1; }
+	@echo "eco: a changed digest fails: $$(grep '^FAIL' $(ECO_CHECKS)/release_fault.log)"
+
+# The ECO top loads each partition with the power its configuration states,
+# which must not be below the partition's last whole run.
+eco-partition-power:
+	@$(PYTHON) scripts/partition_power.py --config signoff/corinna_prd_eco.toml --block prd_corr \
+	    --report $(BUILD)/signoff/prd_corr/report.json
+
+# The placed ECO top, for an early sign-off run
+$(ECO_TOP)/stages/1_netlist.def: $(ECO_TOP)/stages/1_netlist.odb
+	@$(call run_layout,INPUT_DB=$< OUTPUT_DEF=$@,flow/scripts/write_def.tcl,$(ECO_TOP)/logs/netlist_def.log)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# CI runs the ECO through detailed routing, the early and the function
+# checks of its configuration, and the proof of its netlist.
+.PHONY: ci-eco
+
+ci-eco: FORCE
+	$(call ci_step,eco-route,,$(MAKE) --no-print-directory eco-route eco-design $(ECO_TOP)/stages/1_netlist.def)
+	$(call ci_step,eco-signoff,,signoff run signoff/corinna_prd_eco.toml --only lock,design,bench \
+	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/corinna_prd_eco.first)
+	$(call ci_step,eco-early,,signoff run signoff/corinna_prd_eco.toml --early $(ECO_TOP)/stages/1_netlist.def \
+	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/corinna_prd_eco.early)
+	$(call ci_step,eco-equiv,,$(MAKE) --no-print-directory eco-equiv)
+	@$(call equiv_verdict,$(ECO_BUILD)/corinna_prd/equiv_final)

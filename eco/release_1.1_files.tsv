@@ -17,3 +17,10 @@ handoff/pins/prd_corr_pins.tsv	c15f8b7a8c239f2ac08b2c8273d81a3e937620d2417ba628a
 handoff/pins/prd_corr_placed.tsv	f5f95c154eff291ff0427f25179ee16fca0f906332ad49f849b6a64805e58406
 handoff/budget/prd_corr_budget.tsv	46e7579ca8513d88a7a95ae47a622179881d813645ffba33e28719491a277777
 build/prd_corr/final.def	8203bcde82e87dc6e6b3994adde589f63824f0f4b6cc9ebef2088ed259c194ea
+build/prd_corr/final.gds	031510837ba3372598ae8a043c8db078f8a6d216f382fe0132fd74e5d16175e2
+build/prd_corr/views/prd_corr.lef	f447fd2421e6b4b1aeeb633772ca17633a0a1fac0737c0d768bdcb8438580e8f
+build/prd_corr/views/prd_corr_ss.lib	b0c849351cecb142b7330c47343a846dfca1eea7312e627f6ecbfbfeb7e6fe05
+build/prd_corr/views/prd_corr_tt.lib	7449960024331ef3b0b0e213f42ba325586a7e954f252dc1015fa69b534f2696
+build/prd_corr/views/prd_corr_ff.lib	9949db901cc8f620b88069be3b46d24791c92efa6112704757cd61659396a436
+build/corinna_prd/final.def	165e700c8874a69ab93edf6e875dc9e4ca30b31ef3e53778bb53e1e9ee9413ab
+build/corinna_prd/final.gds	8388d76afd2d9168ea8f978829509b23cb08af7026f44dc8ed6e9476af86f71f

@@ -131,7 +131,7 @@ runs).
 Figure                          r6                    r7
 ==============================  ====================  ====================
 hold cells, partition           6,064                 1,875
-hold cells, top                 11,688                1,295
+hold cells, top                 11,688                1,284
 routed cells, partition         76,568                72,687
 routed cells, top               52,620                41,950
 routed cells, design            358,892               332,698

@@ -62,7 +62,8 @@ def main():
     parser.add_argument("--build", required=True, type=Path, help="build folder, for names under build/")
     parser.add_argument("--record", type=Path, help="digest table, name and sha256 a line")
     parser.add_argument("--write", action="store_true", help="write the table from the files named")
-    parser.add_argument("files", nargs="*", help="names under the root, for --write")
+    parser.add_argument("--only", choices=("handoff", "build"), help="compare the names under this folder alone")
+    parser.add_argument("files", nargs="*", help="names to record, for --write")
     args = parser.parse_args()
 
     if args.write:
@@ -72,6 +73,8 @@ def main():
         return
 
     rows = [line.split("\t") for line in args.record.read_text().splitlines()[1:] if line.strip()]
+    if args.only:
+        rows = [row for row in rows if row[0].startswith(args.only + "/")]
     if not rows:
         sys.exit(f"release_files: {args.record} lists no file")
     faults = []
