@@ -173,10 +173,15 @@ $(ECO_TOP)/final.odb: $(ECO_DIR)/stamps/finish.stamp
 $(ECO_TOP)/final.def: $(ECO_TOP)/final.odb
 	@$(call run_layout,INPUT_DB=$< OUTPUT_DEF=$@,flow/scripts/write_def.tcl,$(ECO_TOP)/logs/final_def.log)
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def scripts/merge_gds.py
+# The GDS's stamp lets the hand-off trace it to its DEF.
+$(ECO_TOP)/stamps/gds.stamp: $(ECO_TOP)/final.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_TOP)/final.def scripts/merge_gds.py tools/route.mk \
+	    $(GDS_BLOCKS_corinna_prd) $(GDS_TECH) $(GDS_CELLS) $(LEFS_corinna_prd) --var "tool=$(GDS_VERSION)"
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/stamps/gds.stamp
 	@echo "[eco] gds"
 	@$(call run_gds, \
-	    --def $< --top corinna_prd --output $@ --tech $(GDS_TECH) \
+	    --def $(ECO_TOP)/final.def --top corinna_prd --output $@ --tech $(GDS_TECH) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LEFS_corinna_prd),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS) $(GDS_BLOCKS_corinna_prd),--gds $(gds)) \
 	    $(foreach cell,$(GDS_EMPTY),--empty $(cell)), \
@@ -373,6 +378,23 @@ eco-release-fault:
 
 # The ECO top loads each partition with the power its configuration states,
 # which must not be below the partition's last whole run.
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.2
+# ----------------------------------------------------------------------------
+
+# The release's hand-off rules build the views of the ECO's levels, and the
+# partition's views, pins and budget must be release 1.1's.
+ECO_HANDOFF_RUN = e1
+
+.PHONY: eco-handoff eco-partition-power
+
+eco-handoff: $(ECO_RESULTS)
+	@$(MAKE) --no-print-directory eco-timing
+	@$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(ECO_LEVELS) \
+	    HANDOFF_TIMING=$(abspath $(ECO_CHECKS))/timing HANDOFF_BUILD=$(ECO_DIR)/handoff HANDOFF_RUN=$(ECO_HANDOFF_RUN)
+	@$(PYTHON) eco/scripts/release_files.py --record $(ECO_RECORD) --only handoff \
+	    --handoff $(ECO_DIR)/handoff --build $(BUILD)
+
 eco-partition-power:
 	@$(PYTHON) scripts/partition_power.py --config signoff/corinna_prd_eco.toml --block prd_corr \
 	    --report $(BUILD)/signoff/prd_corr/report.json
@@ -389,9 +411,11 @@ $(ECO_TOP)/stages/1_netlist.def: $(ECO_TOP)/stages/1_netlist.odb
 # checks of its configuration, and the proof of its netlist.
 .PHONY: ci-eco
 
+ECO_FIRST = lock,design,bench
+
 ci-eco: FORCE
 	$(call ci_step,eco-route,,$(MAKE) --no-print-directory eco-route eco-design $(ECO_TOP)/stages/1_netlist.def)
-	$(call ci_step,eco-signoff,,signoff run signoff/corinna_prd_eco.toml --only lock,design,bench \
+	$(call ci_step,eco-signoff,,signoff run signoff/corinna_prd_eco.toml --only $(ECO_FIRST) \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/corinna_prd_eco.first)
 	$(call ci_step,eco-early,,signoff run signoff/corinna_prd_eco.toml --early $(ECO_TOP)/stages/1_netlist.def \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/corinna_prd_eco.early)

@@ -39,6 +39,9 @@ h2          corinna_prd    route   +38.5        0            +3.9     0         
 r7a         corinna_prd    route   +47.3        0            +3.5     0         0      8,037        41,955    ``2026-12-25_recovery``
 r7          ``prd_corr``   route   +18.3        0            +2.5     0         0      10,635       72,687    ``2026-12-25_recovery``
 r7          corinna_prd    route   +68.3        0            +3.1     0         0      8,033        41,950    ``2026-12-25_recovery``
+e1a         corinna_prd    ECO     +54.7        0            +3.5     0         0                             ``2026-12-25_eco``
+e1b         corinna_prd    ECO     +68.4        0            +3.1     0         0      8,098        42,422    ``2026-12-25_eco``
+e1          corinna_prd    ECO     +68.7        0            +3.1     0         0      8,098        42,420    ``2026-12-25_eco``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -66,6 +69,9 @@ it, the fix that followed and what went unchecked.
   dropped and the release sign-off of run r7.
 - ``2026-12-25_handoff_r7.rst``: the hand-off views of run r7, as
   ``2026-12-25_handoff.rst`` gives those of run r6.
+- ``2026-12-25_eco.rst``: the PRACH floor ECO of release 1.2 on the top of
+  run r7 (runs e1a, e1b and e1), what it added, removed and rerouted, and
+  the timing before and after.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
@@ -73,4 +79,5 @@ it, the fix that followed and what went unchecked.
 ``signoff.csv`` is written by ``signoff run --record``. It holds the
 figures of the whole recorded runs of both levels on the layouts of run r7,
 the partition's from the run with run r7a's top (whose partition is the
-same, DEF for DEF) and the top's from a run of its own.
+same, DEF for DEF) and the top's from a run of its own, and those of the
+whole recorded run of ``corinna_prd_eco`` on the layout of run e1.

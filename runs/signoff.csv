@@ -13,6 +13,20 @@ corinna_prd,setup_slack_ns,0.059284
 corinna_prd,synth_cells,32847
 corinna_prd,timed_endpoints,64436
 corinna_prd,wire_length_um,661675
+corinna_prd_eco,bench_symbol_cycles,10206
+corinna_prd_eco,cell_area_um2,8097.75
+corinna_prd_eco,core_area_um2,165236
+corinna_prd_eco,die_area_um2,165331
+corinna_prd_eco,excepted_endpoints,2264
+corinna_prd_eco,exceptions,10
+corinna_prd_eco,hold_slack_ns,0.00277
+corinna_prd_eco,max_delays_ns,0.74
+corinna_prd_eco,period_ns,0.7407
+corinna_prd_eco,power_mw,422.473
+corinna_prd_eco,setup_slack_ns,0.060896
+corinna_prd_eco,synth_cells,33005
+corinna_prd_eco,timed_endpoints,64832
+corinna_prd_eco,wire_length_um,676873
 prd_corr,cell_area_um2,10635.1
 prd_corr,core_area_um2,34502.1
 prd_corr,die_area_um2,34516.8
