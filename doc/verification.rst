@@ -1162,6 +1162,22 @@ four-state reset simulation               passes (971 ``clk`` and 71 ``apb_clk``
 model tests                               pass
 ========================================  ==================================================================
 
+The floor logic is also checked against four faults, each planted in a
+copy of the patched tree by ``make eco-floor-faults`` from
+``eco/faults``. Every fault fails some floor run, as the table below gives.
+
+=====================  =============================================  ==================
+Fault                  Change                                         Floor runs failed
+=====================  =============================================  ==================
+``floor_ignored``      the decision ignores the floor                 8 of 8
+``floor_strict``       a peak exactly at the floor is removed         3 of 8
+``floor_other_epoch``  a batch takes the other epoch's floor          7 of 8
+``readback_missing``   0x03C reads 0                                  8 of 8
+=====================  =============================================  ==================
+
+No mutant of sign-off's draw for the ECO's configuration fell in the floor
+logic, and its survivors are those of release 1.1 (section 6).
+
 The release's twelve runs on the ECO netlist are run by sign-off's gate
 simulation of the ECO's configuration. On release 1.1's RTL every floor run
 fails twice, on the 0x03C read-back and on the reports of the peaks that

@@ -321,7 +321,8 @@ eco-model-tests: $(ECO_TREE)/.patched
 	@cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py
 
 eco-checks: eco-except-check eco-register-fault eco-equiv eco-timing eco-clock-slew eco-scan-shift eco-bench eco-bench-netlist \
-            eco-reset-x eco-reset-sweep eco-slot-floor eco-model-tests eco-release-same eco-release-fault
+            eco-reset-x eco-reset-sweep eco-slot-floor eco-model-tests eco-release-same eco-release-fault \
+            eco-floor-faults
 
 # The floor runs of the patched copy's cases, with the plusargs of the
 # ECO's second bench, from the copy's root
@@ -421,3 +422,27 @@ ci-eco: FORCE
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/corinna_prd_eco.early)
 	$(call ci_step,eco-equiv,,$(MAKE) --no-print-directory eco-equiv)
 	@$(call equiv_verdict,$(ECO_BUILD)/corinna_prd/equiv_final)
+
+# ----------------------------------------------------------------------------
+# Floor faults
+# ----------------------------------------------------------------------------
+
+# Each fault of the floor logic, planted in a copy of the patched tree, must
+# fail some floor run.
+ECO_FLOOR_FAULTS = floor_ignored floor_strict floor_other_epoch readback_missing
+ECO_FLOOR_DIR    = $(abspath $(ECO_DIR))/floor_faults
+
+.PHONY: eco-floor-faults $(addprefix eco-floor-fault-,$(ECO_FLOOR_FAULTS))
+
+eco-floor-faults: $(addprefix eco-floor-fault-,$(ECO_FLOOR_FAULTS))
+
+$(addprefix eco-floor-fault-,$(ECO_FLOOR_FAULTS)): eco-floor-fault-%: $(ECO_TREE)/.patched
+	@rm -rf $(ECO_FLOOR_DIR)/$* && mkdir -p $(ECO_FLOOR_DIR)/$*
+	@cp -r $(ECO_TREE) $(ECO_FLOOR_DIR)/$*/tree
+	@patch -p1 -d $(ECO_FLOOR_DIR)/$*/tree --no-backup-if-mismatch -s < eco/faults/$*.patch
+	@if $(MAKE) --no-print-directory -C $(ECO_FLOOR_DIR)/$*/tree -f tools/sim.mk SIM_BUILD=$(ECO_FLOOR_DIR)/$*/tb \
+	        SIM_RUNS="$(ECO_RUNS)" $(ECO_RUN_VARS) bench > $(ECO_FLOOR_DIR)/$*/bench.log 2>&1; then \
+	     echo "FAIL  $*: every floor run passed"; exit 1; fi
+	@grep -q '^FAIL ' $(ECO_FLOOR_DIR)/$*/bench.log || \
+	    { tail -n 5 $(ECO_FLOOR_DIR)/$*/bench.log; echo "FAIL  $*: the bench did not run"; exit 1; }
+	@echo "PASS  $* fails $$(grep -c '^FAIL ' $(ECO_FLOOR_DIR)/$*/bench.log) of $(words $(ECO_RUNS)) floor runs, such as $$(grep -m1 '^FAIL ' $(ECO_FLOOR_DIR)/$*/bench.log | sed 's/^FAIL  [^ ]*\///')"
