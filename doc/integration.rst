@@ -87,25 +87,30 @@ slot start. A driver that checks that unlisted addresses read 0 must leave
 die centre, then to the four partition clock pins at the middles of the
 spine-facing edges. ``apb_clk`` enters at the east edge and is asynchronous
 to ``clk``. Both trees are propagated in the timing views. The insertion
-delays and skews of run r7, with extracted wires, are given in the table
-below. The partition's own figures count from its clock pin.
+delays and skews of run r7 (release 1.1) and run e1 (release 1.2), with
+extracted wires, are given in the table below. The partition's own figures
+count from its clock pin.
 
-==================================  ==========  ==========
-Figure                              SS          FF
-==================================  ==========  ==========
-``clk``, mean insertion delay       418.2 ps    250.0 ps
-``clk``, skew                       32.3 ps     21.9 ps
-``clk`` at the partition pins       198.9 to    122.3 to
-                                    204.7 ps    127.6 ps
-partition ``clk``, mean delay       223.5 ps    131.2 ps
-partition ``clk``, skew             25.1 ps     16.8 ps
-``apb_clk``, mean insertion delay   305.1 ps    178.5 ps
-``apb_clk``, skew                   15.5 ps     9.5 ps
-==================================  ==========  ==========
+==================================  ==========  ==========  ==========  ==========
+Figure                              SS, r7      FF, r7      SS, e1      FF, e1
+==================================  ==========  ==========  ==========  ==========
+``clk``, mean insertion delay       418.2 ps    250.0 ps    419.0 ps    250.4 ps
+``clk``, skew                       32.3 ps     21.9 ps     37.1 ps     26.2 ps
+``clk`` at the partition pins       198.9 to    122.3 to    199.0 to    122.4 to
+                                    204.7 ps    127.6 ps    205.3 ps    127.9 ps
+partition ``clk``, mean delay       223.5 ps    131.2 ps    223.5 ps    131.2 ps
+partition ``clk``, skew             25.1 ps     16.8 ps     25.1 ps     16.8 ps
+``apb_clk``, mean insertion delay   305.1 ps    178.5 ps    310.8 ps    181.7 ps
+``apb_clk``, skew                   15.5 ps     9.5 ps      24.9 ps     14.0 ps
+==================================  ==========  ==========  ==========  ==========
+
+The ECO of release 1.2 joined each new flop to the clock leaf whose arrival
+is nearest that of the registers that feed it. That widens the top's skew
+figure, and the new flops' paths are timed with their own leaves.
 
 The clock-tree slew is at most 80 ps at every clock-tree pin (set by the
 constraints), and run r7 reached 61.4 ps in the partition and 64.5 ps in the
-top at SS. Scan shift runs both clocks at 10 ns.
+top at SS (64.7 ps in run e1). Scan shift runs both clocks at 10 ns.
 
 5 Resets
 ========
@@ -130,7 +135,9 @@ raw reset inputs are timed with a one-period bound and no hold check.
 
 Scan is full scan with 114 chains. Chains 79 to 0 lie in the partitions
 (20 each, 555 flops at most), chains 111 to 80 are the top's ``clk`` chains
-and 113 and 112 its ``apb_clk`` chains (575 flops at most). The chains are
+and 113 and 112 its ``apb_clk`` chains (575 flops at most, and 591 in
+release 1.2, whose ECO put 16 new flops into each ``apb_clk`` chain and its 67
+new ``clk`` flops into chains 100, 104, 109, 110 and 111). The chains are
 ordered along the clock tree after it is built, so that neighbouring flops
 share their leaf buffer, and the chain report of each level gives the
 order. ``scan_en``
@@ -153,6 +160,7 @@ Level                Power         Static drop           Allowance
 ===================  ============  ====================  ======================
 ``prd_corr``         96.3 mW       0.39%                 0.75%
 top with partitions  422.4 mW      2.14%                 2.25%
+top, release 1.2     422.5 mW      2.14%                 2.25%
 ===================  ============  ====================  ======================
 
 The supply grid is built on M7, M8 and M9 and is fed at bumps on the M9
