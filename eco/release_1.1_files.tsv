@@ -15,7 +15,7 @@ handoff/prd_corr/prd_corr_ss.lib	b0c849351cecb142b7330c47343a846dfca1eea7312e627
 handoff/prd_corr/prd_corr_tt.lib	7449960024331ef3b0b0e213f42ba325586a7e954f252dc1015fa69b534f2696
 handoff/pins/prd_corr_pins.tsv	c15f8b7a8c239f2ac08b2c8273d81a3e937620d2417ba628ae6d3c9ad3ba0a2f
 handoff/pins/prd_corr_placed.tsv	f5f95c154eff291ff0427f25179ee16fca0f906332ad49f849b6a64805e58406
-handoff/budget/prd_corr_budget.tsv	46e7579ca8513d88a7a95ae47a622179881d813645ffba33e28719491a277777
+handoff/budget/prd_corr_budget.tsv	a510d839671bbccabddbd3c7fda008561c689c2a14c7f9cb03b2e77677ad8814
 build/prd_corr/final.def	8203bcde82e87dc6e6b3994adde589f63824f0f4b6cc9ebef2088ed259c194ea
 build/prd_corr/final.gds	031510837ba3372598ae8a043c8db078f8a6d216f382fe0132fd74e5d16175e2
 build/prd_corr/views/prd_corr.lef	f447fd2421e6b4b1aeeb633772ca17633a0a1fac0737c0d768bdcb8438580e8f

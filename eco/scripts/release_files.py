@@ -5,8 +5,9 @@
 """Record or compare the digests of the partition's hand-off files and DEF.
 
 A GDS is digested with the dates of its library and structure records set
-to zero, because the merge writes the time of the run into them. Every
-other file is digested as it is.
+to zero, because the merge writes the time of the run into them, and a port
+budget table by its budget columns alone. Every other file is digested as
+it is.
 """
 
 import argparse
@@ -39,9 +40,25 @@ def gds_digest(path):
     return digest.hexdigest()
 
 
+def budget_digest(path):
+    """The budget's own columns, up to the spine's share in ps.
+
+    The columns after them hold the flat slack of the build that wrote the
+    file, which any change of the top moves.
+    """
+    digest = hashlib.sha256()
+    for line in path.read_text().splitlines():
+        if not line.startswith("#"):
+            line = "\t".join(line.split("\t")[:7])
+        digest.update((line + "\n").encode())
+    return digest.hexdigest()
+
+
 def file_digest(path):
     if path.suffix == ".gds":
         return gds_digest(path)
+    if path.name.endswith("_budget.tsv"):
+        return budget_digest(path)
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
