@@ -119,7 +119,55 @@ on the patched RTL, the floor runs on the ECO netlist in four states, the
 scan shift through all 114 chains, the reset sweep of the patched copy, the
 four-state reset simulation and the slot-start bench.
 
-5 Not checked
+5 Stage time
+============
+
+The release run rebuilt both levels and the ECO from a clean checkout, with
+4 threads for the placement and netlist stages and 8 for routing, as the
+release's settings give. The times are given in the table below, from the
+build folder's stage logs.
+
+==============================================  ==========
+Work                                            Time
+==============================================  ==========
+top of release 1.1, synthesis to GDS, reports   109 s
+ECO step of ``make signoff`` (patched copy,     93 s
+synthesis, patch, stages, fill, GDS, reports)
+ECO layout stages (netlist 4 s, repair 7 s,     36 s
+route 15 s, check 10 s)
+==============================================  ==========
+
+The ECO's route stage, global and detailed routing of 1,269 touched nets,
+took 15 s, beside 9 s for the release's detailed route of the whole top, so the ECO saves little
+time on this machine. What it keeps is the partitions, the placement and
+the wiring of the start.
+
+6 Release run
+=============
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_RELEASE=--release`` at commit
+ac43aaf, from a clean checkout on an empty build folder, passed all 35
+steps in 6,589 s. It rebuilt release 1.1, whose DEFs and GDS content equal
+those of run r7 by their recorded digests, and then the ECO, whose DEF is
+the same file as run e1's. The whole runs ended::
+
+    SIGNOFF PASS prd_corr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS corinna_prd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS corinna_prd_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO's run, with the release bars, read::
+
+    PASS  frozen       6 of 6 items passed, 133 s
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  rtl          6 of 6 items passed, 204 s
+    PASS  slack        36 of 36 items passed, 129 s
+    PASS  gatesim      24 of 24 items passed, 808 s
+    PASS  mutants      2 of 2 items passed, 1910 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+
+7 Not checked
 =============
 
 * The floor runs count toward coverage and mutants as a second bench, which
