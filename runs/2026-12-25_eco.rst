@@ -110,8 +110,8 @@ longest scan chain                      575                   591
 4 Checks
 ========
 
-The ECO netlist is proved equal to the patched RTL (eqcheck, in the
-patched copy), and sign-off's ``equiv`` and ``rtl`` checks of
+The ECO netlist is proved equal to the patched RTL by the equivalence
+checker in the patched copy, and sign-off's ``equiv`` and ``rtl`` checks of
 ``corinna_prd_eco`` compare it with the patched synthesis and RTL. The
 register check stops on ``eco/faults/prach_min_after_thr.patch`` with the
 fields that it moves. The twelve release runs and the eight floor runs pass
