@@ -41,10 +41,3 @@ ROUTE_TIMEOUT  ?= 90m
 run_route = env $(1) $(ROUTE_TOOL_ENV) timeout $(ROUTE_TIMEOUT) \
             $(LAYOUT_TOOL) -exit $(2) > $(3) 2>&1 \
             || { tail -n 20 $(3); exit 1; }
-
-# ----------------------------------------------------------------------------
-# ECO stages
-# ----------------------------------------------------------------------------
-
-# The ECO stages read laypnr's messages through hooks of their own.
-ECO_TOOL_ENV   = ECO_HOOKS=tools/eco_hooks.tcl

@@ -33,6 +33,33 @@ SIM_ARGS_closing = +case=closing +cases=bench_cases
 # Known misses, kept out of the runs above until the design answers them
 SIM_MISSES =
 
+# ----------------------------------------------------------------------------
+# Floor runs
+# ----------------------------------------------------------------------------
+
+# The PRACH floor cases run in the same testbench as a second bench, since
+# the sign-off bench holds twelve runs at most. The plusargs are those of
+# its extra_bench entry in signoff/corinna_prd.toml.
+FLOOR_RUNS  = edge max noise commit commit_config slot_new slot_old sweep_resets
+FLOOR_CASES = +cases=cases/floor
+
+SIM_TEST_edge          = burst
+SIM_ARGS_edge          = +case=edge $(FLOOR_CASES)
+SIM_TEST_max           = burst
+SIM_ARGS_max           = +case=max $(FLOOR_CASES)
+SIM_TEST_noise         = burst
+SIM_ARGS_noise         = +case=noise $(FLOOR_CASES)
+SIM_TEST_commit        = burst
+SIM_ARGS_commit        = +case=commit $(FLOOR_CASES)
+SIM_TEST_commit_config = config
+SIM_ARGS_commit_config = +case=commit +pace=1200 $(FLOOR_CASES)
+SIM_TEST_slot_new      = burst
+SIM_ARGS_slot_new      = +case=slot_new $(FLOOR_CASES)
+SIM_TEST_slot_old      = burst
+SIM_ARGS_slot_old      = +case=slot_old $(FLOOR_CASES)
+SIM_TEST_sweep_resets  = resets
+SIM_ARGS_sweep_resets  = +case=sweep $(FLOOR_CASES)
+
 # The record check reads the ingest of each partition, which the sign-off
 # bench may not do, so only these builds define it.
 SIM_CHECKS = -DRECORD_CHECK
@@ -113,6 +140,27 @@ $(SIM_PART_DIR)/four-state/%.log: sim-force
 	@mkdir -p $(SIM_PART_DIR)/four-state
 	-@$(call sim_timed,$(SIM_POPPY) --top prd_corr_tb $(SIM_CHECKS) $(SIM_PART_RTL) $(SIM_MODELS) $(SIM_PART_BENCH) \
 	    $(SIM_PART_ARGS_$*) +period_ns=$(SIM_PERIOD_NS),$@)
+
+# ----------------------------------------------------------------------------
+# Slot-start floor bench, Verilator
+# ----------------------------------------------------------------------------
+
+# The landing probe reads nets inside the design, so a netlist build must
+# leave SLOT_PROBE empty.
+SLOT_DIR   = $(SIM_BUILD)/slot_floor
+SLOT_BIN   = $(SLOT_DIR)/obj/Vslot_floor_tb
+SLOT_BENCH = tb/corinna_tb_pkg.sv tests/slot_floor/slot_floor_tb.sv
+SLOT_CASES = $(foreach name,slot_new slot_old,$(addprefix tests/cases/floor/$(name)/,count.hex beats.hex apb.hex reports.hex))
+SLOT_PROBE ?= -DLANDING_PROBE
+
+$(SLOT_BIN): $(SLOT_BENCH) $(SIM_MODELS) rtl/prd_corr.f rtl/corinna_prd.f $(SIM_RTL)
+	@mkdir -p $(SLOT_DIR)
+	verilator $(SIM_VERILATOR_COMMON) $(SLOT_PROBE) --top-module slot_floor_tb --Mdir $(SLOT_DIR)/obj \
+	    $(SIM_RTL) $(SIM_MODELS) $(SLOT_BENCH) \
+	    > $(SLOT_DIR)/build.log 2>&1 || (tail -20 $(SLOT_DIR)/build.log; exit 1)
+
+$(SLOT_DIR)/slot_floor.log: $(SLOT_BIN) $(SLOT_CASES) sim-force
+	-@$(call sim_timed,$(SLOT_BIN) +verilator+seed+1 +period_ns=$(SIM_PERIOD_NS),$@)
 
 # ----------------------------------------------------------------------------
 # Bad inputs for the start rule and the record check
@@ -230,7 +278,7 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-netlist bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+.PHONY: bench bench-netlist floor-bench floor-bench-netlist slot-floor bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
         scan-en-late scan-en-late-prd_corr scan-en-late-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
@@ -238,6 +286,20 @@ bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
 
 bench-four-state: $(foreach run,$(SIM_RUNS),$(SIM_POPPY_DIR)/$(run).log)
 	@$(call sim_verdict,$^)
+
+floor-bench: $(foreach run,$(FLOOR_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
+	@$(call sim_verdict,$^)
+
+# The floor runs on the routed netlists of both levels, as the scan shift
+# writes them from SCAN_ROUTE
+floor-bench-netlist:
+	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_NETLISTS="$(SCAN_NETLISTS_corinna_prd)" \
+	    SIM_RUNS="$(FLOOR_RUNS)" bench-netlist
+
+# The slot-start run must also print its sweep summary.
+slot-floor: $(SLOT_DIR)/slot_floor.log
+	@$(call sim_verdict,$<)
+	@grep '^slot sweep: ' $< || { echo "FAIL  $<: no slot sweep summary"; exit 1; }
 
 bench-partition: $(foreach run,$(SIM_PART_RUNS),$(SIM_PART_DIR)/verilator/$(run).log)
 	@$(call sim_verdict,$^)
