@@ -349,16 +349,20 @@ in signed arithmetic, so ``prach_thr`` is the threshold multiple of the mean
 in sixteenths. Detections are reported in preamble order with the preamble
 index r x ``zones`` + z, the timing advance d and the metric.
 
-Release 1.2 adds an absolute floor. At very low input levels most truncated
-metrics are 0 and S is small, so a single small peak can meet the relative
-rule. When ``prach_min`` is not 0, a zone is detected only when also
+An absolute floor stands beside the relative rule. At very low input levels
+most truncated metrics are 0 and S is small, so a single small peak can meet
+the relative rule. When ``prach_min`` is not 0, a zone is detected only when
+also
 
     m >= ``prach_min`` x 2^12
 
-with m the signed 34-bit spine sum. With ``prach_min`` at 0 the floor does
-not apply, and every decision is that of release 1.1. The floor is a
+with m the signed 34-bit spine sum, so a negative peak never meets a floor.
+With ``prach_min`` at 0 the floor does not apply. The floor is a
 configuration field like ``prach_thr``, so it becomes active at a slot start
-and each batch is decided with the floor of its own epoch.
+and each batch is decided with the floor of its own epoch. The floor came
+in release 1.2 as an ECO on the routed top of release 1.1, whose decisions
+it keeps with ``prach_min`` at 0, and it is part of the RTL from release 1.3
+on.
 
 For a PUCCH format 0 PRB with first shift m0, the used hypotheses are
 m0 + j x 6 (one bit, j = 0 or 1) or m0 + j x 3 (two bits, j = 0 to 3),

@@ -71,14 +71,12 @@ that change every slot are written and committed once a slot, before the
 slot starts. A bank word that the active configuration reads must not be
 rewritten until a configuration that no longer reads it is active.
 
-Release 1.2 makes one change that software sees. ``PRACH_MIN`` at 0x03C,
-which read 0 and ignored writes in release 1.1, now holds the PRACH floor
-(interface description, section 6). It resets to 0, which keeps every
-decision of release 1.1, so software that never writes it is unaffected.
-Software that sets a floor writes ``PRACH_MIN`` with the other configuration
-registers ahead of ``COMMIT``, and the floor then takes effect at the next
-slot start. A driver that checks that unlisted addresses read 0 must leave
-0x03C out of that check.
+``PRACH_MIN`` (0x03C) holds the PRACH floor (interface description,
+section 6). It resets to 0, which leaves the floor off, so software that
+never writes it is unaffected. A floor is written with the other
+configuration registers ahead of ``COMMIT`` and takes effect at the next
+slot start. Release 1.1 read 0 at 0x03C, so a driver written for it that
+checks unlisted addresses must leave 0x03C out of that check.
 
 4 Clocks
 ========

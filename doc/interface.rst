@@ -138,8 +138,8 @@ Offset   Name             Type   Fields
 0x030    ``PUCCH_HOP0``   RW     4 bits a symbol for symbols 7 to 0, offset h[l] of 0 to 11
 0x034    ``PUCCH_HOP1``   RW     23 to 0, symbols 13 to 8
 0x038    ``PRACH_ROT``    RW     6 to 0 c_0 of occasion 0, 14 to 8 c_1 of occasion 1
-0x03C    ``PRACH_MIN``    RW     15 to 0 ``prach_min``, the PRACH floor in units of 2^12 (release 1.2; reads 0
-                                 in release 1.1)
+0x03C    ``PRACH_MIN``    RW     15 to 0 ``prach_min``, the PRACH floor in units of 2^12 (specification,
+                                 section 3.8), 0 for no floor
 0x040    ``PUCCH_PRB``    RW     slot s at 0x040 + 0x10 s: 0 enable, 1 format 1, 5 to 2 m0, 6 two bits
                                  (QPSK or four hypotheses), 11 to 8 start symbol, 15 to 12 length (1 to 14),
                                  23 to 16 base sequence bank word
@@ -158,7 +158,8 @@ Every register resets to 0. The configuration registers are ``CTRL`` and
 into the committed image, and then at a slot start (specification,
 section 3.2). ``COMMIT`` reads 1 until the copy has landed in the ``clk``
 side's pending set. ``BANK_HI`` ends when the ``clk`` side has acknowledged
-the word.
+the word. Note that releases before 1.2 have no ``PRACH_MIN``, so 0x03C
+reads 0 there.
 
 7 Partition ports
 =================

@@ -83,8 +83,9 @@ The cases in ``tests/cases`` are generated from the model, and their own
 note gives the word formats. The folder ``tests/bench_cases`` holds cases
 that only the testbenches use, written in the same formats by
 ``tests/bench_cases/gen_bench_cases.py`` with the same stimulus builder and
-the model as reference. ``+cases=bench_cases`` selects that folder. The
-testbench uses the cases as follows.
+the model as reference. ``+cases=bench_cases`` selects that folder, and
+``+cases=cases/floor`` the PRACH floor cases of section 7. The testbench
+uses the cases as follows.
 
 * The beats of a symbol run from one ``smp_first`` beat to the next. Beats
   after ``smp_last``, ``smp_occasion`` 3 beats and a symbol that ends early
@@ -520,9 +521,11 @@ of each transfer between the clocks and checks after each reset what the
 specification promises (specification, sections 2.2 and 2.3, and
 interface, section 8). It drives the top's ports as ``corinna_tb`` does,
 with the same register map, input drivers, report comparison and
-configuration tracker. Its traffic is the first four symbols of the prach
-case, sent back to back, whose three reports are compared word by word
-with the model's.
+configuration tracker. Its traffic is the floor case ``sweep`` (section
+7.1), four symbols sent back to back under the floor 0x0100, whose three
+reports are compared word by word with the model's. Two of its peaks lie
+exactly at 0x0100 x 2^12 and at 0x00FF x 2^12 - 1, so only the floors
+0x00FF and 0x0100 give its reports.
 
 The design starts from a random state. The four-state simulator runs
 ``corinna_prd`` in two states with every flip-flop, latch and SRAM word
@@ -538,12 +541,12 @@ other alignments.
 4.1.1 Sequence
 ~~~~~~~~~~~~~~
 
-The run begins with both resets from power-up at their minimum, an ``ID``
-read in the first ``apb_clk`` cycle after ``apb_rst_n`` and a symbol that is
-no slot start in the first ``clk`` cycle after ``rst_n``. No report may
-follow, and every register must read its reset value. The setup of the case
-then loads the bank and the configuration, and the traffic must give its
-reports.
+The run begins with both resets from power-up at their minimum, a
+``PRACH_MIN`` and an ``ID`` read from the first ``apb_clk`` cycle after
+``apb_rst_n`` and a symbol that is no slot start in the first ``clk`` cycle
+after ``rst_n``. No report may follow, and every register must read its
+reset value. The setup of the case then loads the bank and the
+configuration, and the traffic must give its reports.
 
 The testbench then measures the window of each transfer, from its start to
 the end of the status copy that it causes, as the APB side sees it in
@@ -570,23 +573,28 @@ together in each ``clk`` cycle. Each reset is held for its minimum in both
 columns of section 1.2. The windows of the copy and the bank word start at
 the setup phase of their access (``apb_sel`` high, ``apb_enable`` low), so
 each reset also falls in every cycle of that phase. The status copy is
-started by the ``clk`` side and has no such access. A seed makes 2,370
-steps (2,368 with the shorter windows), 2,284 of them with ``rst_n``. A
-step of the three copies runs as follows.
+started by the ``clk`` side and has no such access. Seed 1 makes 2,368
+steps, 2,282 of them with ``rst_n``, and a seed whose windows are a cycle
+shorter makes a few fewer. A step of the three copies runs as follows.
 
 #. The transfer starts. ``COMMIT`` copies the configuration, and
    ``BANK_HI`` writes word 17 of root 0 of occasion 0 again with its own
    value, so that either outcome leaves the bank as it was and a word
-   written wrongly or at another address changes the reports. For the
-   status copy, ``COMMIT`` makes a new pending set and the traffic starts.
+   written wrongly or at another address changes the reports. Ahead of
+   each ``COMMIT`` the step writes ``PRACH_MIN`` with 0x00FF and 0x0100 in
+   turn, so that every copy carries new floor bits. For the status copy,
+   ``COMMIT`` makes a new pending set and the traffic starts.
 #. The reset is asserted its offset after the start of the window and
    released after its minimum. An access that ``apb_rst_n`` cuts is given
    up at the first ``apb_clk`` edge of the reset, also in its setup phase,
-   where its access phase is then never driven, and an ``ID`` read follows
-   in the first ``apb_clk`` cycle after ``apb_rst_n``.
+   where its access phase is then never driven. A ``PRACH_MIN`` read
+   starts in the first ``apb_clk`` cycle after the reset, or right after
+   an access that ``rst_n`` alone leaves running, and after ``apb_rst_n``
+   an ``ID`` read follows at once.
 #. The testbench waits until ``STATUS`` shows the ``clk`` side out of reset
    and the copy that follows every reset has ended, and it compares
-   ``STATUS`` with the tracker.
+   ``STATUS`` with the tracker and ``PRACH_MIN`` with the register
+   mirror.
 #. After ``apb_rst_n`` every register must read its reset value, and the
    configuration is written and committed again without the bank.
 #. The traffic is sent again and must give its three reports. ``STATUS`` is
@@ -624,6 +632,10 @@ no report is taken from the 12th ``clk`` edge of   specification, section 2.2 (q
 ``BANK_HI`` only when ``rst_n`` meets it
 an access that ``apb_rst_n`` cuts is given up,     interface, section 8
 and an ``ID`` read right after it is served
+``PRACH_MIN`` read in the first ``apb_clk``        interface, sections 6 and 8
+cycle after a reset gives 0 after
+``apb_rst_n`` and the written value after
+``rst_n`` alone
 every register reads its reset value after         specification, section 2.2
 ``apb_rst_n``
 the traffic gives exactly the case's reports       specification, section 2.2, and interface,
@@ -650,17 +662,19 @@ fail. The run with an unknown start runs in four states and requires no
 random state, and both it and the sign-off simulator's run take every
 fourth or tenth offset to stay within the time of one whole seed. The
 results of one run are given in the table below (run folder
-``build/reset_g2``, on a machine shared with other jobs at a load of 4 to 10).
+``build/fold/reset``, on a machine shared with other jobs at a load of
+about 2). Every reset of every run was followed by its ``PRACH_MIN`` read
+in the first ``apb_clk`` cycle after it, since no access was still running.
 
 ====  ================================  ===========  ===========  ========  ========
 Seed  Simulation                        Offsets      Steps        Wall s    Result
 ====  ================================  ===========  ===========  ========  ========
-1     two states, random start          each         2,370        141.4     passes
-2     two states, random start          each         2,370        125.0     passes
-3     two states, random start          each         2,368        134.6     passes
-4     two states, random start          each         2,368        111.4     passes
-6     four states, unknown start        every 4th    597          54.4      passes
-5     sign-off simulator, random start  every 10th   245          118.3     passes
+1     two states, random start          each         2,368        39.9      passes
+2     two states, random start          each         2,368        57.7      passes
+3     two states, random start          each         2,366        61.7      passes
+4     two states, random start          each         2,364        61.8      passes
+6     four states, unknown start        every 4th    595          30.5      passes
+5     sign-off simulator, random start  every 10th   245          52.9      passes
 ====  ================================  ===========  ===========  ========  ========
 
 The accesses that ended with ``apb_slverr`` or were cut, and the
@@ -679,13 +693,13 @@ Sweep                                   Steps   ``apb_slverr``   Cut          Lo
 both, copy                              245     0                28
 ``rst_n``, bank                         204     52               0
 ``apb_rst_n``, bank                     16      0                7
-both, bank                              204     0                96
-``rst_n``, drop increment               285                                   116
+both, bank                              204     0                95
+``rst_n``, drop increment               285                                   115
 ``apb_rst_n``, drop increment           21                                    0
 both, drop increment                    285                                   116
-``rst_n``, join error increment         204                                   35
+``rst_n``, join error increment         203                                   34
 ``apb_rst_n``, join error increment     15                                    0
-both, join error increment              204                                   34
+both, join error increment              203                                   35
 ======================================  ======  ===============  ===========  ============
 
 The sweep covers the rows of the interface's section 8 on ``COMMIT`` and
@@ -693,12 +707,15 @@ The sweep covers the rows of the interface's section 8 on ``COMMIT`` and
 ``apb_rst_n``, a bank word in flight at ``rst_n`` and the status part of
 the events during either reset. It also reaches the send of the event
 handshake cut by ``apb_rst_n`` (``corinna_prd_link`` line 182), which
-section 8 lists as not reached. A monitor on that line saw six steps of
-seed 1 cut a send, with ``apb_rst_n`` one to three ``apb_clk`` cycles into a
-copy and zero to two into a status copy. The sign-off coverage figures do not count the sweep.
+section 9 lists as not reached. With release 1.1's traffic, the first four
+symbols of the prach case, a monitor on that line saw six steps of seed 1
+cut a send, with ``apb_rst_n`` one to three ``apb_clk`` cycles into a copy
+and zero to two into a status copy. The sign-off coverage figures do not
+count the sweep.
 
-The target took 4 minutes 26 seconds from an empty folder. A seed simulates about 58 million
-``clk`` cycles (43 ms), which cannot fit the sign-off bench's bar of 40 s,
+The target took 2 minutes 25 seconds from an empty folder. A seed simulates
+about 34 million ``clk`` cycles (25 ms), which cannot fit the sign-off
+bench's bar of 40 s,
 so the sweep runs as a simulator target of its own, which CI and
 ``make signoff`` run. No seed has found a failure.
 
@@ -713,16 +730,20 @@ with its own first error.
 Bad input                                 First error
 ========================================  ============================================================
 ``+short_rst_n``, the sweep's ``rst_n``   ``STATUS`` reads 00000001 instead of 00000011 after ``rst_n``
-held for four ``clk`` edges and no        at offset 0 of the copy, so no copy followed the reset
+held for four ``clk`` edges and no        at offset 100 of the copy, so no copy followed the reset
 ``apb_clk`` edge
 ``+tracker_skew``, the tracker's epoch    ``STATUS`` reads 00000011 instead of 00000031 at power-up
 inverted
 ``+bank_garble``, the swept bank word     report 0 of the traffic after ``rst_n`` at offset 50 of the
-complemented                              bank word has metric 002358c2 instead of 0027ed6e
+complemented                              bank word is a preamble of symbol 2 (metric 00143463) instead
+                                          of the one of symbol 0 at the floor (metric 00040000)
 sign-off simulator without random         the SRAM models are not random (all 120 words are 0)
 initial values
 ``+setup_garble``, ``CTRL`` = 0           the traffic after offset 0 of the copy, in its setup phase,
 committed at the copy's setup phase       gives 0 of its 3 reports
+``+floor_garble``, the floor above the    report 0 of the traffic after offset 0 of the copy, in its
+case's (0x0101) committed in the copy     setup phase, is the preamble of symbol 2 instead of the one
+steps                                     of symbol 0 at the floor (metric 00040000)
 ``+drop_extra``, one drop more counted    4 drops taken, more than the 3 injected
 ``+drop_short``, one drop fewer counted   2 of 3 drops taken with no ``rst_n``
 ``+join_missing``, the join error not     0 of 1 join errors taken
@@ -895,7 +916,7 @@ corinna_prd    99.46% (1,843 of 1,853)   98.20% (764 of 778)    r6, release
 prd_corr       99.80% (988 of 990)       98.53% (401 of 407)    r6, release
 =============  ========================  =====================  ==========================
 
-No code is excluded. The points not reached are listed in section 8.
+No code is excluded. The points not reached are listed in section 9.
 
 6.3 Mutants
 -----------
@@ -925,14 +946,14 @@ corinna_prd    14      cover phase bit 4 stuck at 1 in ``u_corr_se``        burs
 corinna_prd    100     a closing buffer taken for free in the third cycle   closing
                        of its close, in ``u_corr_nw``
 prd_corr       102     the record of a start kept behind two waiting        none since the start rule, argued
-                                                                            in section 8
+                                                                            in section 9
 prd_corr       105     the bank's write address taken in every cycle        config (both runs)
 prd_corr       110     queue word 29 written in every cycle with the        config, full
                        write pointer at 27
 =============  ======  ===================================================  ==================================
 
 Sign-off replaced or set aside the mutants that it proved or ruled
-harmless, and the survivors left are argued in section 8. Mutant 14 at the
+harmless, and the survivors left are argued in section 9. Mutant 14 at the
 top is still caught by the burst case without its idles. Mutant 100 at the
 top survived the burst case once its idles were removed, and the closing
 run catches it. Built with a copy of the ingest in which the third term of
@@ -945,7 +966,144 @@ error at the end (run folder ``build/mut100``). The same run passes on the
 RTL, and the release run at commit 0c24cd7 counts mutant 100 as caught by
 it.
 
-7 Readings of the specification
+7 PRACH floor
+=============
+
+The floor of the PRACH decision (specification, section 3.8) is checked by
+eight floor runs of ``corinna_tb`` on the cases of ``tests/cases/floor``,
+by the slot-start bench ``slot_floor_tb`` and by the reset sweep's traffic
+(section 4.1). The register table of the testbench lists 0x03C with the
+mask 0x0000_FFFF, so the ``apb`` run writes and reads it as a register
+rather than as an unlisted word. In release 1.2 these checks ran on a
+patched copy of the tree beside release 1.1's own RTL and cases, and from
+release 1.3 on they run on the tree itself.
+
+7.1 Floor cases
+---------------
+
+``tests/gen_floor_cases.py`` writes the floor cases from the model with the
+stimulus builder of ``tests/gen_cases.py``, and each case folder says that
+its files are generated. A tuned peak lies exactly at the spine sum that
+its case names. The runs and their cases are given in the table below.
+Every run reads 0x03C back after writing it.
+
+==============  ===========================================  ===================================================================
+Run             Plusargs (with ``+cases=cases/floor``)       Case
+==============  ===========================================  ===================================================================
+edge            ``+test=burst +case=edge``                   floor 0x05A5 with two roots, peaks at 0x5A5000 - 1, 0x5A5000 and
+                                                             0x5A5001 on each root, all meeting the relative rule, and a weak
+                                                             root 1 user beside a strong root 0 user
+max             ``+test=burst +case=max``                    floor 0xFFFF, peaks at 0xFFFF000 (kept), 0xFFFEFFF (removed) and
+                                                             2^28 + 0x123456 (kept through bit 28 alone), PUCCH unchanged
+noise           ``+test=burst +case=noise``                  noise-only occasions at a very low level, whose 1 to 3 zones meet
+                                                             the relative rule, all removed by a floor of 1
+commit          ``+test=burst +case=commit``                 floor raised to 0x0100 in mid-slot and lowered to 0 in the next,
+                                                             each symbol 13 batch decided after the next slot start with the
+                                                             floor of its own epoch
+commit_config   ``+test=config +case=commit +pace=1200``     the same case under the configuration run's pacing
+slot_new        ``+test=burst +case=slot_new``               the expected reports when the new floor makes the slot
+slot_old        ``+test=burst +case=slot_old``               the expected reports when the old floor keeps the slot
+sweep_resets    ``+test=resets +case=sweep``                 the reset sweep's traffic under the ``resets`` run
+==============  ===========================================  ===================================================================
+
+With ``prach_min`` at 0 the model writes ``tests/cases`` and
+``tests/bench_cases`` again byte for byte, which ``tests/test_model_floor.py``
+checks. The same test sees a single changed byte, and it also checks that
+the generator writes the floor cases as they stand.
+
+7.2 Floor runs
+--------------
+
+The design's bench already holds twelve runs, the most that sign-off takes,
+so the floor runs form a second bench. ``signoff/corinna_prd.toml`` lists
+them and the slot-start bench as ``[[extra_bench]]`` entries, which count
+toward coverage and mutants but not toward the bench check or the release
+bars. The targets of ``make -f tools/sim.mk`` in the table below give them
+a verdict of their own, and each run passes only on ``BENCH PASS`` as its
+last line.
+
+=======================  ==========================================================================
+Target                   Runs
+=======================  ==========================================================================
+``floor-bench``          the eight floor runs on the RTL, two states, with the record check
+``floor-bench-netlist``  the eight floor runs on the netlists of both routed levels, four states,
+                         with the kit's cell models
+``slot-floor``           the slot-start bench on the RTL, two states, with its landing probe
+=======================  ==========================================================================
+
+The netlists are those that the scan shift writes from the levels in
+``SCAN_ROUTE`` (section 5). ``make signoff`` runs all three targets as
+steps, and CI runs ``floor-bench`` and ``slot-floor``.
+
+7.3 Slot-start bench
+--------------------
+
+``tests/slot_floor/slot_floor_tb.sv`` sweeps the first beat of a slot across
+the ``PRACH_MIN`` write, the ``COMMIT`` and the landing of the copy,
+coarsely and then in every cycle near the switch, and checks the reports
+against ``slot_new`` or ``slot_old``, the status bits and the order of
+outcomes. Some steps put the slot's first beat inside the access phase of
+the write. The sweep runs 32 steps and switches between delays 146 and 147,
+and two steps land the copy in the cycle of a slot start, which then waits
+for the next slot start as it must.
+
+7.4 Faults
+----------
+
+Four faults of the floor logic are ``[[fault]]`` entries of
+``signoff/corinna_prd.toml``, with their patches in ``tests/faults``. The
+sign-off faults check plants each in a copy of the project, runs
+``make -f tools/sim.mk floor-bench`` there and requires the command to
+fail with the line that the entry names, after the same command has passed
+on a clean copy. The faults and the floor runs that each fails are given in
+the table below.
+
+=====================  =============================================  ============  ================================================
+Fault                  Change                                         Runs failed   Required line (first error of a run)
+=====================  =============================================  ============  ================================================
+``floor_ignored``      the decision ignores the floor                 8 of 8        max: report 5 is the peak at 0xFFFF x 2^12 - 1
+``floor_strict``       a peak exactly at the floor is removed         3 of 8        max: the peak at 0xFFFF x 2^12 is missing
+``floor_other_epoch``  a batch takes the other epoch's floor          7 of 8        commit: the last symbol 13 preamble of the
+                                                                                    open slot is missing
+``readback_missing``   0x03C reads 0                                  8 of 8        every run: 0x03c reads 00000000
+=====================  =============================================  ============  ================================================
+
+A fault that moved ``prach_min`` inside ``config_t`` was tried in release
+1.2 against the ECO's netlist patch. It changes no function, so it has no
+entry.
+
+7.5 Results
+-----------
+
+The results on the tree are given in the table below.
+
+========================================  ==================================================================
+Check                                     Result
+========================================  ==================================================================
+release runs, sign-off bench check        12 of 12 pass (run folder ``build/fold/so_bench``)
+floor runs on the RTL                     8 of 8 pass, 9.4 s together (run folder ``build/fold/tb``)
+floor runs on release 1.2's netlists      8 of 8 pass, 9.6 to 84.1 s each (run folder
+                                          ``build/fold/tb/netlist``)
+floor runs on release 1.1's netlists      8 of 8 fail, each on 0x03C reading 0 (run folder
+                                          ``build/fold/tb_rel11/netlist``)
+slot-start bench                          passes, 32 steps
+slot-start bench, ``floor_ignored``       fails at step 0, whose 4 reports match neither outcome
+planted
+reset sweep with the floor traffic        passes: 2,368, 2,368, 2,366 and 2,364 steps (seeds 1 to 4), 595
+                                          four-state and 245 Verilator steps (run folder
+                                          ``build/fold/reset``)
+reset sweep bad inputs                    12 of 12 fail with their own first error
+faults check                              4 of 4 faults fail the floor runs, 461 s
+                                          (run folder ``build/fold/so_faults``)
+model tests                               pass, among the 213 tests of ``tests/``
+========================================  ==================================================================
+
+The netlist runs used release 1.2's layouts, its partition and its ECO top,
+because release 1.3's layouts were being rebuilt. No mutant run of this
+configuration has been made since the floor runs joined it as a second
+bench.
+
+8 Readings of the specification
 ===============================
 
 Where the documents leave a point open, the testbench takes the readings
@@ -970,7 +1128,7 @@ below.
 * ``COMMIT`` reads 1 from the access after its write until the copy has
   landed.
 
-8 Not covered and known misses
+9 Not covered and known misses
 ==============================
 
 A run of one-beat symbols, which the interface allows (interface, section
@@ -1079,106 +1237,3 @@ The points below are not checked, or fall short.
 * The figures of a release count only a level's own bench. The partition's
   figures are those of ``prd_corr_tb``, so they bind. The top's bench no
   longer counts toward the partition.
-
-7 PRACH floor of release 1.2
-============================
-
-Release 1.2 adds ``PRACH_MIN`` as an ECO on the routed top of release 1.1
-(specification, section 3.8). The testbench and the cases of release 1.1
-stay locked, and every test change lives in the patches under
-``eco/patches``, which ``make eco-tree`` applies to a copy of the tree in
-``build/eco/tree``. The patched testbench differs from release 1.1's only in
-its register table, which lists 0x03C with mask 0x0000_FFFF, because the
-``apb`` run writes every unlisted word below 0x100 and expects 0.
-
-7.1 Floor cases
----------------
-
-The generator ``tests/eco_cases/gen_eco_cases.py`` of the patched copy writes
-the floor cases from the patched model, and each case folder says that its
-files are generated. The cases and the runs that read them are given in the
-table below. Every run also reads 0x03C back after writing it.
-
-==============  ===========================================  ===================================================================
-Run             Plusargs (with ``+cases=eco_cases``)         Case
-==============  ===========================================  ===================================================================
-edge            ``+test=burst +case=edge``                   floor 0x05A5 with two roots, peaks at 0x5A5000 - 1, 0x5A5000 and
-                                                             0x5A5001 on each root, all meeting the relative rule, and a weak
-                                                             root 1 user beside a strong root 0 user
-max             ``+test=burst +case=max``                    floor 0xFFFF, peaks at 0xFFFF000 (kept), 0xFFFEFFF (removed) and
-                                                             2^28 + 0x123456 (kept through bit 28 alone), PUCCH unchanged
-noise           ``+test=burst +case=noise``                  noise-only occasions at a very low level, whose 1 to 3 zones meet
-                                                             the relative rule, all removed by a floor of 1
-commit          ``+test=burst +case=commit``                 floor raised to 0x0100 in mid-slot and lowered to 0 in the next,
-                                                             each symbol 13 batch decided after the next slot start with the
-                                                             floor of its own epoch
-commit_config   ``+test=config +case=commit +pace=1200``     the same case under the configuration run's pacing
-slot_new        ``+test=burst +case=slot_new``               the expected reports when the new floor makes the slot
-slot_old        ``+test=burst +case=slot_old``               the expected reports when the old floor keeps the slot
-sweep_resets    ``+test=resets +case=sweep``                 the reset sweep's traffic under the ``resets`` run
-==============  ===========================================  ===================================================================
-
-With ``prach_min`` at 0 the patched model regenerates ``tests/cases`` and
-``tests/bench_cases`` byte for byte, which ``tests/test_model_floor.py``
-checks, and which fails on one changed byte.
-
-7.2 Slot-start bench
---------------------
-
-``tests/eco_bench/slot_floor_tb.sv`` sweeps the first beat of a slot across
-the ``PRACH_MIN`` write, the ``COMMIT`` and the landing of the copy, coarsely
-and then in every cycle near the switch, and checks the reports against
-``slot_new`` or ``slot_old``, the status bits and the order of outcomes.
-Some steps put the slot's first beat inside the access phase of the write.
-The sweep runs 32 steps, switches between delays 146 and 147, and lands the
-copy in the cycle of a slot start twice (both then wait for the next slot).
-
-7.3 Reset sweep
----------------
-
-The patched sweep commits a floor in every copy step, alternating 0x00FF and
-0x0100, which the traffic's peaks (exactly 0x100 x 2^12 and 0xFF x 2^12 - 1)
-tell apart, and reads ``PRACH_MIN`` back afterwards. After every reset,
-power-up included, its first access reads 0x03C, in the first ``apb_clk``
-cycle after the reset in every step of every seed. The bad input
-``+floor_garble`` commits a floor above the case's and must lose a report.
-
-7.4 Results
------------
-
-The results below are from ``make eco-checks`` on the ECO's layout.
-
-========================================  ==================================================================
-Check                                     Result
-========================================  ==================================================================
-release runs on the patched RTL           12 of 12 pass (Verilator)
-floor runs on the patched RTL             8 of 8 pass (Verilator), 9.3 s together
-floor runs on the ECO netlist             8 of 8 pass (four states, kit cell models), 9.6 to 52.1 s each
-floor runs on release 1.1's netlist       ``edge`` fails: 0x03C reads 0, and the removed peaks are reported
-slot-start bench                          passes, 32 steps
-reset sweep                               passes: 2,368, 2,368, 2,366 and 2,364 steps (seeds 1 to 4), 595
-                                          four-state and 245 Verilator steps
-four-state reset simulation               passes (971 ``clk`` and 71 ``apb_clk`` cycles)
-model tests                               pass
-========================================  ==================================================================
-
-The floor logic is also checked against four faults, each planted in a
-copy of the patched tree by ``make eco-floor-faults`` from
-``eco/faults``. Every fault fails some floor run, as the table below gives.
-
-=====================  =============================================  ==================
-Fault                  Change                                         Floor runs failed
-=====================  =============================================  ==================
-``floor_ignored``      the decision ignores the floor                 8 of 8
-``floor_strict``       a peak exactly at the floor is removed         3 of 8
-``floor_other_epoch``  a batch takes the other epoch's floor          7 of 8
-``readback_missing``   0x03C reads 0                                  8 of 8
-=====================  =============================================  ==================
-
-No mutant of sign-off's draw for the ECO's configuration fell in the floor
-logic, and its survivors are those of release 1.1 (section 6).
-
-The release's twelve runs on the ECO netlist are run by sign-off's gate
-simulation of the ECO's configuration. On release 1.1's RTL every floor run
-fails twice, on the 0x03C read-back and on the reports of the peaks that
-the floor removes, and so does the slot-start bench.

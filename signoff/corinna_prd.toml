@@ -16,6 +16,30 @@ def   = "build/corinna_prd/final.def"
 gds   = "build/corinna_prd/final.gds"
 
 # ----------------------------------------------------------------------------
+# Floor bench
+# ----------------------------------------------------------------------------
+
+# The design's bench holds the twelve release runs, its limit. The PRACH
+# floor runs use the same testbench as a second bench, and the slot-start
+# sweep is a bench of its own. +cases is a path from tests/.
+[[extra_bench]]
+top      = "corinna_tb"
+files    = ["tb/corinna_tb_pkg.sv", "tb/corinna_tb.sv"]
+plusargs = ["+test=burst +case=edge +cases=cases/floor",
+            "+test=burst +case=max +cases=cases/floor",
+            "+test=burst +case=noise +cases=cases/floor",
+            "+test=burst +case=commit +cases=cases/floor",
+            "+test=config +case=commit +pace=1200 +cases=cases/floor",
+            "+test=burst +case=slot_new +cases=cases/floor",
+            "+test=burst +case=slot_old +cases=cases/floor",
+            "+test=resets +case=sweep +cases=cases/floor"]
+
+[[extra_bench]]
+top      = "slot_floor_tb"
+files    = ["tb/corinna_tb_pkg.sv", "tests/slot_floor/slot_floor_tb.sv"]
+plusargs = ["+cases=cases/floor"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -123,3 +147,38 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each fault of the floor logic must fail the floor runs, which print the
+# first error of every failing run.
+
+# max reports its peak at 0xFFFF x 2^12 - 1
+[[fault]]
+name    = "floor_ignored"
+patch   = "tests/faults/floor_ignored.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/floor_fault floor-bench"
+says    = "report 5 mismatch: got 4d14240003fffbff (PRACH occ 0 sym 13 preamble 5 advance 9 metric 03fffbff)"
+
+# max loses its peak at exactly 0xFFFF x 2^12
+[[fault]]
+name    = "floor_strict"
+patch   = "tests/faults/floor_strict.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/floor_fault floor-bench"
+says    = "expected 4d08100003fffc00 (PRACH occ 0 sym 13 preamble 2 advance 4 metric 03fffc00)"
+
+# commit loses the last preamble of the old epoch
+[[fault]]
+name    = "floor_other_epoch"
+patch   = "tests/faults/floor_other_epoch.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/floor_fault floor-bench"
+says    = "expected 4d08280000016b15 (PRACH occ 0 sym 13 preamble 2 advance 10 metric 00016b15)"
+
+# every case's read-back of 0x03C
+[[fault]]
+name    = "readback_missing"
+patch   = "tests/faults/readback_missing.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/floor_fault floor-bench"
+says    = "0x03c reads 00000000, expected"

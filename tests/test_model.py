@@ -615,7 +615,7 @@ def test_generator_file_format():
 
 def test_cases_match_the_model():
     names = sorted(os.listdir(CASES))
-    folders = [os.path.join(CASES, n) for n in names if os.path.isdir(os.path.join(CASES, n))]
+    folders = [os.path.join(CASES, n) for n in names if os.path.isfile(os.path.join(CASES, n, "beats.hex"))]
     assert [os.path.basename(f) for f in folders] == ["config", "prach", "pucch", "workload"]
     for folder in folders:
         ok, messages = check_case(folder)
