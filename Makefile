@@ -135,7 +135,8 @@ $(eval $(call layout_stage,pin_place,stages/2_3_macro_place.odb,stages/2_4_pin_p
 $(eval $(call layout_stage,tapcell,stages/2_4_pin_place.odb,stages/2_5_tapcell.odb,Taps))
 $(eval $(call layout_stage,pdn,stages/2_5_tapcell.odb,floorplan.odb,Power grid))
 $(eval $(call layout_stage,global_place,floorplan.odb,stages/3_1_global_place.odb,Placement))
-$(eval $(call layout_stage,detail_place,stages/3_1_global_place.odb,place.odb,Placement))
+$(eval $(call layout_stage,spare_cells,stages/3_1_global_place.odb,stages/3_2_spare_cells.odb,Spares))
+$(eval $(call layout_stage,detail_place,stages/3_2_spare_cells.odb,place.odb,Placement))
 
 # DEF copies serve the picture and the tools that can't read the database.
 $(BUILD)/%.def: $(BUILD)/%.odb
@@ -290,6 +291,10 @@ place: place-prd_corr abstract-prd_corr place-corinna_prd
 clean-%:
 	rm -rf $(BUILD)/$*
 
+# The island table of the integration notes is written from the final DEFs.
+spare-table: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def) FORCE
+	$(call spare_table,doc/spare_islands.rst)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -308,6 +313,14 @@ EARLY_VARS_corinna_prd = -D prd_corr_views=$(ABSTRACT_DIR)
 # $(call check_floorplan,level)
 check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.def \
                   --settings flow/settings/$(1).tcl $(foreach lef,$(LEFS_CHECK) $(LEFS_$(1)),--lef $(lef))
+
+# $(call check_spares,level,def)
+check_spares = $(PYTHON) scripts/check_spares.py $(1) $(BUILD)/$(1)/$(2) --report $(BUILD)/$(1)/reports/spare_cells.rpt \
+               $(foreach lef,$(LEFS_CHECK) $(LEFS_$(1)),--lef $(lef))
+
+# $(call spare_table,table)
+spare_table = $(PYTHON) scripts/spare_list.py $(foreach level,$(LEVELS),--def $(level)=$(BUILD)/$(level)/final.def) \
+              --table $(1)
 
 # Runs a check into its own log and prints its verdict and time. A check
 # that fails while its key is a row of signoff/pending is OPEN and does not
@@ -329,11 +342,18 @@ ci:
 ci-function:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-signoff-$(level))
 	@$(MAKE) --no-print-directory ci-reset-sweep
+	@$(MAKE) --no-print-directory ci-floor
 
 # The reset sweep from random start states takes minutes, so it runs as a
 # simulator target rather than in the sign-off bench.
 ci-reset-sweep: FORCE
 	$(call ci_step,reset-sweep,,$(MAKE) --no-print-directory -f tools/reset.mk RESET_BUILD=$(BUILD)/reset reset-sweep)
+
+# The sign-off bench leaves the floor runs and the slot-start bench to its
+# coverage and mutants, so CI also gives them a verdict of their own.
+ci-floor: FORCE
+	$(call ci_step,floor-bench,,$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(BUILD)/tb -j2 \
+	    floor-bench slot-floor)
 
 ci-layout:
 	@$(MAKE) --no-print-directory ci-flow
@@ -342,7 +362,6 @@ ci-layout:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-layout-$(level))
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-equiv-place-$(level) ci-equiv-final-$(level))
 	@$(MAKE) --no-print-directory ci-timing
-	@$(MAKE) --no-print-directory ci-eco
 
 ci-tests:
 	$(call ci_step,tests,,$(PYTHON) -m pytest -q tests)
@@ -364,6 +383,7 @@ ci-early-%: $(BUILD)/%/place.def FORCE
 
 ci-floorplan-%: $(BUILD)/%/place.def FORCE
 	$(call ci_step,floorplan-$*,check_floorplan,$(call check_floorplan,$*))
+	$(call ci_step,spares-$*,,$(call check_spares,$*,place.def) --output $(BUILD)/$*/reports/spare_check_place.rpt)
 
 # The top's checks read the partition's abstract.
 ci-early-corinna_prd ci-floorplan-corinna_prd: $(ABSTRACT_FILES)
@@ -387,7 +407,6 @@ include flow/timing.mk
 include flow/slew.mk
 include flow/handoff.mk
 include flow/growth.mk
-include $(wildcard eco/eco.mk)
 
 # Flat timing, port budgets and the SLVT share on the routed levels. A port
 # over its share is listed in signoff/pending.
@@ -399,7 +418,7 @@ ci-timing: FORCE
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-build signoff-runs signoff-own signoff-eco
+.PHONY: signoff signoff-build signoff-runs signoff-own
 
 # Layout checks of each routed level, one session for each mode's sign-off
 # constraints at SS. The checker judges them with the final stage reports.
@@ -437,14 +456,9 @@ SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
 SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd flat-timing port-budget slvt-share \
                 $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x reset-sweep \
-                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS) \
-                eco-build signoff-corinna_prd_eco $(SIGNOFF_ECO_CHECKS)
-
-# The ECO's steps follow the release's: its layout stage on the released
-# top, its whole sign-off run, and the release's own checks on its levels.
-SIGNOFF_ECO_CHECKS = eco-release-same eco-release-fault eco-except-check eco-register-fault eco-partition-power eco-equiv \
-                     eco-flat-timing eco-port-budget eco-slvt-share eco-clock-slew eco-scan-shift \
-                     eco-reset-x eco-reset-sweep eco-bench eco-bench-netlist eco-slot-floor eco-model-tests
+                floor-bench floor-bench-netlist slot-floor model-tests \
+                $(foreach level,$(LEVELS),spares-$(level)) spare-table \
+                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
 
 # Runs one step into its own log and adds its verdict to the list. A step
 # is OPEN where the open test holds, which still fails sign-off, because only
@@ -479,7 +493,6 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory signoff-runs
 	@$(MAKE) --no-print-directory signoff-own
-	@$(MAKE) --no-print-directory signoff-eco
 	@missing=""; for step in $(SIGNOFF_STEPS); do \
 	     grep -q "^[A-Z]* *$$step " $(SIGNOFF_STEPS_LOG)/verdicts.txt 2>/dev/null || missing="$$missing $$step"; \
 	 done; \
@@ -508,13 +521,16 @@ signoff-own:
 	@$(call signoff_step,scan-en-late,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) scan-en-late)
 	@$(call signoff_step,reset-x,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) reset-x)
 	@$(call signoff_step,reset-sweep,$(MAKE) --no-print-directory -f tools/reset.mk RESET_BUILD=$(BUILD)/reset reset-sweep)
+	@$(call signoff_step,floor-bench,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) floor-bench)
+	@$(call signoff_step,floor-bench-netlist,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) floor-bench-netlist)
+	@$(call signoff_step,slot-floor,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) slot-floor)
+	@$(call signoff_step,model-tests,$(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py)
+	@$(foreach level,$(LEVELS),$(call signoff_step,spares-$(level),$(call check_spares,$(level),final.def) \
+	    --output $(BUILD)/$(level)/reports/spare_check.rpt);)
+	@$(call signoff_step,spare-table,$(call spare_table,$(SIGNOFF_STEPS_LOG)/spare_islands.rst) && \
+	    tail -n +3 doc/spare_islands.rst > $(SIGNOFF_STEPS_LOG)/spare_islands_doc.rst && \
+	    tail -n +3 $(SIGNOFF_STEPS_LOG)/spare_islands.rst | cmp - $(SIGNOFF_STEPS_LOG)/spare_islands_doc.rst)
 	@$(foreach level,$(LEVELS),$(call signoff_step,layout-$(level), \
 	    $(MAKE) --no-print-directory layout-$(level) && ! grep -q '^OPEN ' $$log, \
 	    grep -q '^OPEN ' $$log && ! grep -q '^FAIL ' $$log);)
 	@$(foreach check,$(SIGNOFF_OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check));)
-
-# The ECO's stage time is logged beside the release's stages of the top.
-signoff-eco:
-	@$(call signoff_step,eco-build,$(MAKE) --no-print-directory eco-layout eco-design)
-	@$(call signoff_step,signoff-corinna_prd_eco,$(call whole_run,corinna_prd_eco),$(run_open))
-	@$(foreach check,$(SIGNOFF_ECO_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check));)

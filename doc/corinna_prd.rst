@@ -849,6 +849,80 @@ repair adds go down rather than up. Track usage after global routing stayed
 at 16.6% in the partition and 14.4% at the top (runs r6 and r7), with no
 overflow and no router violation.
 
+7.7 Spare cells
+---------------
+
+Both levels carry islands of spare cells, so that a later fix can be made
+in the metal layers alone. Every island is one strip of LVT cells in a
+row, 7.398 um long (2.00 um2), with the cells listed in the table below.
+
+=======================================  =====  ==============================
+Cell                                     Count  Instance names
+=======================================  =====  ==============================
+``SDFHx1`` (the design's scan flop)      2      ``spare_N_flop_0``, ``_1``
+``INVx2``, ``BUFx2``, ``BUFx4``          1 each ``spare_N_inv``, ``_buf2``, ``_buf4``
+``NAND2x1``, ``NOR2x1``                  2 each ``spare_N_nand2_0`` to ``_nor2_1``
+``AOI22x1``, ``OAI22x1``                 1 each ``spare_N_aoi22``, ``_oai22``
+``AO21x1``, ``OA21x2``                   1 each ``spare_N_ao21``, ``_oa21``
+``XOR2x2``                               1      ``spare_N_xor2``
+``TIELOx1``                              1      ``spare_N_tie``
+=======================================  =====  ==============================
+
+Every input of an island, the flops' ``CLK``, ``D``, ``SI`` and ``SE``
+included, is tied low by its ``TIELOx1`` on the net ``spare_N_low``, and
+every output is left open. A fix that uses a spare flop connects its clock
+pin to a leaf of the domain that it needs. The spare flops therefore join
+no scan chain, and their tied clock pins are reported apart by the layout
+check. They are counted apart from the design's cells in every figure of
+this specification.
+
+The islands are placed right after global placement and fixed, so that no
+later stage moves, resizes or removes them. The combinational spares and
+tie cells are dont_touch from insertion, and the spare flops from right
+after the clock tree, because the tree builder stops on a dont_touch
+register. A spare island keeps 3 um clear of every signal pin of the die,
+2 um clear of the partitions at the top (the placer blocks the lower layers
+a little past a partition's edge), clear of the top's upright M3 straps, of
+taps and of hard blockages, and one site clear of its neighbours. Every
+functional standard cell must lie within 25 um (Manhattan, cell centre to
+island centre) of an island, in the partition's lanes region and memory
+channels as in the spine and the top's channels.
+
+The grid points stand on a checkerboard of 22 um pitch, whose points cover
+every point within 22 um, and each island sits on the free row span
+nearest its point, at most 3 um away. Row points every 1 um along every
+second row stand for the cells, which therefore lie within 0.77 um of a
+point, so the insertion covers every point within 24.2 um. The grid leaves
+the channels between the macros, the strips above and below them and the
+die edges short, and islands are added there, each at the candidate strip
+that covers most of the points still uncovered. Islands that the added
+ones make redundant are dropped again. Of pitches 21, 22 and 23 um, 22 um
+gave the fewest islands in insertion trials on the partition's global
+placement (53, 50 and 53). The count follows from the coverage and is given
+in the table below (run s4).
+
+==================================  ============  ============
+Figure                              Partition     Top
+==================================  ============  ============
+islands (on the grid, added)        50 (32, 23)   56 (18, 38)
+islands dropped as redundant        5             0
+spare cells                         750           840
+spare cell area                     99.9 um2      111.8 um2
+share of the functional cell area   0.94%         1.38%
+limit of the share                  1%            2%
+farthest row point at insertion     24.20 um      24.16 um
+==================================  ============  ============
+
+Each island holds 2 flip-flops and 12 gates. Every cell has at least one
+island within 25 um, and at least 3 islands within 50 um in the partition
+and 2 at the top. The largest change that one region's islands can hold is
+therefore 2 flip-flops and 12 gates within 25 um of a place, and 4
+flip-flops and 24 gates (6 and 36 in the partition) within 50 um. This
+serves small fixes, such as an inverted condition, a missing term or a
+register of a few bits. A change of release 1.2's size (99 flip-flops and
+540 cells) would take more islands than a partition holds and remains an
+all-layer change.
+
 8 Verification
 ==============
 

@@ -212,13 +212,33 @@ pins                             the partition's pin order in R0 and MY, the top
                                  pins by edge
 budget                           partition port groups with shares and flat slack
 timing                           flat timing reports by group at SS and FF
+spares                           every spare cell of both levels with its island,
+                                 master, place, orientation and tie net, and the
+                                 island table of section 10
 ``MANIFEST.tsv``                 every view with its level, corner or mode, size,
                                  SHA-256, commit and run
 ===============================  ==================================================
 
 ASAP7 has a single RC set, so one SPEF of each level serves SS, TT and FF.
 
-10 Known limits
+10 Spare cells
+==============
+
+Both levels carry islands of spare cells for fixes in the metal layers
+alone (specification, section 7.7). Every spare is named ``spare_N_KIND``,
+with N its island, and every input of an island is tied low on the net
+``spare_N_low``, the flops' clock pins included. A fix connects the spares
+that it uses with new wires on M2 and above, disconnects their inputs from
+the tie net as needed, and joins a spare flop's ``CLK`` to a leaf of the
+domain that it needs. Spare outputs are open. Spare flops are on no scan
+chain, so a fix that keeps one must stitch it or leave it out of the chain
+counts. In the partition the positions are in its own outline, so in the
+mirrored instances ``u_corr_ne`` and ``u_corr_se`` an island stands at
+188 um less its x.
+
+.. include:: spare_islands.rst
+
+11 Known limits
 ===============
 
 The following are known limits of the hand-off.

@@ -235,6 +235,29 @@ $(HANDOFF_PIN_FILES) &: $(HANDOFF_WORK)/stamps/pins.stamp
 	    | tee $(HANDOFF_WORK)/logs/pins.log
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The island table and the list of spares come from the final DEFs of the
+# levels that HANDOFF_SPARE_LEVELS names. A hand-off of levels without
+# spare islands names none.
+HANDOFF_SPARE_LEVELS ?= $(LEVELS)
+HANDOFF_SPARE_DEFS    = $(foreach level,$(HANDOFF_SPARE_LEVELS),$(HANDOFF_SOURCE)/$(level)/final.def)
+HANDOFF_SPARE_FILES   = $(if $(HANDOFF_SPARE_LEVELS), \
+                            $(addprefix $(HANDOFF_BUILD)/spares/,spare_cells.csv spare_islands.rst))
+
+$(HANDOFF_WORK)/stamps/spares.stamp: $(HANDOFF_SPARE_DEFS) FORCE
+	$(call stamp_files,$@,$(HANDOFF_SPARE_DEFS) scripts/spare_list.py scripts/check_spares.py scripts/check_floorplan.py)
+
+$(HANDOFF_SPARE_FILES) &: $(HANDOFF_WORK)/stamps/spares.stamp
+	@mkdir -p $(HANDOFF_BUILD)/spares
+	@echo "[handoff] spare cells"
+	@$(PYTHON) scripts/spare_list.py \
+	    $(foreach level,$(HANDOFF_SPARE_LEVELS),--def $(level)=$(HANDOFF_SOURCE)/$(level)/final.def) \
+	    --table $(HANDOFF_BUILD)/spares/spare_islands.rst --csv $(HANDOFF_BUILD)/spares/spare_cells.csv \
+	    > $(HANDOFF_WORK)/logs/spares.log
+
+# ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 
@@ -314,7 +337,7 @@ KIT_LEFS            = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 handoff_views = $(foreach level,$(LEVELS),$(addprefix $(1)/$(level)/$(level), .gds .lef .v .pg.v .spef \
                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
                         $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))))
-HANDOFF_FILES = $(call handoff_views,$(HANDOFF_BUILD)) $(HANDOFF_PIN_FILES) \
+HANDOFF_FILES = $(call handoff_views,$(HANDOFF_BUILD)) $(HANDOFF_PIN_FILES) $(HANDOFF_SPARE_FILES) \
                 $(HANDOFF_BUILD)/budget/prd_corr_budget.tsv $(HANDOFF_BUILD)/timing/port_budget.rpt $(HANDOFF_GROUPS)
 
 HANDOFF_CHECKED = $(if $(filter $(HANDOFF_CHECK_DIR),$(HANDOFF_BUILD)),$(HANDOFF_FILES))

@@ -85,6 +85,9 @@ FLOP = re.compile(r"(ASYNC_)?(DFF|SDF)")
 LATCH = re.compile(r"D[HL]Lx")
 CLOCK_GATE = re.compile(r"ICGx")
 NOT_CELLS = re.compile(r"(FILLER|DECAP)")
+SPARE = re.compile(r"spare_(\d+)_")
+TIE_LOW = re.compile(r"TIELO")
+SPARE_FLOPS_PER_ISLAND = 2
 
 
 class Unreadable(Exception):
@@ -546,20 +549,24 @@ def check_outline(report, level, design, die_setting):
 
 def check_utilization(report, design, masters, die):
     """Macros, cells and taps over the partition's whole area, as the floorplan derives its 62%."""
-    cells = taps = macros = 0.0
-    for component in design.components.values():
+    cells = spares = taps = macros = 0.0
+    for name, component in design.components.items():
         macro = masters[component["master"]]
         area = macro.size[0] * macro.size[1]
         if macro.kind.startswith("BLOCK"):
             macros += area
         elif "WELLTAP" in macro.kind or macro.name.startswith("TAPCELL"):
             taps += area
+        elif SPARE.match(name):
+            spares += area
         elif macro.kind.startswith("CORE") and not NOT_CELLS.match(macro.name) and "SPACER" not in macro.kind:
             cells += area
     total = (die[2] - die[0]) * (die[3] - die[1])
-    share = 100.0 * (cells + taps + macros) / total
+    share = 100.0 * (cells + spares + taps + macros) / total
+    parts = f"cells {cells:,.0f} um2, taps {taps:,.0f} um2"
+    parts += f", spares {spares:,.0f} um2" if spares else ""
     report.item("utilization", share <= UTILIZATION_PCT,
-                f"{share:.1f}% (cells {cells:,.0f} um2, taps {taps:,.0f} um2 and macros {macros:,.0f} um2 "
+                f"{share:.1f}% ({parts} and macros {macros:,.0f} um2 "
                 f"of {total:,.0f} um2, at most {UTILIZATION_PCT:g}%)")
 
 
@@ -815,6 +822,9 @@ class Netlist:
                     if pin.startswith("scan_out"):
                         stops.append(("port", pin))
                     continue
+                # Spares hang on their islands' tie nets, never on a chain.
+                if SPARE.match(instance):
+                    continue
                 if self.direction((instance, pin)) != "INPUT":
                     continue
                 master = self.master(instance)
@@ -888,6 +898,36 @@ def trace_chains(netlist, count):
     return chains
 
 
+def spare_driver(netlist, net):
+    """The tie cell that drives a net alone, or None."""
+    drivers = [term for term in netlist.design.nets.get(net, []) if netlist.direction(term) == "OUTPUT"]
+    if len(drivers) != 1 or drivers[0][0] == "PIN":
+        return None
+    return drivers[0][0] if TIE_LOW.match(netlist.master(drivers[0][0]).name) else None
+
+
+def check_spare_flops(report, design, netlist):
+    """Two spare flip-flops an island, each off the chains with its inputs tied low and its output free."""
+    islands = {int(SPARE.match(name)[1]) for name in design.components if SPARE.match(name)}
+    spares = sorted(name for name, component in design.components.items()
+                    if SPARE.match(name) and FLOP.match(component["master"]))
+    wanted = SPARE_FLOPS_PER_ISLAND * len(islands)
+    faults = []
+    if len(spares) != wanted:
+        faults.append(f"{len(spares)} spare flip-flops in {len(islands)} islands, not {wanted}")
+    for name in spares:
+        for pin in netlist.signal_pins(name, "INPUT"):
+            net = netlist.net_of.get((name, pin))
+            if net is None or spare_driver(netlist, net) is None:
+                faults.append(f"{name}/{pin} is on {net or 'no net'}, not a tie net")
+        for pin in netlist.signal_pins(name, "OUTPUT"):
+            net = netlist.net_of.get((name, pin))
+            if net is not None and len(design.nets[net]) > 1:
+                faults.append(f"{name}/{pin} drives {net}")
+    report.none("scan/spares", faults, f"{len(spares)} spare flip-flops in {len(islands)} islands, "
+                                       f"tied low and off every chain")
+
+
 def check_scan(report, level, design, masters, count, partition_count):
     """Chains as the interface numbers them: at the top, each partition's chains in the order of INSTANCES, then
     the top's clk chains, and its apb_clk chains last."""
@@ -907,10 +947,12 @@ def check_scan(report, level, design, masters, count, partition_count):
     report.none("scan/length", long_chains, f"longest {max(lengths, default=0)} flip-flops (at most {CHAIN_FLOPS})")
 
     on_chain = {flop for flops, _, _, _ in chains.values() for flop in flops}
-    flops = [name for name, component in design.components.items() if FLOP.match(component["master"])]
+    flops = [name for name, component in design.components.items()
+             if FLOP.match(component["master"]) and not SPARE.match(name)]
     plain = [name for name in flops if name not in on_chain]
     report.none("scan/coverage", [f"{len(plain)} flip-flops on no chain, such as {plain[0]}"] if plain else [],
-                f"all {len(flops)} flip-flops on a chain")
+                f"all {len(flops)} flip-flops on a chain, spares apart")
+    check_spare_flops(report, design, netlist)
 
     mixed = []
     if level == "prd_corr":

@@ -29,8 +29,8 @@ MODES = ("func", "shift")
 CHECK_HEAD = ("design", "mode", "corner")
 CHECK_FIGURES = (
     "unmatched sdc objects", "other sdc warnings", "unconstrained endpoints", "unread inputs",
-    "inputs without delay", "outputs without delay", "unclocked registers", "setup WNS (ps)",
-    "hold WNS (ps)", "macros", "macro faults", "open supply pins", "VDD grid faults",
+    "inputs without delay", "outputs without delay", "unclocked registers", "spare clock pins on a tie net",
+    "setup WNS (ps)", "hold WNS (ps)", "macros", "macro faults", "open supply pins", "VDD grid faults",
     "VSS grid faults", "nets with pins", "nets without wires", "router violations",
 )
 
@@ -47,6 +47,11 @@ DRC_REPORT = "finish_drc.rpt"
 UNTIMED_PS = 1e20
 
 FIGURE_LINE = re.compile(r"(\S.*?)(?:\s{2,}|\s(?=\S+$))(\S.*)$")
+
+# A spare flop's clock pin on its island's tie net, as the layout script
+# lists it with the cells that it found.
+SPARE_CLOCK = "spare clock pins on a tie net"
+SPARE_CLOCK_PIN = re.compile(r"spare_\d+_\w+/CLK \(SDFH\w+\) on \S+ from \S+/\S+ \(TIELO\w+\)")
 
 
 class Unreadable(Exception):
@@ -179,8 +184,20 @@ def judge(level, checks, stage, markers):
                 details += checks[mode][1][name]
         return bool(counts), ", ".join(counts) or "none", details
 
-    items.append(("unconstrained", *per_mode(
-        ("unconstrained endpoints", "inputs without delay", "outputs without delay", "unclocked registers"))))
+    failed, summary, details = per_mode(
+        ("unconstrained endpoints", "inputs without delay", "outputs without delay", "unclocked registers"))
+    spares = []
+    for mode in modes:
+        figures, lines = checks[mode]
+        count = int(figures[SPARE_CLOCK])
+        odd = [f"{mode}: not a spare clock pin on a tie net: {line}" for line in lines[SPARE_CLOCK]
+               if not SPARE_CLOCK_PIN.fullmatch(line)]
+        if len(lines[SPARE_CLOCK]) != count:
+            odd.append(f"{mode}: {count} spare clock pins counted and {len(lines[SPARE_CLOCK])} listed")
+        failed |= bool(odd)
+        details += odd
+        spares.append(f"{mode} {count}")
+    items.append(("unconstrained", failed, f"{summary}; {SPARE_CLOCK}: {', '.join(spares)}", details))
     items.append(("sdc_unmatched", *per_mode(("unmatched sdc objects",))))
 
     failed, summary, details = layout(("macro faults",))

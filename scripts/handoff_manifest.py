@@ -17,7 +17,7 @@ from pathlib import Path
 COLUMNS = ["file", "kind", "level", "corner", "mode", "bytes", "sha256", "commit", "dirty", "run", "source"]
 KINDS = [(r"\.gds$", "gds"), (r"\.lef$", "lef"), (r"\.lib$", "liberty"), (r"\.pg\.v$", "netlist with supply"),
          (r"\.v$", "netlist"), (r"\.spef$", "spef"), (r"\.sdc$", "sdc"), (r"^pins/", "pins"),
-         (r"^budget/", "budget"), (r"^timing/", "timing"), (r"^readback\.rpt$", "read-back")]
+         (r"^budget/", "budget"), (r"^timing/", "timing"), (r"^spares/", "spares"), (r"^readback\.rpt$", "read-back")]
 
 
 def sha256(path):

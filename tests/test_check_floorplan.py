@@ -1,9 +1,11 @@
 # ============================================================================
 # test_check_floorplan.py    floorplan check against written partition DEFs
 # ============================================================================
-"""The floorplan check passes a partition and a top laid out as planned, and
-fails them with a turned macro or partition, pins off their edges, a wide
-channel and broken or mixed scan chains, and a DEF that it cannot read."""
+"""The floorplan check passes a partition and a top laid out as planned, with
+or without spare islands, and fails them with a turned macro or partition,
+pins off their edges, a wide channel, broken or mixed scan chains, a flop off
+its chain, spare flops other than two an island or on a chain, and a DEF that
+it cannot read."""
 
 import subprocess
 import sys
@@ -58,11 +60,35 @@ PIN_SPANS = [("smp_", MIDDLE + 86.0, MIDDLE + 73.0), ("bank_", MIDDLE + 72.0, MI
              ("met_", MIDDLE - 2.0, MIDDLE - 28.0), ("scan_", MIDDLE - 30.0, MIDDLE - 48.0)]
 
 
+# Spares of an island: kind, cell and inputs. Every input hangs on the
+# island's tie net and every output is left open.
+SPARE_CELLS = [
+    ("inv_0", "INVx2", "A"), ("buf_0", "BUFx2", "A"), ("buf_1", "BUFx4", "A"), ("nand2_0", "NAND2x1", "A B"),
+    ("nand2_1", "NAND2x1", "A B"), ("nor2_0", "NOR2x1", "A B"), ("nor2_1", "NOR2x1", "A B"),
+    ("aoi22_0", "AOI22x1", "A1 A2 B1 B2"), ("oai22_0", "OAI22x1", "A1 A2 B1 B2"), ("ao21_0", "AO21x1", "A1 A2 B"),
+    ("oa21_0", "OA21x2", "A1 A2 B"), ("xor2_0", "XOR2x1", "A B"), ("flop_0", "SDFHx1", "CLK D SE SI"),
+    ("flop_1", "SDFHx1", "CLK D SE SI"), ("tie", "TIELOx1", ""),
+]
+
+
 def um(value):
     return int(round(value * DBU))
 
 
-def partition_def(turn_macro=False, pin_north=None, wide_channel=False, break_chain=None):
+def spare_island(island, x, y, drop=()):
+    """Components and nets of one spare island whose cells start at (x, y)."""
+    components, terms = [], [f"( spare_{island}_tie L )"]
+    for index, (kind, cell, inputs) in enumerate(SPARE_CELLS):
+        name = f"spare_{island}_{kind}"
+        if kind in drop:
+            continue
+        components.append(f"- {name} {cell}_ASAP7_75t_L + FIXED ( {um(x + index * 1.35)} {um(y)} ) N ;")
+        terms += [f"( {name} {pin} )" for pin in inputs.split()]
+    return components, [f"- spare_{island}_tie {' '.join(terms)} + USE SIGNAL ;"]
+
+
+def partition_def(turn_macro=False, pin_north=None, wide_channel=False, break_chain=None, islands=0,
+                  unchained=False, drop_spare=()):
     components, pins, nets = [], [], []
 
     for column, (x, stack) in enumerate(COLUMNS):
@@ -95,8 +121,15 @@ def partition_def(turn_macro=False, pin_north=None, wide_channel=False, break_ch
         nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( {flop} SI ) + USE SIGNAL ;")
         end = "" if chain == break_chain else f" ( PIN scan_out[{chain}] )"
         nets.append(f"- chain_{chain}_q ( {flop} QN ){end} + USE SIGNAL ;")
+    if unchained:
+        components.append(f"- u_lane.loose_reg {FLOP} + PLACED ( {um(121.0)} {um(40.0)} ) N ;")
+        clock.append("( u_lane.loose_reg CLK )")
     nets.append(f"- clk {' '.join(clock)} + USE CLOCK ;")
     components.append(f"- tap_0 TAPCELL_ASAP7_75t_L + PLACED ( {um(100.0)} {um(10.0)} ) N ;")
+    for island in range(islands):
+        cells, tie = spare_island(island, 110.0 + 30.0 * (island % 2), 20.0 + 30.0 * (island // 2), drop_spare)
+        components += cells
+        nets += tie
 
     special = [f"- {supply} ( * {supply} ) + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 {um(offset)} ) ( {um(WIDTH)} {um(offset)} ) "
                f"NEW M2 18 + SHAPE FOLLOWPIN ( 0 {um(offset)} ) ( {um(WIDTH)} {um(offset)} ) "
@@ -214,6 +247,37 @@ class CheckFloorplan(unittest.TestCase):
         result = self.run_check(partition_def())
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertNotIn("MISS", result.stdout)
+
+    def test_a_partition_with_spares_passes(self):
+        result = self.run_check(partition_def(islands=4))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertNotIn("MISS", result.stdout)
+        self.assertIn("PASS  scan/coverage: all 20 flip-flops on a chain, spares apart", result.stdout)
+        self.assertIn("PASS  scan/spares: 8 spare flip-flops in 4 islands, tied low and off every chain", result.stdout)
+        self.assertIn("spares 8 um2", result.stdout)
+
+    def test_a_functional_flop_off_its_chain_fails_beside_spares(self):
+        result = self.run_check(partition_def(islands=4, unchained=True))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        misses = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("MISS")}
+        self.assertEqual(misses, {"scan/coverage"})
+        self.assertIn("1 flip-flops on no chain, such as u_lane.loose_reg", result.stdout)
+
+    def test_a_spare_flop_count_other_than_two_an_island_fails(self):
+        result = self.run_check(partition_def(islands=4, drop_spare=("flop_1",)))
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        misses = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("MISS")}
+        self.assertEqual(misses, {"scan/spares"})
+        self.assertIn("4 spare flip-flops in 4 islands, not 8", result.stdout)
+
+    def test_a_spare_flop_on_a_chain_fails(self):
+        text = partition_def(islands=1).replace("( spare_0_flop_0 SI ) ", "")
+        text = text.replace("( u_lane.chain_4_reg QN )", "( u_lane.chain_4_reg QN ) ( spare_0_flop_0 SI )")
+        result = self.run_check(text)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        misses = {line.split()[1].rstrip(":") for line in result.stdout.splitlines() if line.startswith("MISS")}
+        self.assertEqual(misses, {"scan/spares"})
+        self.assertIn("spare_0_flop_0/SI is on chain_4_q, not a tie net", result.stdout)
 
     def test_bad_partition_fails(self):
         result = self.run_check(partition_def(turn_macro=True, pin_north="smp_valid", wide_channel=True,

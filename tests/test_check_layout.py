@@ -2,8 +2,10 @@
 # test_check_layout.py    layout items on written check and stage reports
 # ============================================================================
 """The layout checker passes a clean routed level and fails each item on a
-report that breaks it. A pending row makes the item OPEN, which still fails
-under --strict. Missing, unknown or unread report lines are refused."""
+report that breaks it. Spare clock pins on a tie net are counted apart and
+fail only where the report does not show them as such. A pending row makes
+the item OPEN, which still fails under --strict. Missing, unknown or unread
+report lines are refused."""
 
 import subprocess
 import sys
@@ -24,7 +26,7 @@ def check_report(mode, changes=None, details=None, design=LEVEL, drop=(), extra=
         "design": design, "mode": mode, "corner": "SS",
         "unmatched sdc objects": 0, "other sdc warnings": 0, "unconstrained endpoints": 0,
         "unread inputs": 0, "inputs without delay": 0, "outputs without delay": 0,
-        "unclocked registers": 0, "setup WNS (ps)": 22.0, "hold WNS (ps)": 26.2, "macros": 10,
+        "unclocked registers": 0, "spare clock pins on a tie net": 0, "setup WNS (ps)": 22.0, "hold WNS (ps)": 26.2, "macros": 10,
         "macro faults": 0, "open supply pins": 0, "VDD grid faults": 0, "VSS grid faults": 0,
         "nets with pins": 82599, "nets without wires": 0, "router violations": 0,
     }
@@ -57,6 +59,10 @@ FINISH_CHECKS = {
     "router violations": 0, "antenna violations": 0, "unplaced cells": 0,
     "scan chains traced": 20, "scan chain faults": 0,
 }
+
+# Spare clock pins as the layout script lists them.
+SPARE_PINS = [f"spare_{island}_flop_{flop}/CLK (SDFHx1_ASAP7_75t_L) on spare_{island}_tie from "
+              f"spare_{island}_tie/L (TIELOx1_ASAP7_75t_L)" for island in (3, 4) for flop in (0, 1)]
 
 MARKER = "violation type: Metal Spacing\n\tsrcs: net:_011339_ net:VSS\n\tbbox = (16.6960, 92.6400) - (16.7200, 92.6880) on Layer M4\n"
 
@@ -146,6 +152,46 @@ class CheckLayout(unittest.TestCase):
     def test_an_unclocked_register_fails(self):
         self.write("func.rpt", check_report("func", {"unclocked registers": 1}))
         self.assert_fails("unconstrained", self.run_check())
+
+    def test_spare_clock_pins_on_a_tie_net_are_counted_apart(self):
+        for mode in ("func", "shift"):
+            self.write(f"{mode}.rpt", check_report(mode, {"spare clock pins on a tie net": 4},
+                                                   {"spare clock pins on a tie net": SPARE_PINS}))
+        result = self.run_check()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.verdict(result, "unconstrained"), "PASS")
+        self.assertIn("func: none; shift: none; spare clock pins on a tie net: func 4, shift 4", result.stdout)
+
+    def test_another_unclocked_pin_beside_spare_clock_pins_fails(self):
+        self.write("func.rpt", check_report("func", {"unclocked registers": 1, "spare clock pins on a tie net": 4},
+                                            {"unclocked registers": ["u_lane/sum_reg/CLK"],
+                                             "spare clock pins on a tie net": SPARE_PINS}))
+        result = self.run_check()
+        self.assert_fails("unconstrained", result)
+        self.assertIn("func: 1 unclocked registers; shift: none; spare clock pins on a tie net: func 4, shift 0",
+                      result.stdout)
+        self.assertIn("func: u_lane/sum_reg/CLK", result.stdout)
+
+    def test_a_spare_clock_pin_driven_by_no_tie_cell_fails(self):
+        pins = SPARE_PINS[:3] + [SPARE_PINS[3].replace("(TIELOx1_ASAP7_75t_L)", "(BUFx2_ASAP7_75t_L)")]
+        self.write("shift.rpt", check_report("shift", {"spare clock pins on a tie net": 4},
+                                             {"spare clock pins on a tie net": pins}))
+        result = self.run_check()
+        self.assert_fails("unconstrained", result)
+        self.assertIn("shift: not a spare clock pin on a tie net: spare_4_flop_1/CLK", result.stdout)
+
+    def test_spare_clock_pins_counted_but_not_listed_fail(self):
+        self.write("func.rpt", check_report("func", {"spare clock pins on a tie net": 5},
+                                            {"spare clock pins on a tie net": SPARE_PINS}))
+        result = self.run_check()
+        self.assert_fails("unconstrained", result)
+        self.assertIn("func: 5 spare clock pins counted and 4 listed", result.stdout)
+
+    def test_a_report_without_the_spare_clock_figure_is_refused(self):
+        self.write("shift.rpt", check_report("shift", drop=("spare clock pins on a tie net",)))
+        result = self.run_check()
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("no spare clock pins on a tie net", result.stderr)
 
     def test_an_sdc_object_that_matches_nothing_fails(self):
         self.write("shift.rpt", check_report("shift", {"unmatched sdc objects": 1},

@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         continue
     }
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     foreach iterm [[$clock_pin getNet] getITerms] {
         if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
             set tree_built 1

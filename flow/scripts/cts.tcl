@@ -130,9 +130,20 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter {*}$tree_options \
     {*}$::env(CTS_TOOL_OPTIONS)
 
+# The spare flops are held from here on. A dont_touch register stops the
+# tree builder, so they got it only now.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "spare flops held: $spare_flops"
+
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]

@@ -90,7 +90,8 @@ proc setup_gaps {option path} {
 }
 
 # An input port that drives nothing ends no path. It is listed as unread and
-# left to sign-off's structure check.
+# left to sign-off's structure check. The spares' inputs sit on constant tie
+# nets, so the timer lists none of them here, and one that shows up fails.
 lassign [setup_gaps -unconstrained_endpoints $base.unconstrained.txt] count names
 set endpoints {}
 set unread {}
@@ -109,11 +110,59 @@ figure "unread inputs" [llength $unread] [lrange $unread 0 [expr {$listed - 1}]]
 foreach {name option} {
     "inputs without delay"    -no_input_delay
     "outputs without delay"   -no_output_delay
-    "unclocked registers"     -no_clock
 } {
     lassign [setup_gaps $option $base.[string trimleft $option -].txt] count names
     figure $name $count [lrange $names 0 [expr {$listed - 1}]]
 }
+
+# The spare flops are unclocked by design, because a metal-only fix joins
+# the clock pin of the one it takes to a leaf of its domain. A pin is split
+# off only as the CLK of a spare_* SDFH instance whose net a TIELO cell
+# drives alone, and each such pin is listed with that evidence.
+proc spare_clock_pin {name} {
+    global block
+    if {![regexp {^(spare_\d+_\w+)/CLK$} $name -> inst_name]} {
+        return ""
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1} {
+        return ""
+    }
+    set driver [lindex $drivers 0]
+    set tie    [[$driver getInst] getMaster]
+    if {![string match TIELO* [$tie getName]]} {
+        return ""
+    }
+    return "$name ([[$inst getMaster] getName]) on [$net getName] from\
+            [[$driver getInst] getName]/[[$driver getMTerm] getName] ([$tie getName])"
+}
+
+lassign [setup_gaps -no_clock $base.no_clock.txt] count names
+set unclocked {}
+set spare_clocks {}
+foreach name $names {
+    set evidence [spare_clock_pin $name]
+    if {$evidence eq ""} {
+        lappend unclocked $name
+    } else {
+        lappend spare_clocks $evidence
+    }
+}
+figure "unclocked registers" [llength $unclocked] [lrange $unclocked 0 [expr {$listed - 1}]]
+figure "spare clock pins on a tie net" [llength $spare_clocks] $spare_clocks
 
 # ----------------------------------------------------------------------------
 # Slack

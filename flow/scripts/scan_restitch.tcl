@@ -23,8 +23,9 @@ proc net_driver {net} {
     return NULL
 }
 
+# Spare flops have their scan pins tied and join no chain.
 proc is_scan_flop {inst} {
-    string match SDF* [[$inst getMaster] getName]
+    expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 proc is_repeater {inst} {
@@ -390,7 +391,7 @@ while {$again} {
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
             continue
         }
-        if {[string match clkbuf* [$inst getName]]} {
+        if {[string match clkbuf* [$inst getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         odb::dbInst_destroy $inst

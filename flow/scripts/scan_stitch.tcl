@@ -87,7 +87,7 @@ set flops_of [dict create]
 set unclocked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match SDF* [$master getName]]} {
+    if {![string match SDF* [$master getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]

@@ -151,6 +151,42 @@ set place_seed          1
 set place_setup_margin  10
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Islands of LVT spares stand on a checkerboard of grid points
+# 22.0 um apart, so every row point lies within 22.0 um (Manhattan) of
+# a grid point. An island may sit up to the search distance from its
+# point, and row points left beyond the reach get islands of their own
+# (specification, section 7.7). Islands keep clear of the die's signal pins
+# and of the blocks by their clearances. The island limit holds the spares
+# to their share of the cell area.
+set spare_pitch            22.0
+set spare_search           3.0
+set spare_reach            24.2
+set spare_pin_clearance    3.0
+set spare_block_clearance  0.0
+set spare_island_limit     52
+set spare_tie_cell         TIELOx1_ASAP7_75t_L
+set spare_island {
+    flop_0   SDFHx1_ASAP7_75t_L
+    nand2_0  NAND2x1_ASAP7_75t_L
+    nor2_0   NOR2x1_ASAP7_75t_L
+    aoi22    AOI22x1_ASAP7_75t_L
+    ao21     AO21x1_ASAP7_75t_L
+    inv      INVx2_ASAP7_75t_L
+    tie      TIELOx1_ASAP7_75t_L
+    buf2     BUFx2_ASAP7_75t_L
+    buf4     BUFx4_ASAP7_75t_L
+    oai22    OAI22x1_ASAP7_75t_L
+    oa21     OA21x2_ASAP7_75t_L
+    xor2     XOR2x2_ASAP7_75t_L
+    nand2_1  NAND2x1_ASAP7_75t_L
+    nor2_1   NOR2x1_ASAP7_75t_L
+    flop_1   SDFHx1_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
