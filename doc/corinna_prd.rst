@@ -791,6 +791,10 @@ flat reference of clk ports    none        flat mean   hold into ``clk`` inputs,
 setup repair margin            5 ps        45 ps       every endpoint
 setup kept by hold repair      5 ps        60 ps       the setup slack below which hold repair
                                                        adds no delay to a path
+input hold allowance           6 ps        none        hold into the partition's inputs, in layout,
+                                                       beyond the hold margin
+ECO recovery bound             25 ps       70 ps       the setup slack below which the routed ECO
+                                                       takes out idle hold cells first
 =============================  ==========  ==========  ==============================================
 
 The register-to-register paths inside either level time the same flat as
@@ -839,6 +843,35 @@ therefore adds no delay to a path with less than 60 ps of setup slack,
 which is 49.2 ps and the 8.7 ps of the reference rounded up. With that
 bound the same paths kept +68.3 ps in the flow, and sign-off read
 +59.3 ps (run r7).
+
+Release 1.3 rebuilt the top from its folded RTL, and its first layout
+(run s1) read +40.5 ps of setup at sign-off. Its binding paths from
+``rpt_ready`` into the report queue carried three hold cells that the
+global-route stage's repair had placed on estimated wires, where the
+extracted hold slack at FF was then 41.7 ps. The routed ECO therefore takes
+out every hold cell that extraction shows idle. A cell goes where each
+endpoint behind it keeps the 3 ps hold margin and a 2 ps guard at SS and FF
+without its delay and that of the cells already taken out in the same
+pass. The cells on paths below the recovery bound of setup go first, and
+up to three passes each judge the cells left on the timing that the pass
+before left. The bound is 70 ps at the top, which is the +55.9 ps that
+release 1.3 must keep at sign-off with the 9 ps by which sign-off read the
+``rpt_ready`` paths below the flow in run r7, rounded up, and 25 ps in the
+partition, its +21.3 ps rounded up. A hold cell between an input port and logic,
+or at an output port, stays, because every switching port keeps a buffer.
+A hold miss that the ECO's own route leaves gets a ``BUFx2`` at the
+missing endpoint's pin, because the resizer's hold repair put three
+buffers in a row on one late path for a miss of 3 ps. In run s4 the ECO
+took out 688 of the top's 1,948 hold cells and 79 of the partition's
+1,988, and the top's last hold misses after the ECO's route took 21
+endpoint cells.
+
+The partition's inputs are held 6 ps beyond the hold margin in layout.
+Sign-off counts every input from the register nearest the mean clock
+arrival that it finds in its own session, and in run s1 its register read
+the hold of ``scan_in[8]`` into ``u_metric.queue[7][22]`` at -1.3 ps, 6.2 ps
+below the flow's layout session (+4.9 ps). The top's ``clk`` ports keep
+the flat reference described above.
 
 Hold repair alone may use the kit's HB hold cells, which the flow otherwise
 bars for congestion with the other fractional-drive cells, so synthesis and

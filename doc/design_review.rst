@@ -190,7 +190,8 @@ The plan of release 1.2 adds the PRACH floor as a functional ECO on the
 routed top of release 1.1. Its review found the faults H1 to H5, and the
 review of release 1.1 found K1. Each is given in the table below with its
 fix and the run or test that shows it. Run e1 is the ECO's layout on the
-released top of run r7.
+released top of run r7, and the make targets and patches named here are
+those of release 1.2's commit ac43aaf.
 
 ====  ==========================================  ========  ==============================================  ==================================  ==========================
 ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
@@ -201,8 +202,8 @@ H1    The ``apb`` run writes every unlisted       high      The patch lists 0x03
                                                                                                             ``eco/patches/30_tb.patch``         floor runs on the ECO
                                                                                                                                                 netlist; the diff holds
                                                                                                                                                 two table lines
-H2    The router moves neighbouring wires and     high      After the ECO's route every endpoint is timed   ``eco_check.rpt`` of run e1,        62.3 / 1.9 ps after the
-      clock trunks, and nothing timed the top's             at SS and FF on extracted wires, and those      whole sign-off of                   route, 68.2 / 3.1 ps
+H2    The router moves neighbouring wires and     high      After the ECO's route every endpoint is timed   ``eco_check.rpt`` of run e1,        62.7 / 1.2 ps after the
+      clock trunks, and nothing timed the top's             at SS and FF on extracted wires, and those      whole sign-off of                   route, 67.9 / 3.2 ps
       worst hold path again after routing                   below the margins are repaired and routed       ``corinna_prd_eco``                 after one round (SS
                                                             again                                                                               setup / FF hold)
 H3    The floor changes the report queue's        medium    The ECO's setup repair and the setup that its   whole sign-off of                   sign-off setup +60.9 ps
@@ -221,4 +222,64 @@ K1    One figure carried several values: top      low       Each figure is given
       routed cells of the design 332,698 and                repair left in the final layout, and the                                            in the design; 332,698
       332,703                                               design's routed cells are the top's 41,950                                          routed cells
                                                             and four partitions of 72,687
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+
+7 Review of the re-spin plan
+============================
+
+Release 1.3 folds release 1.2's floor into the RTL and places spare-cell
+islands in both levels (specification, section 7.7). The plan's review
+found P1 to P5, the review of release 1.2 as landed found L1 and L2, and
+the re-spin's own runs found Q1 to Q4. Each is given in the table below
+with its fix and the run or test that shows it. Run s4 is the re-spin's
+layout of both levels.
+
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+P1    Spare flops have SI, SE and CLK tied. The   high      The stitch, the reordering after the tree and   CI's flow and floorplan check,      the floorplan check counts
+      reordering after the tree stops on a tie              the floorplan check's chain coverage skip       ``tests/test_check_floorplan.py``,  100 and 112 spare flops
+      cell, the stitch finds no clock port, and             ``spare_*`` by query, and the check counts      scan shift through every chain      apart (twice 50 and 56
+      the floorplan check fails on flops on no              the spare flops apart and fails unless they                                         islands), a functional flop
+      chain                                                 are twice the islands or another flop is off                                        left off its chain fails
+                                                            a chain
+P2    A dont_touch flop stops the tree builder,   high      Combinational spares and tie cells are          clock-tree stage log, layout        tree log: 100 and 112 spare
+      and a spare flop with a tied clock is an              dont_touch at insertion, spare flops from       check figures,                      flops held; layout check:
+      unclocked register that the layout check              right after the tree. The layout check          ``tests/test_check_layout.py``      100 and 112 spare clock
+      fails                                                 reports spare clock pins on a tie net as a                                          pins on a tie net, no other
+                                                            figure of its own and fails on any other                                            unclocked pin
+                                                            unclocked pin
+P3    The register-order fault only moves a       medium    Dropped with the netlist patch that it          ``faults`` of the top's whole       four floor faults caught,
+      field inside a packed structure, so as a              guarded. The four floor faults are              sign-off, ``lock``                  lock passes in both
+      fault on the floor runs it would pass                 ``tests/faults`` patches opening with                                               configurations
+                                                            'deliberate test bug'
+P4    The spine's islands could not hold          medium    AO21 and OA21 join the islands, the top may     spare-cell check of both levels     coverage within 25 um at
+      release 1.2's change, and the APB port                take 2% of its cell area, islands also stand                                        both levels, 0.94% and
+      buffers lie far from the spine                        in the top's channels, the count follows the                                        1.38% of the cell area
+                                                            coverage, and the specification states the
+                                                            largest change one region holds
+P5    The plan's targets were looser than         low       The stricter value of each: +21.3 / +55.9 ps,   whole sign-off runs of both levels  see the README's targets
+      release 1.1's                                         73,500 / 46,000 cells, below 96.49 /
+                                                            423.13 mW
+L1    The ECO check's figures were given as       low       Each is given once from ``eco_check.rpt``, and  the run record and design review    62.7 / 1.2 and 67.9 / 3.2 ps
+      62.3 / 1.9 and 68.2 / 3.1 ps in the H2                the run table names its own source (the final   against ``eco_check.rpt``           in both; +68.7 ps is the
+      row, 62.7 / 1.2 and 67.9 / 3.2 ps in the              stage report with the functional                                                    final stage report's
+      run record, and +68.7 ps in the run table             constraints)
+L2    Under the release bars the floor was        medium    The four floor faults are ``[[fault]]``         ``faults`` of the top's whole       each fault fails 3 to 8 of
+      judged only by own steps outside the                  entries of the top's configuration whose        sign-off                            the 8 floor runs
+      sign-off                                              command runs the floor runs
+Q1    Hold cells that the global-route stage      high      The routed ECO takes out every hold cell that   ``eco.rpt`` and                     688 of 1,948 hold cells
+      placed on estimated wires held the          (run s1)  extraction shows idle, the late paths first,    ``eco_recovery.rpt`` of run s4,     out at the top; sign-off
+      ``rpt_ready`` paths to +40.5 ps at                    and mends the ECO's own last hold misses with   whole sign-off of the top           setup +40.5 ps in run s1,
+      sign-off, with 41.7 ps of hold to spare               a cell at each endpoint                                                             +66.0 ps in run s4
+Q2    Sign-off read the partition's input hold    high      Layout holds the partition's inputs 6 ps        whole sign-off of the partition     -1.3 ps in run s1, +2.9 ps
+      at -1.3 ps (``scan_in[8]``), because it     (run s1)  beyond the hold margin                                                              in run s3
+      picks its reference register in a session
+      of its own
+Q3    Fixed spare flops failed the placement      medium    Islands keep 2 um clear of the partitions and   placement check of the detailed     no placement fault at
+      check where the top's upright M3 straps     (run s1)  clear of upright supply wires on M2 and M3      placement stage                     either level
+      and a partition's edge block M2
+Q4    The resizer's buffer removal keeps a        low       The ECO takes each idle cell out itself and     ``eco.rpt`` of run s4               no cell kept by the
+      buffer next to a port (38 idle hold cells   (run s4)  moves its loads, and keeps a hold cell only                                         resizer's rule
+      at the top stayed)                                    where a port would lose its buffer
 ====  ==========================================  ========  ==============================================  ==================================  ==========================

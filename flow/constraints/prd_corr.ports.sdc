@@ -30,6 +30,19 @@ foreach {ports direction share} $prd_corr_port_budget {
     set_${direction}_delay {*}$clk_outside -min 0 $objects
 }
 
+# Layout holds the inputs 6 ps beyond the hold margin, because sign-off
+# picks its reference register in a session of its own. In run s1 its
+# choice read the hold of scan_in[8] 6.2 ps below the flow's layout session
+# (specification, section 7.6).
+if {$constraint_mode eq "layout"} {
+    set input_hold_allowance 6
+    foreach {ports direction share} $prd_corr_port_budget {
+        if {$direction eq "input"} {
+            set_input_delay {*}$clk_outside -min -$input_hold_allowance [get_ports $ports]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------

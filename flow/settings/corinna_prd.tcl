@@ -244,6 +244,18 @@ set route_end_iterations    64
 set eco_setup_reach         20
 set eco_marker_reach        2.0
 
+# The ECO also takes out the hold cells that extracted timing shows idle,
+# keeping the hold margin and the guard (ps) at every endpoint behind them,
+# those on paths below the recovery bound (ps) first, in up to the given
+# passes. A cell before this many endpoints or more is left. A hold miss
+# that the ECO's route leaves gets a cell of the branch type at the
+# endpoint (specification, section 7.6).
+set eco_recovery_setup      70
+set eco_recovery_guard      2
+set eco_recovery_ends       256
+set eco_recovery_passes     3
+set eco_branch_cell         BUFx2_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
