@@ -318,6 +318,14 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.
 check_spares = $(PYTHON) scripts/check_spares.py $(1) $(BUILD)/$(1)/$(2) --report $(BUILD)/$(1)/reports/spare_cells.rpt \
                $(foreach lef,$(LEFS_CHECK) $(LEFS_$(1)),--lef $(lef))
 
+# The floorplan DEF keeps release 1.2's outline, rows, tracks, pins, block
+# places and grid, recorded from its release run.
+FLOORPLAN_BLOCKS_prd_corr    = fakeram_256x(64|128)
+FLOORPLAN_BLOCKS_corinna_prd = prd_corr
+# $(call floorplan_same,level)
+floorplan_same = $(PYTHON) scripts/floorplan_digest.py $(1) $(BUILD)/$(1)/floorplan.def \
+                 --blocks '$(FLOORPLAN_BLOCKS_$(1))' --record runs/floorplan_r7.tsv
+
 # $(call spare_table,table)
 spare_table = $(PYTHON) scripts/spare_list.py $(foreach level,$(LEVELS),--def $(level)=$(BUILD)/$(level)/final.def) \
               --table $(1)
@@ -381,9 +389,10 @@ ci-early-%: $(BUILD)/%/place.def FORCE
 	$(call ci_step,early-$*,,signoff run signoff/$*.toml --early $< $(EARLY_VARS_$*) \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.early)
 
-ci-floorplan-%: $(BUILD)/%/place.def FORCE
+ci-floorplan-%: $(BUILD)/%/place.def $(BUILD)/%/floorplan.def FORCE
 	$(call ci_step,floorplan-$*,check_floorplan,$(call check_floorplan,$*))
 	$(call ci_step,spares-$*,,$(call check_spares,$*,place.def) --output $(BUILD)/$*/reports/spare_check_place.rpt)
+	$(call ci_step,floorplan-same-$*,,$(call floorplan_same,$*))
 
 # The top's checks read the partition's abstract.
 ci-early-corinna_prd ci-floorplan-corinna_prd: $(ABSTRACT_FILES)
@@ -457,7 +466,7 @@ SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd flat-timing port-budget slvt-share \
                 $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x reset-sweep \
                 floor-bench floor-bench-netlist slot-floor model-tests \
-                $(foreach level,$(LEVELS),spares-$(level)) spare-table \
+                $(foreach level,$(LEVELS),spares-$(level) floorplan-same-$(level)) spare-table \
                 $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
 
 # Runs one step into its own log and adds its verdict to the list. A step
@@ -501,10 +510,11 @@ signoff:
 	 if [ $$failed -gt 0 ]; then echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; exit 1; fi; \
 	 echo "signoff: all $(words $(SIGNOFF_STEPS)) steps passed"
 
-# The floorplan checks read the placed DEFs, which the route does not need.
+# The floorplan checks read the floorplan and placed DEFs, which the route
+# does not need.
 signoff-build:
 	@$(call signoff_step,build,$(MAKE) --no-print-directory -j$(CI_JOBS) route \
-	    $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def))
+	    $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def $(BUILD)/$(level)/floorplan.def))
 
 signoff-runs:
 	@$(call signoff_step,signoff-prd_corr,$(call whole_run,prd_corr),$(run_open))
@@ -527,6 +537,7 @@ signoff-own:
 	@$(call signoff_step,model-tests,$(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py)
 	@$(foreach level,$(LEVELS),$(call signoff_step,spares-$(level),$(call check_spares,$(level),final.def) \
 	    --output $(BUILD)/$(level)/reports/spare_check.rpt);)
+	@$(foreach level,$(LEVELS),$(call signoff_step,floorplan-same-$(level),$(call floorplan_same,$(level)));)
 	@$(call signoff_step,spare-table,$(call spare_table,$(SIGNOFF_STEPS_LOG)/spare_islands.rst) && \
 	    tail -n +3 doc/spare_islands.rst > $(SIGNOFF_STEPS_LOG)/spare_islands_doc.rst && \
 	    tail -n +3 $(SIGNOFF_STEPS_LOG)/spare_islands.rst | cmp - $(SIGNOFF_STEPS_LOG)/spare_islands_doc.rst)

@@ -155,6 +155,11 @@ $(BUILD)/%/reports/congestion.png: $(BUILD)/%/stages/5_1_global_route.odb $(BUIL
 	@$(PYTHON) scripts/congestion_map.py --guides $(BUILD)/$*/stages/5_1_global_route.guide \
 	    --lef $(TECH_LEF) --def $(BUILD)/$*/floorplan.def --output $@
 
+# The island map marks each spare-cell island and its 25 um reach.
+$(BUILD)/%/spares.png: $(BUILD)/%/final.def scripts/spare_map.py $(LEFS_$*)
+	@$(PYTHON) scripts/spare_map.py $< $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS) $(LEFS_$*),--lef $(lef)) \
+	    --output $@
+
 $(BUILD)/%/stamps/final_image.stamp: $(BUILD)/%/final.def FORCE
 	$(call stamp,$(BUILD)/$*/final.def flow/scripts/image.tcl $(LEFS_$*),, \
 	    --var "tool=$(VIEW_VERSION)")
@@ -201,7 +206,7 @@ groute-%: $(BUILD)/%/stages/5_1_global_route.odb $(BUILD)/%/reports/global_route
           $(BUILD)/%/reports/congestion.png
 	@cat $(BUILD)/$*/reports/global_route_metrics.rpt
 
-route-%: $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.png \
+route-%: $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/final.png $(BUILD)/%/spares.png \
          $(BUILD)/%/reports/congestion.png $(BUILD)/%/reports/route_summary.rpt
 	@cat $(BUILD)/$*/reports/route_summary.rpt
 

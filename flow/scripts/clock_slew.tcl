@@ -219,13 +219,33 @@ if {[llength $unmapped]} {
 }
 
 # A register outside the walk (a tree cut by case analysis, a clock without
-# a source) fails the check.
+# a source) fails the check. Spare flops have their clock pin tied low until
+# a fix uses one, so a spare clock pin on a net that a tie cell drives is
+# counted apart.
 set unreached {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
-    if {![dict exists $network [get_full_name $pin]]} {
+    if {[dict exists $network [get_full_name $pin]]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    set tied 0
+    if {[string match spare_* [[$iterm getInst] getName]] && $net ne "NULL"} {
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {$tied} {
+        incr spare_pins
+    } else {
         lappend unreached [get_full_name $pin]
     }
 }
+puts "spare clock pins on a tie net: $spare_pins"
+
 if {[llength $unreached]} {
     error "[llength $unreached] register clock pins lie outside the clock network, first [lindex $unreached 0]"
 }
