@@ -85,30 +85,26 @@ checks unlisted addresses must leave 0x03C out of that check.
 die centre, then to the four partition clock pins at the middles of the
 spine-facing edges. ``apb_clk`` enters at the east edge and is asynchronous
 to ``clk``. Both trees are propagated in the timing views. The insertion
-delays and skews of run r7 (release 1.1) and run e1 (release 1.2), with
+delays and skews of run s4 (release 1.3), from the final stage reports with
 extracted wires, are given in the table below. The partition's own figures
 count from its clock pin.
 
-==================================  ==========  ==========  ==========  ==========
-Figure                              SS, r7      FF, r7      SS, e1      FF, e1
-==================================  ==========  ==========  ==========  ==========
-``clk``, mean insertion delay       418.2 ps    250.0 ps    419.0 ps    250.4 ps
-``clk``, skew                       32.3 ps     21.9 ps     37.1 ps     26.2 ps
-``clk`` at the partition pins       198.9 to    122.3 to    199.0 to    122.4 to
-                                    204.7 ps    127.6 ps    205.3 ps    127.9 ps
-partition ``clk``, mean delay       223.5 ps    131.2 ps    223.5 ps    131.2 ps
-partition ``clk``, skew             25.1 ps     16.8 ps     25.1 ps     16.8 ps
-``apb_clk``, mean insertion delay   305.1 ps    178.5 ps    310.8 ps    181.7 ps
-``apb_clk``, skew                   15.5 ps     9.5 ps      24.9 ps     14.0 ps
-==================================  ==========  ==========  ==========  ==========
-
-The ECO of release 1.2 joined each new flop to the clock leaf whose arrival
-is nearest that of the registers that feed it. That widens the top's skew
-figure, and the new flops' paths are timed with their own leaves.
+==================================  ==============  ==============
+Figure                              SS              FF
+==================================  ==============  ==============
+``clk``, mean insertion delay       408.0 ps        245.9 ps
+``clk``, skew                       21.8 ps         15.4 ps
+``clk`` at the partition pins       205.8 to        126.7 to
+                                    209.8 ps        128.5 ps
+partition ``clk``, mean delay       206.0 ps        122.9 ps
+partition ``clk``, skew             29.0 ps         19.9 ps
+``apb_clk``, mean insertion delay   302.0 ps        176.7 ps
+``apb_clk``, skew                   32.5 ps         18.9 ps
+==================================  ==============  ==============
 
 The clock-tree slew is at most 80 ps at every clock-tree pin (set by the
-constraints), and run r7 reached 61.4 ps in the partition and 64.5 ps in the
-top at SS (64.7 ps in run e1). Scan shift runs both clocks at 10 ns.
+constraints), and run s4 reached 58.1 ps in the partition and 75.6 ps in the
+top at SS (``make clock-slew``). Scan shift runs both clocks at 10 ns.
 
 5 Resets
 ========
@@ -133,9 +129,9 @@ raw reset inputs are timed with a one-period bound and no hold check.
 
 Scan is full scan with 114 chains. Chains 79 to 0 lie in the partitions
 (20 each, 555 flops at most), chains 111 to 80 are the top's ``clk`` chains
-and 113 and 112 its ``apb_clk`` chains (575 flops at most, and 591 in
-release 1.2, whose ECO put 16 new flops into each ``apb_clk`` chain and its 67
-new ``clk`` flops into chains 100, 104, 109, 110 and 111). The chains are
+(424 flops at most) and 113 and 112 its ``apb_clk`` chains (591 flops each,
+with the floor's 32 ``apb_clk`` flops). Spare flops are on no chain
+(section 10). The chains are
 ordered along the clock tree after it is built, so that neighbouring flops
 share their leaf buffer, and the chain report of each level gives the
 order. ``scan_en``
@@ -148,7 +144,7 @@ period outside the block.
 7 Power
 =======
 
-The power of each level from run r7 is given in the table below. It is the
+The power of each level from run s4 is given in the table below. It is the
 sign-off estimate at TT from the sign-off bench's activity, without glitch
 power. The top carries each partition at the 100 mW that its configuration
 states, which is above the partition's own figure.
@@ -156,9 +152,8 @@ states, which is above the partition's own figure.
 ===================  ============  ====================  ======================
 Level                Power         Static drop           Allowance
 ===================  ============  ====================  ======================
-``prd_corr``         96.3 mW       0.39%                 0.75%
-top with partitions  422.4 mW      2.14%                 2.25%
-top, release 1.2     422.5 mW      2.14%                 2.25%
+``prd_corr``         96.3 mW       0.35%                 0.75%
+top with partitions  422.6 mW      2.14%                 2.25%
 ===================  ============  ====================  ======================
 
 The supply grid is built on M7, M8 and M9 and is fed at bumps on the M9
@@ -183,7 +178,7 @@ period on most groups and the partition the rest, the spine takes 40% of
 ``met_ready``, which steers the partition's output stage, and 50% of
 ``scan_en``. The budget file of the hand-off lists every group with
 its direction, width, both shares in ps and in percent, and its worst flat
-slack of run r7. In flat timing of run r7 all 33 port groups keep their
+slack of run s4. In flat timing of run s4 all 33 port groups keep their
 budgets.
 
 9 Views

@@ -1082,6 +1082,8 @@ Check                                     Result
 ========================================  ==================================================================
 release runs, sign-off bench check        12 of 12 pass (run folder ``build/fold/so_bench``)
 floor runs on the RTL                     8 of 8 pass, 9.4 s together (run folder ``build/fold/tb``)
+floor runs on run s4's netlists           8 of 8 pass, 12.4 to 67.4 s each (run folder
+                                          ``build/tb/netlist``)
 floor runs on release 1.2's netlists      8 of 8 pass, 9.6 to 84.1 s each (run folder
                                           ``build/fold/tb/netlist``)
 floor runs on release 1.1's netlists      8 of 8 fail, each on 0x03C reading 0 (run folder
@@ -1098,10 +1100,9 @@ faults check                              4 of 4 faults fail the floor runs, 461
 model tests                               pass, among the 213 tests of ``tests/``
 ========================================  ==================================================================
 
-The netlist runs used release 1.2's layouts, its partition and its ECO top,
-because release 1.3's layouts were being rebuilt. No mutant run of this
-configuration has been made since the floor runs joined it as a second
-bench.
+The floor runs were run on release 1.2's layouts while release 1.3's were
+being rebuilt, and again on run s4's routed netlists of both levels, with
+the spare cells in.
 
 8 Readings of the specification
 ===============================

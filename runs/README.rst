@@ -10,7 +10,11 @@ record. Setup (WNS, TNS) is at SS and hold at FF with the functional
 constraints, with ideal clocks before the clock tree and extracted wires
 after routing. Overflow and DRC count are blank until a run routes, and the
 DRC column counts the router's faults. Cell counts leave out taps, fill and
-macros.
+macros, and from run s1 on they count the spare cells too, which the run
+records give apart. For run e1 the ECO's check stage gives its own figures
+against the layout constraints (62.7 / 1.2 ps after its route and
+67.9 / 3.2 ps after one round, ``eco_check.rpt``), which its run record
+quotes.
 
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 Run         Level          Stage   WNS (ps)     TNS (ps)     Hold     Overflow  DRC    Area (um2)   Cells     Record
@@ -42,6 +46,15 @@ r7          corinna_prd    route   +68.3        0            +3.1     0         
 e1a         corinna_prd    ECO     +54.7        0            +3.5     0         0                             ``2026-12-25_eco``
 e1b         corinna_prd    ECO     +68.4        0            +3.1     0         0      8,098        42,422    ``2026-12-25_eco``
 e1          corinna_prd    ECO     +68.7        0            +3.1     0         0      8,098        42,420    ``2026-12-25_eco``
+s1          ``prd_corr``   route   +14.0        0            +2.3     0         0      10,695       72,969    ``2026-12-26_respin``
+s1          corinna_prd    route   +40.0        0            +3.7     0         0      8,179        43,132    ``2026-12-26_respin``
+s2          corinna_prd    route   +44.0        0            +3.8     0         0                   43,128    ``2026-12-26_respin``
+s3          ``prd_corr``   route   +22.8        0            +4.0     0         0                   73,422    ``2026-12-26_respin``
+s3          corinna_prd    route   +58.9        0            +3.8     0         0                   44,190    ``2026-12-26_respin``
+s4a         corinna_prd    route   +46.0        0            +3.3     0         0                   43,209    ``2026-12-26_respin``
+s4b         corinna_prd    route   +52.7        0            +3.6     0         0                   43,476    ``2026-12-26_respin``
+s4          ``prd_corr``   route   +22.8        0            +4.0     0         0      10,733       73,344    ``2026-12-26_respin``
+s4          corinna_prd    route   +58.8        0            +3.6     0         0      8,226        43,392    ``2026-12-26_respin``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -72,12 +85,14 @@ it, the fix that followed and what went unchecked.
 - ``2026-12-25_eco.rst``: the PRACH floor ECO of release 1.2 on the top of
   run r7 (runs e1a, e1b and e1), what it added, removed and rerouted, and
   the timing before and after.
+- ``2026-12-26_respin.rst``: the re-spin of release 1.3 (runs s1 to s4),
+  with the floor in the RTL and spare-cell islands in both levels, the
+  routed ECO's idle hold cells and the partition's input hold.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the
-figures of the whole recorded runs of both levels on the layouts of run r7,
-the partition's from the run with run r7a's top (whose partition is the
-same, DEF for DEF) and the top's from a run of its own, and those of the
-whole recorded run of ``corinna_prd_eco`` on the layout of run e1.
+figures of the whole recorded runs of both levels on the layouts of run s4,
+which release 1.3's release run compares with, and those of the whole
+recorded run of ``corinna_prd_eco`` on the layout of run e1 (release 1.2).
