@@ -157,5 +157,11 @@ of release 1.1.
 * The shared-cell move of run s3 (a shared hold cell replaced by cells at
   the few endpoints that need it) moved no cell in any run and is not in
   run s4's flow.
+* ``make route`` leaves ``place.def`` and the placement report as an
+  earlier ``make place`` wrote them, because they are made by ``make
+  place`` alone. In the working build they were still run s1's, so the
+  placed figures of release 1.3 are those of CI at commit 12ddf7c, whose
+  placed DEFs equal the release run's (partition +30.6 ps and 69,897
+  cells, top +39.0 ps and 38,083 cells, spares in).
 * The pitch of 22 um was chosen from three insertion trials (21, 22 and
   23 um) on the partition's global placement, not derived in closed form.

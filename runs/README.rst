@@ -88,6 +88,8 @@ it, the fix that followed and what went unchecked.
 - ``2026-12-26_respin.rst``: the re-spin of release 1.3 (runs s1 to s4),
   with the floor in the RTL and spare-cell islands in both levels, the
   routed ECO's idle hold cells and the partition's input hold.
+- ``2026-12-26_handoff_s4.rst``: the hand-off views of run s4, with the
+  spare list and island table.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
