@@ -180,6 +180,78 @@ def short(master):
 
 
 # ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+# A metal-only ECO joins spares. Its table names each used spare and the net
+# of every pin that the patch joins; the layout joins CLK, SE and SI of a
+# used flop itself.
+LAYOUT_PINS = ("CLK", "SE", "SI")
+
+
+def read_used(path):
+    used = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    if not lines or lines[0].split("\t")[:3] != ["spare", "island", "cell"]:
+        raise Unreadable(f"{path}: no header of spare, island and cell")
+    header = lines[0].split("\t")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise Unreadable(f"{path}:{number}: {len(fields)} fields, not {len(header)}")
+        row = dict(zip(header, fields))
+        try:
+            pins = dict(item.split("=", 1) for item in row["nets"].split(","))
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: nets not understood: {row['nets']}")
+        used[row["spare"]] = {"cell": row["cell"], "pins": pins}
+    if not used:
+        raise Unreadable(f"{path}: no used spare")
+    return used
+
+
+def check_used(layout, used):
+    faults = []
+    spares = {name for names in layout.spares.values() for name in names}
+    for name, entry in sorted(used.items()):
+        if name not in spares:
+            faults.append(f"{name} is listed but is no spare of this layout")
+            continue
+        if layout.design.components[name]["master"] != entry["cell"]:
+            faults.append(f"{name} is a {layout.design.components[name]['master']}, listed as {entry['cell']}")
+        _, tie_net = layout.tie_of(int(SPARE.match(name)[1]))
+        for pin in layout.pins(name, "INPUT") + layout.pins(name, "OUTPUT"):
+            found = layout.net_of.get((name, pin))
+            if pin in entry["pins"]:
+                if found != entry["pins"][pin]:
+                    faults.append(f"{name}/{pin} is on {found or 'no net'}, listed on {entry['pins'][pin]}")
+            elif pin in LAYOUT_PINS and FLOP.match(entry["cell"]):
+                if found is None or found == tie_net:
+                    faults.append(f"{name}/{pin} is not joined")
+            elif found is not None and found != tie_net:
+                faults.append(f"{name}/{pin} is on {found}, which the table does not list")
+    joined = []
+    for island, names in layout.spares.items():
+        _, tie_net = layout.tie_of(island)
+        for name in names:
+            if layout.design.components[name]["master"] == TIE_CELL or name in used:
+                continue
+            pins = layout.pins(name, "INPUT")
+            if any(layout.net_of.get((name, pin)) != tie_net for pin in pins):
+                joined.append(name)
+    faults += [f"{name} is joined but not listed" for name in sorted(joined)]
+    counts = {}
+    for entry in used.values():
+        counts[short(entry["cell"])] = counts.get(short(entry["cell"]), 0) + 1
+    islands = sorted({int(SPARE.match(name)[1]) for name in used})
+    return faults, (f"{len(used)} spares used ({', '.join(f'{n} {c}' for c, n in sorted(counts.items()))}) "
+                    f"in islands {', '.join(map(str, islands))}, each as listed, no other spare joined")
+
+
+# ----------------------------------------------------------------------------
 # Items
 # ----------------------------------------------------------------------------
 
@@ -256,7 +328,7 @@ def check_coverage(layout, insertion):
                     f"{reported}")
 
 
-def check_inputs(layout):
+def check_inputs(layout, used=()):
     faults, count = [], 0
     for island, names in sorted(layout.spares.items()):
         tie, net = layout.tie_of(island)
@@ -267,6 +339,8 @@ def check_inputs(layout):
             faults.append(f"island {island} is tied by {net}, not spare_{island}_low")
         own = {(tie, pin) for pin in layout.pins(tie, "OUTPUT")}
         for name in sorted(names):
+            if name in used:
+                continue
             for pin in layout.pins(name, "INPUT"):
                 count += 1
                 own.add((name, pin))
@@ -276,14 +350,15 @@ def check_inputs(layout):
         others = [f"{instance}/{pin}" for instance, pin in layout.design.nets[net] if (instance, pin) not in own]
         if others:
             faults.append(f"{net} also reaches {', '.join(others[:3])}" + (" and more" if len(others) > 3 else ""))
-    return faults, f"{count} spare inputs, each on its own island's tie net alone"
+    kept = f" ({len(used)} used spares apart)" if used else ""
+    return faults, f"{count} spare inputs, each on its own island's tie net alone{kept}"
 
 
-def check_outputs(layout):
+def check_outputs(layout, used=()):
     faults, count = [], 0
     for island, names in sorted(layout.spares.items()):
         for name in sorted(names):
-            if layout.design.components[name]["master"] == TIE_CELL:
+            if layout.design.components[name]["master"] == TIE_CELL or name in used:
                 continue
             for pin in layout.pins(name, "OUTPUT"):
                 count += 1
@@ -293,12 +368,12 @@ def check_outputs(layout):
     return faults, f"{count} spare outputs, none loaded"
 
 
-def check_scan(layout):
+def check_scan(layout, used=()):
     faults, flops = [], 0
     for island, names in sorted(layout.spares.items()):
         _, net = layout.tie_of(island)
         for name in sorted(names):
-            if not FLOP.match(layout.design.components[name]["master"]):
+            if not FLOP.match(layout.design.components[name]["master"]) or name in used:
                 continue
             flops += 1
             found = layout.net_of.get((name, "SI"))
@@ -364,6 +439,7 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", help="replaces the default LEF files; technology first")
     parser.add_argument("--report", type=Path, help="insertion report, default build/LEVEL/reports/spare_cells.rpt")
     parser.add_argument("--output", type=Path, help="copy of the report")
+    parser.add_argument("--used", type=Path, help="table of the spares that an ECO joins")
     args = parser.parse_args()
 
     def_file = args.def_file or ROOT / "build" / args.level / "final.def"
@@ -400,9 +476,17 @@ def main():
         judged("islands", *check_islands(layout))
         judged("share", *check_share(layout, args.level))
         judged("coverage", *check_coverage(layout, insertion))
-        judged("inputs", *check_inputs(layout))
-        judged("outputs", *check_outputs(layout))
-        judged("scan", *check_scan(layout))
+        used = {}
+        if args.used:
+            try:
+                used = read_used(args.used)
+            except Unreadable as error:
+                judged("used", [str(error)], "cannot be read")
+            else:
+                judged("used", *check_used(layout, used))
+        judged("inputs", *check_inputs(layout, used))
+        judged("outputs", *check_outputs(layout, used))
+        judged("scan", *check_scan(layout, used))
         judged("unchanged", *check_unchanged(layout, insertion))
 
     failed = [name for name, fault in verdicts if fault]

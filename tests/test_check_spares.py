@@ -60,7 +60,7 @@ def um(value):
 
 
 def layout(level="prd_corr", drop=(), functional_net=None, loaded=None, resize=None, far_cell=False,
-           functional_count=200, unfixed=None, island_count=4):
+           functional_count=200, unfixed=None, island_count=4, joins=()):
     """(DEF text, insertion report text) of a level with its spares as inserted, then changed as asked."""
     components, nets, report = [], {}, [f"design    {level}", "radius    17.50"]
     placed = {}
@@ -105,6 +105,11 @@ def layout(level="prd_corr", drop=(), functional_net=None, loaded=None, resize=N
         nets["n_5"].append((name, pin))
     if loaded:
         nets["n_spare_out"] = [loaded, (cells[0], "A")]
+    for instance, pin, net in joins:
+        for terms in nets.values():
+            if (instance, pin) in terms:
+                terms.remove((instance, pin))
+        nets.setdefault(net, []).append((instance, pin))
 
     net_lines = [f"- {net} " + " ".join(f"( {instance} {pin} )" for instance, pin in terms) + " + USE SIGNAL ;"
                  for net, terms in nets.items()]
@@ -115,7 +120,7 @@ def layout(level="prd_corr", drop=(), functional_net=None, loaded=None, resize=N
     return "\n".join(lines), "\n".join(report) + "\n"
 
 
-class CheckSpares(unittest.TestCase):
+class SpareCase(unittest.TestCase):
     def setUp(self):
         self.folder = tempfile.TemporaryDirectory()
         self.path = Path(self.folder.name)
@@ -124,7 +129,7 @@ class CheckSpares(unittest.TestCase):
     def tearDown(self):
         self.folder.cleanup()
 
-    def run_check(self, def_text, report_text, level="prd_corr", report=True):
+    def run_check(self, def_text, report_text, level="prd_corr", report=True, used=None):
         def_file = self.path / "final.def"
         if def_text is not None:
             def_file.write_text(def_text)
@@ -136,6 +141,9 @@ class CheckSpares(unittest.TestCase):
         arguments = [sys.executable, str(CHECK), level, str(def_file), "--report", str(report_file),
                      "--output", str(self.path / "verdicts.txt")]
         arguments += [word for lef in lefs for word in ("--lef", str(lef))]
+        if used is not None:
+            (self.path / "used.tsv").write_text(used)
+            arguments += ["--used", str(self.path / "used.tsv")]
         return subprocess.run(arguments, capture_output=True, text=True, timeout=300)
 
     def verdicts(self, result):
@@ -147,6 +155,9 @@ class CheckSpares(unittest.TestCase):
         failed = {item for item, verdict in self.verdicts(result).items() if verdict == "FAIL"}
         self.assertEqual(failed, set(items), result.stdout)
 
+
+
+class CheckSpares(SpareCase):
     # ------------------------------------------------------------------------
     # A level with complete islands
     # ------------------------------------------------------------------------
@@ -309,3 +320,49 @@ class CheckSpares(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+# ----------------------------------------------------------------------------
+# Spares that an ECO joins
+# ----------------------------------------------------------------------------
+
+# A NAND2 of island 1 takes two functional nets and drives cell 7's input,
+# and a flop of island 2 takes its clock, enable and scan input in layout.
+JOINS = [("spare_1_nand2_0", "A", "n_3"), ("spare_1_nand2_0", "B", "n_4"),
+         ("spare_1_nand2_0", "Y", "eco_y"), ("u_logic.cell_7", "A", "eco_y"),
+         ("spare_2_flop_0", "D", "eco_y"), ("spare_2_flop_0", "QN", "eco_q"),
+         ("spare_2_flop_0", "CLK", "n_9"), ("spare_2_flop_0", "SE", "n_10"), ("spare_2_flop_0", "SI", "n_11")]
+USED = ("spare\tisland\tcell\trole\tnets\n"
+        "spare_1_nand2_0\t1\tNAND2x1_ASAP7_75t_L\tg_one\tA=n_3,B=n_4,Y=eco_y\n"
+        "spare_2_flop_0\t2\tSDFHx1_ASAP7_75t_L\tu_one\tD=eco_y,QN=eco_q\n")
+
+
+class CheckUsedSpares(SpareCase):
+    def test_listed_joins_pass(self):
+        result = self.run_check(*layout(joins=JOINS), used=USED)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.verdicts(result)["used"], "PASS")
+        self.assertIn("2 spares used (1 NAND2x1, 1 SDFHx1) in islands 1, 2", result.stdout)
+        self.assertIn("(2 used spares apart)", result.stdout)
+
+    def test_a_join_that_the_table_lacks_fails(self):
+        joins = JOINS + [("spare_3_inv_0", "A", "n_12")]
+        result = self.run_check(*layout(joins=joins), used=USED)
+        self.assert_fails(result, "used", "inputs")
+        self.assertIn("spare_3_inv_0 is joined but not listed", result.stdout)
+
+    def test_a_pin_on_another_net_fails(self):
+        joins = [join if join[:2] != ("spare_1_nand2_0", "B") else ("spare_1_nand2_0", "B", "n_5") for join in JOINS]
+        result = self.run_check(*layout(joins=joins), used=USED)
+        self.assert_fails(result, "used")
+        self.assertIn("spare_1_nand2_0/B is on n_5, listed on n_4", result.stdout)
+
+    def test_a_used_flop_left_unclocked_fails(self):
+        joins = [join for join in JOINS if join[:2] != ("spare_2_flop_0", "CLK")]
+        result = self.run_check(*layout(joins=joins), used=USED)
+        self.assert_fails(result, "used", "inputs")
+        self.assertIn("spare_2_flop_0/CLK is not joined", result.stdout)
+
+    def test_an_unread_table_fails(self):
+        result = self.run_check(*layout(joins=JOINS), used="spare\tisland\tcell\trole\tnets\nspare_1_nand2_0\t1\n")
+        self.assert_fails(result, "used", "inputs", "outputs", "scan")
