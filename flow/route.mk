@@ -80,6 +80,12 @@ endef
 INPUTS_cts = flow/scripts/scan_restitch.tcl flow/scripts/scan_rules.tcl
 
 $(eval $(call route_stage,cts,place.odb,cts.odb,Clock tree))
+
+# The tree stage reads the placed database, and waits for the placement
+# report, the placed DEF and its picture made from that database, so every
+# build that routes writes them.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/stamps/cts.stamp: \
+    $(BUILD)/$(level)/reports/place_summary.rpt $(BUILD)/$(level)/place.def $(BUILD)/$(level)/place.png))
 $(eval $(call route_stage,global_route,cts.odb,stages/5_1_global_route.odb,Routing))
 $(eval $(call route_stage,detail_route,stages/5_1_global_route.odb,stages/5_2_detail_route.odb,Routing))
 $(eval $(call route_stage,eco,stages/5_2_detail_route.odb,stages/5_3_eco.odb,Routing))
