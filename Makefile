@@ -416,6 +416,7 @@ include flow/timing.mk
 include flow/slew.mk
 include flow/handoff.mk
 include flow/growth.mk
+include flow/hold.mk
 include eco/eco.mk
 
 # Flat timing, port budgets and the SLVT share on the routed levels. A port
