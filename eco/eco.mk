@@ -105,3 +105,133 @@ eco-netlist-fault: $(ECO_DIR)/patch.tcl
 	@grep -q 'sinks differ from the patched synthesis' $(ECO_FAULT)/patch.log || \
 	    { tail -n 5 $(ECO_FAULT)/patch.log; echo "eco: the bad patch failed, but not in the proof"; exit 1; }
 	@echo "eco: the proof stops the bad patch: $$(grep -m2 'eco_netlist: u_apb' $(ECO_FAULT)/patch.log | tr '\n' ' ')"
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+include eco/layout.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The ECO's netlist is proved against the patched RTL by the release's own
+# proof, run in the patched copy on the ECO's database, which that copy
+# must never build itself.
+ECO_EQUIV_DB = $(ECO_BUILD)/corinna_prd/final.odb
+
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_TOP)/final.odb $(ECO_BUILD)/corinna_prd/synth.v
+	@ln -sfn $(abspath $(ECO_TOP)/final.odb) $(ECO_EQUIV_DB)
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) -o $(ECO_EQUIV_DB) equiv-final-corinna_prd
+	@$(call equiv_verdict,$(ECO_BUILD)/corinna_prd/equiv_final)
+
+# ----------------------------------------------------------------------------
+# Runs of the patched copy
+# ----------------------------------------------------------------------------
+
+# The new runs of the copy-done interrupt, in the same testbench as a second
+# bench. The plusargs are those of its extra_bench entry in
+# signoff/corinna_prd_metal.toml.
+ECO_RUNS     = copy_done copy_done_resets copy_done_cut
+RELEASE_RUNS = workload prach pucch config stall resets pusch apb zones burst records closing
+FLOOR_RUNS   = edge max noise commit commit_config slot_new slot_old sweep_resets
+ECO_CHECKS   = $(abspath $(ECO_DIR)/checks)
+ECO_SIM      = -C $(ECO_TREE) -f tools/sim.mk SIM_BUILD=$(ECO_CHECKS)/tb SIM_JOBS=4
+
+.PHONY: eco-bench eco-bench-netlist eco-slot-floor eco-model-tests eco-reset-x eco-reset-sweep
+
+# Every run of release 1.3, the floor runs and the new runs on the patched RTL
+eco-bench: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory $(ECO_SIM) SIM_RUNS="$(RELEASE_RUNS) $(FLOOR_RUNS) $(ECO_RUNS)" bench
+
+# The same runs on the ECO's routed netlist with release 1.3's partition
+eco-bench-netlist: $(ECO_TREE)/.patched $(ECO_TOP)/final.odb $(ECO_LEVELS)/prd_corr
+	@$(MAKE) --no-print-directory $(ECO_SIM) SCAN_ROUTE=$(abspath $(ECO_LEVELS)) \
+	    SIM_NETLISTS="$(ECO_CHECKS)/tb/scan/prd_corr/netlist.v $(ECO_CHECKS)/tb/scan/corinna_prd/netlist.v" \
+	    SIM_RUNS="$(RELEASE_RUNS) $(FLOOR_RUNS) $(ECO_RUNS)" -j4 bench-netlist
+
+eco-slot-floor: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory $(ECO_SIM) slot-floor
+
+eco-model-tests: $(ECO_TREE)/.patched
+	@cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py tests/test_model_copy_done.py
+
+eco-reset-x: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory $(ECO_SIM) reset-x
+
+eco-reset-sweep: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) -f tools/reset.mk RESET_BUILD=$(ECO_CHECKS)/reset reset-sweep
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO top
+# ----------------------------------------------------------------------------
+
+# The release's own checks run on the ECO's levels, release 1.3's partition
+# and the ECO top, each into a folder of its own.
+ECO_TIMING = TIMING_SOURCE=$(abspath $(ECO_LEVELS)) TIMING_BUILD=$(ECO_CHECKS)/timing
+
+.PHONY: eco-flat-timing eco-port-budget eco-slvt-share eco-clock-slew eco-scan-shift eco-spares \
+        eco-release-same eco-release-fault eco-hold-compare
+
+eco-flat-timing: $(ECO_LAYOUT_RESULTS)
+	@$(MAKE) --no-print-directory timing-flat $(ECO_TIMING)
+
+eco-port-budget: $(ECO_LAYOUT_RESULTS)
+	@$(MAKE) --no-print-directory timing-budget $(ECO_TIMING)
+
+eco-slvt-share: $(ECO_LAYOUT_RESULTS)
+	@$(MAKE) --no-print-directory timing-slvt $(ECO_TIMING)
+
+eco-clock-slew: $(ECO_LAYOUT_RESULTS)
+	@$(MAKE) --no-print-directory clock-slew SLEW_SOURCE=$(abspath $(ECO_LEVELS)) SLEW_BUILD=$(ECO_CHECKS)/slew
+
+eco-scan-shift: $(ECO_LAYOUT_RESULTS) $(ECO_REPORTS)/scan_chains.rpt
+	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(ECO_CHECKS)/tb SCAN_ROUTE=$(abspath $(ECO_LEVELS)) scan-shift
+
+# The ECO's list of used spares: the netlist patch's, and the spares that
+# the layout's repair joined
+$(ECO_REPORTS)/spares_used.tsv: $(ECO_TOP)/final.def $(ECO_DIR)/patch.tcl eco/scripts/used_spares.py
+	@$(PYTHON) eco/scripts/used_spares.py --patch-table $(ECO_DIR)/spares_used.tsv \
+	    --check $(ECO_REPORTS)/eco_check.rpt --def $(ECO_TOP)/final.def --output $@
+
+# The touched endpoints, as patterns of the hold comparison
+$(ECO_REPORTS)/eco_touched_endpoints.txt: $(ECO_STAGES)/3_check.odb
+	@awk 'NR > 5 && NF > 1 { print $$1 }' $(ECO_REPORTS)/eco_check_endpoints.rpt \
+	    | $(PYTHON) -c 'import glob, sys; print("# touched endpoints of the ECO"); [print(glob.escape(line.strip())) for line in sys.stdin]' > $@
+	@test $$(grep -vc '^#' $@) -gt 0 || { echo "eco: no touched endpoint in $(ECO_REPORTS)/eco_check_endpoints.rpt"; exit 1; }
+
+# Used spares exactly those of the ECO's list, every other spare tied and
+# as inserted
+eco-spares: $(ECO_TOP)/final.def $(ECO_REPORTS)/spares_used.tsv
+	@$(PYTHON) scripts/check_spares.py corinna_prd $(ECO_TOP)/final.def --used $(ECO_REPORTS)/spares_used.tsv \
+	    --report $(BUILD)/corinna_prd/reports/spare_cells.rpt \
+	    $(foreach lef,$(LEFS_CHECK) $(LEFS_corinna_prd),--lef $(lef)) --output $(ECO_REPORTS)/spare_check.rpt
+
+# The partition's layout, netlist and views and the ECO's start are release
+# 1.3's, by the digests recorded from its release run. A record with one
+# digest changed must fail.
+ECO_RECORD = eco/release_1.3_files.tsv
+
+eco-release-same:
+	@$(PYTHON) eco/scripts/release_files.py --record $(ECO_RECORD) --only build --build $(BUILD) --handoff $(BUILD)/handoff
+
+eco-release-fault:
+	@mkdir -p $(ECO_CHECKS)
+	@awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "build/prd_corr/final.def" { $$2 = "0" substr($$2, 2) } { print }' \
+	    $(ECO_RECORD) > $(ECO_CHECKS)/release_fault.tsv
+	@if $(PYTHON) eco/scripts/release_files.py --record $(ECO_CHECKS)/release_fault.tsv --only build \
+	        --build $(BUILD) --handoff $(BUILD)/handoff > $(ECO_CHECKS)/release_fault.log 2>&1; then \
+	     echo "eco: a changed digest passed"; exit 1; fi
+	@grep -q 'FAIL  build/prd_corr/final.def differs from the release' $(ECO_CHECKS)/release_fault.log || \
+	    { cat $(ECO_CHECKS)/release_fault.log; exit 1; }
+	@echo "eco: a changed digest fails: $$(grep '^FAIL' $(ECO_CHECKS)/release_fault.log)"
+
+# The flow's and sign-off's hold of the ECO top, with the endpoints of the
+# paths that the ECO touched held to the flow's margin
+eco-hold-compare: $(ECO_TOP)/final.odb $(ECO_REPORTS)/eco_touched_endpoints.txt
+	@$(MAKE) --no-print-directory hold-compare HOLD_DB=$(abspath $(ECO_TOP)/final.odb) \
+	    HOLD_SIGNOFF=$(BUILD)/signoff/corinna_prd_metal HOLD_BUILD=$(BUILD)/hold/eco \
+	    HOLD_JUDGED=$(ECO_REPORTS)/eco_touched_endpoints.txt

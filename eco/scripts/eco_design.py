@@ -31,6 +31,10 @@ def main():
     design["files"] = [patched(path) for path in design["files"]]
     design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
     design["model"] = patched(design["model"])
+    for index, folder in enumerate(design["bench"]["data"]):
+        if not os.path.isdir(os.path.join(args.tree, folder)):
+            sys.exit(f"eco_design: {os.path.join(args.tree, folder)} is missing")
+        design["bench"]["data"][index] = os.path.join(args.tree, folder)
     for folder in args.data:
         if not os.path.isdir(os.path.join(args.tree, folder)):
             sys.exit(f"eco_design: {os.path.join(args.tree, folder)} is missing")

@@ -1,0 +1,120 @@
+==================================
+CORINNA-PRD metal-only ECO
+==================================
+
+1 Layout stages
+===============
+
+Release 1.4 changes the function of release 1.3's routed top through the
+wiring of its spare cells alone (specification, section 7.7). The layout
+stages start from the released top's routed database and its chain report,
+apply the netlist patch ``build/eco/patch.tcl`` and route the nets that it
+touches. Every cell keeps its master, place and orientation, fill
+included, and no cell is added or removed, so the base layers stay
+release 1.3's. The partition is not touched, and
+``build/eco/levels/prd_corr`` is a link to the release's
+``build/prd_corr``.
+
+Each stage is a script in ``eco/flow`` that the layout tool runs with the
+release's settings of the top and the ECO's own in
+``eco/flow/settings.tcl``. Each saves its database under
+``build/eco/levels/corinna_prd/stages`` and runs again only when the
+content of one of its inputs changes. The stages are listed in the table
+below.
+
+============  ===========================  ======================  ==================================================
+Stage         Script                       Result                  Work
+============  ===========================  ======================  ==================================================
+start timing  ``start_timing.tcl``         ``0_start_timing.txt``  the released top extracted and timed at SS and FF
+                                                                   in both modes, every endpoint's slack kept
+connect       ``connect.tcl``              ``1_connect.odb``       the patch applied, each used flop's clock on the
+                                                                   nearest free ``apb_clk`` leaf, its scan enable on
+                                                                   the nearest ``scan_en`` net, the flop stitched
+                                                                   into the nearest ``apb_clk`` chain
+route         ``route.tcl``                ``2_route.odb``         the touched nets routed again, globally and in
+                                                                   detail, with every other wire held
+check         ``check.tcl``                ``3_check.odb``         extracted timing of every endpoint at SS and FF in
+                                                                   both modes, repair with free spares and routing
+                                                                   again
+fill          ``fill.tcl``                 ``4_fill.odb``          release 1.3's fill checked, nothing added
+finish        ``flow/scripts/finish.tcl``  ``final.odb``           the release's final checks, chains traced through
+                                                                   the ECO's chain report
+============  ===========================  ======================  ==================================================
+
+The connect stage writes the chain report ``reports/scan_chains.rpt`` in
+the release's format, and ``eco/scripts/eco_chains.py`` builds it from the
+release's report and the stage's insertions. The finish stage is followed
+by the DEF, the netlist and its equivalence copy
+(``equiv_final/in/net.v``), the release's final stage reports with the
+SPEF of each mode, the GDS merged with the partition's GDS, and
+``final_eco.png``, which ``eco/scripts/eco_image.py`` draws with the used
+spares and the ECO's wires marked. ``make eco-layout`` builds all of them
+into ``build/eco/levels``, and ``eco-connect``, ``eco-route`` and
+``eco-check`` stop at their stages.
+
+1.1 Connect
+-----------
+
+A used spare flop's clock pin joins the nearest leaf of the ``apb_clk``
+tree above which no clock gate stands. The gates are found by tracing
+each leaf's driver up to the port, and 1,002 of the 1,182 ``apb_clk``
+registers lie behind the three gates of ``u_apb``. A leaf takes no more
+sinks than the tree builder's clusters, and its slew, taken from
+extraction with the new sink's share from placement estimates, must stay
+5 ps inside the 80 ps clock-path limit. The flop's scan enable joins the
+nearest ``scan_en`` net that already reaches scan enables. The flop goes
+between the two neighbours of an ``apb_clk`` chain where the detour is
+least, never behind a synchronizer's first stage, and a chain holds 600
+flops at most. ``SDFHx1`` has only ``QN``, so the flop takes the later
+neighbour's scan input and drives it from ``QN``, and its chain gains an
+inversion.
+
+The stage stops when the patch names a cell that is not a spare, a spare
+pin that is off its tie net, a used flop's clock or scan pin, or a net
+that would have two drivers. ``reports/eco_flops.rpt`` lists each used
+flop's clock net and driver, scan enable net, chain and position, and
+``reports/eco_touched_nets.txt`` every touched net with its reason.
+
+1.2 Route
+---------
+
+The router also moves the wires next to the nets that it routes. Every
+net whose wires reach within 10 um of a touched net's pins is therefore
+made special for the route, with its shapes as special wires, and gets its
+own wire back afterwards. The wires of every other net are compared
+before and after, and the stage fails if one of them differs or the
+router leaves a violation, which is counted again once the held nets have
+their wires back. The nets of the top's worst sign-off hold path
+(``u_pusch.north_data[341]`` to ``u_pusch.upper_data[341]``, +0.8 ps in
+release 1.3) are passed over in the connect stage where another net will
+do, and obstructions 0.3 um wider than their wires stand beside them
+during the route. ``reports/eco_route_wires.rpt`` lists each routed net's
+length and every routed net that still comes within 0.5 um of them.
+
+1.3 Check
+---------
+
+The touched endpoints are those of every path through a touched net, the
+data pins on it, and for a touched clock leaf every pin and path of its
+registers. Each must keep the flow's margins at SS and FF in both modes,
+45 ps of setup and 3 ps of hold, and no pin may exceed a slew, load or
+fanout limit. A miss is mended only with free spares: a hold miss by a
+``BUFx2`` or ``BUFx4`` at the endpoint's pin, or a pair of ``INVx2`` where
+no buffer lies within 40 um, and a limit by a buffer next to the net's
+driver. The nets that a repair changes are routed again with every other
+wire held, in up to three rounds. ``reports/eco_check.rpt`` gives the
+worst slack of the whole top at the start and after, the guarded path's
+slack, the router violations and the nets routed, and
+``reports/eco_check_endpoints.rpt`` every touched endpoint's slack.
+
+1.4 Known limits
+----------------
+
+* The incremental global route states its overflow only in the router's
+  own messages, so ``final_metrics.rpt`` gives it as unread. The detailed
+  route's violations are counted.
+* Global-route capacity cut along the guarded wires did not move the
+  incremental route's guides, so the guarded path is held off by
+  obstructions in detailed routing alone.
+* A setup miss on a touched path stops the check, because no free spare
+  mends it by itself.
