@@ -345,6 +345,7 @@ ci_step = @mkdir -p $(CI_LOGS); start=$$(date +%s); \
 ci:
 	@$(MAKE) --no-print-directory ci-tests ci-budget
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@$(MAKE) --no-print-directory ci-eco
 	@echo "ci: every check passed or is pending"
 
 ci-function:
@@ -465,11 +466,12 @@ SIGNOFF_RELEASE    ?=
 SIGNOFF_OWN_CHECKS ?= clock-slew
 SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
-SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd flat-timing port-budget slvt-share \
+SIGNOFF_STEPS = build eco-build signoff-prd_corr partition-power signoff-corinna_prd signoff-corinna_prd_metal \
+                flat-timing port-budget slvt-share \
                 $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x reset-sweep \
                 floor-bench floor-bench-netlist slot-floor model-tests \
                 $(foreach level,$(LEVELS),spares-$(level) floorplan-same-$(level)) spare-table \
-                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
+                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_STEPS)
 
 # Runs one step into its own log and adds its verdict to the list. A step
 # is OPEN where the open test holds, which still fails sign-off, because only
@@ -517,11 +519,13 @@ signoff:
 signoff-build:
 	@$(call signoff_step,build,$(MAKE) --no-print-directory -j$(CI_JOBS) route \
 	    $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def $(BUILD)/$(level)/floorplan.def))
+	@$(call signoff_step,eco-build,$(MAKE) --no-print-directory $(ECO_BUILD_TARGETS))
 
 signoff-runs:
 	@$(call signoff_step,signoff-prd_corr,$(call whole_run,prd_corr),$(run_open))
 	@$(call signoff_step,partition-power,$(partition_power))
 	@$(call signoff_step,signoff-corinna_prd,$(call whole_run,corinna_prd),$(run_open))
+	@$(call signoff_step,signoff-corinna_prd_metal,$(call whole_run,corinna_prd_metal),$(run_open))
 
 signoff-own:
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory timing-flat)
@@ -547,3 +551,5 @@ signoff-own:
 	    $(MAKE) --no-print-directory layout-$(level) && ! grep -q '^OPEN ' $$log, \
 	    grep -q '^OPEN ' $$log && ! grep -q '^FAIL ' $$log);)
 	@$(foreach check,$(SIGNOFF_OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check));)
+	@$(foreach check,$(ECO_OWN_STEPS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check), \
+	    $(call pending_row,$(subst -,_,$(check))));)

@@ -20,14 +20,19 @@ ECO_TREE_FILES = $(shell find $(ECO_TREE_PARTS) -type f -not -path '*/__pycache_
 $(ECO_DIR)/stamps/tree.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_TREE_FILES) $(ECO_PATCHES)
 
+# The copy is made beside the old one and only the files that differ are
+# then replaced, so that a run that reads the copy meanwhile sees no file
+# go missing.
 $(ECO_TREE)/.patched: $(ECO_DIR)/stamps/tree.stamp
 	@echo "[eco] patched copy"
-	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
-	@tar cf - $(ECO_TREE_FILES) | tar xf - -C $(ECO_TREE)
+	@rm -rf $(ECO_TREE).new && mkdir -p $(ECO_TREE).new $(ECO_TREE)
+	@tar cf - $(ECO_TREE_FILES) | tar xf - -C $(ECO_TREE).new
 	@for patch in $(ECO_PATCHES); do \
-	     patch -p1 -d $(ECO_TREE) --no-backup-if-mismatch --forward -s < $$patch \
+	     patch -p1 -d $(ECO_TREE).new --no-backup-if-mismatch --forward -s < $$patch \
 	         || { echo "eco: $$patch does not apply"; exit 1; }; \
 	 done
+	@rsync -a --checksum --delete --exclude /.patched --exclude /build $(ECO_TREE).new/ $(ECO_TREE)/
+	@rm -rf $(ECO_TREE).new
 	@touch $@
 
 eco-tree: $(ECO_TREE)/.patched
@@ -71,6 +76,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch.stamp
 	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	    $(foreach net,$(ECO_AVOID),--avoid $(net)) \
 	    --output $@ --report $(ECO_DIR)/patch.rpt --table $(ECO_DIR)/spares_used.tsv \
+	    --names $(ECO_DIR)/register_names.tsv \
 	    > $(ECO_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_DIR)/patch.log; exit 1; }
 
 eco-netlist: $(ECO_DIR)/patch.tcl
@@ -123,9 +129,19 @@ ECO_EQUIV_DB = $(ECO_BUILD)/corinna_prd/final.odb
 
 .PHONY: eco-equiv
 
-eco-equiv: $(ECO_TOP)/final.odb $(ECO_BUILD)/corinna_prd/synth.v
+# The used spare flops keep their spare names in the layout, so the proof's
+# copy of the netlist gives each the name of its register in the patched
+# synthesis, which pairs them. A name changes no function.
+ECO_EQUIV_NET = $(ECO_BUILD)/corinna_prd/equiv_final/in/net.v
+
+eco-equiv: $(ECO_TOP)/final.odb $(ECO_BUILD)/corinna_prd/synth.v $(ECO_DIR)/patch.tcl
 	@ln -sfn $(abspath $(ECO_TOP)/final.odb) $(ECO_EQUIV_DB)
-	@$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) -o $(ECO_EQUIV_DB) equiv-final-corinna_prd
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) -o $(ECO_EQUIV_DB) $(ECO_EQUIV_NET)
+	@tail -n +2 $(ECO_DIR)/register_names.tsv | while IFS="$$(printf '\t')" read spare register; do \
+	     grep -q "^ *SDFHx1_ASAP7_75t_L $$spare " $(ECO_EQUIV_NET) || { echo "eco: $$spare is not a flop of $(ECO_EQUIV_NET)"; exit 1; }; \
+	     sed -i "s/^\( *SDFHx1_ASAP7_75t_L \)$$spare /\1\\\\$$register /" $(ECO_EQUIV_NET); \
+	 done
+	@$(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) -o $(ECO_EQUIV_DB) -o $(ECO_EQUIV_NET) equiv-final-corinna_prd
 	@$(call equiv_verdict,$(ECO_BUILD)/corinna_prd/equiv_final)
 
 # ----------------------------------------------------------------------------
@@ -135,13 +151,13 @@ eco-equiv: $(ECO_TOP)/final.odb $(ECO_BUILD)/corinna_prd/synth.v
 # The new runs of the copy-done interrupt, in the same testbench as a second
 # bench. The plusargs are those of its extra_bench entry in
 # signoff/corinna_prd_metal.toml.
-ECO_RUNS     = copy_done copy_done_resets copy_done_cut
-RELEASE_RUNS = workload prach pucch config stall resets pusch apb zones burst records closing
-FLOOR_RUNS   = edge max noise commit commit_config slot_new slot_old sweep_resets
+ECO_RUNS     ?= copy_done copy_done_resets copy_done_cut
+RELEASE_RUNS ?= workload prach pucch config stall resets pusch apb zones burst records closing
+FLOOR_RUNS   ?= edge max noise commit commit_config slot_new slot_old sweep_resets
 ECO_CHECKS   = $(abspath $(ECO_DIR)/checks)
 ECO_SIM      = -C $(ECO_TREE) -f tools/sim.mk SIM_BUILD=$(ECO_CHECKS)/tb SIM_JOBS=4
 
-.PHONY: eco-bench eco-bench-netlist eco-slot-floor eco-model-tests eco-reset-x eco-reset-sweep
+.PHONY: eco-bench eco-bench-new eco-bench-netlist eco-slot-floor eco-model-tests eco-reset-x eco-reset-sweep
 
 # Every run of release 1.3, the floor runs and the new runs on the patched RTL
 eco-bench: $(ECO_TREE)/.patched
@@ -152,6 +168,10 @@ eco-bench-netlist: $(ECO_TREE)/.patched $(ECO_TOP)/final.odb $(ECO_LEVELS)/prd_c
 	@$(MAKE) --no-print-directory $(ECO_SIM) SCAN_ROUTE=$(abspath $(ECO_LEVELS)) \
 	    SIM_NETLISTS="$(ECO_CHECKS)/tb/scan/prd_corr/netlist.v $(ECO_CHECKS)/tb/scan/corinna_prd/netlist.v" \
 	    SIM_RUNS="$(RELEASE_RUNS) $(FLOOR_RUNS) $(ECO_RUNS)" -j4 bench-netlist
+
+# The new runs alone in the four-state simulator, which builds in seconds
+eco-bench-new: $(ECO_TREE)/.patched
+	@$(MAKE) --no-print-directory $(ECO_SIM) SIM_RUNS="$(ECO_RUNS)" bench-four-state
 
 eco-slot-floor: $(ECO_TREE)/.patched
 	@$(MAKE) --no-print-directory $(ECO_SIM) slot-floor
@@ -235,3 +255,77 @@ eco-hold-compare: $(ECO_TOP)/final.odb $(ECO_REPORTS)/eco_touched_endpoints.txt
 	@$(MAKE) --no-print-directory hold-compare HOLD_DB=$(abspath $(ECO_TOP)/final.odb) \
 	    HOLD_SIGNOFF=$(BUILD)/signoff/corinna_prd_metal HOLD_BUILD=$(BUILD)/hold/eco \
 	    HOLD_JUDGED=$(ECO_REPORTS)/eco_touched_endpoints.txt
+
+# ----------------------------------------------------------------------------
+# Sampled DRC
+# ----------------------------------------------------------------------------
+
+# The deck runs on a fifth of the die's windows, drawn from the top's name
+# and the seed, so the ECO's drc check is repeated with further seeds until
+# every window that holds an ECO wire or a used spare has been drawn. Seed
+# 0 is the whole run's.
+ECO_DRC_SEEDS ?= 1
+ECO_DRC_CORES ?= 12
+ECO_DRC_RUN    = $(BUILD)/signoff/corinna_prd_metal.drc_seed
+
+.PHONY: eco-drc-windows $(addprefix eco-drc-seed-,$(ECO_DRC_SEEDS))
+
+$(addprefix eco-drc-seed-,$(ECO_DRC_SEEDS)): eco-drc-seed-%:
+	@signoff run signoff/corinna_prd_metal.toml --only drc --seed $* -j $(ECO_DRC_CORES) --out $(ECO_DRC_RUN)$*
+	@$(PYTHON) -c "import json, sys; status = json.load(open('$(ECO_DRC_RUN)$*/report.json'))['checks']['drc']['status']; \
+	    sys.exit(0 if status == 'pass' else 'drc of seed $* is ' + status)"
+
+eco-drc-windows: $(ECO_REPORTS)/spares_used.tsv
+	@$(PYTHON) eco/scripts/drc_windows.py --def $(ECO_TOP)/final.def --touched $(ECO_REPORTS)/eco_touched_nets.txt \
+	    --used $(ECO_REPORTS)/spares_used.tsv $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	    --drc 0=$(BUILD)/signoff/corinna_prd_metal/drc \
+	    $(foreach seed,$(ECO_DRC_SEEDS),--drc $(seed)=$(ECO_DRC_RUN)$(seed)/drc) \
+	    --output $(ECO_REPORTS)/drc_windows.rpt
+
+# ----------------------------------------------------------------------------
+# Sign-off steps
+# ----------------------------------------------------------------------------
+
+# make signoff builds the ECO after release 1.3, runs the whole sign-off of
+# corinna_prd_metal after the release's, and then these own checks.
+ECO_BUILD_TARGETS = eco-layout eco-design $(ECO_REPORTS)/spares_used.tsv $(ECO_REPORTS)/eco_touched_endpoints.txt
+ECO_OWN_STEPS     = eco-netlist-fault eco-equiv eco-bench eco-bench-netlist eco-slot-floor eco-model-tests \
+                    eco-reset-x eco-reset-sweep eco-flat-timing eco-port-budget eco-slvt-share eco-clock-slew \
+                    eco-scan-shift eco-spares eco-layout-checks eco-release-same eco-release-fault \
+                    hold-compare eco-hold-compare $(addprefix eco-drc-seed-,$(ECO_DRC_SEEDS)) eco-drc-windows
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# CI runs the ECO through its detailed route and the proof of its netlist,
+# the function checks of its configuration, and the new runs on the patched
+# RTL and on the ECO's netlist. make signoff runs every run on both.
+.PHONY: ci-eco
+
+ci-eco: FORCE
+	$(call ci_step,eco-route,,$(MAKE) --no-print-directory eco-layout eco-design eco-netlist-fault)
+	$(call ci_step,eco-signoff,,signoff run signoff/corinna_prd_metal.toml --only lock,design,bench,frozen \
+	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/corinna_prd_metal.first)
+	$(call ci_step,eco-runs,,$(MAKE) --no-print-directory eco-bench-new && \
+	    $(MAKE) --no-print-directory eco-bench-netlist RELEASE_RUNS= FLOOR_RUNS=)
+	$(call ci_step,eco-equiv,,$(MAKE) --no-print-directory eco-equiv)
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.4
+# ----------------------------------------------------------------------------
+
+# The release's hand-off rules build the views of the ECO's levels, with
+# the list of used spares, and the partition's views, pins and budget must
+# be release 1.3's.
+ECO_HANDOFF_RUN = m1
+
+.PHONY: eco-handoff
+
+eco-handoff: $(ECO_LAYOUT_RESULTS) $(ECO_REPORTS)/spares_used.tsv
+	@$(MAKE) --no-print-directory eco-flat-timing eco-port-budget
+	@$(MAKE) --no-print-directory handoff HANDOFF_SOURCE=$(abspath $(ECO_LEVELS)) \
+	    HANDOFF_TIMING=$(ECO_CHECKS)/timing HANDOFF_BUILD=$(ECO_DIR)/handoff HANDOFF_RUN=$(ECO_HANDOFF_RUN) \
+	    HANDOFF_USED_SPARES=$(ECO_REPORTS)/spares_used.tsv
+	@$(PYTHON) eco/scripts/release_files.py --record $(ECO_RECORD) --only handoff \
+	    --handoff $(ECO_DIR)/handoff --build $(BUILD)

@@ -153,7 +153,12 @@ $(ECO_TOP)/final_func.spef: $(ECO_REPORTS)/final_metrics.rpt
 $(ECO_TOP)/final_shift.spef: $(ECO_REPORTS)/final_shift_metrics.rpt
 
 # The GDS is merged as the release's top is, with the partition's own GDS.
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def scripts/merge_gds.py
+# Its stamp lets the hand-off trace it to its DEF.
+$(ECO_STAMPS)/gds.stamp: $(ECO_TOP)/final.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_TOP)/final.def scripts/merge_gds.py tools/route.mk \
+	    $(GDS_BLOCKS_corinna_prd) $(GDS_TECH) $(GDS_CELLS) $(LEFS_corinna_prd) --var "tool=$(GDS_VERSION)"
+
+$(ECO_TOP)/final.gds: $(ECO_STAMPS)/gds.stamp
 	$(call timed,$(ECO_LEVEL),gds,$(call run_gds, \
 	    --def $(ECO_TOP)/final.def --top corinna_prd --output $@ --tech $(GDS_TECH) \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LEFS_corinna_prd),--lef $(lef)) \

@@ -257,6 +257,15 @@ $(HANDOFF_SPARE_FILES) &: $(HANDOFF_WORK)/stamps/spares.stamp
 	    --table $(HANDOFF_BUILD)/spares/spare_islands.rst --csv $(HANDOFF_BUILD)/spares/spare_cells.csv \
 	    > $(HANDOFF_WORK)/logs/spares.log
 
+# A metal-only ECO's hand-off also carries its list of used spares, named
+# by HANDOFF_USED_SPARES.
+HANDOFF_USED_SPARES ?=
+HANDOFF_USED_FILE    = $(if $(HANDOFF_USED_SPARES),$(HANDOFF_BUILD)/spares/used_spares.tsv)
+
+$(HANDOFF_BUILD)/spares/used_spares.tsv: $(HANDOFF_USED_SPARES)
+	@mkdir -p $(@D)
+	@cp $< $@
+
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
@@ -337,7 +346,7 @@ KIT_LEFS            = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 handoff_views = $(foreach level,$(LEVELS),$(addprefix $(1)/$(level)/$(level), .gds .lef .v .pg.v .spef \
                     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib \
                         $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))))
-HANDOFF_FILES = $(call handoff_views,$(HANDOFF_BUILD)) $(HANDOFF_PIN_FILES) $(HANDOFF_SPARE_FILES) \
+HANDOFF_FILES = $(call handoff_views,$(HANDOFF_BUILD)) $(HANDOFF_PIN_FILES) $(HANDOFF_SPARE_FILES) $(HANDOFF_USED_FILE) \
                 $(HANDOFF_BUILD)/budget/prd_corr_budget.tsv $(HANDOFF_BUILD)/timing/port_budget.rpt $(HANDOFF_GROUPS)
 
 HANDOFF_CHECKED = $(if $(filter $(HANDOFF_CHECK_DIR),$(HANDOFF_BUILD)),$(HANDOFF_FILES))

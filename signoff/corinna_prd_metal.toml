@@ -67,26 +67,27 @@ max    = 500
 # The design's bench holds release 1.3's twelve runs from the patched copy.
 # The floor runs and the new runs of the copy-done interrupt use the same
 # testbench as a second bench, and the slot-start sweep is a bench of its
-# own. +cases is a path from the patched copy's tests/.
+# own. The testbench reads its cases from tests/ of the root, so +cases
+# names the patched copy's cases from there.
 [[extra_bench]]
 top      = "corinna_tb"
 files    = ["build/eco/tree/tb/corinna_tb_pkg.sv", "build/eco/tree/tb/corinna_tb.sv"]
-plusargs = ["+test=burst +case=edge +cases=cases/floor",
-            "+test=burst +case=max +cases=cases/floor",
-            "+test=burst +case=noise +cases=cases/floor",
-            "+test=burst +case=commit +cases=cases/floor",
-            "+test=config +case=commit +pace=1200 +cases=cases/floor",
-            "+test=burst +case=slot_new +cases=cases/floor",
-            "+test=burst +case=slot_old +cases=cases/floor",
-            "+test=resets +case=sweep +cases=cases/floor",
-            "+test=copy_done",
-            "+test=copy_done_resets",
-            "+test=copy_done_cut"]
+plusargs = ["+test=burst +case=edge +cases=../build/eco/tree/tests/cases/floor",
+            "+test=burst +case=max +cases=../build/eco/tree/tests/cases/floor",
+            "+test=burst +case=noise +cases=../build/eco/tree/tests/cases/floor",
+            "+test=burst +case=commit +cases=../build/eco/tree/tests/cases/floor",
+            "+test=config +case=commit +pace=1200 +cases=../build/eco/tree/tests/cases/floor",
+            "+test=burst +case=slot_new +cases=../build/eco/tree/tests/cases/floor",
+            "+test=burst +case=slot_old +cases=../build/eco/tree/tests/cases/floor",
+            "+test=resets +case=sweep +cases=../build/eco/tree/tests/cases/floor",
+            "+test=copy_done +cases=../build/eco/tree/tests/cases",
+            "+test=copy_done_resets +cases=../build/eco/tree/tests/cases",
+            "+test=copy_done_cut +cases=../build/eco/tree/tests/cases"]
 
 [[extra_bench]]
 top      = "slot_floor_tb"
 files    = ["build/eco/tree/tb/corinna_tb_pkg.sv", "build/eco/tree/tests/slot_floor/slot_floor_tb.sv"]
-plusargs = ["+cases=cases/floor"]
+plusargs = ["+cases=../build/eco/tree/tests/cases/floor"]
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,6 +8,7 @@ testbench and model taken from the patched copy of the tree."""
 import argparse
 import json
 import os
+import re
 import sys
 
 
@@ -31,6 +32,17 @@ def main():
     design["files"] = [patched(path) for path in design["files"]]
     design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
     design["model"] = patched(design["model"])
+
+    # The testbench reads a case from tests/ of the root, so every run
+    # names the patched copy's case folder.
+    plusargs = []
+    for text in design["bench"]["plusargs"]:
+        if "+cases=" in text:
+            text = re.sub(r"\+cases=(\S+)", lambda m: f"+cases=../{args.tree}/tests/{m.group(1)}", text)
+        else:
+            text += f" +cases=../{args.tree}/tests/cases"
+        plusargs.append(text)
+    design["bench"]["plusargs"] = plusargs
     for index, folder in enumerate(design["bench"]["data"]):
         if not os.path.isdir(os.path.join(args.tree, folder)):
             sys.exit(f"eco_design: {os.path.join(args.tree, folder)} is missing")

@@ -360,6 +360,7 @@ def main():
     parser.add_argument("--output", required=True, help="patch as Tcl lists")
     parser.add_argument("--report", required=True)
     parser.add_argument("--table", required=True, help="used spares, TSV")
+    parser.add_argument("--names", help="used spare flops and the registers of the patched synthesis, TSV")
     args = parser.parse_args()
 
     with open(args.config, "rb") as handle:
@@ -675,6 +676,13 @@ def main():
         for new, (instance, pin, net) in sorted(rewired.items()):
             handle.write(f"    {{{{{instance}}} {pin} {eco_net(new)}}}\n")
         handle.write("}\n")
+
+    if args.names:
+        with open(args.names, "w") as handle:
+            handle.write("spare\tregister\n")
+            for instance in order:
+                if cells[patch_masters[instance]]["kind"] == "register":
+                    handle.write(f"{assignment[instance]}\t{patched_registers[instance]}\n")
 
     with open(args.table, "w") as handle:
         handle.write("spare\tisland\tcell\trole\tx_um\ty_um\tnets\n")
