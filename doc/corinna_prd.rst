@@ -382,6 +382,23 @@ for that preamble or resource. The report queue holds 16 reports. A report that 
 the drop count rises, and the sticky overflow flag raises ``irq`` when
 enabled. Every decided PUCCH resource gives one report, DTX included.
 
+From release 1.4 on, ``IRQ_STATUS`` bit 2 (``copy_done``) tells software
+that the copy that a ``COMMIT`` started has landed, so it need not poll
+``COMMIT``. The bit is set in the landing cycle, in which the synchronized
+acknowledge clears ``cfg_req`` and ``COMMIT`` reads 0 again. A flop that
+the image load sets, and that the landing and ``apb_rst_n`` clear, marks a
+``COMMIT``'s image as waiting, and only a landing while it is set sets the
+bit. The copies that the register file sends by itself (the cleared image
+after ``apb_rst_n``, and the committed image again after each ``rst_n``)
+therefore set nothing, and ``IRQ_STATUS`` reads 0 after every reset. A
+``COMMIT`` whose copy ``rst_n`` cuts off still waits, and sets the bit once
+when its image lands after the reset. A ``COMMIT`` that ends with
+``apb_slverr`` loads no image and sets nothing. Otherwise the bit behaves
+as bits 0 and 1 do, and ``irq`` is the OR of the three status bits, each
+ANDed with its enable. ``ID`` bits 7 to 0 give the revision, 0x01 up to
+release 1.3 and 0x02 from release 1.4. Release 1.4 adds these in the metal
+layers of release 1.3's top alone (section 7.8).
+
 4 Number formats
 ================
 
@@ -889,17 +906,17 @@ Both levels carry islands of spare cells, so that a later fix can be made
 in the metal layers alone. Every island is one strip of LVT cells in a
 row, 7.398 um long (2.00 um2), with the cells listed in the table below.
 
-=======================================  =====  ==============================
-Cell                                     Count  Instance names
-=======================================  =====  ==============================
-``SDFHx1`` (the design's scan flop)      2      ``spare_N_flop_0``, ``_1``
-``INVx2``, ``BUFx2``, ``BUFx4``          1 each ``spare_N_inv``, ``_buf2``, ``_buf4``
-``NAND2x1``, ``NOR2x1``                  2 each ``spare_N_nand2_0`` to ``_nor2_1``
-``AOI22x1``, ``OAI22x1``                 1 each ``spare_N_aoi22``, ``_oai22``
-``AO21x1``, ``OA21x2``                   1 each ``spare_N_ao21``, ``_oa21``
-``XOR2x2``                               1      ``spare_N_xor2``
-``TIELOx1``                              1      ``spare_N_tie``
-=======================================  =====  ==============================
+=======================================  ======  ==============================
+Cell                                     Count   Instance names
+=======================================  ======  ==============================
+``SDFHx1`` (the design's scan flop)      2       ``spare_N_flop_0``, ``_1``
+``INVx2``, ``BUFx2``, ``BUFx4``          1 each  ``spare_N_inv``, ``_buf2``, ``_buf4``
+``NAND2x1``, ``NOR2x1``                  2 each  ``spare_N_nand2_0`` to ``_nor2_1``
+``AOI22x1``, ``OAI22x1``                 1 each  ``spare_N_aoi22``, ``_oai22``
+``AO21x1``, ``OA21x2``                   1 each  ``spare_N_ao21``, ``_oa21``
+``XOR2x2``                               1       ``spare_N_xor2``
+``TIELOx1``                              1       ``spare_N_tie``
+=======================================  ======  ==============================
 
 Every input of an island, the flops' ``CLK``, ``D``, ``SI`` and ``SE``
 included, is tied low by its ``TIELOx1`` on the net ``spare_N_low``, and
@@ -955,6 +972,39 @@ serves small fixes, such as an inverted condition, a missing term or a
 register of a few bits. A change of release 1.2's size (99 flip-flops and
 540 cells) would take more islands than a partition holds and remains an
 all-layer change.
+
+7.8 Metal-only ECO
+------------------
+
+Release 1.4 adds ``copy_done`` and the revision (section 3.8) to release
+1.3's routed top by joining spare cells, so the base layers of the top's
+GDS stay release 1.3's and the partition is not touched. The change lies in
+the spine's APB register file in the ``apb_clk`` domain and adds no
+crossing. It takes 3 flip-flops and 20 gates of the island types (5 NOR2,
+3 NAND2, 4 OA21, 3 OAI22, 3 AO21, 2 INV), against the plan's estimate of
+11 to 19 gates. An OA21 or AO21 with both A inputs joined serves as an AND2
+or OR2, which the islands lack. Each flop stores the next value at ``D``
+and gives it inverted at ``QN``, as every scan flop of the design does, and
+the synchronous reset is a gate in front of ``D``.
+
+The patch joins existing nets of the routed top where they already carry a
+needed value (the decodes of word 0, 4 and 5 on ``apb_addr``, the write of
+word 5, the read enable, the reset and the flops' outputs), and its four
+outputs take over the data pins of ``apb_rdata`` bits 0 to 2 and the input
+of the buffer that drives ``irq``. Every old net keeps a load, so no start
+gate is left without one. Each cell goes to a free spare of its type, the
+assignment being the one of least estimated wire length that a fixed
+search from the nearest spares finds, and no spare within 12 um of the
+registers of the top's three worst hold paths is used. The used flops are
+clocked from leaves of the ungated ``apb_clk`` tree, never below
+``u_shadow_gate``, ``u_image_gate`` or ``u_bank_gate``, and each joins the
+nearest ``apb_clk`` scan chain, so no chain exceeds 600 flops.
+
+Only the touched nets are routed again. Every other net within 10 um of
+their pins is held as special wiring during the route and keeps its own
+wires, and every touched path keeps the flow's 3 ps of hold (section 7.6).
+A miss is repaired only with a free spare buffer or by rewiring. The
+results are given in the ECO's run record and the README.
 
 8 Verification
 ==============

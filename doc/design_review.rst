@@ -283,3 +283,57 @@ Q4    The resizer's buffer removal keeps a        low       The ECO takes each i
       buffer next to a port (38 idle hold cells   (run s4)  moves its loads, and keeps a hold cell only                                         resizer's rule
       at the top stayed)                                    where a port would lose its buffer
 ====  ==========================================  ========  ==============================================  ==================================  ==========================
+
+8 Review of the metal-only ECO plan
+===================================
+
+Release 1.4 adds ``copy_done`` and the revision to release 1.3's routed top
+in the metal layers alone (specification, sections 3.8 and 7.8). The
+plan's review found M1 to M5, the review of release 1.3 as landed found N1
+and N2, and the ECO's own runs found R1 to R4. Each is given in the table
+below with its fix and the run or test that shows it. Run m1 is the ECO's
+layout of the top on release 1.3's run s4.
+
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+M1    1,002 of the 1,182 ``apb_clk`` flops sit    high      Each used flop is clocked from a leaf of the    ``copy_done`` on the ECO netlist    ``eco_flops.rpt``: leaves 9
+      behind the three clock gates, so the                  ungated tree, found by tracing every leaf up    (``make eco-bench-netlist``),       and 4 of ``apb_clk``,
+      nearest leaf is most likely gated, and a              to a clock gate; the connect stage stops on a   ``eco_flops.rpt``                   driven by
+      flop there loses the enable write or                  gated leaf                                                                          ``clkbuf_leaf_9`` and
+      never sets                                                                                                                                ``clkbuf_leaf_4``; bit 2
+                                                                                                                                                written, read back and set
+M2    ``apb_rst`` sends the cleared image, so a   medium    A third flop, set by the image load and         ``copy_done_resets``                0x010 reads 0 after each
+      landing-only rule sets bit 2 about eight              cleared at the landing and by ``apb_rst_n``,                                        reset alone and both, no
+      cycles after every reset                              qualifies the set                                                                   ``irq`` with bit 2 enabled
+M3    ``rst_n`` at its minimum is seen for        medium    The bit sets at a landing; a cut ``COMMIT``     ``copy_done_cut``                   one ``copy_done`` for each
+      about 3 ``apb_clk`` cycles, so the                    still waits and sets it once when its image                                         of 22 cut positions
+      plan's ``STATUS`` rule sets the bit twice             lands; the ``STATUS`` rule is dropped
+M4    ``[frozen]`` ``layers`` names layers held   medium    ``layers`` holds V7, M8, V8 and M9, which       ``frozen`` of the ECO top           10 of 10 items, 0 cells
+      unchanged, so M1 to M7 would fail on                  carry only the grid                                                                 added, removed, moved or
+      every rerouted net                                                                                                                        resized
+M5    The drc deck checks a fifth of the          low       The ECO's drc check is repeated with further    ``eco-drc-windows`` over seeds 0    see the run record
+      windows, drawn as for release 1.3, so an              ``--seed`` draws and the ECO windows that each  to 3
+      ECO window is checked with odds of                    drew are listed
+      about one in five
+N1    Sign-off's hold at the top (+0.8 ps) lay    medium    ``hold-compare`` pairs every endpoint of both   ``hold-compare`` on release 1.3,    31,869 endpoints a mode
+      2.8 ps below the flow's at FF, read only              timers at FF in both modes and lists the 20     ``eco-hold-compare`` on the ECO     paired; two endpoints below
+      at the worst endpoint                                 widest gaps and the worst path's nets; the      top with the touched endpoints      3 ps with a gap of 3.17 and
+                                                            ECO keeps 3 ps on every touched path and                                            3.54 ps; see the run record
+                                                            stays 12 um away from the worst paths
+N2    ``make route`` left run s1's placement      low       The tree stage of each level waits for the      release run's placement report      38,083 placed cells and
+      report beside run s4's layout                         placement report, placed DEF and picture                                            +39.0 ps at the top
+R1    The patch's ``copy_irq`` net runs 200 um    medium    The check stage gives the net a free spare      ``eco_check.rpt`` of run m1         529 ps before; 0 limit
+      to the ``irq`` buffer's island, 529 ps of             ``BUFx4`` beside its driver, listed among the                                       violations after, 3 nets
+      slew against 320 ps                                   used spares                                                                         routed again
+R2    Routed plainly, the incremental detailed    high      Every net within 10 um of a touched pin is      wire digest of every net in         0 other nets changed
+      route moved 43 nets that the ECO did not              held as special wiring during the route and     ``eco_route_wires.rpt``
+      touch                                                 keeps its own wires
+R3    With the spare flops under their own        medium    The proof's copy of the netlist gives each      ``eco-equiv``                       equivalent; sign-off's
+      names, the proof of the ECO netlist found             used flop the name of its register in the                                           ``equiv`` and ``rtl`` pass
+      no relation between the registers and                 patched synthesis                                                                   on the netlist as laid
+      gave no answer in 633 s
+R4    Sign-off reads a run's cases from the       low       Every run of the ECO configuration names the    ``bench`` of ``corinna_prd_metal``  16 of 16 items
+      root's ``tests/``, so the release 1.3 runs            patched copy's case folder                                                          
+      read the old ``ID`` there
+====  ==========================================  ========  ==============================================  ==================================  ==========================

@@ -78,6 +78,16 @@ configuration registers ahead of ``COMMIT`` and takes effect at the next
 slot start. Release 1.1 read 0 at 0x03C, so a driver written for it that
 checks unlisted addresses must leave 0x03C out of that check.
 
+From release 1.4 on, a driver can wait for ``IRQ_STATUS`` bit 2
+(``copy_done``) with ``IRQ_ENABLE`` bit 2 set instead of polling
+``COMMIT`` until it reads 0. The bit is set once for each ``COMMIT`` when
+its copy lands, also when ``rst_n`` cut the copy off and it landed after
+the reset, and never by the copies sent after a reset, so the bit can be
+enabled at boot. It is cleared by writing 1, as bits 0 and 1 are. Bits 7 to
+0 of ``ID`` give the revision, 0x02 from release 1.4 on, so a driver reads
+``ID`` before it relies on bit 2. Releases up to 1.3 read 0x01 there and 0
+in bit 2.
+
 4 Clocks
 ========
 
@@ -216,6 +226,13 @@ spares                           every spare cell of both levels with its island
 
 ASAP7 has a single RC set, so one SPEF of each level serves SS, TT and FF.
 
+Release 1.4's hand-off (``make eco-handoff``, into ``build/eco/handoff``)
+holds the top after the metal-only ECO with release 1.3's partition, whose
+views, pins and budget equal release 1.3's by their recorded digests. Its
+``spares/used_spares.tsv`` lists every spare that the ECO joined, with its
+island, master, role and nets. The top's base layers are release 1.3's, so
+only its metal and via layers from M1 up differ.
+
 10 Spare cells
 ==============
 
@@ -227,7 +244,8 @@ that it uses with new wires on M2 and above, disconnects their inputs from
 the tie net as needed, and joins a spare flop's ``CLK`` to a leaf of the
 domain that it needs. Spare outputs are open. Spare flops are on no scan
 chain, so a fix that keeps one must stitch it or leave it out of the chain
-counts. In the partition the positions are in its own outline, so in the
+counts. Release 1.4 uses 24 spares of the top (six islands), listed in its
+hand-off, and the table below still counts them. In the partition the positions are in its own outline, so in the
 mirrored instances ``u_corr_ne`` and ``u_corr_se`` an island stands at
 188 um less its x.
 

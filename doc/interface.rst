@@ -119,15 +119,15 @@ without an error. W1C bits clear where 1 is written.
 =======  ===============  =====  ==============================================================================
 Offset   Name             Type   Fields
 =======  ===============  =====  ==============================================================================
-0x000    ``ID``           RO     0x50524401
+0x000    ``ID``           RO     0x50524402, bits 7 to 0 the revision (0x01 up to release 1.3)
 0x004    ``CTRL``         RW     0 ``enable``
 0x008    ``COMMIT``       RW     0 write 1 to copy every configuration register to the ``clk`` side; reads 1
                                  while a copy is in flight
 0x00C    ``STATUS``       RO     0 ``clk`` side out of reset, 1 copy in flight, 2 ``join_error`` seen,
                                  3 overflow seen, 4 a new pending set waits for a slot start,
                                  5 active epoch
-0x010    ``IRQ_STATUS``   W1C    0 report overflow, 1 join error
-0x014    ``IRQ_ENABLE``   RW     0 report overflow, 1 join error
+0x010    ``IRQ_STATUS``   W1C    0 report overflow, 1 join error, 2 ``copy_done`` (from release 1.4)
+0x014    ``IRQ_ENABLE``   RW     0 report overflow, 1 join error, 2 ``copy_done`` (from release 1.4)
 0x018    ``DROPPED``      RO     15 to 0 reports dropped (saturating), cleared by any write
 0x020    ``PRACH_CFG``    RW     1 to 0 occasion mask, 2 two roots, 7 to 4 ``start``, 11 to 8 ``len`` (1 to 14),
                                  19 to 12 ``ncs`` (1 to 139), 26 to 20 ``zones`` (1 to 64,
@@ -160,6 +160,12 @@ section 3.2). ``COMMIT`` reads 1 until the copy has landed in the ``clk``
 side's pending set. ``BANK_HI`` ends when the ``clk`` side has acknowledged
 the word. Note that releases before 1.2 have no ``PRACH_MIN``, so 0x03C
 reads 0 there.
+
+``IRQ_STATUS`` bit 2 ``copy_done`` is set in the cycle in which the copy
+that a ``COMMIT`` started lands, which is also the cycle in which
+``COMMIT`` reads 0 again. ``irq`` is high while any bit of ``IRQ_STATUS`` is
+set together with its ``IRQ_ENABLE`` bit. Releases before 1.4 read 0 in bit
+2 of both registers and 0x01 in bits 7 to 0 of ``ID``.
 
 7 Partition ports
 =================
@@ -254,4 +260,14 @@ events during ``apb_rst_n``                      the ``clk`` side keeps undelive
                                                  after the reset, nothing delivered is sent again
 an event in the same cycle as a W1C write or a   the event wins, the bit stays set and ``DROPPED`` holds the
 ``DROPPED`` clearing write                       new increment
+a ``COMMIT``'s copy landing (from release 1.4)   ``copy_done`` is set in the landing cycle, once a ``COMMIT``
+the cleared image sent after ``apb_rst_n``, the  nothing is set, so ``IRQ_STATUS`` reads 0 after every reset
+committed image sent again after ``rst_n``       (from release 1.4)
+a ``COMMIT``'s copy cut off by ``rst_n``         ``copy_done`` is set once, when the image lands after the reset
+                                                 (from release 1.4)
+``COMMIT`` that ends with ``apb_slverr``         no copy, ``copy_done`` stays as it was (from release 1.4)
+a landing in the same cycle as a W1C write of    the landing wins, ``copy_done`` stays set (from release 1.4)
+``IRQ_STATUS`` bit 2
+``apb_rst_n`` while a ``COMMIT``'s image waits   the image waits no longer, the cleared image is sent and sets
+                                                 nothing (from release 1.4)
 ===============================================  ==================================================================

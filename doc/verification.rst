@@ -1104,7 +1104,74 @@ The floor runs were run on release 1.2's layouts while release 1.3's were
 being rebuilt, and again on run s4's routed netlists of both levels, with
 the spare cells in.
 
-8 Readings of the specification
+8 Copy-done interrupt
+=====================
+
+``IRQ_STATUS`` bit 2 ``copy_done`` and the revision in ``ID`` (specification,
+section 3.8) come in release 1.4 as a metal-only ECO, so release 1.3's RTL,
+testbench and cases stay as they are and every change of the checks is a
+patch in ``eco/patches`` that ``make eco-tree`` applies to a copy of the
+tree. The testbench's register table gives ``ID`` as 0x50524402 and the
+masks of 0x010 and 0x014 as 0x7, every case reads the new ``ID`` first,
+and every run predicts bit 2. An accepted ``COMMIT`` owes one set, which is
+due once ``COMMIT`` reads 0 again, and ``apb_rst_n`` clears it. A monitor
+samples ``irq`` at every falling edge of ``apb_clk``.
+
+8.1 Runs
+--------
+
+Three runs of ``corinna_tb`` cover the rules of the bit. They take no case
+and are listed in the table below.
+
+====================  ====================================================================================
+Run                   Checks
+====================  ====================================================================================
+``copy_done``         ``ID`` reads 0x50524402, bits 2 to 0 of ``IRQ_ENABLE`` write and read back, the bit
+                      sets in the landing cycle (``irq`` against back-to-back ``COMMIT`` reads) and not
+                      before, W1C of bit 2, a clearing write in each cycle from before to after the
+                      landing three times over (the set wins in the landing's own cycle), ``irq`` for all
+                      eight enables, four back-to-back ``COMMIT`` writes give four rises of ``irq``
+``copy_done_resets``  reset values of 0x000, 0x010 and 0x014 after ``apb_rst_n`` alone, ``rst_n`` alone
+                      and both, read in the first access after the reset and after the settling copy,
+                      with ``irq`` sampled every cycle and bit 2 enabled across each reset; bit 2 kept by
+                      ``rst_n`` and cleared by ``apb_rst_n``; ``COMMIT`` during ``rst_n`` ends with
+                      ``apb_slverr`` and sets nothing then or later
+``copy_done_cut``     ``rst_n`` at its minimum started at 0.3 and 0.8 of each ``apb_clk`` cycle from the
+                      ``COMMIT``'s setup phase to four cycles after the landing (22 steps), exactly one
+                      ``copy_done`` each; ``apb_rst_n`` over the same cycles sets nothing after the reset
+====================  ====================================================================================
+
+The runs form a second bench of ``corinna_tb`` in ``corinna_prd_metal``'s
+configuration, beside the floor runs. Every run of release 1.3, the floor
+runs and the three new runs also run on the patched RTL and on the ECO's
+routed netlist with release 1.3's partition (``make eco-bench`` and
+``make eco-bench-netlist``), and the reset sweep of section 4.1 tracks bit
+2 and every ``COMMIT`` landing (``make eco-reset-sweep``).
+
+8.2 Faults
+----------
+
+Each planted fault below is a patch of ``tests/faults`` on the patched copy
+and a ``[[fault]]`` entry of ``corinna_prd_metal``, whose command runs the
+three new runs in the four-state simulator.
+
+===========================  ===============================================  =========================
+Fault                        Change                                           Runs that fail
+===========================  ===============================================  =========================
+``copy_done_at_start``       set when the copy starts, not when it lands      copy_done, copy_done_cut
+``copy_done_reset_copies``   every landing sets, the reset copies too         all three
+``copy_done_no_w1c``         W1C ignored on bit 2                             all three
+``copy_done_no_enable``      bit 2 reaches ``irq`` whatever the enable        copy_done
+``copy_done_old_id``         ``ID`` stays 0x50524401                          all three
+``copy_done_clear_wins``     a clearing write in the landing cycle wins       copy_done
+``copy_done_cut_lost``       ``rst_n`` drops the waiting image                copy_done_cut
+``copy_done_apb_kept``       ``apb_rst_n`` leaves bit 2 as it was             all three
+===========================  ===============================================  =========================
+
+The reset sweep also fails on ``copy_done_cut_lost`` and
+``copy_done_reset_copies``.
+
+9 Readings of the specification
 ===============================
 
 Where the documents leave a point open, the testbench takes the readings
@@ -1129,8 +1196,8 @@ below.
 * ``COMMIT`` reads 1 from the access after its write until the copy has
   landed.
 
-9 Not covered and known misses
-==============================
+10 Not covered and known misses
+===============================
 
 A run of one-beat symbols, which the interface allows (interface, section
 3), once lost symbol records at both levels, because the ingest keeps the
