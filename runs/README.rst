@@ -55,6 +55,7 @@ s4a         corinna_prd    route   +46.0        0            +3.3     0         
 s4b         corinna_prd    route   +52.7        0            +3.6     0         0                   43,476    ``2026-12-26_respin``
 s4          ``prd_corr``   route   +22.8        0            +4.0     0         0      10,733       73,344    ``2026-12-26_respin``
 s4          corinna_prd    route   +58.8        0            +3.6     0         0      8,226        43,392    ``2026-12-26_respin``
+m1          corinna_prd    ECO     +58.7        0            +3.5     unread    0      8,226        43,392    ``2026-12-26_metal_eco``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -90,11 +91,16 @@ it, the fix that followed and what went unchecked.
   routed ECO's idle hold cells and the partition's input hold.
 - ``2026-12-26_handoff_s4.rst``: the hand-off views of run s4, with the
   spare list and island table.
+- ``2026-12-26_metal_eco.rst``: the metal-only ECO of release 1.4 (run
+  m1) on run s4's top, its spare assignment, the nets it routed, the
+  timing of the touched paths and of the worst hold path, the hold
+  comparison and the drc seeds.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the
 figures of the whole recorded runs of both levels on the layouts of run s4,
-which release 1.3's release run compares with, and those of the whole
-recorded run of ``corinna_prd_eco`` on the layout of run e1 (release 1.2).
+which release 1.3's release run compares with, those of the whole
+recorded run of ``corinna_prd_eco`` on the layout of run e1 (release 1.2),
+and those of ``corinna_prd_metal`` on the layout of run m1 (release 1.4).

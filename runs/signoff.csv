@@ -27,6 +27,20 @@ corinna_prd_eco,setup_slack_ns,0.060896
 corinna_prd_eco,synth_cells,33005
 corinna_prd_eco,timed_endpoints,64832
 corinna_prd_eco,wire_length_um,676873
+corinna_prd_metal,bench_symbol_cycles,10206
+corinna_prd_metal,cell_area_um2,8226.05
+corinna_prd_metal,core_area_um2,165236
+corinna_prd_metal,die_area_um2,165331
+corinna_prd_metal,excepted_endpoints,2264
+corinna_prd_metal,exceptions,10
+corinna_prd_metal,hold_slack_ns,0.000754
+corinna_prd_metal,max_delays_ns,0.74
+corinna_prd_metal,period_ns,0.7407
+corinna_prd_metal,power_mw,422.608
+corinna_prd_metal,setup_slack_ns,0.065874
+corinna_prd_metal,synth_cells,33307
+corinna_prd_metal,timed_endpoints,64844
+corinna_prd_metal,wire_length_um,674470
 prd_corr,cell_area_um2,10733
 prd_corr,core_area_um2,34502.1
 prd_corr,die_area_um2,34516.8
