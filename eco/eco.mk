@@ -65,7 +65,7 @@ ECO_LEFS       = $(CELL_LEFS) $(MACRO_LEFS) $(ROUTED_VIEWS)/prd_corr.lef
 
 # The release's own results are inputs by content only, so that no ECO
 # target rebuilds the release: make eco builds it first.
-$(ECO_DIR)/stamps/patch.stamp: $(ECO_BUILD)/corinna_prd/synth.v FORCE
+$(ECO_DIR)/stamps/patch.stamp: $(ECO_BUILD)/corinna_prd/synth.v $(ECO_START_V) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_START_V) $(ECO_START_DEF) $(ECO_BUILD)/corinna_prd/synth.v \
 	    $(ECO_CONFIG) eco/patch/copy_done.v eco/scripts/eco_netlist.py $(ECO_LIBERTY) $(ECO_LEFS)
 
