@@ -56,7 +56,7 @@ $(ECO_STAGES)/0_start_timing.txt: $(ECO_STAMPS)/start_timing.stamp
 # Connect
 # ----------------------------------------------------------------------------
 
-$(ECO_STAMPS)/connect.stamp: FORCE
+$(ECO_STAMPS)/connect.stamp: $(ECO_PATCH) FORCE
 	$(call eco_stamp,$(ECO_START) $(ECO_START_SPEF) $(ECO_START_CHAINS) $(ECO_PATCH) eco/flow/connect.tcl)
 
 $(ECO_STAGES)/1_connect.odb: $(ECO_STAMPS)/connect.stamp
