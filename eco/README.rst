@@ -2,7 +2,47 @@
 CORINNA-PRD metal-only ECO
 ==================================
 
-1 Layout stages
+Release 1.4 adds ``IRQ_STATUS`` bit 2 ``copy_done`` and ``ID`` revision
+0x02 to release 1.3's routed top by wiring its spare cells (specification,
+sections 3.8 and 7.8). Release 1.3's RTL, testbench, cases, flow scripts,
+settings and constraints stay as they are, so ``make`` still builds release
+1.3's databases byte for byte, and the ECO starts from its routed top.
+
+1 Patches and netlist
+=====================
+
+Every change of RTL, model, testbench, cases and tests is a patch in
+``patches/``, listed in the table below. ``make eco-tree`` copies the
+release's files to ``build/eco/tree``, applies the patches in name order
+with ``patch -p1``, and replaces only the files of the copy that differ.
+``make eco-synth`` synthesizes the copy with the release's own script,
+which gives the equivalence reference.
+
+=========================  ==================================================================
+Patch                      Contents
+=========================  ==================================================================
+``10_rtl.patch``           the register file's ``copy_done``, its enable, the waiting flop
+                           and ``DEVICE_ID``
+``20_model.patch``         the model's registers and resets, and its tests
+``30_tb.patch``            the testbench's register table, bit 2's prediction and the three
+                           new runs
+``40_reset_sweep.patch``   bit 2 and every ``COMMIT`` landing in the reset sweep
+``45_cases.patch``         the new ``ID`` in every case's first read
+``45_slot_floor.patch``    the slot-start bench's last ``IRQ_STATUS`` read
+=========================  ==================================================================
+
+``patch/copy_done.v`` is the change on island cell types, and
+``patch/copy_done.toml`` binds each of its ports to nets of the routed top:
+a function port by the value of its nets on random patterns, a sink port
+by the start pin that its partner output takes over. ``make eco-netlist``
+runs ``scripts/eco_netlist.py``, which proves the start with the patch
+equal to the patched synthesis at every sink on the same patterns, gives
+each cell a free spare of its type near its nets, and writes
+``build/eco/patch.tcl`` for the layout and ``spares_used.tsv``. ``make
+eco-netlist-fault`` shows the proof stop a patch with one gate input
+moved.
+
+2 Layout stages
 ===============
 
 Release 1.4 changes the function of release 1.3's routed top through the
@@ -52,7 +92,7 @@ spares and the ECO's wires marked. ``make eco-layout`` builds all of them
 into ``build/eco/levels``, and ``eco-connect``, ``eco-route`` and
 ``eco-check`` stop at their stages.
 
-1.1 Connect
+2.1 Connect
 -----------
 
 A used spare flop's clock pin joins the nearest leaf of the ``apb_clk``
@@ -75,7 +115,7 @@ that would have two drivers. ``reports/eco_flops.rpt`` lists each used
 flop's clock net and driver, scan enable net, chain and position, and
 ``reports/eco_touched_nets.txt`` every touched net with its reason.
 
-1.2 Route
+2.2 Route
 ---------
 
 The router also moves the wires next to the nets that it routes. Every
@@ -91,7 +131,7 @@ do, and obstructions 0.3 um wider than their wires stand beside them
 during the route. ``reports/eco_route_wires.rpt`` lists each routed net's
 length and every routed net that still comes within 0.5 um of them.
 
-1.3 Check
+2.3 Check
 ---------
 
 The touched endpoints are those of every path through a touched net, the
@@ -107,7 +147,7 @@ worst slack of the whole top at the start and after, the guarded path's
 slack, the router violations and the nets routed, and
 ``reports/eco_check_endpoints.rpt`` every touched endpoint's slack.
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * The incremental global route states its overflow only in the router's
@@ -118,3 +158,21 @@ slack, the router violations and the nets routed, and
   obstructions in detailed routing alone.
 * A setup miss on a touched path stops the check, because no free spare
   mends it by itself.
+
+3 Checks
+========
+
+``make eco-equiv`` proves the ECO netlist equal to the patched RTL, in a
+copy of the netlist whose used spare flops carry the names of their
+registers in the patched synthesis. ``make eco-bench`` and ``make
+eco-bench-netlist`` run every release 1.3 run, the floor runs and the new
+runs on the patched RTL and on the ECO netlist with release 1.3's
+partition, and ``make eco-bench-new`` the new runs alone. The other own
+checks of the ECO top are ``eco-flat-timing``, ``eco-port-budget``,
+``eco-slvt-share``, ``eco-clock-slew``, ``eco-scan-shift``,
+``eco-reset-x``, ``eco-reset-sweep``, ``eco-spares`` (used spares exactly
+those of the ECO's list), ``eco-layout-checks``, ``eco-release-same``
+(release 1.3's files by their digests in ``release_1.3_files.tsv``, with
+``eco-release-fault`` as its bad input), ``eco-hold-compare`` and
+``eco-drc-windows``, which lists the windows that hold an ECO wire or a
+used spare and the drc seeds that drew them.
