@@ -141,11 +141,27 @@ margin (``upper_data[340]/D`` +0.830 ps, gap 3.19 ps, and
 
 The drc deck runs on 335 of the die's 1,672 windows. Of the 56 windows
 that hold an ECO wire or a used spare (``make eco-drc-windows``), seed 0
-(the whole run's) drew 43 and seed 1 two more, each clean. The 11 windows
-that neither drew form one row along the ``irq`` wire, from x 247.7 to
-386.5 um at y 179.6 to 199.6 um. Each seed costs a drc run of about half
-an hour on 8 cores, and the draw has kept missing that row, so those
-windows stay unchecked and the item stands in ``signoff/pending``.
+(the whole run's) drew 43 and seed 1 two more, each clean; ``make signoff``
+runs these two. Seed 2, run on the same layout outside ``make signoff``,
+drew 4 more, also clean. The draws are given in the table below; a
+window whose layers do not agree on its place on the grid (at the die's
+and the partitions' edges) counts as not drawn.
+
+======  =================  ============  ===========  =========
+Seed    Windows drawn      Placed on     ECO windows  New ECO
+        (of 1,672)         the grid      drawn        windows
+======  =================  ============  ===========  =========
+0       335                317           43           43
+1       335                311           40           2
+2       335                308           44           4
+======  =================  ============  ===========  =========
+
+The 7 windows that no seed drew lie in one row along the ``irq`` wire,
+from x 247.7 to 386.5 um at y 179.6 to 199.6 um: columns 25 to 38 of rows
+18 to 21 (column 25 row 21, 27 row 19, 28, 31, 34 and 37 of row 18, and
+38 row 19). Each seed costs a drc run of about half an hour on 8 cores,
+and the draws kept missing that row, so those windows stay unchecked and
+the item stands in ``signoff/pending``.
 
 6 Sign-off
 ==========
