@@ -303,9 +303,12 @@ ECO_OWN_STEPS     = eco-netlist-fault eco-equiv eco-bench eco-bench-netlist eco-
 # RTL and on the ECO's netlist. make signoff runs every run on both.
 .PHONY: ci-eco
 
+# The checks are named in a variable, since a comma would split the step.
+ECO_FIRST = lock,design,bench,frozen
+
 ci-eco: FORCE
 	$(call ci_step,eco-route,,$(MAKE) --no-print-directory eco-layout eco-design eco-netlist-fault)
-	$(call ci_step,eco-signoff,,signoff run signoff/corinna_prd_metal.toml --only lock,design,bench,frozen \
+	$(call ci_step,eco-signoff,,signoff run signoff/corinna_prd_metal.toml --only $(ECO_FIRST) \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/corinna_prd_metal.first)
 	$(call ci_step,eco-runs,,$(MAKE) --no-print-directory eco-bench-new && \
 	    $(MAKE) --no-print-directory eco-bench-netlist RELEASE_RUNS= FLOOR_RUNS=)
