@@ -312,10 +312,11 @@ M3    ``rst_n`` at its minimum is seen for        medium    The bit sets at a la
 M4    ``[frozen]`` ``layers`` names layers held   medium    ``layers`` holds V7, M8, V8 and M9, which       ``frozen`` of the ECO top           10 of 10 items, 0 cells
       unchanged, so M1 to M7 would fail on                  carry only the grid                                                                 added, removed, moved or
       every rerouted net                                                                                                                        resized
-M5    The drc deck checks a fifth of the          low       The ECO's drc check is repeated with further    ``eco-drc-windows`` over seeds 0    45 of 56 ECO windows drawn
-      windows, drawn as for release 1.3, so an              ``--seed`` draws and the ECO windows that each  and 1, and seed 2 apart             by seeds 0 and 1, 49 with
-      ECO window is checked with odds of                    drew are listed                                                                     seed 2; 7 unchecked, in
-      about one in five                                                                                                                         ``signoff/pending``
+M5    The drc deck checks a fifth of the          low       The ECO's drc check is repeated with further    ``eco-drc-windows`` over seeds 0    56 of 56 ECO windows drawn
+      windows, drawn as for release 1.3, so an              ``--seed`` draws and the ECO windows that each  to 3 and 5 to 8 on the release      by seeds 0 to 3 and 5 to 8,
+      ECO window is checked with odds of                    drew are listed; ``make signoff`` runs seeds    run's layout of the ECO top         each run clean; see the run
+      about one in five                                     2, 3, 6, 7 and 8, which with seed 0 draw all                                        record
+                                                            56
 N1    Sign-off's hold at the top (+0.8 ps) lay    medium    ``hold-compare`` pairs every endpoint of both   ``hold-compare`` on release 1.3,    31,869 endpoints a mode
       2.8 ps below the flow's at FF, read only              timers at FF in both modes and lists the 20     ``eco-hold-compare`` on the ECO     paired; two endpoints below
       at the worst endpoint                                 widest gaps and the worst path's nets; the      top with the touched endpoints      3 ps with a gap of 3.17 and

@@ -263,8 +263,10 @@ eco-hold-compare: $(ECO_TOP)/final.odb $(ECO_REPORTS)/eco_touched_endpoints.txt
 # The deck runs on a fifth of the die's windows, drawn from the top's name
 # and the seed, so the ECO's drc check is repeated with further seeds until
 # every window that holds an ECO wire or a used spare has been drawn. Seed
-# 0 is the whole run's.
-ECO_DRC_SEEDS ?= 1
+# 0 is the whole run's. With it, seeds 2, 3, 6, 7 and 8 draw all 56 ECO
+# windows of release 1.4's layout (run record of the ECO, section 5); each
+# further seed is a drc run of about half an hour.
+ECO_DRC_SEEDS ?= 2 3 6 7 8
 ECO_DRC_CORES ?= 12
 ECO_DRC_RUN    = $(BUILD)/signoff/corinna_prd_metal.drc_seed
 

@@ -141,27 +141,47 @@ margin (``upper_data[340]/D`` +0.830 ps, gap 3.19 ps, and
 
 The drc deck runs on 335 of the die's 1,672 windows. Of the 56 windows
 that hold an ECO wire or a used spare (``make eco-drc-windows``), seed 0
-(the whole run's) drew 43 and seed 1 two more, each clean; ``make signoff``
-runs these two. Seed 2, run on the same layout outside ``make signoff``,
-drew 4 more, also clean. The draws are given in the table below; a
-window whose layers do not agree on its place on the grid (at the die's
-and the partitions' edges) counts as not drawn.
+(the whole run's) drew 43 and seed 1 two more, each clean, on run m1's
+layout in the working build and again in the release run at commit
+358aa35. That commit's ``make signoff`` ran these two seeds alone, so its
+``eco-drc-windows`` step was OPEN on a row of ``signoff/pending`` (11
+windows drawn by neither). Seeds 2 to 8 were then run on the release run's
+layout of the ECO top with the same check (``signoff run
+signoff/corinna_prd_metal.toml --only drc --seed N``), side by side with
+the release run's last steps. Seed 4 drew no ECO window that the others
+had missed and was stopped once its windows were cut, so it checked
+nothing; the other six ran to the end and each passed (3 of 3 items).
+Seed 2 drew the same windows on the release run's layout as on run m1's.
+The draws are given in the table below, where a window whose layers do
+not agree on its place on the grid (at the die's and the partitions'
+edges) counts as not drawn.
 
-======  =================  ============  ===========  =========
-Seed    Windows drawn      Placed on     ECO windows  New ECO
-        (of 1,672)         the grid      drawn        windows
-======  =================  ============  ===========  =========
-0       335                317           43           43
-1       335                311           40           2
-2       335                308           44           4
-======  =================  ============  ===========  =========
+======  =============  ============  ===========  =========  ==================
+Seed    Windows drawn  Placed on     ECO windows  New ECO    drc run
+        (of 1,672)     the grid      drawn        windows
+======  =============  ============  ===========  =========  ==================
+0       335            317           43           43         whole sign-off run
+1       335            311           40           2          2,026 s, 12 cores
+2       335            308           44           4          3,457 s, 5 cores
+3       335            307           45           3          6,334 s, 2 cores
+5       335            319           43           1          4,447 s, 3 cores
+6       335            307           41           1          6,069 s, 2 cores
+7       335            318           44           1          6,484 s, 2 cores
+8       335            314           41           1          6,556 s, 2 cores
+======  =============  ============  ===========  =========  ==================
 
-The 7 windows that no seed drew lie in one row along the ``irq`` wire,
-from x 247.7 to 386.5 um at y 179.6 to 199.6 um: columns 25 to 38 of rows
-18 to 21 (column 25 row 21, 27 row 19, 28, 31, 34 and 37 of row 18, and
-38 row 19). Each seed costs a drc run of about half an hour on 8 cores,
-and the draws kept missing that row, so those windows stay unchecked and
-the item stands in ``signoff/pending``.
+With them every one of the 56 ECO windows is drawn: ``make
+eco-drc-windows ECO_DRC_SEEDS="1 2 3 5 6 7 8"`` in the release run's tree
+passes (56 of 56, 0 never drawn). The last windows to be drawn lay in one
+row along the ``irq`` wire, from x 247.7 to 386.5 um at y 179.6 to 199.6
+um: seed 2 drew columns 26, 27, 33 and 35 of row 18, seed 3 columns 28
+and 31 of row 18 and 38 of row 19, seed 5 column 34 of row 18, seed 6
+column 27 of row 19, seed 7 column 37 of row 18 and seed 8 column 25 of
+row 21. Seeds 0, 2, 3, 6, 7 and 8 are enough, and ``make eco-drc-windows
+ECO_DRC_SEEDS="2 3 6 7 8"`` passes there too, so ``make signoff`` now runs
+seeds 2, 3, 6, 7 and 8 and the row has left ``signoff/pending``. ``make
+signoff`` with these seeds has not been run end to end; each seed adds a
+drc run of about half an hour.
 
 6 Sign-off
 ==========
@@ -186,10 +206,24 @@ synthesized cells (ref.)    33,005            33,307
 The synthesized cells are those of each release's own synthesis, which for
 release 1.4 is the equivalence reference only.
 
+The release run, ``make signoff SIGNOFF_CORES=8 SIGNOFF_RELEASE=--release``
+from a clean checkout at commit 358aa35 on an empty build folder, rebuilt
+the ECO top with these figures: its whole sign-off of
+``corinna_prd_metal`` under the release bars ended SIGNOFF PASS (32
+checks, ``frozen`` 10 of 10, goals 8 of 8, faults 8 of 8) and matched the
+record (16 of 16 figures). Its stage logs give the ECO's time: the layout
+stages on release 1.3's routed top took 112 s (connect 5 s, route 15 s,
+timing 18 s, check 37 s, fill, finish, GDS and reports 37 s), and the whole
+ECO step, with the patched copy's synthesis, the netlist and the sign-off
+inputs, 203 s, against 207 s for the top's stages from synthesis to GDS in
+the same run.
+
 7 Failed or unchecked
 =====================
 
-* 11 ECO windows were not drawn by the drc seeds (section 5).
+* The release run's own ``eco-drc-windows`` step was OPEN, since that
+  commit's ``make signoff`` ran seeds 0 and 1 alone (section 5); the
+  further seeds were run on its layout afterwards.
 * The incremental global route's overflow is not read; the router's
   violation count and sign-off's routing check judge the routed nets.
 * Without its register names the proof of the ECO netlist gave no answer
