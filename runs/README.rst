@@ -95,6 +95,8 @@ it, the fix that followed and what went unchecked.
   m1) on run s4's top, its spare assignment, the nets it routed, the
   timing of the touched paths and of the worst hold path, the hold
   comparison and the drc seeds.
+- ``2026-12-26_handoff_m1.rst``: the hand-off views of run m1, with the
+  list of used spares.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
