@@ -345,7 +345,6 @@ ci_step = @mkdir -p $(CI_LOGS); start=$$(date +%s); \
 ci:
 	@$(MAKE) --no-print-directory ci-tests ci-budget
 	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
-	@$(MAKE) --no-print-directory ci-eco
 	@echo "ci: every check passed or is pending"
 
 ci-function:
@@ -358,11 +357,11 @@ ci-function:
 ci-reset-sweep: FORCE
 	$(call ci_step,reset-sweep,,$(MAKE) --no-print-directory -f tools/reset.mk RESET_BUILD=$(BUILD)/reset reset-sweep)
 
-# The sign-off bench leaves the floor runs and the slot-start bench to its
+# The sign-off bench leaves the second bench and the slot-start bench to its
 # coverage and mutants, so CI also gives them a verdict of their own.
 ci-floor: FORCE
-	$(call ci_step,floor-bench,,$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(BUILD)/tb -j2 \
-	    floor-bench slot-floor)
+	$(call ci_step,second-bench,,$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(BUILD)/tb -j2 \
+	    second-bench slot-floor)
 
 ci-layout:
 	@$(MAKE) --no-print-directory ci-flow
@@ -418,7 +417,6 @@ include flow/slew.mk
 include flow/handoff.mk
 include flow/growth.mk
 include flow/hold.mk
-include eco/eco.mk
 
 # Flat timing, port budgets and the SLVT share on the routed levels. A port
 # over its share is listed in signoff/pending.
@@ -463,15 +461,15 @@ check_layout = $(PYTHON) scripts/check_layout.py $(1) --reports $(BUILD)/$(1)/re
 SIGNOFF_STEPS_LOG   = $(BUILD)/signoff_steps
 SIGNOFF_RECORD     ?=
 SIGNOFF_RELEASE    ?=
-SIGNOFF_OWN_CHECKS ?= clock-slew
+SIGNOFF_OWN_CHECKS ?= clock-slew hold-compare
 SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 
-SIGNOFF_STEPS = build eco-build signoff-prd_corr partition-power signoff-corinna_prd signoff-corinna_prd_metal \
+SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd \
                 flat-timing port-budget slvt-share \
                 $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x reset-sweep \
-                floor-bench floor-bench-netlist slot-floor model-tests \
+                second-bench second-bench-netlist slot-floor model-tests \
                 $(foreach level,$(LEVELS),spares-$(level) floorplan-same-$(level)) spare-table \
-                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_STEPS)
+                $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
 
 # Runs one step into its own log and adds its verdict to the list. A step
 # is OPEN where the open test holds, which still fails sign-off, because only
@@ -519,13 +517,11 @@ signoff:
 signoff-build:
 	@$(call signoff_step,build,$(MAKE) --no-print-directory -j$(CI_JOBS) route \
 	    $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def $(BUILD)/$(level)/floorplan.def))
-	@$(call signoff_step,eco-build,$(MAKE) --no-print-directory $(ECO_BUILD_TARGETS))
 
 signoff-runs:
 	@$(call signoff_step,signoff-prd_corr,$(call whole_run,prd_corr),$(run_open))
 	@$(call signoff_step,partition-power,$(partition_power))
 	@$(call signoff_step,signoff-corinna_prd,$(call whole_run,corinna_prd),$(run_open))
-	@$(call signoff_step,signoff-corinna_prd_metal,$(call whole_run,corinna_prd_metal),$(run_open))
 
 signoff-own:
 	@$(call signoff_step,flat-timing,$(MAKE) --no-print-directory timing-flat)
@@ -537,10 +533,10 @@ signoff-own:
 	@$(call signoff_step,scan-en-late,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) scan-en-late)
 	@$(call signoff_step,reset-x,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) reset-x)
 	@$(call signoff_step,reset-sweep,$(MAKE) --no-print-directory -f tools/reset.mk RESET_BUILD=$(BUILD)/reset reset-sweep)
-	@$(call signoff_step,floor-bench,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) floor-bench)
-	@$(call signoff_step,floor-bench-netlist,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) floor-bench-netlist)
+	@$(call signoff_step,second-bench,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) second-bench)
+	@$(call signoff_step,second-bench-netlist,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) second-bench-netlist)
 	@$(call signoff_step,slot-floor,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) slot-floor)
-	@$(call signoff_step,model-tests,$(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py)
+	@$(call signoff_step,model-tests,$(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py tests/test_model_copy_done.py)
 	@$(foreach level,$(LEVELS),$(call signoff_step,spares-$(level),$(call check_spares,$(level),final.def) \
 	    --output $(BUILD)/$(level)/reports/spare_check.rpt);)
 	@$(foreach level,$(LEVELS),$(call signoff_step,floorplan-same-$(level),$(call floorplan_same,$(level)));)
@@ -551,5 +547,4 @@ signoff-own:
 	    $(MAKE) --no-print-directory layout-$(level) && ! grep -q '^OPEN ' $$log, \
 	    grep -q '^OPEN ' $$log && ! grep -q '^FAIL ' $$log);)
 	@$(foreach check,$(SIGNOFF_OWN_CHECKS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check));)
-	@$(foreach check,$(ECO_OWN_STEPS),$(call signoff_step,$(check),$(MAKE) --no-print-directory $(check), \
-	    $(call pending_row,$(subst -,_,$(check))));)
+

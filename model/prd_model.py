@@ -66,6 +66,18 @@ open, the model takes the reading below.
   bits 4 and 5 from the pending set and the epoch at the moment of the
   read, and bits 1 to 3 as 0. The hardware copies the status back to
   apb_clk with some delay, so the cases never read STATUS.
+* Copy done. Every COMMIT that is not refused sets IRQ_STATUS bit 2 as its
+  copy lands, which in the model is at once, so no image is ever left
+  waiting. The copies that follow a reset set nothing. Operations never
+  meet in the model, so the rule that a set wins over a clearing write in
+  the same cycle is left to the testbench. ``irq`` is the OR of the status
+  bits, each ANDed with its enable.
+* Resets. ``reset(apb=..., clk=...)`` asserts either reset or both, and
+  ``release_clk()`` ends rst_n. apb_rst_n clears every register and the
+  committed image, whose cleared copy is then pending. rst_n clears the
+  active copy, the epoch and every partial sum, STATUS reads 0 and COMMIT
+  and BANK_HI are refused with apb_slverr until the release, which sends
+  the committed image again. The bank keeps its words through both resets.
 * Bank. A root or base sequence that reaches past word 255 wraps to word 0.
   Reading a word that was never written is an error of the case. A bank
   write into a word that the active configuration uses is listed in
@@ -428,8 +440,10 @@ class Detector:
 
         # configuration in time, with the copy that follows reset pending
         self.active = Config.from_registers({})
+        self.committed = self.active
         self.pending = self.active
         self.pending_new = True
+        self.clk_up = True
         self.epoch = 0
         self.since_activation = None
         self.activations = []
@@ -465,11 +479,18 @@ class Detector:
             raise ValueError("unknown APB operation %d" % op.op)
 
     def write(self, address, data):
+        """Write a register. Returns True where the write ends with apb_slverr."""
         address &= 0xFFC
+        if not self.clk_up and (address == words.REG_BANK_HI
+                                or (address == words.REG_COMMIT and data & 1)):
+            return True
         if address == words.REG_COMMIT:
             if data & 1:
-                self.pending = Config.from_registers(self.registers)
+                self.committed = Config.from_registers(self.registers)
+                self.pending = self.committed
                 self.pending_new = True
+                self.registers[words.REG_IRQ_STATUS] = (self.registers.get(words.REG_IRQ_STATUS, 0)
+                                                        | 1 << words.IRQ_COPY_DONE)
         elif address == words.REG_BANK_HI:
             word_address = self.registers.get(words.REG_BANK_ADDR, 0)
             if self.active.enable and word_address in self.active.bank_words_used():
@@ -483,15 +504,55 @@ class Detector:
             self.registers[address] = self.registers.get(address, 0) & ~data
         elif address in words.REGISTER_MASKS:
             self.registers[address] = data & words.REGISTER_MASKS[address]
+        return False
 
     def read(self, address):
         address &= 0xFFC
         if address == words.REG_ID:
             return words.ID_VALUE
         if address == words.REG_STATUS:
-            return ((1 << words.STATUS_CLK_UP) | (int(self.pending_new) << words.STATUS_PENDING)
+            return ((int(self.clk_up) << words.STATUS_CLK_UP)
+                    | (int(self.pending_new) << words.STATUS_PENDING)
                     | (self.epoch << words.STATUS_EPOCH))
         return self.registers.get(address, 0)
+
+    @property
+    def irq(self):
+        return bool(self.registers.get(words.REG_IRQ_STATUS, 0)
+                    & self.registers.get(words.REG_IRQ_ENABLE, 0))
+
+    # ------------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------------
+
+    def reset(self, apb=False, clk=False):
+        """Assert apb_rst_n, rst_n or both between operations.
+
+        apb_rst_n is released at once. rst_n holds the clk side until
+        release_clk().
+        """
+        if clk:
+            self.active = Config.from_registers({})
+            self.pending_new = False
+            self.epoch = 0
+            self.since_activation = None
+            self.symbol = None
+            self.group = None
+            self.disarm()
+            self.clk_up = False
+        if apb:
+            self.registers = {}
+            self.committed = Config.from_registers({})
+            if self.clk_up:
+                self.pending = self.committed
+                self.pending_new = True
+
+    def release_clk(self):
+        """End rst_n. The committed image is copied again and sets nothing."""
+        if not self.clk_up:
+            self.clk_up = True
+            self.pending = self.committed
+            self.pending_new = True
 
     # ------------------------------------------------------------------------
     # Sample ingest
@@ -508,6 +569,8 @@ class Detector:
                                 % (self.count, error))
 
     def beat(self, beat):
+        if not self.clk_up:
+            raise ValueError("a beat is sent during rst_n, when smp_ready is low")
         if beat.first:
             if self.symbol is not None and not self.symbol["complete"]:
                 self.disarm()

@@ -13,7 +13,7 @@ PARTITIONS = 4
 # Register map
 # ----------------------------------------------------------------------------
 
-ID_VALUE = 0x50524401
+ID_VALUE = 0x50524402
 
 REG_ID = 0x000
 REG_CTRL = 0x004
@@ -54,6 +54,10 @@ STATUS_OVERFLOW = 3
 STATUS_PENDING = 4
 STATUS_EPOCH = 5
 
+IRQ_OVERFLOW = 0
+IRQ_JOIN = 1
+IRQ_COPY_DONE = 2
+
 
 # Bits that hold a field. Other bits of a register read 0.
 REGISTER_MASKS = {
@@ -66,7 +70,7 @@ REGISTER_MASKS = {
     REG_PUCCH_HOP1: 0x00FFFFFF,
     REG_PRACH_ROT:  0x00007F7F,
     REG_PRACH_MIN:  0x0000FFFF,
-    REG_IRQ_ENABLE: 0x00000003,
+    REG_IRQ_ENABLE: 0x00000007,
     REG_BANK_ADDR:  0x000000FF,
     REG_BANK_LO:    0xFFFFFFFF,
 }

@@ -16,12 +16,13 @@ def   = "build/corinna_prd/final.def"
 gds   = "build/corinna_prd/final.gds"
 
 # ----------------------------------------------------------------------------
-# Floor bench
+# Second benches
 # ----------------------------------------------------------------------------
 
 # The design's bench holds the twelve release runs, its limit. The PRACH
-# floor runs use the same testbench as a second bench, and the slot-start
-# sweep is a bench of its own. +cases is a path from tests/.
+# floor runs and the copy-done runs use the same testbench as a second
+# bench, and the slot-start sweep is a bench of its own. +cases is a path
+# from tests/.
 [[extra_bench]]
 top      = "corinna_tb"
 files    = ["tb/corinna_tb_pkg.sv", "tb/corinna_tb.sv"]
@@ -32,7 +33,10 @@ plusargs = ["+test=burst +case=edge +cases=cases/floor",
             "+test=config +case=commit +pace=1200 +cases=cases/floor",
             "+test=burst +case=slot_new +cases=cases/floor",
             "+test=burst +case=slot_old +cases=cases/floor",
-            "+test=resets +case=sweep +cases=cases/floor"]
+            "+test=resets +case=sweep +cases=cases/floor",
+            "+test=copy_done",
+            "+test=copy_done_resets",
+            "+test=copy_done_cut"]
 
 [[extra_bench]]
 top      = "slot_floor_tb"
@@ -182,3 +186,56 @@ name    = "readback_missing"
 patch   = "tests/faults/readback_missing.patch"
 command = "make -f tools/sim.mk SIM_BUILD=build/floor_fault floor-bench"
 says    = "0x03c reads 00000000, expected"
+
+# Each fault of the copy-done logic must fail the copy-done runs, which
+# print the first error of every failing run. The runs take the four-state
+# simulator, which builds in seconds.
+
+[[fault]]
+name    = "copy_done_at_start"
+patch   = "tests/faults/copy_done_at_start.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "irq rose after apb_clk edge 64, but COMMIT still read 1 after edge 65"
+
+[[fault]]
+name    = "copy_done_reset_copies"
+patch   = "tests/faults/copy_done_reset_copies.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "IRQ_STATUS after power-up: 0x010 reads 00000004, expected 00000000"
+
+[[fault]]
+name    = "copy_done_no_w1c"
+patch   = "tests/faults/copy_done_no_w1c.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "before a read in flight: 0x010 reads 00000004, expected 00000000"
+
+[[fault]]
+name    = "copy_done_no_enable"
+patch   = "tests/faults/copy_done_no_enable.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "COMMIT with bits 1 to 0 enabled: irq is 1 at apb_clk edge 112"
+
+[[fault]]
+name    = "copy_done_old_id"
+patch   = "tests/faults/copy_done_old_id.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "ID of release 1.4: 0x000 reads 50524401, expected 50524402"
+
+[[fault]]
+name    = "copy_done_clear_wins"
+patch   = "tests/faults/copy_done_clear_wins.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "irq rose 0 times, expected once, 0x010 reads 00000000"
+
+[[fault]]
+name    = "copy_done_cut_lost"
+patch   = "tests/faults/copy_done_cut_lost.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "bit 2 was set 0 times, expected 1"
+
+# Without the reset the flop starts unknown in the four-state simulator.
+[[fault]]
+name    = "copy_done_apb_kept"
+patch   = "tests/faults/copy_done_apb_kept.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/copy_done_fault SIM_RUNS='copy_done copy_done_resets copy_done_cut' bench-four-state"
+says    = "IRQ_STATUS after power-up: 0x010 reads 0000000X, expected 00000000"
