@@ -60,6 +60,12 @@ SIM_ARGS_slot_old      = +case=slot_old $(FLOOR_CASES)
 SIM_TEST_sweep_resets  = resets
 SIM_ARGS_sweep_resets  = +case=sweep $(FLOOR_CASES)
 
+# The copy-done runs of IRQ_STATUS bit 2 take the release cases.
+COPY_DONE_RUNS = copy_done copy_done_resets copy_done_cut
+
+# Every run of the second bench, in the order of its extra_bench entry
+SECOND_RUNS = $(FLOOR_RUNS) $(COPY_DONE_RUNS)
+
 # The record check reads the ingest of each partition, which the sign-off
 # bench may not do, so only these builds define it.
 SIM_CHECKS = -DRECORD_CHECK
@@ -278,7 +284,7 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-netlist floor-bench floor-bench-netlist slot-floor bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+.PHONY: bench bench-netlist floor-bench floor-bench-netlist second-bench second-bench-netlist slot-floor bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
         scan-en-late scan-en-late-prd_corr scan-en-late-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
@@ -290,11 +296,18 @@ bench-four-state: $(foreach run,$(SIM_RUNS),$(SIM_POPPY_DIR)/$(run).log)
 floor-bench: $(foreach run,$(FLOOR_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
 	@$(call sim_verdict,$^)
 
+second-bench: $(foreach run,$(SECOND_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
+	@$(call sim_verdict,$^)
+
 # The floor runs on the routed netlists of both levels, as the scan shift
 # writes them from SCAN_ROUTE
 floor-bench-netlist:
 	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_NETLISTS="$(SCAN_NETLISTS_corinna_prd)" \
 	    SIM_RUNS="$(FLOOR_RUNS)" bench-netlist
+
+second-bench-netlist:
+	@$(MAKE) --no-print-directory -f tools/sim.mk SIM_NETLISTS="$(SCAN_NETLISTS_corinna_prd)" \
+	    SIM_RUNS="$(SECOND_RUNS)" bench-netlist
 
 # The slot-start run must also print its sweep summary.
 slot-floor: $(SLOT_DIR)/slot_floor.log
