@@ -152,7 +152,34 @@ if {[string match *unconstrained* $text] &&
     ![regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained]} {
     error "check_setup gave an unconstrained count that cannot be read"
 }
-figure "unconstrained endpoints" $unconstrained
+set names {}
+foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+        lappend names $name
+    }
+}
+if {[llength $names] != $unconstrained} {
+    error "check_setup counted $unconstrained unconstrained endpoints and listed [llength $names]"
+}
+
+# The timer lists an input port that has an input delay and drives nothing
+# as an unconstrained endpoint, although it ends no path. Such a port is
+# counted as an unread input, as in the layout checks, and the flat timing
+# check holds it to the sign-off's list of unread inputs.
+set endpoints {}
+set unread {}
+foreach name $names {
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input" &&
+        ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+        lappend unread $name
+    } else {
+        lappend endpoints $name
+    }
+}
+figure "unconstrained endpoints" [llength $endpoints]
+figure "unread inputs" [llength $unread]
+figure "unread input names" [expr {[llength $unread] ? [join $unread ,] : "none"}]
 
 # ----------------------------------------------------------------------------
 # Clock arrival at each partition
