@@ -74,9 +74,15 @@ $(FLAT_DIR)/%/summary.rpt: $(TIMING_BUILD)/stamps/flat_%.stamp
 	    REPORTS_DIR=$(FLAT_DIR)/$* PATH_COUNT=$(TIMING_PATHS), \
 	    flow/scripts/flat_timing.tcl,$(TIMING_BUILD)/logs/flat_$*.log)
 
+# Every session must keep setup and hold slack at 0 or above, with no
+# unconstrained endpoint. An input port that drives nothing must be one that
+# the top's sign-off allows as unread.
 timing-flat: $(FLAT_SUMMARIES)
 	@for session in $(TIMING_SESSIONS); do \
 	    echo "$$session"; sed 's/^/    /' $(FLAT_DIR)/$$session/summary.rpt; done
+	@$(PYTHON) scripts/flat_timing_check.py --allowed signoff/$(TIMING_TOP).toml \
+	    --output $(TIMING_BUILD)/flat_timing.rpt \
+	    $(foreach session,$(TIMING_SESSIONS),$(session)=$(FLAT_DIR)/$(session)/summary.rpt)
 
 # ----------------------------------------------------------------------------
 # Checks
