@@ -418,10 +418,13 @@ include flow/handoff.mk
 include flow/growth.mk
 include flow/hold.mk
 
-# Flat timing, port budgets and the SLVT share on the routed levels. A port
-# over its share is listed in signoff/pending.
+# Flat timing, port budgets and the SLVT share on the routed levels, each
+# with a verdict of its own. Only a port over its share can be listed in
+# signoff/pending.
 ci-timing: FORCE
-	$(call ci_step,timing,port_budget,$(MAKE) --no-print-directory timing)
+	$(call ci_step,flat-timing,,$(MAKE) --no-print-directory timing-flat)
+	$(call ci_step,port-budget,port_budget,$(MAKE) --no-print-directory timing-budget)
+	$(call ci_step,slvt-share,,$(MAKE) --no-print-directory timing-slvt)
 	$(call ci_step,clock-slew,,$(MAKE) --no-print-directory clock-slew)
 
 # ----------------------------------------------------------------------------
