@@ -38,6 +38,20 @@ open, the model takes the reading below.
   operations of a case fall between symbols, so a copy never lands in the
   cycle of an activation. A symbol latched while disabled is dropped and
   disarms every occasion and resource, as an early-ended symbol does.
+* Retirement. An activation also waits until the configuration before the
+  active one has retired, and STATUS bit 5 shows the new epoch only from
+  then on. The model decides every symbol at its last beat, so a
+  configuration retires as soon as the next one is active, unless the case
+  states otherwise. An ``OP_RETIRING`` operation says that the
+  configuration before the active one still has symbols in the detector,
+  which holds the next activation back and keeps the old epoch in STATUS.
+  An ``OP_POLL`` of STATUS that could end only once that configuration has
+  retired ends the state, because the hardware's STATUS waits for it too.
+* Operations beside the link. The operations that follow an
+  ``OP_ALONGSIDE`` start in the testbench once the first beat of the
+  symbol before theirs has been taken, and run while the link goes on. The
+  model applies them before their own symbol, so a case lets them touch
+  nothing that the symbols in between use.
 * PUCCH resources. A resource with start + len > 14 is never correlated,
   which gives the same reports and metric stream as correlating it without
   a last symbol. The hypothesis sums are scaled and saturated like a PRACH
@@ -65,7 +79,7 @@ open, the model takes the reading below.
   and COMMIT reads 0 because a copy lands at once. STATUS gives bit 0 as 1,
   bits 4 and 5 from the pending set and the epoch at the moment of the
   read, and bits 1 to 3 as 0. The hardware copies the status back to
-  apb_clk with some delay, so the cases never read STATUS.
+  apb_clk with some delay, so the cases read STATUS only by polling it.
 * Copy done. Every COMMIT that is not refused sets IRQ_STATUS bit 2 as its
   copy lands, which in the model is at once, so no image is ever left
   waiting. The copies that follow a reset set nothing. Operations never
@@ -446,6 +460,7 @@ class Detector:
         self.clk_up = True
         self.epoch = 0
         self.since_activation = None
+        self.retiring = False
         self.activations = []
 
         # ingest
@@ -475,6 +490,20 @@ class Detector:
                                  % (op.address, value, op.data))
         elif op.op == words.OP_COMMIT:
             self.write(words.REG_COMMIT, 1)
+        elif op.op == words.OP_POLL:
+            mask, value = op.data >> 16, op.data & 0xFFFF
+            if self.read(op.address) & mask != value and self.retiring:
+                self.retiring = False
+            if self.read(op.address) & mask != value:
+                raise ValueError("APB poll of 0x%03x never ends: it reads 0x%08x, the case waits "
+                                 "for 0x%04x under the mask 0x%04x"
+                                 % (op.address, self.read(op.address), value, mask))
+        elif op.op == words.OP_RETIRING:
+            if self.since_activation is None:
+                raise ValueError("no configuration can be retiring before the first activation")
+            self.retiring = True
+        elif op.op == words.OP_ALONGSIDE:
+            pass
         else:
             raise ValueError("unknown APB operation %d" % op.op)
 
@@ -513,7 +542,7 @@ class Detector:
         if address == words.REG_STATUS:
             return ((int(self.clk_up) << words.STATUS_CLK_UP)
                     | (int(self.pending_new) << words.STATUS_PENDING)
-                    | (self.epoch << words.STATUS_EPOCH))
+                    | ((self.epoch ^ int(self.retiring)) << words.STATUS_EPOCH))
         return self.registers.get(address, 0)
 
     @property
@@ -536,6 +565,7 @@ class Detector:
             self.pending_new = False
             self.epoch = 0
             self.since_activation = None
+            self.retiring = False
             self.symbol = None
             self.group = None
             self.disarm()
@@ -576,7 +606,7 @@ class Detector:
                 self.disarm()
             if self.since_activation is not None:
                 self.since_activation += 1
-            if (beat.symbol == 0 and self.pending_new
+            if (beat.symbol == 0 and self.pending_new and not self.retiring
                     and (self.since_activation is None or self.since_activation >= 4)):
                 self.activate()
             cfg = self.active
