@@ -63,12 +63,29 @@ SIM_ARGS_sweep_resets  = +case=sweep $(FLOOR_CASES)
 # The copy-done runs of IRQ_STATUS bit 2 take the release cases.
 COPY_DONE_RUNS = copy_done copy_done_resets copy_done_cut
 
-# Every run of the second bench, in the order of its extra_bench entry
-SECOND_RUNS = $(FLOOR_RUNS) $(COPY_DONE_RUNS)
+# Configurations activated while the last symbols of the one before are
+# still in the detector, with the bank words of those symbols reused
+RETIRE_RUNS  = retire_thresholds retire_prach retire_eager retire_reuse retire_reuse_wait
+RETIRE_CASES = +cases=cases/retire
 
-# The record check reads the ingest of each partition, which the sign-off
-# bench may not do, so only these builds define it.
-SIM_CHECKS = -DRECORD_CHECK
+SIM_TEST_retire_thresholds = burst
+SIM_ARGS_retire_thresholds = +case=thresholds $(RETIRE_CASES)
+SIM_TEST_retire_prach      = burst
+SIM_ARGS_retire_prach      = +case=prach $(RETIRE_CASES)
+SIM_TEST_retire_eager      = burst
+SIM_ARGS_retire_eager      = +case=eager $(RETIRE_CASES)
+SIM_TEST_retire_reuse      = burst
+SIM_ARGS_retire_reuse      = +case=reuse $(RETIRE_CASES)
+SIM_TEST_retire_reuse_wait = burst
+SIM_ARGS_retire_reuse_wait = +case=reuse +poll_wait=12041 $(RETIRE_CASES)
+
+# Every run of the second bench, in the order of its extra_bench entry
+SECOND_RUNS = $(FLOOR_RUNS) $(COPY_DONE_RUNS) $(RETIRE_RUNS)
+
+# The record check reads the ingest of each partition and the retire check
+# the schedulers, metric streams and STATUS register, which the sign-off
+# bench may not do, so only these builds define them.
+SIM_CHECKS = -DRECORD_CHECK -DRETIRE_CHECK
 
 # Runs a command into a log and adds its wall time as a closing line.
 sim_timed = start=$$(date +%s.%N); $(1) > $(2) 2>&1; \
@@ -167,6 +184,30 @@ $(SLOT_BIN): $(SLOT_BENCH) $(SIM_MODELS) rtl/prd_corr.f rtl/corinna_prd.f $(SIM_
 
 $(SLOT_DIR)/slot_floor.log: $(SLOT_BIN) $(SLOT_CASES) sim-force
 	-@$(call sim_timed,$(SLOT_BIN) +verilator+seed+1 +period_ns=$(SIM_PERIOD_NS),$@)
+
+# ----------------------------------------------------------------------------
+# Crossing data held across each reset, Poppy, four states
+# ----------------------------------------------------------------------------
+
+# The bench reads the handshakes inside the design, so it runs on the RTL
+# only. Each bad input flips the data register of one crossing inside the
+# window of its measured transfer and must fail on that crossing first.
+HOLD_DIR   = $(SIM_BUILD)/crossing_hold
+HOLD_BENCH = tb/corinna_tb_pkg.sv tests/crossing_hold/crossing_hold_tb.sv
+HOLD_BAD   = event copy bank
+HOLD_RUN   = $(SIM_POPPY) --top crossing_hold_tb $(SIM_RTL) $(SIM_MODELS) $(HOLD_BENCH) +period_ns=$(SIM_PERIOD_NS)
+
+HOLD_MESSAGE_event = event word changed from
+HOLD_MESSAGE_copy  = committed image changed from
+HOLD_MESSAGE_bank  = bank word changed from
+
+$(HOLD_DIR)/crossing_hold.log: sim-force
+	@mkdir -p $(@D) $(SIM_POPPY_DIR)
+	-@$(call sim_timed,$(HOLD_RUN),$@)
+
+$(HOLD_DIR)/disturb_%.log: sim-force
+	@mkdir -p $(@D) $(SIM_POPPY_DIR)
+	-@$(call sim_timed,$(HOLD_RUN) +disturb=$*,$@)
 
 # ----------------------------------------------------------------------------
 # Bad inputs for the start rule and the record check
@@ -284,7 +325,8 @@ sim_verdict = for log in $(1); do \
                        failed=1; fi; \
               done; test -z "$$failed"
 
-.PHONY: bench bench-netlist floor-bench floor-bench-netlist second-bench second-bench-netlist slot-floor bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+.PHONY: bench bench-netlist floor-bench floor-bench-netlist second-bench second-bench-netlist retire-bench slot-floor bench-misses bench-record-faults bench-four-state bench-partition bench-partition-four-state reset-x scan-shift scan-shift-prd_corr scan-shift-corinna_prd \
+        crossing-hold crossing-hold-bad \
         scan-en-late scan-en-late-prd_corr scan-en-late-corinna_prd sim-force
 
 bench: $(foreach run,$(SIM_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
@@ -297,6 +339,9 @@ floor-bench: $(foreach run,$(FLOOR_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
 	@$(call sim_verdict,$^)
 
 second-bench: $(foreach run,$(SECOND_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
+	@$(call sim_verdict,$^)
+
+retire-bench: $(foreach run,$(RETIRE_RUNS),$(SIM_VERILATOR_DIR)/$(run).log)
 	@$(call sim_verdict,$^)
 
 # The floor runs on the routed netlists of both levels, as the scan shift
@@ -331,6 +376,25 @@ bench-record-faults: $(SIM_FAULT_DIR)/records_no_start_rule.log $(SIM_FAULT_DIR)
 bench-netlist: $(foreach run,$(SIM_RUNS),$(SIM_NET_DIR)/$(run).log)
 	@test -n "$(SIM_NETLISTS)" || { echo "SIM_NETLISTS names no netlist"; exit 1; }
 	@$(call sim_verdict,$^)
+
+# The hold bench passes when its pass line ends the log and no check failed.
+crossing-hold: $(HOLD_DIR)/crossing_hold.log
+	@if grep -q -e '^ERROR' -e '%Error' $< || \
+	    ! grep -v -e '^- ' -e '^\s*$$' $< | tail -1 | grep -q '^CROSSING HOLD PASS: '; then \
+	     grep -m20 -e '^ERROR' -e '^CROSSING' -e '%Error' -e 'FATAL' $< || tail -20 $<; \
+	     echo "FAIL  $<"; exit 1; \
+	 else echo "PASS  $< $$(grep '^CROSSING HOLD PASS' $< | sed 's/^CROSSING HOLD PASS: //'), $$(grep '^- wall' $< | sed 's/^- //')"; \
+	      grep '^sweep: ' $<; fi
+
+# Each bad input passes only when its run fails first on its own crossing.
+crossing-hold-bad: $(foreach kind,$(HOLD_BAD),$(HOLD_DIR)/disturb_$(kind).log)
+	@$(foreach kind,$(HOLD_BAD), \
+	    log=$(HOLD_DIR)/disturb_$(kind).log; \
+	    if grep -q '^CROSSING HOLD FAIL' $$log && ! grep -q '^CROSSING HOLD PASS' $$log && \
+	       grep -m1 '^ERROR' $$log | grep -q -F '$(HOLD_MESSAGE_$(kind))'; then \
+	        echo "PASS  $$log fails as it must: $$(grep -m1 '^ERROR' $$log)"; \
+	    else echo "FAIL  $$log: no first error '$(HOLD_MESSAGE_$(kind))'"; tail -5 $$log; failed=1; fi;) \
+	 test -z "$$failed"
 
 reset-x: $(SIM_POPPY_DIR)/reset_x.log
 	@if tail -5 $< | grep -q '^RESET X PASS'; then grep '^RESET X PASS' $<; \
