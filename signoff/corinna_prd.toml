@@ -20,9 +20,9 @@ gds   = "build/corinna_prd/final.gds"
 # ----------------------------------------------------------------------------
 
 # The design's bench holds the twelve release runs, its limit. The PRACH
-# floor runs and the copy-done runs use the same testbench as a second
-# bench, and the slot-start sweep is a bench of its own. +cases is a path
-# from tests/.
+# floor runs, the copy-done runs and the retirement runs use the same
+# testbench as a second bench, and the slot-start sweep is a bench of its
+# own. +cases is a path from tests/.
 [[extra_bench]]
 top      = "corinna_tb"
 files    = ["tb/corinna_tb_pkg.sv", "tb/corinna_tb.sv"]
@@ -36,7 +36,12 @@ plusargs = ["+test=burst +case=edge +cases=cases/floor",
             "+test=resets +case=sweep +cases=cases/floor",
             "+test=copy_done",
             "+test=copy_done_resets",
-            "+test=copy_done_cut"]
+            "+test=copy_done_cut",
+            "+test=burst +case=thresholds +cases=cases/retire",
+            "+test=burst +case=prach +cases=cases/retire",
+            "+test=burst +case=eager +cases=cases/retire",
+            "+test=burst +case=reuse +cases=cases/retire",
+            "+test=burst +case=reuse +poll_wait=12041 +cases=cases/retire"]
 
 [[extra_bench]]
 top      = "slot_floor_tb"
