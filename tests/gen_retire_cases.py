@@ -60,6 +60,11 @@ class RetireCase(FloorCase):
     def alongside(self):
         self.op(words.OP_ALONGSIDE, words.REG_STATUS, 0)
 
+    def write(self, folder):
+        super().write(folder)
+        with open(os.path.join(folder, "README.rst"), "w") as handle:
+            handle.write(CASE_README % (self.name, "=" * len(self.name), self.name))
+
     def solve(self):
         """Every planned user must be among the model's reports. PRACH_THR 0
         reports every zone with a positive peak as well, so other reports are
