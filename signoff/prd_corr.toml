@@ -73,3 +73,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The bench's runs without stalls check that cfg_busy covers every metric
+# word of its epoch.
+[[fault]]
+name    = "busy_short_tail"
+patch   = "tests/faults/busy_short_tail.patch"
+command = "make -f tools/sim.mk SIM_BUILD=build/busy_fault SIM_PART_RUNS='workload records' bench-partition"
+says    = "leaves with cfg_busy 00"
