@@ -38,15 +38,13 @@ open, the model takes the reading below.
   operations of a case fall between symbols, so a copy never lands in the
   cycle of an activation. A symbol latched while disabled is dropped and
   disarms every occasion and resource, as an early-ended symbol does.
-* Retirement. An activation also waits until the configuration before the
-  active one has retired, and STATUS bit 5 shows the new epoch only from
-  then on. The model decides every symbol at its last beat, so a
-  configuration retires as soon as the next one is active, unless the case
-  states otherwise. An ``OP_RETIRING`` operation says that the
-  configuration before the active one still has symbols in the detector,
-  which holds the next activation back and keeps the old epoch in STATUS.
-  An ``OP_POLL`` of STATUS that could end only once that configuration has
-  retired ends the state, because the hardware's STATUS waits for it too.
+* Retirement. The hardware holds a slot start that would activate a new
+  pending set until the configuration before the active one has retired,
+  and STATUS bit 5 shows a new epoch only from then on. The model decides
+  every symbol at its last beat, so a configuration retires as soon as the
+  next one is active, and the slot start activates at once. An ``OP_POLL``
+  of STATUS therefore ends at once in the model, while the testbench reads
+  until the hardware shows the same value.
 * Operations beside the link. The operations that follow an
   ``OP_ALONGSIDE`` start in the testbench once the first beat of the
   symbol before theirs has been taken, and run while the link goes on. The
@@ -460,7 +458,6 @@ class Detector:
         self.clk_up = True
         self.epoch = 0
         self.since_activation = None
-        self.retiring = False
         self.activations = []
 
         # ingest
@@ -492,16 +489,10 @@ class Detector:
             self.write(words.REG_COMMIT, 1)
         elif op.op == words.OP_POLL:
             mask, value = op.data >> 16, op.data & 0xFFFF
-            if self.read(op.address) & mask != value and self.retiring:
-                self.retiring = False
             if self.read(op.address) & mask != value:
                 raise ValueError("APB poll of 0x%03x never ends: it reads 0x%08x, the case waits "
                                  "for 0x%04x under the mask 0x%04x"
                                  % (op.address, self.read(op.address), value, mask))
-        elif op.op == words.OP_RETIRING:
-            if self.since_activation is None:
-                raise ValueError("no configuration can be retiring before the first activation")
-            self.retiring = True
         elif op.op == words.OP_ALONGSIDE:
             pass
         else:
@@ -542,7 +533,7 @@ class Detector:
         if address == words.REG_STATUS:
             return ((int(self.clk_up) << words.STATUS_CLK_UP)
                     | (int(self.pending_new) << words.STATUS_PENDING)
-                    | ((self.epoch ^ int(self.retiring)) << words.STATUS_EPOCH))
+                    | (self.epoch << words.STATUS_EPOCH))
         return self.registers.get(address, 0)
 
     @property
@@ -565,7 +556,6 @@ class Detector:
             self.pending_new = False
             self.epoch = 0
             self.since_activation = None
-            self.retiring = False
             self.symbol = None
             self.group = None
             self.disarm()
@@ -606,7 +596,7 @@ class Detector:
                 self.disarm()
             if self.since_activation is not None:
                 self.since_activation += 1
-            if (beat.symbol == 0 and self.pending_new and not self.retiring
+            if (beat.symbol == 0 and self.pending_new
                     and (self.since_activation is None or self.since_activation >= 4)):
                 self.activate()
             cfg = self.active

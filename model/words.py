@@ -180,8 +180,7 @@ OP_WRITE = 1
 OP_READ = 2
 OP_COMMIT = 3
 OP_POLL = 4        # read until the bits under data[31:16] equal data[15:0]
-OP_RETIRING = 5    # the configuration before the active one is still in the detector
-OP_ALONGSIDE = 6   # the symbol's later operations run beside the link
+OP_ALONGSIDE = 5   # the symbol's later operations run beside the link
 
 
 @dataclass
