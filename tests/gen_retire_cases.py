@@ -54,9 +54,6 @@ class RetireCase(FloorCase):
         """Read STATUS until its bits under mask equal value."""
         self.op(words.OP_POLL, words.REG_STATUS, (mask << 16) | value)
 
-    def retiring(self):
-        self.op(words.OP_RETIRING, words.REG_STATUS, 0)
-
     def alongside(self):
         self.op(words.OP_ALONGSIDE, words.REG_STATUS, 0)
 
@@ -116,10 +113,11 @@ def plan_e(prach_only):
 def build_thresholds(name, seed, summary, prach_only=False, eager=False, late=False):
     """Slot E back to back, F committed behind symbol 13, four one-beat
     symbols that activate F, G committed, and a one-beat symbol 0 that is
-    the fourth start since F's activation. With eager, G is committed
-    without waiting for STATUS, so that slot start must leave G pending
-    and a later one activates it. With late, E carries G's thresholds, the
-    decisions that a snapshot overwritten by G would give."""
+    the fourth start since F's activation. Without eager, G is committed
+    once STATUS shows F, and with it at once, so that the detector must
+    hold that slot start until E has retired. With late, E carries G's
+    thresholds, the decisions that a snapshot overwritten by G would
+    give."""
     case = RetireCase(name, seed, summary)
     e = plan_e(prach_only)
     f = replace(one_beat(e, 4), prach_thr=CLOSED, pucch0_thr=CLOSED, pucch1_thr=CLOSED,
@@ -135,22 +133,12 @@ def build_thresholds(name, seed, summary, prach_only=False, eager=False, late=Fa
     case.configure(e, loads, check_id=True)
     case.add_slot(e)
     case.add_slot(f, before={0: lambda: case.configure(f)})
-    if eager:
-        def commit_g():
-            case.configure(g)
-            case.retiring()
-        def wait_for_e():
-            case.poll(status(1, pending=True))
-            case.poll(status(0, pending=True))
-        case.add_slot(g, before={0: commit_g})
-        case.add_slot(g, before={0: wait_for_e})
-        case.checks.append(activations([(0, 1), (14, 0), (19, 1)]))
-    else:
-        def commit_g():
+    def commit_g():
+        if not eager:
             case.poll(status(0))
-            case.configure(g)
-        case.add_slot(g, before={0: commit_g})
-        case.checks.append(activations([(0, 1), (14, 0), (18, 1)]))
+        case.configure(g)
+    case.add_slot(g, before={0: commit_g})
+    case.checks.append(activations([(0, 1), (14, 0), (18, 1)]))
     case.poll(status(1))
     return case
 
@@ -201,7 +189,7 @@ def case_eager():
         "eager", 2101,
         "the thresholds case with G committed at once behind the four one-beat symbols, "
         "without waiting for STATUS. The one-beat symbol 0 that follows finds E still in "
-        "the detector and must leave G pending, and a later one activates it",
+        "the detector and may activate G only once E has retired",
         eager=True)
 
 
@@ -305,7 +293,7 @@ and check a case against the model with::
     python3 -m model.prd_model tests/cases/retire/thresholds
 
 The files have the formats of the cases in ``tests/cases``, whose note gives
-them, and ``apb.hex`` uses three more operations, which are listed in the
+them, and ``apb.hex`` uses two more operations, which are listed in the
 table below. Their address field holds ``STATUS`` (0x00C).
 
 =========  ==================================================================
@@ -313,10 +301,7 @@ Operation  Meaning
 =========  ==================================================================
 4          read the register until its bits under data bits 31 to 16 equal
            data bits 15 to 0
-5          the configuration before the active one still has symbols in the
-           detector, so the next slot start leaves a new pending set pending
-           and ``STATUS`` still shows the old epoch
-6          the operations after it, up to the next symbol's, start once the
+5          the operations after it, up to the next symbol's, start once the
            first beat of the symbol before has been taken and run beside the
            link
 =========  ==================================================================

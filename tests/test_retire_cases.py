@@ -57,22 +57,12 @@ def two_activations():
 # Operations
 # ============================================================================
 
-def test_retiring_holds_the_next_activation_and_the_old_epoch():
+def test_a_poll_ends_at_once_when_status_shows_its_value():
     detector = two_activations()
-    assert detector.read(words.REG_STATUS) == 0x01
+    poll(detector, 0x00)
     commit(detector, 3)
-    detector.apb(words.ApbOp(0, words.OP_RETIRING, words.REG_STATUS, 0))
-    assert detector.read(words.REG_STATUS) == 0x31             # old epoch 1, a set pending
-    for symbol in (1, 2, 3, 0):
-        detector.beat(marker(symbol))
-    assert detector.epoch == 0 and detector.active.prach_thr == 2
-    poll(detector, 0x30)                                       # needs nothing to retire
-    assert detector.retiring
-    poll(detector, 0x10)                                       # ends once retired
-    assert not detector.retiring and detector.read(words.REG_STATUS) == 0x11
-    detector.beat(marker(0))
-    assert detector.epoch == 1 and detector.active.prach_thr == 3
-    assert detector.activations == [(0, 1), (4, 0), (9, 1)]
+    poll(detector, 0x10)
+    poll(detector, 0x01, mask=0x01)
 
 
 def test_a_poll_that_cannot_end_is_an_error():
@@ -85,24 +75,11 @@ def test_a_poll_that_cannot_end_is_an_error():
         raise AssertionError("a poll for the wrong epoch ended")
 
 
-def test_retiring_needs_an_activation_before_it():
-    detector = Detector()
-    try:
-        detector.apb(words.ApbOp(0, words.OP_RETIRING, words.REG_STATUS, 0))
-    except ValueError as error:
-        assert "first activation" in str(error)
-    else:
-        raise AssertionError("retiring was accepted before any activation")
-
-
-def test_rst_n_ends_retirement_and_alongside_changes_nothing():
+def test_alongside_changes_nothing():
     detector = two_activations()
     detector.apb(words.ApbOp(0, words.OP_ALONGSIDE, words.REG_STATUS, 0))
     assert detector.read(words.REG_STATUS) == 0x01
-    detector.apb(words.ApbOp(0, words.OP_RETIRING, words.REG_STATUS, 0))
-    detector.reset(clk=True)
-    detector.release_clk()
-    assert not detector.retiring and detector.read(words.REG_STATUS) == 0x11
+    assert detector.activations == [(0, 1), (4, 0)]
 
 
 # ============================================================================
