@@ -36,6 +36,7 @@ set prd_corr_pin_budget {
     cfg_pucch_base[*]   input   0.60  0.40
     cfg_pucch_cover[*]  input   0.60  0.40
     cfg_pucch_hop[*]    input   0.60  0.40
+    cfg_busy[*]         output  0.60  0.40
     met_valid           output  0.60  0.40
     met_ready           input   0.40  0.60
     met_data[*]         output  0.60  0.40

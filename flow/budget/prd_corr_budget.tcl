@@ -33,6 +33,7 @@ set prd_corr_port_budget {
     cfg_pucch_base[*]   input   0.60
     cfg_pucch_cover[*]  input   0.60
     cfg_pucch_hop[*]    input   0.60
+    cfg_busy[*]         output  0.60
     met_valid           output  0.60
     met_ready           input   0.40
     met_data[*]         output  0.60
