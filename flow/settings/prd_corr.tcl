@@ -101,6 +101,7 @@ set pin_groups {
         {cfg_enable cfg_epoch cfg_prach_occ cfg_prach_roots cfg_prach_start cfg_prach_len
          cfg_root_base cfg_prach_rot cfg_pucch_en cfg_pucch_fmt cfg_pucch_start cfg_pucch_len
          cfg_pucch_base cfg_pucch_cover cfg_pucch_hop}}
+    {right {$pin_middle +  1.24} {$pin_middle +  0.76} M4 {cfg_busy}}
     {right {$pin_middle}         {$pin_middle -  0.48} M4 {clk rst_n}}
     {right {$pin_middle -  2.00} {$pin_middle - 28.00} M4 {met_valid met_ready met_last met_data}}
     {right {$pin_middle - 30.00} {$pin_middle - 48.00} M4 {scan_en scan_in scan_out}}
