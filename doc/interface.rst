@@ -65,9 +65,11 @@ A symbol is sent as groups in the order of the specification (section 3.1),
 with ``smp_first`` on its first beat, ``smp_last`` on its last beat and
 ``smp_symbol`` constant over it. A one-beat symbol has both flags set.
 ``smp_ready`` may fall at any beat. It falls when the detector's symbol
-buffers are both busy, or when symbols start more often than once in seven
-cycles, and the FFT block must then hold the beat. The
-detector sustains one symbol in 12,041 cycles with every group present.
+buffers are both busy, when symbols start more often than once in seven
+cycles, or while a slot start that activates a new configuration waits for
+the configuration before the active one to retire (specification,
+section 3.2), and the FFT block must then hold the beat. The detector
+sustains one symbol in 12,041 cycles with every group present.
 
 4 PUSCH bus
 ===========
@@ -114,7 +116,8 @@ that are in the queue are never lost by a drop.
 
 Accesses take two cycles (setup and access) plus any wait. The registers are
 listed in the table below. Unlisted addresses read 0 and ignore writes
-without an error. W1C bits clear where 1 is written.
+without an error, bits outside the listed fields read 0 and ignore writes,
+and ``BANK_HI`` reads 0. W1C bits clear where 1 is written.
 
 =======  ===============  =====  ==============================================================================
 Offset   Name             Type   Fields
@@ -122,10 +125,12 @@ Offset   Name             Type   Fields
 0x000    ``ID``           RO     0x50524402, bits 7 to 0 the revision (0x01 up to release 1.3)
 0x004    ``CTRL``         RW     0 ``enable``
 0x008    ``COMMIT``       RW     0 write 1 to copy every configuration register to the ``clk`` side; reads 1
-                                 while a copy is in flight
+                                 while a copy is in flight, which lands 4 cycles after the write ends
 0x00C    ``STATUS``       RO     0 ``clk`` side out of reset, 1 copy in flight, 2 ``join_error`` seen,
-                                 3 overflow seen, 4 a new pending set waits for a slot start,
-                                 5 active epoch
+                                 3 overflow seen (2 and 3 stay set until ``apb_rst_n``, through ``rst_n``
+                                 and writes of ``IRQ_STATUS``), 4 a new pending set waits for a slot start,
+                                 5 active epoch, turned once the configuration before it has retired
+                                 (bits 2 to 5 at most 12 cycles behind the ``clk`` side)
 0x010    ``IRQ_STATUS``   W1C    0 report overflow, 1 join error, 2 ``copy_done`` (from release 1.4)
 0x014    ``IRQ_ENABLE``   RW     0 report overflow, 1 join error, 2 ``copy_done`` (from release 1.4)
 0x018    ``DROPPED``      RO     15 to 0 reports dropped (saturating), cleared by any write
@@ -150,7 +155,7 @@ Offset   Name             Type   Fields
 0x080    ``BANK_ADDR``    RW     7 to 0 bank word address
 0x084    ``BANK_LO``      RW     bank word bits 31 to 0
 0x088    ``BANK_HI``      WO     a write sends {data, ``BANK_LO``} to word ``BANK_ADDR`` of every partition
-                                 and then increments ``BANK_ADDR``
+                                 and then increments ``BANK_ADDR`` modulo 256, so word 0 follows word 255
 =======  ===============  =====  ==============================================================================
 
 Every register resets to 0. The configuration registers are ``CTRL`` and
@@ -158,8 +163,17 @@ Every register resets to 0. The configuration registers are ``CTRL`` and
 into the committed image, and then at a slot start (specification,
 section 3.2). ``COMMIT`` reads 1 until the copy has landed in the ``clk``
 side's pending set. ``BANK_HI`` ends when the ``clk`` side has acknowledged
-the word. Note that releases before 1.2 have no ``PRACH_MIN``, so 0x03C
-reads 0 there.
+the word, 7 cycles after its setup phase starts, or at most 14 when it first
+waits for a copy or bank word in flight (the longest wait is that of the
+first ``BANK_HI`` after ``apb_rst_n``). ``DROPPED`` and ``IRQ_STATUS``
+follow the ``clk`` side with the same delay as ``STATUS``, which is at most
+5 cycles when no event word is in flight. These figures and those of the
+``COMMIT`` and ``STATUS`` rows are counted in the RTL with ``clk`` at
+1.35 GHz and ``apb_clk`` at 100 MHz, taking at most three edges of the
+receiving clock for each synchronizer, an answer of the ``clk`` side within
+4.5 ns (before the next ``apb_clk`` edge), and for a change that just misses
+an event word the whole handshake of that word first. Note that releases
+before 1.2 have no ``PRACH_MIN``, so 0x03C reads 0 there.
 
 ``IRQ_STATUS`` bit 2 ``copy_done`` is set in the cycle in which the copy
 that a ``COMMIT`` started lands, which is also the cycle in which
@@ -203,6 +217,8 @@ Port                   Dir    Bits   Function
 ``cfg_pucch_base``     in     32     8 bits a slot
 ``cfg_pucch_cover``    in     196    49 bits a slot, c_n at 7 n + 6 to 7 n
 ``cfg_pucch_hop``      in     56     4 bits a symbol
+``cfg_busy``           out    2      bit e high while a symbol latched with epoch e is held, from the
+                                     arrival of its first beat until its last metric word has left
 ``met_valid``          out    1      metric word valid
 ``met_ready``          in     1      metric word accepted
 ``met_data``           out    32     header or metric
@@ -212,15 +228,23 @@ Port                   Dir    Bits   Function
 ``scan_out``           out    20     chain outputs
 =====================  =====  =====  ====================================================================
 
-``cfg_*`` change only in a cycle in which a beat with ``smp_first`` reaches
-the partition, and the partition latches them with that beat. ``smp_ready``
-allows 8 beats in flight between the spine's decision and the partition, and
-it is also low while two symbol starts wait in the partition. A beat with
-``smp_first`` may be sent only on a ``smp_ready`` that the partition drove
-after it took the previous beat with ``smp_first``, so that at most one
-symbol start is in flight. The spine's ingress holds each start for six
-cycles after the previous one, the return time of the ready. Under this rule
-no start finds two records waiting (specification, section 3.2).
+The ``cfg_*`` inputs change only in a cycle in which a beat with
+``smp_first`` reaches the partition, and the partition latches them with
+that beat. ``cfg_busy`` is driven from a flip-flop, and its bit stays high
+for 126 cycles after the symbol's buffer is released, which covers the
+partition's metric pipeline and output queue while ``met_ready`` is high,
+as the spine always drives it.
+
+``smp_ready`` allows 8 beats in flight between the spine's decision and the
+partition, and it is also low while two symbol starts wait in the partition.
+A beat with ``smp_first`` may be sent only on a ``smp_ready`` sampled at
+the second rising edge of ``clk`` after the edge at which the partition took
+the previous beat with ``smp_first``, or at a later edge, so that at most one
+symbol start is in flight. The ready sampled at the first edge was driven
+before the partition knew of that start. The spine's ingress holds each
+start for six cycles after the previous one, the return time of the ready.
+Under this rule no start finds two records waiting (specification,
+section 3.2).
 
 The metric stream carries batches. The header word holds the kind in bits 31
 to 30 (1 PRACH, 2 PUCCH), the epoch in bit 29, the occasion or PRB slot in
@@ -234,40 +258,50 @@ batch E, R and I of hypotheses 0 to 11.
 The outcome wherever two requests can meet on one address or resource is
 given in the table below.
 
-===============================================  ==================================================================
-Case                                             Outcome
-===============================================  ==================================================================
-bank write and bank read of one word             the read gives the old or the new word, per pass
-bank write to a word that the active             the running symbols use old or new words (order free), software
-configuration uses                               must not do this
-configuration write during a preamble            shadow only, applied by ``COMMIT`` at the next slot start, the
-                                                 preamble in flight is decided with its own epoch
-configuration write while a copy is in flight    writes the shadow at once, the copy carries the committed image
-``COMMIT`` or ``BANK_HI`` while the ``clk``       ends at once with ``apb_slverr``, nothing is sent
-side is in reset
-``COMMIT`` or ``BANK_HI`` while a copy or a      waits until it ends, then starts
-bank word is in flight
-any access during ``apb_rst_n``                  not accepted, ``apb_ready`` low, an access whose setup
-                                                 phase follows the reset is served normally
-``BANK_ADDR`` or ``BANK_LO`` write while a bank  waits until the word in flight is acknowledged
-word is in flight
-bank word in flight when ``rst_n`` is asserted   ``BANK_HI`` ends with ``apb_slverr`` and the word may be lost;
-                                                 the bank keeps every other word through ``rst_n``
-copy landing in the cycle of an activation       becomes active at the next slot start
-``rpt_ready`` low with the queue full            the new report is dropped and counted, overflow raised
-events during ``rst_n``                          undelivered ``clk`` increments are lost, delivered ones stay
-events during ``apb_rst_n``                      the ``clk`` side keeps undelivered increments and delivers them
-                                                 after the reset, nothing delivered is sent again
-an event in the same cycle as a W1C write or a   the event wins, the bit stays set and ``DROPPED`` holds the
-``DROPPED`` clearing write                       new increment
-a ``COMMIT``'s copy landing (from release 1.4)   ``copy_done`` is set in the landing cycle, once a ``COMMIT``
-the cleared image sent after ``apb_rst_n``, the  nothing is set, so ``IRQ_STATUS`` reads 0 after every reset
-committed image sent again after ``rst_n``       (from release 1.4)
-a ``COMMIT``'s copy cut off by ``rst_n``         ``copy_done`` is set once, when the image lands after the reset
-                                                 (from release 1.4)
-``COMMIT`` that ends with ``apb_slverr``         no copy, ``copy_done`` stays as it was (from release 1.4)
-a landing in the same cycle as a W1C write of    the landing wins, ``copy_done`` stays set (from release 1.4)
-``IRQ_STATUS`` bit 2
-``apb_rst_n`` while a ``COMMIT``'s image waits   the image waits no longer, the cleared image is sent and sets
-                                                 nothing (from release 1.4)
-===============================================  ==================================================================
+=======================================================  ==================================================================
+Case                                                     Outcome
+=======================================================  ==================================================================
+bank write and bank read of one word                     the read gives the old or the new word, per pass
+bank write to a word that a configuration in use reads   software must not do this while the active configuration reads the
+                                                         word, nor the one before it until ``STATUS`` shows the active
+                                                         epoch. The symbols that read it use old or new words (order free)
+configuration write during a preamble                    shadow only, applied by ``COMMIT`` at a later slot start, every
+                                                         symbol in flight is correlated and decided with its own epoch
+configuration write while a copy is in flight            writes the shadow at once, the copy carries the committed image
+``COMMIT`` while a new pending set waits                 the copy replaces the pending set, which stays new
+slot start of a new set during a retirement              while the configuration before the active one retires, the slot
+                                                         start waits in the spine's input FIFO, ``smp_ready`` falls once
+                                                         the FIFO is full, and the set becomes active once the retirement
+                                                         ends
+copy landing in the cycle of an activation               becomes active at a later slot start
+copy landing while a slot start goes to the partitions   becomes active with it if the configuration before the active one
+                                                         has retired, and otherwise at the next slot start
+``COMMIT`` or ``BANK_HI`` while ``clk`` is in reset      ends at once with ``apb_slverr``, nothing is sent and
+                                                         ``BANK_ADDR`` is not incremented
+``COMMIT`` or ``BANK_HI`` behind a copy or bank word     waits until the copy or word in flight ends, then starts
+any access during ``apb_rst_n``                          not accepted, ``apb_ready`` low, an access whose setup phase
+                                                         follows the reset is served normally
+``BANK_ADDR`` or ``BANK_LO`` write behind a bank word    waits until the word in flight is acknowledged
+bank word in flight when ``rst_n`` is asserted           ``BANK_HI`` ends with ``apb_slverr``, the word may be lost and
+                                                         ``BANK_ADDR`` is not incremented. The bank keeps every other word
+                                                         through ``rst_n``
+``apb_rst_n`` while ``clk`` may capture the image        the image stays as it is during the reset, and is cleared and sent
+                                                         once the reset has ended and the copy channel is idle
+``rpt_ready`` low with the queue full                    the new report is dropped and counted, overflow raised
+events during ``rst_n``                                  undelivered ``clk`` increments are lost, delivered ones stay
+``rst_n`` while APB may take the event word              the word stays as loaded and no send starts during the reset, so
+                                                         APB takes the whole word or none of it
+events during ``apb_rst_n``                              the ``clk`` side keeps undelivered increments and delivers them
+                                                         after the reset, nothing delivered is sent again
+event with a W1C or ``DROPPED`` clearing write           the event wins, the bit stays set and ``DROPPED`` holds the new
+                                                         increment
+a ``COMMIT``'s copy landing (from release 1.4)           ``copy_done`` is set in the landing cycle, once a ``COMMIT``
+image sent after ``apb_rst_n`` or again after ``rst_n``  nothing is set, so ``IRQ_STATUS`` reads 0 after every reset (from
+                                                         release 1.4)
+a ``COMMIT``'s copy cut off by ``rst_n``                 ``copy_done`` is set once, when the image lands after the reset
+                                                         (from release 1.4)
+``COMMIT`` that ends with ``apb_slverr``                 no copy, ``copy_done`` stays as it was (from release 1.4)
+landing with a W1C write of ``IRQ_STATUS`` bit 2         the landing wins, ``copy_done`` stays set (from release 1.4)
+``apb_rst_n`` while a ``COMMIT``'s image waits           the image waits no longer, the cleared image is sent and sets
+                                                         nothing (from release 1.4)
+=======================================================  ==================================================================
