@@ -93,12 +93,12 @@ Port or state       ``rst_n`` alone                                             
 ``pusch_out_*``     keeps passing ``pusch_in_*`` with four cycles of latency     unchanged
 APB                 local registers work, an access that needs ``clk``           ``apb_ready`` low, registers return to their reset values
                     ends at once with ``apb_slverr``
-configuration       active copy cleared (detector disabled), the committed       shadow and committed image reset (detector disabled in them),
-                    image is copied again after reset and applied at the next    active copy kept until the reset image is applied at the next
-                    slot start                                                   slot start
+configuration       active copy cleared (detector disabled), the committed       shadow reset, committed image cleared once the reset has ended
+                    image is copied again after reset and applied at the next    and sent (detector disabled in it), active copy kept until
+                    slot start                                                   that image becomes active at a slot start
 events              undelivered ``clk`` increments lost, delivered ones kept     ``clk`` side keeps its undelivered increments and sends them
-detector            all partial metrics lost, every occasion and PUCCH           runs on with its active configuration until the next slot start
-                    resource waits for its first symbol
+detector            all partial metrics lost, every occasion and PUCCH           runs on with its active configuration until the cleared image
+                    resource waits for its first symbol                          becomes active
 ==================  ===========================================================  ===============================================================
 
 2.3 Crossings
@@ -107,15 +107,22 @@ detector            all partial metrics lost, every occasion and PUCCH          
 The only crossings are between ``apb_clk`` and ``clk`` in the top.
 Configuration is written to ``apb_clk`` shadow registers. ``COMMIT`` loads
 them into the committed image, which is copied to ``clk`` by a four-phase
-request and acknowledge handshake while it is held stable. The sending side
-raises ``req`` only after its data register is loaded, and changes it only
-after ``ack`` has fallen. Data registers of a crossing are not reset, only
-``req`` and ``ack`` are, so that a reset of the sending side cannot change
-data that the other side is capturing. Events cross as increments since the
-last acknowledged delivery, so a reset of either side neither repeats nor
-loses a delivered event. Sequence-bank words,
-the configuration copy, and the event and status copy back to ``apb_clk`` use
-the same handshake. Every crossing and both raw reset inputs are bounded by
+request and acknowledge handshake while it is held stable. Sequence-bank
+words and the event and status word back to ``apb_clk`` use the same
+handshake. The sending side raises ``req`` only after its data register is
+loaded, and loads that register again only after ``ack`` has fallen.
+
+Data registers of a crossing are not reset, only ``req`` and ``ack`` are,
+and none is loaded while its own side is in reset. The event word is
+loaded only outside the ``clk`` side's reset, the committed image is
+cleared after ``apb_rst_n`` only once that reset has ended and the copy
+channel is idle, and a bank word is loaded only by a ``BANK_HI`` outside
+reset. The receiving side learns of a reset of the sending side only
+through a synchronizer as deep as the one of ``req``, so it may still
+capture the data after ``req`` has fallen, and the data stays as loaded
+until then. Events cross as increments since the last
+acknowledged delivery, so a reset of either side neither repeats nor loses
+a delivered event. Every crossing and both raw reset inputs are bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period with
 ``set_false_path -hold``.
 
@@ -172,21 +179,49 @@ waits for its next first symbol.
 The ``clk`` side holds a pending and an active configuration. A copy from the
 APB side lands in the pending set and marks it new. A new pending set becomes
 active with the first beat of a symbol whose ``smp_symbol`` is 0, once at
-least four symbols have started since the previous activation, so a
-configuration changes only at a slot start, where no preamble or PUCCH
-resource can be in progress. A copy that lands in the same cycle as such a
-beat waits for the next slot start. Each activation toggles the one-bit
-configuration epoch, which is 0 after reset, so the first slot after the copy
-that follows a reset runs with epoch 1. ``STATUS`` shows a new pending set and
-the active epoch. Software that reuses bank words of the old configuration
-waits until the new epoch is shown and one more symbol has passed. The
-partitions latch
-their ``cfg_*`` inputs with the first beat of every symbol and carry that copy
-with the symbol's buffer, its passes and its metrics. The metric stream's
-batch header returns the epoch, and the spine decides the batch with the
-snapshot of that epoch. The spine keeps two snapshots, which is enough because
-a batch is decided within two symbols of the symbol that produced it and two
-activations are at least four symbols apart.
+least four symbols have started since the previous activation. The symbol
+whose first beat is being decided counts among the four, so after a slot of
+four symbols (0 to 3) the next symbol 0 can activate. Otherwise the set stays
+pending and waits for a later slot start, as does a copy that lands in the
+same cycle as such a beat. Each activation toggles the one-bit configuration
+epoch, which is 0 after reset, so the first slot after the copy that follows
+a reset runs with epoch 1.
+
+A slot start that would activate a new set waits at the head of the spine's
+input FIFO until the configuration before the active one has retired (see
+below), and then activates the set. The FFT block sees ``smp_ready`` fall
+once the FIFO is full. A copy that lands while such a beat is on its way
+from the FIFO to the partitions activates with it only if that
+configuration has retired, and otherwise waits for the next slot start. The
+hold is met only when short symbols bring a slot start close behind the
+previous activation, and never by the sustained workload.
+
+The partitions latch their ``cfg_*`` inputs with the first beat of every
+symbol and carry that copy with the symbol's buffer, its passes and its
+metrics. The metric stream's batch header returns the epoch, and the spine
+decides the batch with the snapshot of that epoch. The spine keeps two
+snapshots, one for each epoch, and an activation rewrites the snapshot of
+the configuration before the active one.
+
+At an activation the configuration that was active until then starts to
+retire. A partition drives ``cfg_busy[e]`` high while it holds a symbol
+latched with epoch e, from the arrival of the symbol's first beat, through
+its wait as a record, its symbol buffer, its correlation and its bank reads,
+until its last metric word has left on the metric stream. A configuration has retired once no partition has shown
+its epoch busy for 64 consecutive cycles and the decision sequencer is idle
+with an empty job queue. The 64 cycles cover the metric stations, the join,
+and the PRACH peak and PUCCH stages up to the decision queue. Because the
+next activation waits for the retirement, a snapshot is rewritten only after
+every batch of its epoch has been decided, in every order and rate of
+symbols that the sample link allows.
+
+``STATUS`` bit 4 shows that a new pending set waits and clears at the
+activation. Bit 5 shows the epoch of the active configuration, but turns to
+a new epoch only once the configuration before it has retired, which is also
+the condition for the next activation. Once ``STATUS`` shows the new
+epoch, no symbol of the old configuration remains in the detector, and
+software may rewrite at once the bank words that only the old configuration
+reads.
 
 Each partition keeps the latched copy of a symbol, its record, from the
 cycle in which the symbol's first beat enters the partition's input FIFO until
@@ -216,8 +251,10 @@ Symbol l with l >= ``start`` has position p = (l - ``start``) mod ``len``
 within preamble n = (l - ``start``) div ``len``, and is used only while
 (n + 1) x ``len`` + ``start`` <= 14. Position 0 is the first symbol and
 position ``len`` - 1 the last. An occasion that is not yet armed ignores every
-symbol but a first one, which arms it. Reset, a disable and an early-ended
-symbol disarm it.
+symbol but a first one, which arms it. Its last symbol, reset, a disable and
+an early-ended symbol disarm it. Each symbol takes its position from its own
+``smp_symbol``, so these rules and the combiner's rule for P (section 3.6)
+give the outcome when the FFT block skips or repeats a symbol.
 
 A PUCCH PRB slot has one resource in every slot, from its start symbol for
 its length. A resource with start + length > 14 never reaches its last
@@ -291,8 +328,9 @@ same entry stored in the previous symbol and forms::
 
     e = |C|^2,   x = C x conj(P)
 
-then writes C back for the next symbol. In the first symbol of a preamble or
-resource P is not read and x is 0. The combiner takes two sums a cycle.
+then writes C back for the next symbol. P is the value stored by the last
+symbol that ran the occasion or resource. In the first symbol of a preamble
+or resource P is not read and x is 0. The combiner takes two sums a cycle.
 
 3.7 Metric accumulator
 ----------------------
@@ -326,7 +364,7 @@ The metric join registers the four partitions' streams, which run in lock
 step, and adds them word by word to 34-bit sums. It always accepts metrics,
 so a stall on the report link never reaches the partitions or the sample
 link. A header that differs between partitions, or valid bits that disagree,
-set the sticky ``join_error`` status bit and the batch is dropped.
+raise the join error event and the batch is dropped.
 
 For PRACH, noise and peak keep, for each occasion, the sum S of all its
 metrics and the largest metric of each zone. NR's preamble with cyclic shift
@@ -379,8 +417,12 @@ I < 0.
 
 A batch dropped for a join error leaves its occasion or PRB slot undecided
 for that preamble or resource. The report queue holds 16 reports. A report that finds it full is dropped,
-the drop count rises, and the sticky overflow flag raises ``irq`` when
-enabled. Every decided PUCCH resource gives one report, DTX included.
+the drop count rises, and the overflow event is raised. Each event sets its
+bit of ``IRQ_STATUS``, which raises ``irq`` when enabled and clears where 1
+is written, and its bit of ``STATUS`` (bit 2 for a join error, bit 3 for an
+overflow). The ``STATUS`` bits stay set until ``apb_rst_n``, through
+``rst_n`` and through writes of ``IRQ_STATUS``. Every decided PUCCH
+resource gives one report, DTX included.
 
 From release 1.4 on, ``IRQ_STATUS`` bit 2 (``copy_done``) tells software
 that the copy that a ``COMMIT`` started has landed, so it need not poll
@@ -468,12 +510,15 @@ at one word every three cycles.
 Sample j of a word sits at bits 16 j + 15 to 16 j (I in the upper eight bits),
 for j = 0 to 3. A root starting at word b holds x[k] in word b + k div 4,
 sample k mod 4, with sample 3 of word b + 34 unused. A base sequence starting
-at word b holds its 12 samples in words b to b + 2. The bank is read at one
-word every four cycles. A ``bank_we`` word is written within four cycles, so
-``bank_*`` needs no ready, and the spine sends at most one word every four
-cycles. Software writes a root only into words that the active configuration
-does not use. A write into a word that is being read in the same symbol gives
-that symbol either the old or the new word for each of its passes.
+at word b holds its 12 samples in words b to b + 2. Word addresses wrap
+from 255 to 0, so a root or base sequence may run past word 255. The bank is
+read at one word every four cycles. A ``bank_we`` word is written within
+four cycles, so ``bank_*`` needs no ready, and the spine sends at most one
+word every four cycles. Software writes a root only into words that the
+active configuration does not use, nor the configuration before it until
+``STATUS`` shows the active epoch (section 3.2). A write into a word that is
+being read in the same symbol gives that symbol either the old or the new
+word for each of its passes.
 
 5.4 Previous-symbol store
 -------------------------
@@ -564,7 +609,7 @@ previous-symbol store (two 256x128), stream 1's previous-symbol store (two
 nearest the lanes. The 10 um channel east of each column holds that column's
 memory logic. Macros block M1 to M4, so only M6 crosses a column. Pins lie on
 the spine-facing edge, north to south: samples, sequence bank, configuration,
-clock and reset at the middle, metric stream, scan.
+``cfg_busy``, clock and reset at the middle, metric stream, scan.
 
 The partition routes signals on M2 to M6 and reaches the cells' M1 pins by
 vias, because a wire on M1 across a pin would leave that pin's V0 under a
@@ -597,14 +642,17 @@ meet it.
 
 Both levels run from one 0.7 V supply. The static drop is judged at the
 typical corner with the power of the sustained workload, and the 3%
-allowance is shared between the levels as given in the table below.
+allowance is shared between the levels as given in the table below. The
+top takes each partition at the 100 mW that its sign-off configuration
+states.
 
-=========  ===========  =========  ================================================
+=========  ===========  =========  =====================================================
 Level      Allowance    At 0.7 V   Power that the drop is judged with
-=========  ===========  =========  ================================================
-partition  0.75%        5.25 mV    96.1 mW, of which 16 mW in the ten SRAMs
-top        2.25%        15.75 mV   23.3 mW in the spine and 96.1 mW in each partition
-=========  ===========  =========  ================================================
+=========  ===========  =========  =====================================================
+partition  0.75%        5.25 mV    its own sign-off estimate, with 16 mW in the ten SRAMs
+top        2.25%        15.75 mV   the spine's own sign-off estimate and 100 mW in each
+                                   partition
+=========  ===========  =========  =====================================================
 
 7.4.1 Partition grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -666,12 +714,11 @@ Cuts between M6 and M7 are spread to a 0.078 um pitch and cuts between M8
 and M9 to 0.114 um, as the ASAP7 rules require. The partitions connect to
 M7 over their M6 pins.
 
-The analysis takes each partition as a block that draws the power of its
-own run (96.1 mW, 137 mA) and feeds it at the middle of each of its pin
-straps, 4.1 mA at each of 34 points for each net. These points lie on one
-line in every instance, at x = 94.014 um in R0 and at x = 341.986 um in MY,
-so the top must carry 137 mA straight up from each line. The M7 pairs at
-5.4 um with a 0.072 um space put a strap of each net within 0.5 um of both
+The analysis takes each partition as a block that draws 100 mW (143 mA)
+and feeds it at the middle of each of its pin straps, 4.2 mA at each of 34
+points for each net. These points lie on one line in every instance, at
+x = 94.014 um in R0 and at x = 341.986 um in MY, so the top must carry
+143 mA straight up from each line. The M7 pairs at 5.4 um with a 0.072 um space put a strap of each net within 0.5 um of both
 lines, because the lines lie 45.92 steps apart. M9 may be at most 2 um wide,
 so it runs in 2 um pairs at 25 um, which puts a VDD strap within 1.02 um of
 both lines and a VSS strap within 4.02 um. Each bump column lies on every
