@@ -55,9 +55,10 @@ clock and reset             ``clk`` at the north pin on the spine's centre line,
                             section 5
 ==========================  ========================================================================
 
-``smp_ready`` falls when both symbol buffers are busy and also when symbols
-start more often than once in seven cycles, which only a run of very short
-symbols does.
+``smp_ready`` falls when both symbol buffers are busy, when symbols start
+more often than once in seven cycles, and while a slot start that activates
+a new configuration waits for the configuration before the active one to
+retire. Only runs of very short symbols meet the last two.
 
 3 Software sequence
 ===================
@@ -65,11 +66,22 @@ symbols does.
 After both resets the detector is disabled. Software loads the roots and base
 sequences into the bank (``BANK_ADDR``, then ``BANK_LO`` and ``BANK_HI`` for
 each word), writes the PRACH and PUCCH registers, sets ``CTRL.enable`` and
-writes ``COMMIT``. The copy lands in the ``clk`` domain within a few APB
-cycles and becomes active at the next slot start. Hopping offsets and covers
-that change every slot are written and committed once a slot, before the
-slot starts. A bank word that the active configuration reads must not be
-rewritten until a configuration that no longer reads it is active.
+writes ``COMMIT``. The copy lands in the ``clk`` domain, and ``COMMIT``
+reads 0 again, 4 ``apb_clk`` cycles after the ``COMMIT`` write ends. It
+becomes active at the next slot start, which the detector holds until the
+configuration before the active one has retired (specification,
+section 3.2), and ``STATUS`` bit 4 stays set until then. Hopping offsets
+and covers that change every slot are written and committed once a slot,
+before the slot starts, and only after bit 4 has cleared, because a copy
+that lands while a set is pending replaces it.
+
+``STATUS`` bit 5 turns to the new epoch once the configuration that the new
+one replaced has retired. No symbol of the old configuration is then left
+in the detector, so software may rewrite at once the bank words that only
+the old configuration read. A bank word that the active configuration reads
+must not be rewritten. The worst-case delays of ``STATUS``, ``DROPPED``,
+``IRQ_STATUS`` and ``BANK_HI`` are given in the interface description,
+section 6.
 
 ``PRACH_MIN`` (0x03C) holds the PRACH floor (interface description,
 section 6). It resets to 0, which leaves the floor off, so software that
@@ -138,11 +150,11 @@ raw reset inputs are timed with a one-period bound and no hold check.
 ======
 
 Scan is full scan with 114 chains. Chains 79 to 0 lie in the partitions
-(20 each, 555 flops at most), chains 111 to 80 are the top's ``clk`` chains
-(424 flops at most) and 113 and 112 its ``apb_clk`` chains (591 flops each,
-with the floor's 32 ``apb_clk`` flops). Spare flops are on no chain
-(section 10). The chains are
-ordered along the clock tree after it is built, so that neighbouring flops
+(20 each, xxx flops at most), chains 111 to 80 are the top's ``clk`` chains
+(xxx flops at most) and 113 and 112 its ``apb_clk`` chains (xxx and xxx
+flops). No spare cell is used, and every spare flop is on no chain
+(section 10). The chains are ordered along the clock tree after it is
+built, so that neighbouring flops
 share their leaf buffer, and the chain report of each level gives the
 order. ``scan_en``
 selects shift for every chain and the test enable of every clock gate. The
@@ -244,10 +256,9 @@ that it uses with new wires on M2 and above, disconnects their inputs from
 the tie net as needed, and joins a spare flop's ``CLK`` to a leaf of the
 domain that it needs. Spare outputs are open. Spare flops are on no scan
 chain, so a fix that keeps one must stitch it or leave it out of the chain
-counts. Release 1.4 uses 24 spares of the top (six islands), listed in its
-hand-off, and the table below still counts them. In the partition the positions are in its own outline, so in the
-mirrored instances ``u_corr_ne`` and ``u_corr_se`` an island stands at
-188 um less its x.
+counts. The release uses no spare cell. In the partition the positions are
+in its own outline, so in the mirrored instances ``u_corr_ne`` and
+``u_corr_se`` an island stands at 188 um less its x.
 
 .. include:: spare_islands.rst
 
