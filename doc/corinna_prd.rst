@@ -424,7 +424,7 @@ overflow). The ``STATUS`` bits stay set until ``apb_rst_n``, through
 ``rst_n`` and through writes of ``IRQ_STATUS``. Every decided PUCCH
 resource gives one report, DTX included.
 
-From release 1.4 on, ``IRQ_STATUS`` bit 2 (``copy_done``) tells software
+``IRQ_STATUS`` bit 2 (``copy_done``) tells software
 that the copy that a ``COMMIT`` started has landed, so it need not poll
 ``COMMIT``. The bit is set in the landing cycle, in which the synchronized
 acknowledge clears ``cfg_req`` and ``COMMIT`` reads 0 again. A flop that
@@ -437,9 +437,8 @@ therefore set nothing, and ``IRQ_STATUS`` reads 0 after every reset. A
 when its image lands after the reset. A ``COMMIT`` that ends with
 ``apb_slverr`` loads no image and sets nothing. Otherwise the bit behaves
 as bits 0 and 1 do, and ``irq`` is the OR of the three status bits, each
-ANDed with its enable. ``ID`` bits 7 to 0 give the revision, 0x01 up to
-release 1.3 and 0x02 from release 1.4. Release 1.4 adds these in the metal
-layers of release 1.3's top alone (section 7.8).
+ANDed with its enable. ``ID`` bits 7 to 0 give the revision, 0x02, which
+tells a driver that bit 2 is there (0x01 had no bit 2).
 
 4 Number formats
 ================
@@ -565,7 +564,7 @@ symbols back to back, and N must not exceed 12,041.
 7.1 Outline
 -----------
 
-The RTL is frozen, and the outline below is frozen with it. Each partition
+The outline below is fixed. Each partition
 is 188 um wide and 183.6 um high (34,517 um2, aspect 1.02), which gives 62%
 utilization, and the die that follows is 436 um wide and 379.2 um high
 (165,331 um2). The ten macros of a partition take 10,534 um2, so 62%
@@ -573,15 +572,6 @@ utilization leaves 10,867 um2 for cells and taps. The placed partition of
 run r3 takes 10,522 um2 of them (61.0%), which leaves about 345 um2 in hand.
 The west pair is placed in R0 and the east pair mirrored about the spine
 (MY). The sizes follow from the table below.
-
-One change has been made to the RTL since the freeze. The bench case
-``records`` failed at both levels, because a run of one-beat symbols could
-bring a third symbol start into a partition while the ingest held two
-records. The spine's ingress now holds each symbol start until the
-partitions' ready that follows the previous one has returned (section 3.2).
-The partition's logic is unchanged. Both levels were rebuilt from the
-changed RTL in runs r4 to r6, the routed netlists of run r6 are proved
-equal to the RTL at both levels, and the outline is unchanged.
 
 ==============================  ==========================================
 Dimension                       Derivation
@@ -1019,39 +1009,6 @@ serves small fixes, such as an inverted condition, a missing term or a
 register of a few bits. A change of release 1.2's size (99 flip-flops and
 540 cells) would take more islands than a partition holds and remains an
 all-layer change.
-
-7.8 Metal-only ECO
-------------------
-
-Release 1.4 adds ``copy_done`` and the revision (section 3.8) to release
-1.3's routed top by joining spare cells, so the base layers of the top's
-GDS stay release 1.3's and the partition is not touched. The change lies in
-the spine's APB register file in the ``apb_clk`` domain and adds no
-crossing. It takes 3 flip-flops and 20 gates of the island types (5 NOR2,
-3 NAND2, 4 OA21, 3 OAI22, 3 AO21, 2 INV), against the plan's estimate of
-11 to 19 gates. An OA21 or AO21 with both A inputs joined serves as an AND2
-or OR2, which the islands lack. Each flop stores the next value at ``D``
-and gives it inverted at ``QN``, as every scan flop of the design does, and
-the synchronous reset is a gate in front of ``D``.
-
-The patch joins existing nets of the routed top where they already carry a
-needed value (the decodes of word 0, 4 and 5 on ``apb_addr``, the write of
-word 5, the read enable, the reset and the flops' outputs), and its four
-outputs take over the data pins of ``apb_rdata`` bits 0 to 2 and the input
-of the buffer that drives ``irq``. Every old net keeps a load, so no start
-gate is left without one. Each cell goes to a free spare of its type, the
-assignment being the one of least estimated wire length that a fixed
-search from the nearest spares finds, and no spare within 12 um of the
-registers of the top's three worst hold paths is used. The used flops are
-clocked from leaves of the ungated ``apb_clk`` tree, never below
-``u_shadow_gate``, ``u_image_gate`` or ``u_bank_gate``, and each joins the
-nearest ``apb_clk`` scan chain, so no chain exceeds 600 flops.
-
-Only the touched nets are routed again. Every other net within 10 um of
-their pins is held as special wiring during the route and keeps its own
-wires, and every touched path keeps the flow's 3 ps of hold (section 7.6).
-A miss is repaired only with a free spare buffer or by rewiring. The
-results are given in the ECO's run record and the README.
 
 8 Verification
 ==============

@@ -288,7 +288,8 @@ Q4    The resizer's buffer removal keeps a        low       The ECO takes each i
 ===================================
 
 Release 1.4 adds ``copy_done`` and the revision to release 1.3's routed top
-in the metal layers alone (specification, sections 3.8 and 7.8). The
+in the metal layers alone (specification at commit 782dcff, sections 3.8
+and 7.8). The
 plan's review found M1 to M5, the review of release 1.3 as landed found N1
 and N2, and the ECO's own runs found R1 to R4. Each is given in the table
 below with its fix and the run or test that shows it. Run m1 is the ECO's

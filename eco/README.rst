@@ -3,10 +3,18 @@ CORINNA-PRD metal-only ECO
 ==================================
 
 Release 1.4 adds ``IRQ_STATUS`` bit 2 ``copy_done`` and ``ID`` revision
-0x02 to release 1.3's routed top by wiring its spare cells (specification,
-sections 3.8 and 7.8). Release 1.3's RTL, testbench, cases, flow scripts,
-settings and constraints stay as they are, so ``make`` still builds release
-1.3's databases byte for byte, and the ECO starts from its routed top.
+0x02 to release 1.3's routed top by wiring its spare cells (specification
+at commit 782dcff, sections 3.8 and 7.8). Release 1.3's RTL, testbench,
+cases, flow scripts, settings and constraints stay as they are there, so
+``make`` still builds release 1.3's databases byte for byte, and the ECO
+starts from its routed top.
+
+From release 1.5 on, the ECO's function is part of the RTL and both levels
+are rebuilt from synthesis. The patches, stage scripts, settings and
+``signoff/corinna_prd_metal.toml`` stay in the tree as they were, but the
+Makefile no longer includes ``eco/eco.mk`` and CI no longer runs them. They
+run at commit 782dcff, where ``make signoff SIGNOFF_RELEASE=--release`` on
+an empty build folder and ``make eco-handoff`` rebuild release 1.4.
 
 1 Patches and netlist
 =====================
