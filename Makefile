@@ -318,13 +318,14 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py $(1) $(BUILD)/$(1)/place.
 check_spares = $(PYTHON) scripts/check_spares.py $(1) $(BUILD)/$(1)/$(2) --report $(BUILD)/$(1)/reports/spare_cells.rpt \
                $(foreach lef,$(LEFS_CHECK) $(LEFS_$(1)),--lef $(lef))
 
-# The floorplan DEF keeps release 1.2's outline, rows, tracks, pins, block
-# places and grid, recorded from its release run.
+# The floorplan DEF keeps the outline, rows, tracks, pins, block places and
+# grid recorded from run c1, which are release 1.2's but for the partition's
+# two cfg_busy pins.
 FLOORPLAN_BLOCKS_prd_corr    = fakeram_256x(64|128)
 FLOORPLAN_BLOCKS_corinna_prd = prd_corr
 # $(call floorplan_same,level)
 floorplan_same = $(PYTHON) scripts/floorplan_digest.py $(1) $(BUILD)/$(1)/floorplan.def \
-                 --blocks '$(FLOORPLAN_BLOCKS_$(1))' --record runs/floorplan_r7.tsv
+                 --blocks '$(FLOORPLAN_BLOCKS_$(1))' --record runs/floorplan_c1.tsv
 
 # $(call spare_table,table)
 spare_table = $(PYTHON) scripts/spare_list.py $(foreach level,$(LEVELS),--def $(level)=$(BUILD)/$(level)/final.def) \
