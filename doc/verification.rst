@@ -34,8 +34,9 @@ sample driver                puts the first beat of a symbol just after a ``clk`
                              holds a beat while ``smp_ready`` is low
 APB master                   setup and access phases, waits for ``apb_ready``, back to back where one
                              access follows another
-case operations              write, read and compare, and ``COMMIT`` followed by polling ``COMMIT``
-                             until it reads 0, done before the first beat of their symbol
+case operations              write, read and compare, ``COMMIT`` followed by polling ``COMMIT`` until it
+                             reads 0, and a poll of ``STATUS``, done before the first beat of their
+                             symbol or, after a marker, beside the link from the symbol before
 register mirror              the values written to the shadow and the bank, used to restore registers
                              and to choose free and used bank words
 configuration tracker        the new-pending flag and the epoch that ``STATUS`` must show, kept from
@@ -84,7 +85,8 @@ note gives the word formats. The folder ``tests/bench_cases`` holds cases
 that only the testbenches use, written in the same formats by
 ``tests/bench_cases/gen_bench_cases.py`` with the same stimulus builder and
 the model as reference. ``+cases=bench_cases`` selects that folder, and
-``+cases=cases/floor`` the PRACH floor cases of section 7. The testbench
+``+cases=cases/floor`` the PRACH floor cases of section 7 and
+``+cases=cases/retire`` the retirement cases of section 9. The testbench
 uses the cases as follows.
 
 * The beats of a symbol run from one ``smp_first`` beat to the next. Beats
@@ -94,6 +96,12 @@ uses the cases as follows.
   has been taken and before the first beat of symbol n is offered.
   Operations with an index past the last symbol are done after the reports
   have drained.
+* Operations of symbol n that open with the marker operation 5 start
+  instead once the first beat of symbol n - 1 has been taken, and the link
+  goes on meanwhile. Later operations wait until they have ended.
+* A poll (operation 4) reads ``STATUS`` until the field that it names
+  shows its value, and fails after 2,000 reads. ``+poll_wait=N`` adds N
+  ``clk`` cycles after each poll.
 * Each report belongs to a symbol, found by taking the first symbol at or
   after the previous report's whose index in the slot is the report's last
   symbol. A run that sends only the first symbols of a case expects the
@@ -185,6 +193,11 @@ the link takes every symbol                  interface, section 3
 every symbol start that a partition's        specification, section 3.2
 ingest takes keeps its record (record
 check)
+once ``STATUS`` shows the active epoch, no   specification, section 3.2
+partition reads the bank for a symbol of
+the other epoch or sends a batch header
+with it until the next activation (retire
+check)
 ===========================================  ========================================================
 
 The grace of 12 ``clk`` and 4 ``apb_clk`` edges covers the synchronizer,
@@ -200,6 +213,20 @@ the top with the spine's start gap set to 0 in a copy of the ingress, as the
 spine stood before the fix, fails the records run on the record check at
 cycle 2,087 in all four partitions (``make -f tools/sim.mk
 bench-record-faults``).
+
+The retire check watches the register behind ``STATUS`` bit 5 on the APB
+side, the epoch of the active configuration, the bank reads of each
+partition's scheduler with the epoch of the symbol being correlated, and
+the first word of every batch on each partition's metric stream. It holds
+once ``STATUS`` has shown the active epoch after the last ``apb_rst_n`` or
+``rst_n``, and until the next activation gives the other epoch to a new
+configuration. It is compiled only when ``RETIRE_CHECK`` is defined, which
+the make include also does for every build of the top's testbench. On the
+RTL before the retirement was added it fails the prach, config and zones
+runs, the floor runs commit, commit_config, max and noise, and all five
+runs of section 9, each first at a bank read by ``u_corr_nw`` for the epoch
+that ``STATUS`` had already left, while the reports of the release runs
+are still right.
 
 2 Runs
 ======
@@ -261,14 +288,17 @@ specification's sections 3.5 and 6 and review cases A2, A3, B5, C3 and T2.
 --------------------------
 
 Each run sends its case with the first beat of each symbol offered one pace
-after the one before. It fails if a symbol is not taken within 12,041 cycles
-of its offer. Before each symbol, 600 cycles after the previous first beat,
-it reads ``STATUS`` and compares the new-pending bit and the epoch with the
-tracker. Every report is compared. The prach run covers review cases R1,
-R3, T1 and T2, and the pucch run A1, A2, A4, R2, T3, T4 and T9, each
-through the parts of its case named in the case note. The zones run covers
-the zone tables of noise and peak and the preamble index r x ``zones`` + z
-of specification section 3.8.
+after the one before. It fails if a symbol is not taken within 12,041
+cycles of its offer. Before each symbol, 600 cycles after the previous
+first beat, it reads ``STATUS`` and compares the new-pending bit and the
+epoch with the tracker. After an activation ``STATUS`` shows the new epoch
+only once the configuration before it has retired, so while it still shows
+the old epoch it is read again, for three symbol periods at most. Every
+report is compared. The prach run covers review cases R1, R3, T1 and T2,
+and the pucch run A1, A2, A4, R2, T3, T4 and T9, each through the parts of
+its case named in the case note. The zones run covers the zone tables of
+noise and peak and the preamble index r x ``zones`` + z of specification
+section 3.8.
 
 2.3 config
 ----------
@@ -707,7 +737,7 @@ The sweep covers the rows of the interface's section 8 on ``COMMIT`` and
 ``apb_rst_n``, a bank word in flight at ``rst_n`` and the status part of
 the events during either reset. It also reaches the send of the event
 handshake cut by ``apb_rst_n`` (``corinna_prd_link`` line 182), which
-section 9 lists as not reached. With release 1.1's traffic, the first four
+section 11 lists as not reached. With release 1.1's traffic, the first four
 symbols of the prach case, a monitor on that line saw six steps of seed 1
 cut a send, with ``apb_rst_n`` one to three ``apb_clk`` cycles into a copy
 and zero to two into a status copy. The sign-off coverage figures do not
@@ -769,6 +799,99 @@ random start reaches the
 logic that each reset clears only up to the first reset, while the data
 registers that have no reset keep their random values until they are
 written.
+
+4.2 Crossing hold bench
+-----------------------
+
+The crossing hold bench ``tests/crossing_hold/crossing_hold_tb.sv`` checks
+the rule of the specification's section 2.3 that the data register of a
+crossing stays as loaded while the other side may capture it. It drives the
+top's ports and reads the handshakes inside the design, so it is not part
+of the sign-off bench and runs on the RTL only.
+
+A window opens at the rise of a crossing's request and closes at the first
+edge of the receiving clock that takes the word outside the receiving
+side's reset, or once the request has fallen and left the receiver's first
+synchronizer stage, after which nothing can take it. The data register must
+not change while a window is open. The windows are given in the table
+below.
+
+==================  =========================  =====================================================
+Data register       Request                    Taken at a receiving edge with
+==================  =========================  =====================================================
+event word          ``u_link.event_req``       ``u_apb.take_event`` outside ``apb_rst_n``
+committed image     ``u_apb.cfg_req``          ``u_link.landed`` outside the link's ``rst_n``
+bank word           ``u_apb.bank_req``         ``u_link.take_bank`` outside the link's ``rst_n``
+==================  =========================  =====================================================
+
+The detector is configured with four format 0 PUCCH resources of one
+symbol at symbol 0 and every threshold at 0, so a symbol 0 of four PUCCH
+groups (48 beats) gives four reports. An event step holds ``rpt_ready`` low,
+sends four such symbols to fill the report queue, and then a symbol of one
+group whose report is dropped. The clk edge that shows the drop anchors the
+step, and the clk side starts the send of the event word 0x00001 (one drop)
+a cycle later. A copy step writes ``PRACH_THR`` with a new value and then
+``COMMIT``, and a bank step writes ``BANK_HI`` to word 200 with new data,
+each anchored at the first clk edge of the access's setup phase. Each
+transfer is first measured without a reset, from its anchor until its
+handshake is idle, and 8 ``apb_clk`` cycles are added (179, 191 and 191
+``clk`` cycles). ``rst_n`` alone and then ``apb_rst_n`` alone is asserted
+in every clk cycle of that span, a quarter period after the edge, at its
+minimum length (section 1.2). After each step the bench waits until
+``STATUS`` shows the ``clk`` side out of reset, the copy ended and every
+handshake idle, and configures the detector again after ``apb_rst_n``.
+
+The checks are listed below.
+
+* No data register changes while its window is open (the hold check).
+* After an event step ``DROPPED`` reads 0 or 1, and 1 without a reset, and
+  ``IRQ_STATUS`` bit 0 is set exactly when ``DROPPED`` is not 0.
+* After an event step 16 reports leave the queue once ``rpt_ready`` rises,
+  none after ``rst_n``, which loses the queue.
+* A ``COMMIT`` never ends with ``apb_slverr``, and a ``BANK_HI`` only where
+  ``rst_n`` meets it.
+* Every sweep meets an open window with its reset at least once and sees a
+  word taken, so a sweep that no longer reaches its crossing fails.
+
+``make -f tools/sim.mk crossing-hold`` runs the bench in the four-state
+simulator and passes only on ``CROSSING HOLD PASS`` as the last line with
+no error. ``make -f tools/sim.mk crossing-hold-bad`` runs it three times
+with ``+disturb=event``, ``copy`` and ``bank``, which flip bit 0 of that
+data register at the first ``clk`` falling edge of the window of the
+measured transfer, and passes only when each run fails first on the hold
+check of its own crossing.
+
+The results after the mend are given in the table below, with the outcome
+of the same sweep before it. On the RTL before the mend,
+``send_start`` of ``corinna_prd_link`` had no term for the link's reset and
+``rst_n`` set ``status_stale``, so the send registers were loaded again in
+every cycle of the reset with the cleared drop count and the current
+status. The first error of that run is ``[rst_n 0 clk cycles into a event
+word] event word changed from 00001 to 00000 2.590 ns after its request
+rose, while the other side could still take it``.
+
+==========================  =====  =======  ========  =====  ========  ===================
+Sweep                       Steps  Windows  Met by    Taken  Given up  Before the mend
+                                            a reset
+==========================  =====  =======  ========  =====  ========  ===================
+``rst_n``, event word       180    900      30        899    1         fails, 47 changes
+``apb_rst_n``, event word   180    900      31        896    4         passes
+``rst_n``, image            192    373      32        345    28        passes
+``apb_rst_n``, image        192    563      29        550    13        passes
+``rst_n``, bank word        192    181      32        152    29        passes
+``apb_rst_n``, bank word    192    179      30        166    13        passes
+==========================  =====  =======  ========  =====  ========  ===================
+
+After the mend all six sweeps pass, 1,128 steps in 3 to 4 s. The image
+and bank word sweeps pass on both RTLs because the APB side cannot change
+either while the clk side may take it. The image is loaded only by a
+``COMMIT`` whose copy has not started, and before the mend it was cleared
+during ``apb_rst_n`` only with ``cfg_req`` low and the acknowledge idle, by
+when the link has seen the request fall. The bank word is loaded only by a
+``BANK_HI`` outside reset with no word in flight. The window counts
+include the status sends and copies that every step makes. Event windows
+last only until the APB side takes the word (two to three ``apb_clk``
+edges), so about a sixth of the event steps put the reset inside one.
 
 5 Scan shift simulation
 =======================
@@ -916,7 +1039,7 @@ corinna_prd    99.46% (1,843 of 1,853)   98.20% (764 of 778)    r6, release
 prd_corr       99.80% (988 of 990)       98.53% (401 of 407)    r6, release
 =============  ========================  =====================  ==========================
 
-No code is excluded. The points not reached are listed in section 9.
+No code is excluded. The points not reached are listed in section 11.
 
 6.3 Mutants
 -----------
@@ -946,14 +1069,14 @@ corinna_prd    14      cover phase bit 4 stuck at 1 in ``u_corr_se``        burs
 corinna_prd    100     a closing buffer taken for free in the third cycle   closing
                        of its close, in ``u_corr_nw``
 prd_corr       102     the record of a start kept behind two waiting        none since the start rule, argued
-                                                                            in section 9
+                                                                            in section 11
 prd_corr       105     the bank's write address taken in every cycle        config (both runs)
 prd_corr       110     queue word 29 written in every cycle with the        config, full
                        write pointer at 27
 =============  ======  ===================================================  ==================================
 
 Sign-off replaced or set aside the mutants that it proved or ruled
-harmless, and the survivors left are argued in section 9. Mutant 14 at the
+harmless, and the survivors left are argued in section 11. Mutant 14 at the
 top is still caught by the burst case without its idles. Mutant 100 at the
 top survived the burst case once its idles were removed, and the closing
 run catches it. Built with a copy of the ingest in which the third term of
@@ -1171,8 +1294,128 @@ Fault                        Change                                           Ru
 The reset sweep also fails on ``copy_done_cut_lost`` and
 ``copy_done_reset_copies``.
 
-9 Readings of the specification
-===============================
+9 Configuration retirement
+==========================
+
+A configuration retires once none of its symbols is left in the detector,
+and only then may the next activation rewrite its decision snapshot and
+``STATUS`` show the new epoch (specification, section 3.2). Five runs of
+``corinna_tb`` in the second bench send symbols faster than the detector
+correlates them, so that the last symbols of a configuration are still in
+the partitions when the next one becomes active. Their cases are generated
+by ``tests/gen_retire_cases.py`` from the model into ``tests/cases/retire``,
+whose note gives the two case operations that they add (section 1.3).
+Every run uses the burst test, so every symbol is offered as soon as the
+link takes it and every report is compared with the model's.
+
+9.1 Runs
+--------
+
+The runs are listed in the table below. They also run in ``make -f
+tools/sim.mk retire-bench``.
+
+=====================  ============================================  =================================================
+Run                    Plusargs (with ``+cases=cases/retire``)       Covers
+=====================  ============================================  =================================================
+retire_thresholds      ``+test=burst +case=thresholds``              specification, sections 3.2 and 3.8, interface,
+                                                                     sections 3 and 8 (configuration write during a
+                                                                     preamble)
+retire_prach           ``+test=burst +case=prach``                   the same, for PRACH alone
+retire_eager           ``+test=burst +case=eager``                   specification, section 3.2 (a slot start held
+                                                                     until the old configuration has retired)
+retire_reuse           ``+test=burst +case=reuse``                   specification, sections 3.2 and 5.3,
+                                                                     integration notes, section 3
+retire_reuse_wait      ``+test=burst +case=reuse +poll_wait=12041``  the same, with the wait that the documents
+                                                                     gave before the mend
+=====================  ============================================  =================================================
+
+The thresholds run configures E (PRACH occasion 0, start 0, length 1, two
+roots, ``ncs`` 4, 32 zones, ``PRACH_THR`` 0, and PRB slots 0 to 3 with start
+13 and length 1, slots 1 and 3 format 1, both PUCCH thresholds 0) and sends
+one slot of 14 symbols back to back, each with the occasion 0 group and the
+four PUCCH groups, with five PRACH users and one PUCCH user in each PRB
+slot. Behind symbol 13 it commits F (thresholds 65535, ``PRACH_MIN`` 1)
+while symbols 12 and 13 are still in the detector, then sends four one-beat
+symbols 0 to 3, the first of which activates F. It polls ``STATUS`` until
+bit 5 shows F's epoch and bit 4 is clear, commits G (thresholds 65535,
+``PRACH_MIN`` 2), sends a one-beat symbol 0, the fourth start since F's
+activation, and polls ``STATUS`` until it shows G. With ``PRACH_THR`` 0 every
+zone with a positive peak is a report, 675 in all, and symbol 13 gives 52
+preambles and the four PUCCH reports, the last of them format 1 of PRB slot
+3 (0xfd12000000001875). The generator checks that G's thresholds would
+remove every preamble of symbol 13 and make that last report DTX. The prach
+run does the same with E for PRACH alone (one root, ``ncs`` 2, 64 zones,
+``PRACH_THR`` 0, no PRB slot), 362 reports with 28 preambles at symbol 13.
+
+The eager run commits G as soon as the four one-beat symbols have been
+taken, without reading ``STATUS``. The one-beat symbol 0 that follows
+reaches the detector while symbols 12 and 13 of E still wait, so the
+detector must hold it until E has retired before it activates G. Its
+reports are those of the thresholds run.
+
+The reuse run loads roots at bank words 0, 40, 80 and 120 and configures A
+(occasion 0, start 0, length 1, roots at words 0 and 40, ``ncs`` 8, 17
+zones, ``PRACH_THR`` 0). It sends one slot of 14 symbols back to back with
+the occasion 0 group alone and two PRACH users in symbols 0, 11, 12 and 13,
+commits B (A with its roots at words 80 and 120) behind symbol 13, and sends
+B's slot, whose symbol 0 activates B. From the cycle in which that first
+beat is taken, and beside the link, it polls ``STATUS`` until bit 5 shows
+B's epoch and bit 4 is clear, and then writes other roots into words 0 to
+34 and 40 to 74, with no further wait. B's slot continues with a full
+symbol and two one-beat symbols, and configuration C then reads the new
+words in two symbols, whose reports show that the words were written. Every
+report of A's slot must be that of the old words. The generator checks that
+the new words would change the reports of A's symbols 12 and 13. The
+reuse_wait run waits 12,041 ``clk`` cycles after the poll, as software did
+before the mend.
+
+9.2 Results
+-----------
+
+The runs before the mend used the RTL of release 1.4's function as folded
+into the tree (commit 2d710da) in a separate worktree, with the bench and
+cases of this revision, by giving ``SIM_RTL`` the worktree's files on the
+make command line. Each run failed for the reason that the problem
+describes. In the thresholds and eager runs, G became active while symbol
+13 still waited for its decisions, and the last of them read G's snapshot.
+In the prach run the whole occasion of symbol 13 was decided with it. In
+the reuse runs the new words reached symbols 12 and 13, or symbol 13 alone
+after the wait. The first error of each run, in the build of the sign-off
+bench (no ``RETIRE_CHECK``), is given in the table below.
+
+=================  ==============================================================================================
+Run                First error before the mend
+=================  ==============================================================================================
+retire_thresholds  report 674 mismatch: got fd92000000001875 (PUCCH f1 slot 3 sym 13 dtx 1 value 0 hyp 9 energy
+                   00001875), expected fd12000000001875 (PUCCH f1 slot 3 sym 13 dtx 0 value 0 hyp 9 energy
+                   00001875)
+retire_prach       burst reports: 334 reports received, 362 expected
+retire_eager       the same report 674
+retire_reuse       report 394 mismatch: got 4c041c0000003bc0 (PRACH occ 0 sym 12 preamble 1 advance 7 metric
+                   00003bc0), expected 4c04140000002a0c (PRACH occ 0 sym 12 preamble 1 advance 5 metric
+                   00002a0c), 195 errors
+retire_reuse_wait  report 428 mismatch: got 4d0410000001b9b0 (PRACH occ 0 sym 13 preamble 1 advance 4 metric
+                   0001b9b0), expected 4d041000000360e1 (PRACH occ 0 sym 13 preamble 1 advance 4 metric
+                   000360e1), 15 errors
+=================  ==============================================================================================
+
+In the project's builds, which define ``RETIRE_CHECK``, each of the five
+runs failed first on the retire check, ``retire check: u_corr_nw reads the
+bank for epoch 1 after STATUS showed epoch 0``, before the report errors
+above. Both simulators gave the same errors in the same cycles.
+
+After the mend all five pass in the two-state simulator with the record
+and retire checks, taking 0.9 to 2.1 s each, and in the four-state
+simulator with the checks and without them. With this revision's bench the
+twelve release runs, the floor runs and the copy-done runs pass as well,
+in the same builds, so the retire check stays silent in every run of both
+benches (``make -f tools/sim.mk bench second-bench``, run folder
+``build/tb_helper/verilator``). The paced runs now read ``STATUS`` again
+after an activation until the new epoch shows. Before the mend their first
+read showed it already, so they read nothing more there.
+
+10 Readings of the specification
+================================
 
 Where the documents leave a point open, the testbench takes the readings
 below.
@@ -1192,11 +1435,17 @@ below.
   there is no limit before the first activation after a reset.
 * ``IRQ_STATUS`` bit 0 is set by a drop whether or not it is enabled, also
   by an increment delivered after ``apb_rst_n``.
-* ``STATUS`` is copied back within 600 ``clk`` cycles.
+* ``STATUS`` is copied back within 600 ``clk`` cycles. Bit 5 turns to a
+  new epoch within three symbol periods of the activation, because the
+  old configuration holds at most two symbol correlations by then.
+* The ports do not show when a configuration has retired. The tracker
+  activates at every slot start that the rule of four symbols allows,
+  because the detector holds such a slot start until the old configuration
+  has retired rather than letting it pass.
 * ``COMMIT`` reads 1 from the access after its write until the copy has
   landed.
 
-10 Not covered and known misses
+11 Not covered and known misses
 ===============================
 
 A run of one-beat symbols, which the interface allows (interface, section
@@ -1210,6 +1459,24 @@ showed the loss, is a sign-off run at both levels and passes, and no known
 miss is listed (``make -f tools/sim.mk bench-misses``).
 
 The points below are not checked, or fall short.
+
+* The retirement runs check the decisions, the bank reuse and the held
+  activation at ``LANES`` = 4 with the symbol rates that the bench's link
+  gives. The gap between a configuration's last symbol and its retirement
+  comes from the RTL, not from the model, so a retirement that ended early
+  would show only where a case places a symbol of correlator work there,
+  and the retire check covers the bank reads and batch headers but not the
+  PRACH peak and PUCCH stages behind the join.
+* A slot start held until the old configuration has retired is met in the
+  eager run only, and only through its reports. No run reads ``STATUS``
+  while the slot start is held, nor checks the stall that the hold puts on
+  the sample link.
+* The crossing hold bench runs in zero-delay simulation, so it sees a data
+  register change inside a window but not a change a fraction of a
+  nanosecond after the capturing edge, which a hold violation on the
+  crossing would need. It sweeps each reset alone, not both together, with
+  one alignment of ``apb_clk``, and only the drop increment of the event
+  word, not a join error.
 
 * The metric stream of ``u_corr_sw``, ``u_corr_ne`` and ``u_corr_se``. Only
   ``u_corr_nw``'s stream has an expected file, and only the partition
