@@ -352,6 +352,7 @@ ci-function:
 	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(foreach level,$(LEVELS),ci-signoff-$(level))
 	@$(MAKE) --no-print-directory ci-reset-sweep
 	@$(MAKE) --no-print-directory ci-floor
+	@$(MAKE) --no-print-directory ci-crossing
 
 # The reset sweep from random start states takes minutes, so it runs as a
 # simulator target rather than in the sign-off bench.
@@ -363,6 +364,12 @@ ci-reset-sweep: FORCE
 ci-floor: FORCE
 	$(call ci_step,second-bench,,$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(BUILD)/tb -j2 \
 	    second-bench slot-floor)
+
+# Each side's reset in every cycle of each crossing's transfer, and the
+# bench's own bad inputs
+ci-crossing: FORCE
+	$(call ci_step,crossing-hold,,$(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(BUILD)/tb \
+	    crossing-hold crossing-hold-bad)
 
 ci-layout:
 	@$(MAKE) --no-print-directory ci-flow
@@ -471,7 +478,7 @@ SIGNOFF_SIM         = SIM_BUILD=$(BUILD)/tb SCAN_ROUTE=$(BUILD)
 SIGNOFF_STEPS = build signoff-prd_corr partition-power signoff-corinna_prd \
                 flat-timing port-budget slvt-share \
                 $(foreach level,$(LEVELS),floorplan-$(level)) scan-shift scan-en-late reset-x reset-sweep \
-                second-bench second-bench-netlist slot-floor model-tests \
+                second-bench second-bench-netlist slot-floor crossing-hold model-tests \
                 $(foreach level,$(LEVELS),spares-$(level) floorplan-same-$(level)) spare-table \
                 $(foreach level,$(LEVELS),layout-$(level)) $(SIGNOFF_OWN_CHECKS)
 
@@ -540,6 +547,7 @@ signoff-own:
 	@$(call signoff_step,second-bench,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) second-bench)
 	@$(call signoff_step,second-bench-netlist,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) second-bench-netlist)
 	@$(call signoff_step,slot-floor,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) slot-floor)
+	@$(call signoff_step,crossing-hold,$(MAKE) --no-print-directory -f tools/sim.mk $(SIGNOFF_SIM) crossing-hold crossing-hold-bad)
 	@$(call signoff_step,model-tests,$(PYTHON) -m pytest -q tests/test_model.py tests/test_model_floor.py tests/test_model_copy_done.py)
 	@$(foreach level,$(LEVELS),$(call signoff_step,spares-$(level),$(call check_spares,$(level),final.def) \
 	    --output $(BUILD)/$(level)/reports/spare_check.rpt);)
