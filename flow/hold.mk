@@ -9,7 +9,7 @@
 # naming its database, the sign-off run's folder of the top, a build folder
 # of its own and the endpoints whose gap is judged, as in
 #
-#   make hold-compare HOLD_DB=$PWD/build/eco/levels/corinna_prd/final.odb \
+#   make hold-compare HOLD_DB=$PWD/other/corinna_prd/final.odb \
 #        HOLD_SIGNOFF=FOLDER HOLD_BUILD=build/hold/eco HOLD_JUDGED=FILE
 #
 # The database is named by an absolute path, because a relative one under
