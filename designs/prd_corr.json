@@ -50,7 +50,8 @@
       "+case=zones +cases=bench_cases +stall=30 +hold=400 +seed=11",
       "+case=config +hold=1300 +hold_words=37",
       "+case=burst +cases=bench_cases",
-      "+case=records +cases=bench_cases"
+      "+case=records +cases=bench_cases",
+      "+case=pucch"
     ]
   },
   "spec": "doc/corinna_prd.rst",

@@ -503,10 +503,23 @@ check at cycle 251 (``make -f tools/sim.mk bench-record-faults``). A driver
 built with a wait of two cycles in place of three fails both checks in the
 same way.
 
+In every run without stalls the testbench also checks ``cfg_busy``: each
+metric word must leave while the bit of its batch's epoch is high, and the
+run prints the least number of cycles that a bit stayed high after the last
+word of its epoch (96 in the workload and records runs, 215 in burst). The
+partition promises this only while ``met_ready`` stays high, as the spine
+drives it, so the runs with stalls skip the check. The planted fault
+``tests/faults/busy_short_tail.patch`` cuts the tail after a buffer's
+release from 126 to 15 cycles, and the workload and records runs then fail
+on a word that leaves with ``cfg_busy`` low (a ``[[fault]]`` entry of the
+partition's sign-off). The pucch run without stalls was added because only
+it ends with a lone symbol in symbol buffer 0, so a ``cfg_busy`` that
+missed that buffer survived the other runs.
+
 The runs and the CPU time of each in the sign-off simulator (run folder
 ``build/tb_records/signoff_part``) are listed in the table below. They take
-5.6 s together, and the run without stalls gives the partition's power
-activity.
+5.6 s together, the pucch run without stalls aside, and the run without
+stalls gives the partition's power activity.
 
 ================  =================================================  =======  =============
 Run               Plusargs                                           CPU s    Metric words
@@ -521,6 +534,7 @@ zones             ``+case=zones +cases=bench_cases +stall=30``       0.57     2,
 config, full      ``+case=config +hold=1300 +hold_words=37``         0.74     2,565
 burst             ``+case=burst +cases=bench_cases``                 0.01     111
 records           ``+case=records +cases=bench_cases``               0.01     74
+pucch, steady     ``+case=pucch``                                    0.16     1,012
 ================  =================================================  =======  =============
 
 ``make -f tools/sim.mk bench-partition`` runs them in the sign-off
