@@ -134,7 +134,7 @@ $(SIM_POPPY_DIR)/reset_x.log: sim-force
 # ----------------------------------------------------------------------------
 
 # The same runs, with the same plusargs, as the bench entry of designs/prd_corr.json.
-SIM_PART_RUNS          = workload workload_stall pucch config prach zones config_words burst records
+SIM_PART_RUNS          = workload workload_stall pucch config prach zones config_words burst records pucch_steady
 SIM_PART_ARGS_workload = +case=workload
 SIM_PART_ARGS_workload_stall = +case=workload +stall=30 +hold=400 +seed=3
 SIM_PART_ARGS_pucch    = +case=pucch +stall=30 +hold=400 +seed=5
@@ -144,6 +144,7 @@ SIM_PART_ARGS_zones    = +case=zones +cases=bench_cases +stall=30 +hold=400 +see
 SIM_PART_ARGS_config_words = +case=config +hold=1300 +hold_words=37
 SIM_PART_ARGS_burst    = +case=burst +cases=bench_cases
 SIM_PART_ARGS_records  = +case=records +cases=bench_cases
+SIM_PART_ARGS_pucch_steady = +case=pucch
 
 SIM_PART_RTL   = $(shell awk 'NF && !seen[$$0]++' rtl/prd_corr.f)
 SIM_PART_BENCH = tb/corinna_tb_pkg.sv tb/prd_corr_tb.sv
