@@ -229,13 +229,13 @@ def read_metric(path, name):
 
 NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 POINT_LINE = re.compile(rf"^\s*((?:{NUMBER}\s+){{0,4}}{NUMBER})\s+([\^v])\s+(\S+)\s+\(([^()]+)\)$")
-LABEL_LINE = re.compile(rf"^\s*(?:({NUMBER})\s+)?({NUMBER})\s+(\S.*)$")
+LABEL_LINE = re.compile(rf"^\s*(?:({NUMBER})\s+)?({NUMBER})\s+(?:[\^v]\s+)?(\S.*)$")
 LABELS = re.compile(r"^(clock \S+ \((rise|fall) edge\)|clock source latency|"
                     r"clock network delay \((propagated|ideal)\)|clock uncertainty|"
                     r"clock reconvergence pessimism|library (hold|removal) time|"
                     r"clock gating hold time|(input|output) external delay|"
                     r"data (arrival|required) time|slack \((MET|VIOLATED)\))$")
-HEAD_LINE = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type|Corner): (\S+)$")
+HEAD_LINE = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type|Corner): (\S+)( \([a-z ]+ clocked by \S+\))?$")
 COLUMN_LINE = re.compile(r"^\s*(Fanout\s+)?(Cap\s+)?(Slew\s+)?Delay\s+Time\s+Description$")
 NOTE_LINE = re.compile(r"^\[(WARNING|INFO) [A-Z]+-\d+\] ")
 
@@ -252,7 +252,7 @@ def read_paths(path, scale):
             continue
         head = HEAD_LINE.match(line)
         if head:
-            key, value = head.groups()
+            key, value, _ = head.groups()
             if key == "Startpoint":
                 current = {"start": value, "points": [], "arrived": False, "slack": None}
                 paths.append(current)

@@ -231,6 +231,32 @@ def test_good_input_passes(tmp_path):
     assert "DIFFERS" not in report
 
 
+def test_port_startpoint_is_read(tmp_path):
+    case = Case(tmp_path).write()
+    report = case.reports / "final_func_hold_ff.rpt"
+    port_path = ["Startpoint: p_in (input port clocked by clk)",
+                 "Endpoint: rb", "          (rising edge-triggered flip-flop clocked by clk)",
+                 "Path Group: clk", "Path Type: min", "Corner: ff", "",
+                 "Fanout       Cap      Slew     Delay      Time   Description", "-" * 70,
+                 f"{'':>30}{'0.0':>10}{'0.0':>10}   clock clk (rise edge)",
+                 f"{'':>30}{'40.0':>10}{'40.0':>10}   clock network delay (propagated)",
+                 f"{'':>30}{'0.0':>10}{'40.0':>10} v input external delay",
+                 f"     1    2.0000{'10.0':>10}{'5.0':>10}{'45.0':>10} v p_in (in)",
+                 f"{'':>20}{'10.0':>10}{'5.0':>10}{'50.0':>10} v rb/D (DFFHQNx1_ASAP7_75t_L)",
+                 f"{'':>40}{'50.0':>10}   data arrival time", "",
+                 f"{'':>30}{'0.0':>10}{'0.0':>10}   clock clk (rise edge)",
+                 f"{'':>30}{'40.0':>10}{'40.0':>10}   clock network delay (propagated)",
+                 f"{'':>30}{'8.0':>10}{'48.0':>10}   clock uncertainty",
+                 f"{'':>30}{'1.0':>10}{'49.0':>10}   library hold time",
+                 f"{'':>40}{'49.0':>10}   data required time", "-" * 70,
+                 f"{'':>40}{'49.0':>10}   data required time",
+                 f"{'':>40}{'-50.0':>10}   data arrival time", "-" * 70,
+                 f"{'':>40}{'1.0':>10}   slack (MET)", "", ""]
+    report.write_text(report.read_text() + "\n".join(port_path) + "\n")
+    result = case.run()
+    assert "cannot be parsed" not in result.stdout + result.stderr, result.stdout + result.stderr
+
+
 def test_usage_states_the_rules():
     result = subprocess.run([sys.executable, str(SCRIPT), "--help"], capture_output=True, text=True)
     assert result.returncode == 0
