@@ -743,19 +743,19 @@ judged again with the real ones.
 ~~~~~~~~~~~~~
 
 The drops of the former grids, of the grids of run g1 and of the present
-grids (runs r3 and r6 of the run table) are given in the table below, each
+grids (runs r6 and c1 of the run table) are given in the table below, each
 at the worst instance of its net. Run g1's top had M9 pairs of 4.8 um,
 which break the 2 um maximum width of M9, and run r2 split them into 2 um
-pairs at 25 um. Run r6 loads each partition at 100 mW, above the 96.5 mW
-of the partition's own run, where run r3 took 96.1 mW.
+pairs at 25 um. Runs r6 and c1 load each partition at 100 mW, above the
+96.6 mW of the partition's own run c1.
 
 =========  ====  ====================  ====================  ====================  ====================
-Level      Net   Former grid           Run g1                Run r3                Run r6
+Level      Net   Former grid           Run g1                Run r6                Run c1
 =========  ====  ====================  ====================  ====================  ====================
-partition  VDD   0.94% (6.60 mV)       0.37% (2.58 mV)       0.37% (2.59 mV)       0.37% (2.59 mV)
-partition  VSS   0.88% (6.14 mV)       0.40% (2.81 mV)       0.40% (2.83 mV)       0.40% (2.83 mV)
-top        VDD   15.67% (110 mV)       1.56% (10.9 mV)       1.93% (13.5 mV)       2.01% (14.1 mV)
-top        VSS   12.26% (85.8 mV)      1.75% (12.3 mV)       2.05% (14.4 mV)       2.14% (15.0 mV)
+partition  VDD   0.94% (6.60 mV)       0.37% (2.58 mV)       0.37% (2.59 mV)       0.37% (2.61 mV)
+partition  VSS   0.88% (6.14 mV)       0.40% (2.81 mV)       0.40% (2.83 mV)       0.36% (2.52 mV)
+top        VDD   15.67% (110 mV)       1.56% (10.9 mV)       2.01% (14.1 mV)       2.01% (14.1 mV)
+top        VSS   12.26% (85.8 mV)      1.75% (12.3 mV)       2.14% (15.0 mV)       2.24% (15.7 mV)
 =========  ====  ====================  ====================  ====================  ====================
 
 The worst instance of the former partition grid was the clock root. At the
@@ -777,7 +777,12 @@ constraints, so the design is timed in four sessions, ``func`` and ``shift``
 at SS and at FF. The partitions' SRAMs are derated by 10% each way, as the
 partition's own constraints derate them. A session fails when a file cannot
 be read, a cell has no timing view, a loaded net has no parasitics or the
-constraints name an object that the netlist lacks.
+constraints name an object that the netlist lacks. A check of the four
+summaries then fails the flat timing on a missing session or figure, a
+negative setup or hold slack, a violating endpoint or an unconstrained
+endpoint. An input port that drives nothing is counted apart as an unread
+input, which passes only where the top's sign-off configuration allows it
+(``apb_addr[1:0]``).
 
 Every partition pin is held to its port budget. The worst setup path through
 the pin of each instance is split where it crosses the partition edge, and
@@ -799,33 +804,34 @@ pin against the whole period, so without the bound the top kept its
 registers beside one pair of partitions and reached the far pair over
 200 um of wire.
 
-The routed layout of run r7 gave the flat results in the table below.
+The routed layout of run c1 gave the flat results in the table below.
 
 =========  ==============  ==============  ===================  ======================
 Session    Setup WNS (ps)  Hold WNS (ps)   Failing endpoints    Ports over budget
 =========  ==============  ==============  ===================  ======================
-func, SS   18.3            13.1            0                    0
-func, FF   192.8           3.1             0                    0
-shift, SS  352.3           13.1            0                    0
-shift, FF  536.5           3.1             0                    0
+func, SS   15.1            7.5             0                    0
+func, FF   180.4           3.4             0                    0
+shift, SS  328.0           7.5             0                    0
+shift, FF  508.3           3.4             0                    0
 =========  ==============  ==============  ===================  ======================
 
-Every one of the 33 partition ports keeps its budget in every session. The
-spine side of no port takes more than 46.0% of the period at SS in
-``func`` (``cfg_pucch_en``). The worst setup path at SS lies inside the
-partitions and matches the partition's own timing, and the worst hold path
-at FF lies in the spine (``u_pusch.upper_data`` to ``u_config.active``). Two endpoints are unconstrained in every
-session, ``apb_addr[1:0]``, which drive nothing.
+Every one of the 34 partition ports keeps its budget in every session. The
+spine side of no port takes more than 50.0% of the period at SS in
+``func`` (``cfg_pucch_hop``). The worst setup path at SS lies inside the
+partitions, in the combiner, and matches the partition's own timing, and
+the worst hold path at FF runs from the metric accumulator into the metric
+store of a partition. No endpoint is unconstrained, and ``apb_addr[1:0]``
+are the two unread inputs in every session.
 
-The SLVT shares of the routed netlists of run r7 are given in the table
+The SLVT shares of the routed netlists of run c1 are given in the table
 below.
 
 =====================  ==========  ==========  ===========
 Scope                  Cells       SLVT        Share
 =====================  ==========  ==========  ===========
-``prd_corr``           72,687      16,944      23.3%
-``corinna_prd`` own    41,950      2,661       6.3%
-whole design           332,698     70,437      21.2%
+``prd_corr``           74,058      16,884      22.8%
+``corinna_prd`` own    43,465      2,827       6.5%
+whole design           339,697     70,363      20.7%
 =====================  ==========  ==========  ===========
 
 7.6 Sign-off margins

@@ -339,3 +339,51 @@ R4    Sign-off reads a run's cases from the       low       Every run of the ECO
       root's ``tests/``, so the release 1.3 runs            patched copy's case folder                                                          
       read the old ``ID`` there
 ====  ==========================================  ========  ==============================================  ==================================  ==========================
+
+9 Review of release 1.4 as landed
+=================================
+
+Release 1.4 as landed had the faults F1 to F4, and the rebuild of both
+levels for release 1.5 (run c1) found V1 to V5. Each is given in the table
+below with its fix and the run or test that shows it. The runs before the
+fix used release 1.4's function as folded into the tree at commit 2d710da.
+
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+ID    Finding                                     Severity  Fix or reason                                   Test or run                         Result
+====  ==========================================  ========  ==============================================  ==================================  ==========================
+F1    A batch can be decided with the thresholds  high      The configuration before the active one         retire_thresholds, retire_prach,    fail on release 1.4's RTL
+      of a later configuration: with one-beat               retires only once no partition holds its epoch  retire_eager (second bench)         (format 1 of PRB slot 3
+      symbols, four starts pass the spine while             (cfg_busy) for 64 cycles and the decision                                           DTX, 28 preambles
+      the batch still waits, and the next                   queue is empty, and a slot start that would                                         missing), pass on run c1's
+      activation rewrites its snapshot                      activate the next set waits in the ingress                                          RTL
+                                                            FIFO until then
+F2    STATUS shows the new epoch while the old    high      STATUS bit 5 turns only when the previous       retire_reuse, retire_reuse_wait;    fail on release 1.4's RTL
+      configuration's last symbols still wait to            configuration has retired, so its words may be  the bench's retire check (own       (symbols 12 and 13, and 13
+      read their bank words, so software that               rewritten as soon as STATUS shows the new       builds)                             after the old wait), pass
+      reuses them corrupts their reports                    epoch                                                                               on run c1's RTL
+F3    In a clk-side reset the link starts a send  high      No send starts during the link's own reset;     crossing-hold (own bench, each      rst_n event sweep fails on
+      in every cycle and loads the event word               the image is cleared only after the APB reset   reset alone in every cycle of each  release 1.4's RTL (47
+      while APB may still take it                           has ended                                       transfer)                           changes), every sweep
+                                                                                                                                                passes on run c1's RTL
+F4    make signoff and CI print the flat          medium    scripts/flat_timing_check.py fails timing-flat  tests/test_flat_timing_check.py; a  fails each bad input (-5.6
+      sessions' figures but never judge them                on a missing figure or session, negative        session with the period cut to 720  ps, 65 unconstrained
+                                                            slack, a violating or an unconstrained          ps; sessions with the rpt_* output  endpoints); passes run c1
+                                                            endpoint; CI gives flat timing, port budgets    delays removed
+                                                            and SLVT share verdicts of their own
+V1    A set that waits for a later slot start     high      The beat is held, not the activation moved, so  prach, config and zones (release    every report as the
+      instead of holding the beat makes the slot            the model's slot starts stay exact              runs)                               model's
+      that a configuration rules depend on the
+      correlator's backlog
+V2    The paced release runs read STATUS 600      medium    The bench reads STATUS again for up to three    prach, config, zones,               pass; on release 1.4's RTL
+      cycles after an activation and expect the             symbol periods until the new epoch shows        commit_config                       unchanged
+      new epoch at once
+V3    cfg_busy must cover a symbol's last metric  medium    126 cycles of tail after the release; the       partition bench; busy_short_tail    margin 96 cycles; the
+      word, which leaves after its buffer is                partition bench checks every word against       fault (15-cycle tail)               fault fails the workload
+      released                                              cfg_busy in its runs without stalls                                                 and records runs
+V4    apb_addr[1:0] drive nothing and were        low       Counted apart as unread inputs, allowed only    flat-timing of run c1               2 unread inputs, 0
+      listed by the flat sessions as                        as the top's [[allow]] unread_input lists                                           unconstrained endpoints in
+      unconstrained endpoints                               them; no constraint removes them                                                    every session
+V5    The image and bank-word sweeps never        low       Kept as a listed weakness; the bench is zero-   crossing-hold                       pass before and after
+      failed on release 1.4's RTL, so the image             delay and the old clear came a whole apb_clk
+      fix has no run that fails first                       cycle after cfg_req fell
+====  ==========================================  ========  ==============================================  ==================================  ==========================

@@ -107,25 +107,25 @@ in bit 2.
 die centre, then to the four partition clock pins at the middles of the
 spine-facing edges. ``apb_clk`` enters at the east edge and is asynchronous
 to ``clk``. Both trees are propagated in the timing views. The insertion
-delays and skews of run s4 (release 1.3), from the final stage reports with
+delays and skews of run c1 (release 1.5), from the final stage reports with
 extracted wires, are given in the table below. The partition's own figures
 count from its clock pin.
 
 ==================================  ==============  ==============
 Figure                              SS              FF
 ==================================  ==============  ==============
-``clk``, mean insertion delay       408.0 ps        245.9 ps
-``clk``, skew                       21.8 ps         15.4 ps
-``clk`` at the partition pins       205.8 to        126.7 to
-                                    209.8 ps        128.5 ps
-partition ``clk``, mean delay       206.0 ps        122.9 ps
-partition ``clk``, skew             29.0 ps         19.9 ps
-``apb_clk``, mean insertion delay   302.0 ps        176.7 ps
-``apb_clk``, skew                   32.5 ps         18.9 ps
+``clk``, mean insertion delay       417.2 ps        248.3 ps
+``clk``, skew                       32.7 ps         22.2 ps
+``clk`` at the partition pins       199.3 to        123.0 to
+                                    204.8 ps        125.8 ps
+partition ``clk``, mean delay       210.4 ps        124.9 ps
+partition ``clk``, skew             26.1 ps         18.0 ps
+``apb_clk``, mean insertion delay   293.5 ps        179.9 ps
+``apb_clk``, skew                   11.1 ps         10.0 ps
 ==================================  ==============  ==============
 
 The clock-tree slew is at most 80 ps at every clock-tree pin (set by the
-constraints), and run s4 reached 58.1 ps in the partition and 75.6 ps in the
+constraints), and run c1 reached 60.8 ps in the partition and 53.9 ps in the
 top at SS (``make clock-slew``). Scan shift runs both clocks at 10 ns.
 
 5 Resets
@@ -150,9 +150,9 @@ raw reset inputs are timed with a one-period bound and no hold check.
 ======
 
 Scan is full scan with 114 chains. Chains 79 to 0 lie in the partitions
-(20 each, xxx flops at most), chains 111 to 80 are the top's ``clk`` chains
-(xxx flops at most) and 113 and 112 its ``apb_clk`` chains (xxx and xxx
-flops). No spare cell is used, and every spare flop is on no chain
+(20 each, 555 flops at most), chains 111 to 80 are the top's ``clk`` chains
+(425 flops at most) and 113 and 112 its ``apb_clk`` chains (593 and 592
+flops), as run c1 stitched them. No spare cell is used, and every spare flop is on no chain
 (section 10). The chains are ordered along the clock tree after it is
 built, so that neighbouring flops
 share their leaf buffer, and the chain report of each level gives the
@@ -166,7 +166,7 @@ period outside the block.
 7 Power
 =======
 
-The power of each level from run s4 is given in the table below. It is the
+The power of each level from run c1 is given in the table below. It is the
 sign-off estimate at TT from the sign-off bench's activity, without glitch
 power. The top carries each partition at the 100 mW that its configuration
 states, which is above the partition's own figure.
@@ -174,8 +174,8 @@ states, which is above the partition's own figure.
 ===================  ============  ====================  ======================
 Level                Power         Static drop           Allowance
 ===================  ============  ====================  ======================
-``prd_corr``         96.3 mW       0.35%                 0.75%
-top with partitions  422.6 mW      2.14%                 2.25%
+``prd_corr``         96.6 mW       0.37%                 0.75%
+top with partitions  421.9 mW      2.24%                 2.25%
 ===================  ============  ====================  ======================
 
 The supply grid is built on M7, M8 and M9 and is fed at bumps on the M9
@@ -200,7 +200,7 @@ period on most groups and the partition the rest, the spine takes 40% of
 ``met_ready``, which steers the partition's output stage, and 50% of
 ``scan_en``. The budget file of the hand-off lists every group with
 its direction, width, both shares in ps and in percent, and its worst flat
-slack of run s4. In flat timing of run s4 all 33 port groups keep their
+slack of run c1. In flat timing of run c1 all 34 port groups keep their
 budgets.
 
 9 Views
@@ -238,12 +238,8 @@ spares                           every spare cell of both levels with its island
 
 ASAP7 has a single RC set, so one SPEF of each level serves SS, TT and FF.
 
-Release 1.4's hand-off (``make eco-handoff``, into ``build/eco/handoff``)
-holds the top after the metal-only ECO with release 1.3's partition, whose
-views, pins and budget equal release 1.3's by their recorded digests. Its
-``spares/used_spares.tsv`` lists every spare that the ECO joined, with its
-island, master, role and nets. The top's base layers are release 1.3's, so
-only its metal and via layers from M1 up differ.
+Release 1.4's hand-off, the top after its metal-only ECO with the list of
+used spares, is built by ``make eco-handoff`` at commit 782dcff.
 
 10 Spare cells
 ==============
