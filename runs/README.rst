@@ -56,6 +56,8 @@ s4b         corinna_prd    route   +52.7        0            +3.6     0         
 s4          ``prd_corr``   route   +22.8        0            +4.0     0         0      10,733       73,344    ``2026-12-26_respin``
 s4          corinna_prd    route   +58.8        0            +3.6     0         0      8,226        43,392    ``2026-12-26_respin``
 m1          corinna_prd    ECO     +58.7        0            +3.5     unread    0      8,226        43,392    ``2026-12-26_metal_eco``
+c1          ``prd_corr``   route   +16.0        0            +3.4     0         0      10,772       74,058    ``2026-12-27_retire``
+c1          corinna_prd    route   +46.3        0            +4.2     0         0      8,213        43,465    ``2026-12-27_retire``
 ==========  =============  ======  ===========  ===========  =======  ========  =====  ===========  ========  =============================
 
 2 Records
@@ -97,12 +99,16 @@ it, the fix that followed and what went unchecked.
   comparison and the drc seeds.
 - ``2026-12-26_handoff_m1.rst``: the hand-off views of run m1, with the
   list of used spares.
+- ``2026-12-27_retire.rst``: the rebuild of release 1.5 (run c1) with the
+  retirement of a configuration, the crossings held in reset and the
+  partition's ``cfg_busy``, the runs that fail before and pass after, the
+  flat-timing check and the release run.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
 
 ``signoff.csv`` is written by ``signoff run --record``. It holds the
-figures of the whole recorded runs of both levels on the layouts of run s4,
-which release 1.3's release run compares with, those of the whole
+figures of the whole recorded runs of both levels on the layouts of run c1,
+which release 1.5's release run compares with, those of the whole
 recorded run of ``corinna_prd_eco`` on the layout of run e1 (release 1.2),
 and those of ``corinna_prd_metal`` on the layout of run m1 (release 1.4).
