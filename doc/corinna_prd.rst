@@ -207,13 +207,14 @@ At an activation the configuration that was active until then starts to
 retire. A partition drives ``cfg_busy[e]`` high while it holds a symbol
 latched with epoch e, from the arrival of the symbol's first beat, through
 its wait as a record, its symbol buffer, its correlation and its bank reads,
-until its last metric word has left on the metric stream. A configuration has retired once no partition has shown
-its epoch busy for 64 consecutive cycles and the decision sequencer is idle
-with an empty job queue. The 64 cycles cover the metric stations, the join,
-and the PRACH peak and PUCCH stages up to the decision queue. Because the
-next activation waits for the retirement, a snapshot is rewritten only after
-every batch of its epoch has been decided, in every order and rate of
-symbols that the sample link allows.
+until its last metric word has left on the metric stream. A configuration
+has retired once no partition has shown its epoch busy for 64 consecutive
+cycles and the decision sequencer is idle with an empty job queue. The 64
+cycles cover the metric stations, the join, and the PRACH peak and PUCCH
+stages up to the decision queue. Because the next activation waits for the
+retirement, a snapshot is rewritten only after every batch of its epoch has
+been decided, in every order and rate of symbols that the sample link
+allows.
 
 ``STATUS`` bit 4 shows that a new pending set waits and clears at the
 activation. Bit 5 shows the epoch of the active configuration, but turns to

@@ -17,7 +17,7 @@ include tools/handoff.mk
 # by default the run of the latest release, which make signoff rebuilds at
 # the release commit. Views of any other build name their run on the
 # command line (make handoff HANDOFF_RUN=rN).
-RELEASE_RUN         = s4
+RELEASE_RUN         = c1
 HANDOFF_SOURCE     ?= $(BUILD)
 HANDOFF_TIMING     ?= $(TIMING_BUILD)
 HANDOFF_BUILD      ?= $(BUILD)/handoff
