@@ -136,3 +136,61 @@ of an old epoch after ``STATUS`` has shown the new one.
 * The hold comparison stopped on run c1's first hold path from an input
   port. Its parser now reads such a path, and its test with a port
   startpoint failed on the old parser.
+
+5 Release run
+=============
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_RELEASE=--release`` ran at commit
+ffe2e69 from a clean checkout on an empty build folder, with CI beside it
+for its first 35 minutes. Its 27 steps all passed in 5,055 s:
+
+::
+
+    PASS  build                      198 s
+    PASS  signoff-prd_corr          1000 s
+    PASS  partition-power              0 s
+    PASS  signoff-corinna_prd       2427 s
+    PASS  flat-timing                 71 s
+    PASS  second-bench               503 s
+    PASS  second-bench-netlist       492 s
+    PASS  crossing-hold                9 s
+    PASS  hold-compare                15 s
+    signoff: all 27 steps passed
+
+The rebuilt final DEFs of both levels equal run c1's byte for byte. The
+whole runs end as below, and each matched the record (14 and 16 figures).
+
+::
+
+    SIGNOFF PASS prd_corr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    SIGNOFF PASS corinna_prd: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The release run's folder lies outside the project's parent folder, where
+the lock is kept, so its lock check had nothing to compare and is N/A.
+The lock check passed in both recorded runs on run c1, and ``signoff
+lock`` passes at the release commit. The partition's mutants are caught
+at 93.3% and 90% (control), with mutant 5 caught by the pucch run without
+stalls, and the top's at 96.7% and 80%. ``make handoff`` on the release
+run's databases built 112 views and read back 73 of 73
+(``runs/2026-12-27_handoff_c1.rst``). CI, ``.ci/run`` from a clean
+checkout with an empty HOME, passed at commit dc3c839 in 1,813 s and at
+commit ffe2e69 in 2,037 s, beside the release run.
+
+6 Failed or unchecked
+=====================
+
+* The first whole run of the top with ``--record`` failed its faults
+  check, because the eight copy-done fault patches still named the ECO's
+  patched copy. Its figures were recorded, and the faults check run alone
+  after the fix passed 12 of 12. The release run passed the whole check.
+* Release 1.3's own targets of sign-off setup and partition power are
+  missed (section 2), and no run was spent on them.
+* The length of the link stall that the held slot start causes is not
+  measured, and that the sustained workload never meets the hold is
+  argued, not run.
+* ``cfg_busy``'s tail holds only with ``met_ready`` high, and the partition
+  bench checks it only in its runs without stalls.
+* The crossing hold bench is zero-delay, and its image and bank-word
+  sweeps passed on release 1.4's RTL too.
+* The first trial of the retirement, which let a set wait for a later slot
+  start, was simulated but never laid out.

@@ -103,6 +103,7 @@ it, the fix that followed and what went unchecked.
   retirement of a configuration, the crossings held in reset and the
   partition's ``cfg_busy``, the runs that fail before and pass after, the
   flat-timing check and the release run.
+- ``2026-12-27_handoff_c1.rst``: the hand-off views of run c1.
 - ``growth_r6_prd_corr.rst``, ``growth_r6_corinna_prd.rst`` and the same
   for run r7: the growth reports of both levels, written by ``make
   growth-prd_corr`` and ``make growth``.
