@@ -344,7 +344,7 @@ R4    Sign-off reads a run's cases from the       low       Every run of the ECO
 =================================
 
 Release 1.4 as landed had the faults F1 to F4, and the rebuild of both
-levels for release 1.5 (run c1) found V1 to V5. Each is given in the table
+levels for release 1.5 (run c1) found V1 to V8. Each is given in the table
 below with its fix and the run or test that shows it. The runs before the
 fix used release 1.4's function as folded into the tree at commit 2d710da.
 
@@ -383,7 +383,17 @@ V3    cfg_busy must cover a symbol's last metric  medium    126 cycles of tail a
 V4    apb_addr[1:0] drive nothing and were        low       Counted apart as unread inputs, allowed only    flat-timing of run c1               2 unread inputs, 0
       listed by the flat sessions as                        as the top's [[allow]] unread_input lists                                           unconstrained endpoints in
       unconstrained endpoints                               them; no constraint removes them                                                    every session
-V5    The image and bank-word sweeps never        low       Kept as a listed weakness; the bench is zero-   crossing-hold                       pass before and after
-      failed on release 1.4's RTL, so the image             delay and the old clear came a whole apb_clk
-      fix has no run that fails first                       cycle after cfg_req fell
+V5    The image and bank-word sweeps never        low       Kept as a listed weakness, since the bench has  crossing-hold                       pass before and after
+      failed on release 1.4's RTL, so the image             no delays and the old clear came a whole
+      fix has no run that fails first                       apb_clk cycle after cfg_req fell
+V6    Mutant 5 of the partition (buffer 0 left    medium    The partition bench gains the pucch case        partition bench, pucch run without  mutant caught (metric word
+      out of cfg_busy) survived, because every              without stalls, which ends with a lone symbol   stalls; mutants of the release run  668 leaves with cfg_busy
+      run without stalls ended with its last                in buffer 0                                                                         10), 93.3% / 90%
+      symbol in symbol buffer 1
+V7    The hold comparison stopped on run c1's     low       The parser reads a port startpoint and an       tests/test_hold_compare.py (port    the test failed on the old
+      first hold path from an input port, whose             input delay with an edge mark                   startpoint), hold-compare on run    parser; the comparison
+      Startpoint line carries its clock                                                                     c1                                  passes in both modes
+V8    The eight copy-done fault patches still     medium    The patches name the tree's RTL                 faults of the top's whole run       12 of 12 in the release
+      named the ECO's patched copy, so the top's                                                                                                run
+      faults check could not apply them
 ====  ==========================================  ========  ==============================================  ==================================  ==========================

@@ -1423,8 +1423,8 @@ and retire checks, taking 0.9 to 2.1 s each, and in the four-state
 simulator with the checks and without them. With this revision's bench the
 twelve release runs, the floor runs and the copy-done runs pass as well,
 in the same builds, so the retire check stays silent in every run of both
-benches (``make -f tools/sim.mk bench second-bench``, run folder
-``build/tb_helper/verilator``). The paced runs now read ``STATUS`` again
+benches (``make -f tools/sim.mk bench second-bench``, as the release
+run's second-bench step ran them in ``build/tb/verilator``). The paced runs now read ``STATUS`` again
 after an activation until the new epoch shows. Before the mend their first
 read showed it already, so they read nothing more there.
 
